@@ -33,7 +33,7 @@ Port               Dir    Width Description
 ================== ====== ===== ==========================================================
 
 Both PLL clocks must run whenever ``core_rst_n`` or ``fabric_rst_n`` is
-released. ``test_mode`` and ``scan_enable`` must be 0 in functional use.
+released, with high and low phases of at least 625 ps each. ``test_mode`` and ``scan_enable`` must be 0 in functional use.
 
 Request link (fabric clock)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,14 +188,14 @@ Address map
 The sector index is ``address[29:5]``. From the least significant bit it
 splits into:
 
-============= ============ ===========================
-Sector bits   Field        Width
-============= ============ ===========================
-4:0           column       5 (32 sectors, one 1 KB page)
+============= ============== =============================
+Sector bits   Field          Width
+============= ============== =============================
+4:0           column         5 (32 sectors, one 1 KB page)
 5             pseudo-channel 1
-9:6           bank         4 (bank group in bits 7:6)
-24:10         row          15
-============= ============ ===========================
+9:6           bank           4 (bank group in bits 7:6)
+24:10         row            15
+============= ============== =============================
 
 Consecutive 1 KB pages therefore alternate between the pseudo-channels and
 then step through the bank groups.
@@ -236,20 +236,20 @@ the selected half had at least one enabled byte and did not compare equal.
 Ordering and outcomes
 ---------------------
 
-===================================== ==========================================================================
-Requests that meet on                 Outcome
-===================================== ==========================================================================
-one sector                            Applied in arrival order. Each response carries the sector value left by the atomic before it. The DRAM ends with the value after the last.
-one row, other sectors                Order is free. Each sector's outcome is as if the atomics ran alone.
-one bank, other rows                  Order is free.
-full queue (256 atomics)              ``req_ready`` stays low until an entry is free. No request is lost.
-full batch table (64 open batches)    Intake waits. ``req_ready`` falls once the request FIFO is full.
-full in-flight table (32 sectors)     Issue waits. Queued atomics keep their order per sector.
-response link stalled                 Responses wait in the response FIFO and the old-value memory (64 sectors), then issue waits. No response is lost or reordered.
-AHB access during a rate change       Accepted, with more wait states while the core clock switches.
-AHB access while the core is in reset ERROR response, nothing changes.
+============================================== ==========================================================================
+Requests that meet on                          Outcome
+============================================== ==========================================================================
+one sector                                     Applied in arrival order. Each response carries the sector value left by the atomic before it. The DRAM ends with the value after the last.
+one row, other sectors                         Order is free. Each sector's outcome is as if the atomics ran alone.
+one bank, other rows                           Order is free.
+full queue (256 atomics)                       ``req_ready`` stays low until an entry is free. No request is lost.
+full batch table (64 open batches)             Intake waits. ``req_ready`` falls once the request FIFO is full.
+full in-flight table (32 sectors)              Issue waits. Queued atomics keep their order per sector.
+response link stalled                          Responses wait in the response FIFO and the old-value memory (64 sectors), then issue waits. No response is lost or reordered.
+AHB access during a rate change                Accepted, with more wait states while the core clock switches.
+AHB access while the core is in reset          ERROR response, nothing changes.
 link transfer while either domain is in reset  Not possible. ``req_ready`` and ``rsp_valid`` are low.
-===================================== ==========================================================================
+============================================== ==========================================================================
 
 Responses leave in completion order, which is arrival order only per sector.
 The testbench matches responses to requests by tag, so tags of outstanding
@@ -286,9 +286,9 @@ domain. Power-on means both resets asserted together.
 ================================ ==============================================================================================
 Event                            What you see
 ================================ ==============================================================================================
-``fabric_rst_n`` asserted        ``req_ready``, ``rsp_valid`` and ``ahb_hresp`` low and ``ahb_hreadyout`` high at once. Both asynchronous FIFOs are emptied. Queued atomics in the core continue. Their responses wait in the old-value memory, and issue stops when it is full. They leave once the fabric side is out of reset.
+``fabric_rst_n`` asserted        ``req_ready``, ``rsp_valid`` and ``ahb_hresp`` low and ``ahb_hreadyout`` high at once. Both asynchronous FIFOs are emptied, so requests still in the request FIFO are dropped without a response and responses in the response FIFO are lost. Atomics already taken by the core continue. Their responses wait in the old-value memory, and issue stops when it is full. They leave once the fabric side is out of reset.
 ``core_rst_n`` asserted          ``req_ready`` and ``rsp_valid`` low at once. Queued and in-flight atomics are dropped, and both FIFOs are emptied. AHB transfers get ERROR. The current rate, the mux select, ``dfi_frequency``, the DRAM power state and a rate change already started are kept. DFI outputs go idle (no command).
-``core_rst_n`` released          The controller completes a rate change already started, exits self-refresh if needed, precharges all banks, and then accepts traffic.
+``core_rst_n`` released          The controller completes a rate change already started, exits self-refresh if needed, waits tRFC, precharges all banks, writes mode register 2 with the current rate's latencies, waits tMRD, and then accepts traffic.
 both asserted (power-on)         Everything resets. High rate is selected.
 after power-on                   The controller waits for ``dfi_init_complete``, raises CKE, waits tXS, writes mode register 2 in both pseudo-channels, waits tMRD and precharges all banks. ``STATUS.READY`` then rises and ``req_ready`` may rise.
 ================================ ==============================================================================================
@@ -296,6 +296,8 @@ after power-on                   The controller waits for ``dfi_init_complete``,
 No port accepts a transfer while the logic behind it is in reset, and a
 transfer may be offered in the first cycle after a reset ends. Atomics dropped
 by a core reset may have been applied to DRAM or not, and get no response.
+A sector with an atomic in flight at a core reset is left undefined, because
+its write burst may have been cut off.
 
 Rate change
 -----------
@@ -331,7 +333,7 @@ Offset    Name             Type Description
 0x008     STATUS           RO   Bit 0 current rate. Bit 1 BUSY, a rate change is in progress. Bit 2 IDLE, no atomic queued or in flight. Bit 3 READY, traffic allowed. Bit 4 pseudo-channel 0 in self-refresh. Bit 5 pseudo-channel 1 in self-refresh
 0x00C     LEVEL            RO   Bits 8:0 queued atomics. Bits 21:16 in-flight sectors
 0x010     AGE_LIMIT        RW   Bits 9:0, core cycles a row may serve hits while another row of its bank waits. Reset 128
-0x014     WRITE_GROUP      RW   Bits 4:0, writes gathered per pseudo-channel under load. Reset 12
+0x014     WRITE_GROUP      RW   Bits 4:0, writes gathered per pseudo-channel under load. Reset 14. 0 acts as 1
 0x018     COMPLETED        RO   Atomics completed since reset, wraps
 0x01C     ACTIVATES        RO   ACT commands since reset, wraps
 0x020     SWITCH           RW   Bits 7:0 STABLE, core cycles of the new clock before ``dfi_init_start`` falls. Reset 16
@@ -347,7 +349,10 @@ Offset    Name             Type Description
 
 A write to ``CONTROL.RATE`` during a rate change is kept, and acted on when
 the change ends. A write to the timing set of the current rate takes effect
-at once, so program it only while ``STATUS.IDLE`` is set.
+at once, so program it only while ``STATUS.IDLE`` is set. RL and WL of the
+current rate must not be changed, because the DRAM takes them only from the
+mode register write of a rate change or of a reset release. Program them in
+the other set and change rate.
 
 Timing sets, with reset values at high and low rate:
 
