@@ -1,0 +1,253 @@
+// Register bridge to the core domain
+
+module amo_register_bridge (
+    input  logic        fabric_clock,
+    input  logic        fabric_reset_n,
+    input  logic        core_clock,
+    input  logic        core_reset_n,
+    input  logic        test_mode,
+    input  logic        request_valid,
+    input  logic        request_write,
+    input  logic [11:0] request_address,
+    input  logic [31:0] request_write_data,
+    output logic        request_done,
+    output logic        request_error,
+    output logic [31:0] request_read_data,
+    output logic        core_in_reset,
+    output logic        register_valid,
+    output logic        register_write,
+    output logic [11:0] register_address,
+    output logic [31:0] register_write_data,
+    input  logic        register_done,
+    input  logic [31:0] register_read_data,
+    input  logic        register_error
+);
+
+    // After a fabric reset the fabric half aborts and waits until the core half
+    // is idle and has seen the abort, so that the acknowledge of an access
+    // started before the reset never completes a new one. A core reset ends any
+    // transfer with an error, and the core half then waits for the request to
+    // fall before it takes another.
+    typedef enum logic [2:0] {
+        FABRIC_ABORT   = 3'd0,
+        FABRIC_DRAIN   = 3'd1,
+        FABRIC_IDLE    = 3'd2,
+        FABRIC_REQUEST = 3'd3,
+        FABRIC_RELEASE = 3'd4
+    } fabric_state_t;
+
+    typedef enum logic [1:0] {
+        CORE_RESET       = 2'd0,
+        CORE_IDLE        = 2'd1,
+        CORE_ACCESS      = 2'd2,
+        CORE_ACKNOWLEDGE = 2'd3
+    } core_state_t;
+
+    logic          fabric_local_reset_n;
+    logic          core_local_reset_n;
+    fabric_state_t fabric_state;
+    core_state_t   core_state;
+    logic          fabric_settled_n;
+    logic          core_settled_n;
+    logic          abort_at_core_n;
+    logic          core_settled_at_fabric_n;
+    logic          core_reset_at_fabric_n;
+    logic          request_at_core;
+    logic          acknowledge_at_fabric;
+    logic          fabric_recovered;
+    logic          fabric_request;
+    logic          core_recovered;
+    logic          core_acknowledge;
+    logic          abort_seen;
+    logic          abort_seen_at_fabric;
+    logic          held_write;
+    logic [11:0]   held_address;
+    logic [31:0]   held_write_data;
+    logic [31:0]   result_data;
+    logic          result_error;
+
+    // Synchronize each reset in its own half
+    amo_reset_sync fabric_reset_sync (
+        .clock       (fabric_clock),
+        .reset_in_n  (fabric_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (fabric_local_reset_n)
+    );
+
+    amo_reset_sync core_reset_sync (
+        .clock       (core_clock),
+        .reset_in_n  (core_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (core_local_reset_n)
+    );
+
+    // Carry each reset across as a reset, asserted at once and released once
+    // its half has recovered. Each level is a single flop ANDed with the local
+    // reset, so it cannot glitch.
+    assign fabric_settled_n = fabric_local_reset_n && fabric_recovered;
+    assign core_settled_n = core_local_reset_n && core_recovered;
+
+    amo_reset_sync abort_sync (
+        .clock       (core_clock),
+        .reset_in_n  (fabric_settled_n),
+        .test_mode   (test_mode),
+        .reset_out_n (abort_at_core_n)
+    );
+
+    amo_reset_sync core_settled_sync (
+        .clock       (fabric_clock),
+        .reset_in_n  (core_settled_n),
+        .test_mode   (test_mode),
+        .reset_out_n (core_settled_at_fabric_n)
+    );
+
+    amo_reset_sync core_in_reset_sync (
+        .clock       (fabric_clock),
+        .reset_in_n  (core_reset_n),
+        .test_mode   (test_mode),
+        .reset_out_n (core_reset_at_fabric_n)
+    );
+
+    assign core_in_reset = !core_reset_at_fabric_n;
+
+    // Carry the handshake levels across. These synchronizers have no reset,
+    // so that each half sees the other's true level as soon as its own reset
+    // ends.
+    amo_sync #(
+        .WIDTH (1)
+    ) request_sync (
+        .clock    (core_clock),
+        .reset_n  (1'b1),
+        .data_in  (fabric_request),
+        .data_out (request_at_core)
+    );
+
+    amo_sync #(
+        .WIDTH (2)
+    ) acknowledge_sync (
+        .clock    (fabric_clock),
+        .reset_n  (1'b1),
+        .data_in  ({core_acknowledge, abort_seen}),
+        .data_out ({acknowledge_at_fabric, abort_seen_at_fabric})
+    );
+
+    // Fabric half
+    always_ff @(posedge fabric_clock) begin
+        if (!fabric_local_reset_n) begin
+            fabric_state <= FABRIC_ABORT;
+            fabric_recovered <= 1'b0;
+            fabric_request <= 1'b0;
+            request_done <= 1'b0;
+        end else begin
+            request_done <= 1'b0;
+            case (fabric_state)
+                FABRIC_ABORT: begin
+                    if (abort_seen_at_fabric) begin
+                        fabric_state <= FABRIC_DRAIN;
+                        fabric_recovered <= 1'b1;
+                    end
+                end
+                FABRIC_DRAIN: begin
+                    if (!abort_seen_at_fabric) begin
+                        fabric_state <= FABRIC_IDLE;
+                    end
+                end
+                FABRIC_IDLE: begin
+                    if (request_valid && core_in_reset) begin
+                        fabric_state <= FABRIC_RELEASE;
+                        request_done <= 1'b1;
+                    end else if (request_valid && core_settled_at_fabric_n && !acknowledge_at_fabric) begin
+                        fabric_state <= FABRIC_REQUEST;
+                        fabric_request <= 1'b1;
+                    end
+                end
+                FABRIC_REQUEST: begin
+                    if (core_in_reset || !core_settled_at_fabric_n || acknowledge_at_fabric) begin
+                        fabric_state <= FABRIC_RELEASE;
+                        fabric_request <= 1'b0;
+                        request_done <= 1'b1;
+                    end
+                end
+                default: begin
+                    if (!acknowledge_at_fabric) begin
+                        fabric_state <= FABRIC_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Hold the transfer while it crosses, and take the result once acknowledged
+    always_ff @(posedge fabric_clock) begin
+        if (fabric_state == FABRIC_IDLE && request_valid && !core_in_reset && core_settled_at_fabric_n && !acknowledge_at_fabric) begin
+            held_write <= request_write;
+            held_address <= request_address;
+            held_write_data <= request_write_data;
+        end
+        if (fabric_state == FABRIC_IDLE && request_valid && core_in_reset) begin
+            request_error <= 1'b1;
+        end else if (fabric_state == FABRIC_REQUEST && (core_in_reset || !core_settled_at_fabric_n)) begin
+            request_error <= 1'b1;
+        end else if (fabric_state == FABRIC_REQUEST && acknowledge_at_fabric) begin
+            request_error <= result_error;
+            request_read_data <= result_data;
+        end
+    end
+
+    // Core half
+    always_ff @(posedge core_clock) begin
+        if (!core_local_reset_n) begin
+            core_state <= CORE_RESET;
+            core_recovered <= 1'b0;
+            core_acknowledge <= 1'b0;
+            register_valid <= 1'b0;
+            abort_seen <= 1'b0;
+        end else begin
+            abort_seen <= !abort_at_core_n && (core_state == CORE_IDLE);
+            case (core_state)
+                CORE_RESET: begin
+                    if (!request_at_core) begin
+                        core_state <= CORE_IDLE;
+                        core_recovered <= 1'b1;
+                    end
+                end
+                CORE_IDLE: begin
+                    if (request_at_core && abort_at_core_n) begin
+                        core_state <= CORE_ACCESS;
+                        register_valid <= 1'b1;
+                    end
+                end
+                CORE_ACCESS: begin
+                    if (register_done && request_at_core && abort_at_core_n) begin
+                        core_state <= CORE_ACKNOWLEDGE;
+                        core_acknowledge <= 1'b1;
+                        register_valid <= 1'b0;
+                    end else if (register_done) begin
+                        core_state <= CORE_IDLE;
+                        register_valid <= 1'b0;
+                    end
+                end
+                default: begin
+                    if (!request_at_core || !abort_at_core_n) begin
+                        core_state <= CORE_IDLE;
+                        core_acknowledge <= 1'b0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Copy the held transfer when the access starts, and keep its result
+    always_ff @(posedge core_clock) begin
+        if (core_state == CORE_IDLE && request_at_core && abort_at_core_n) begin
+            register_write <= held_write;
+            register_address <= held_address;
+            register_write_data <= held_write_data;
+        end
+        if (core_state == CORE_ACCESS && register_done) begin
+            result_data <= register_read_data;
+            result_error <= register_error;
+        end
+    end
+
+endmodule
