@@ -1,0 +1,248 @@
+Matutum-AMO verification
+========================
+
+The top-level testbench ``matutum_amo_tb`` drives ``matutum_amo`` only through
+its ports and checks every transaction against a reference model. It is written
+from *Matutum-AMO interface* and *Matutum-AMO specification*, not from the RTL.
+
+============================= ===============================================================
+Module                        Role
+============================= ===============================================================
+``matutum_amo_tb``            Clocks, resets, the runs, link and port checks, end-of-run checks
+``amo_reference``             Memory image, operations, status bits and per-sector order
+``amo_reference_pkg``         Address map, operations, register offsets and timing sets
+``amo_dfi_model``             HBM3 pseudo-channel pair and PHY behind DFI, with timing checks
+``amo_request_driver``        Request link, valid held until the transfer
+``amo_response_monitor``      Response link, ``rsp_ready`` pattern and hold rule
+``amo_ahb_master``            AHB-Lite transfers and the slave's response rules
+============================= ===============================================================
+
+Running the bench
+-----------------
+
+The bench builds with Verilator (``--binary --timing``, timescale 1 ns/1 ps)
+and runs once per test, chosen with ``+test=NAME``. ``+period_ns`` sets the
+period of ``phy_clk_high`` (1.25 by default). The other clocks run at their
+stated periods in every run: ``phy_clk_low`` 1.667 ns, ``fabric_clk`` 1.0 ns
+and ``scan_clk`` 10 ns, with ``test_mode`` and ``scan_enable`` at 0. Add
+``+trace`` to print every request, response, AHB transfer and DRAM command.
+
+A run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every
+failed check prints a line with ``BENCH ERROR``, and a run stops early after 40
+of them (``+error_limit=N`` changes that). A watchdog fails any run that is still going after 40 us of simulated
+time.
+
+Runs
+----
+
+Every run starts with power-on (both resets asserted together for 40 ns) and
+waits for ``STATUS.READY``. Except where a run tests the reset values, it then
+programs ``WRITE_GROUP`` to 14 as the specification asks. It ends by waiting
+for every response and for ``STATUS.IDLE``, and then compares the DRAM with the
+reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - Run
+     - Drives
+     - Checks
+     - Review cases
+   * - ``workload``
+     - The reference workload of the specification, 3,000 atomics at high
+       rate, request valid every fabric cycle, response link always ready
+     - Prints ``FIGURE intake_cycles_per_atomic``. Gives the power activity.
+     - R2, R5, R7, S1
+   * - ``workload_low``
+     - The same at low rate, after a change through ``CONTROL.RATE``
+     - Prints ``FIGURE intake_cycles_per_atomic_low``
+     - R2, R7, S1, S5
+   * - ``hot_sector``
+     - A to S, B to T, A2 to S in rounds. 32 back-to-back atomics to S. Three
+       exchanges to S with a gap of 0 to 47 fabric cycles after the first, so
+       that the later ones meet the in-flight entry around its write. S mixed
+       with its row, a conflicting row of its bank and the other
+       pseudo-channel, with the response link stalled at random.
+     - Old values and status by tag, per-sector order, final DRAM contents
+     - R1, R6, R7, F11, S2
+   * - ``hot_row``
+     - 64 atomics on one row queued under ``CONTROL.HOLD``, then released, then
+       a stream of 300 on the row
+     - The reads of the row before its first write leave exactly two core
+       cycles apart, at least eight of them
+     - R4
+   * - ``row_conflict``
+     - A lone hit on an open row while a row of the same bank waits, twelve
+       times with different gaps. Then ``AGE_LIMIT`` at 40 and 96 atomics on
+       row 300 queued ahead of one on row 301 of the same bank.
+     - Every write goes to the row its read used (DFI model). Row 300 takes no
+       read later than 48 cycles after its first while row 301 waits, and row
+       301 opens before row 300 is done.
+     - R3, R5
+   * - ``alu_ops``
+     - Every register, then all 16 opcodes under eight byte-enable patterns,
+       compare-and-swap on both halves with matching and failing lanes and
+       with byte enables outside the half, then random operations
+     - Reset values, writable fields, ERROR for every other size, unaligned
+       and unmapped addresses with nothing changed, writes to read-only
+       registers without effect. Old values and status bits.
+     - None
+   * - ``rate_change``
+     - A change to low rate and one back, each with 300 atomics on one row of
+       every bank offered and the response link stalled. Chained atomics at low rate. A field test of the
+       high-rate timing set while the low rate runs.
+     - Handshake order, MRS of the new latencies, data at the new RL and WL,
+       requests taken while the PHY changes frequency, old values
+     - R7, R9, S5
+   * - ``reset_core``
+     - At low rate, a core reset alone in mid-traffic. Then a core reset just
+       after ``dfi_init_start`` rises in a change to high rate, and one after
+       ``dfi_init_complete`` has fallen in a change to low rate. Each reset
+       asserts 300 ps before a fabric edge with the request FIFO full, and a
+       register write and a request are offered in the first cycle after
+       release.
+     - The rate is kept and a started change completes (DFI model clock
+       check), no response for a dropped atomic, PREA, REFAB and MRS before
+       the first ACT, write bursts still WL after their command, DRAM contents
+     - R8, R10, R11, F3, F4, S3 (protocol only), S4
+   * - ``reset_fabric``
+     - A fabric reset alone in mid-traffic, then one with the response link
+       stalled, each timed and followed up as in ``reset_core``
+     - Ports idle at once, at most ten atomics unanswered per reset, every
+       other atomic answered once and correctly, DRAM contents
+     - R8, R11, F5, S3 (protocol only)
+   * - ``full``
+     - Under ``CONTROL.HOLD``, 64 open batches and a 65th row, then 256
+       queued atomics. Issue released with the response link stalled.
+     - ``req_ready`` stays low, ``LEVEL`` shows 64 and 256, no more than 32
+       sectors in flight, issue stops while the old-value SRAM is full,
+       nothing lost after the release
+     - F6
+   * - ``latency``
+     - Eight isolated atomics, then three chains of 16 atomics to one sector
+       queued under ``CONTROL.HOLD``
+     - Write command at most 9 core cycles after the read burst. A chain makes
+       one read and one write, its write leaves at most 9 + 2(N − 1) cycles
+       after the burst, and its responses come at one atomic every two core
+       cycles.
+     - R7, F11
+
+The specification's review cases R12 and R13 are checked by the flow's own
+reports, not by the bench.
+
+Reference model
+---------------
+
+``amo_reference`` applies each atomic when the request link takes it, so it
+knows the value that each response must return. It checks the old value and
+status of every response by tag, the arrival order of the responses of each
+sector, and that no response is unexpected or repeated. At the end of a run
+every atomic must be answered and every sector that any atomic touched must
+hold the reference value in the DFI model's memory.
+
+A reset leaves some outcomes open, and the model accepts exactly those that
+the specification allows:
+
+- After a core reset no outstanding atomic may be answered, and every sector
+  touched since the last comparison may hold the result of any prefix of its
+  atomics, because a write whose atomics were already answered can still be
+  lost.
+- After a fabric reset an outstanding atomic may be answered, and must then be
+  correct, or lost. A sector may hold the result of any prefix of its atomics
+  that includes every answered one. At most ten atomics may go unanswered for
+  one reset, which covers the two four-entry FIFOs and their port registers.
+- The first atomic that reaches such a sector after the reset settles it. Its
+  old value must be one of the allowed prefix results, and the sector is
+  followed exactly from there on.
+
+Sectors with no new atomic are settled from the DRAM once the block is idle.
+
+DFI model
+---------
+
+``amo_dfi_model`` samples the command words in the middle of each core cycle,
+on the PLL clock that the PHY runs at, and drives read data and
+``dfi_init_complete`` at the same point. Memory is sparse. A sector that no
+write has reached holds a fixed function of its address, and read data outside
+a burst is noise. Every DFI output must change on an edge of that clock only,
+which shows a core clock that did not follow the PHY. During a frequency change
+either PLL clock is allowed.
+
+Timings are checked in core cycles with the reset values of the timing set of
+the current rate. The end of a write burst is the end of the cycle WL after its
+command.
+
+============================ =====================================================================
+Rule                         Check
+============================ =====================================================================
+ACT                          Bank closed, tRP after its PRE, tRC after its ACT, tRRD after any ACT,
+                             at most four in tFAW
+PRE, PREA                    PRE only to an open bank, tRAS after ACT, tWR after the end of the
+                             last write burst, no read of the open row still waiting for its write
+RD, WR                       Bank open, tRCD after ACT, tCCD_L in the bank group (tCCD_S of one
+                             cycle holds by construction), RD tWTR after the end of a write burst,
+                             WR tRTW after a RD
+Write to the read row        Every WR matches an earlier RD of the same sector in the row that is
+                             open, and every read is written back by the end of the run
+Data                         Read burst exactly RL after RD, write data exactly WL after WR and
+                             never without one, no read and write burst in one cycle
+Mode register 2              RL and WL come only from MRS to mode register 2 and must be those of
+                             the current rate. No RD or WR before the first MRS, after a frequency
+                             change or after a core reset until it is rewritten.
+REFAB                        All banks closed and tRP passed. Nothing for tRFC after it.
+                             REFAB at least every tREFI + tREFI/8 cycles (3,510 at high rate,
+                             2,632 at low rate), counted from the last REFAB, or from tXS after
+                             self-refresh exit.
+Self-refresh                 SRE with CKE falling in the same cycle, all banks closed, tRP passed.
+                             No command while CKE is low, and nothing for tXS after CKE rises.
+MRS                          All banks closed, nothing for tMRD after it
+Core reset                   No command and no CKE change in a cycle that starts in reset. Before
+                             the first ACT after the reset, PREA, REFAB and MRS to mode register 2.
+============================ =====================================================================
+
+The PHY raises ``dfi_init_complete`` 16 cycles after power-on. In a frequency
+change it drops ``dfi_init_complete`` four cycles after ``dfi_init_start``
+rises, and from then on runs on the new clock. It raises ``dfi_init_complete``
+eight cycles of the new clock after ``dfi_init_start`` falls. The model checks
+the order of *Matutum-AMO interface*, Rate change:
+
+- ``dfi_frequency`` changes only with both pseudo-channels in self-refresh and
+  never while ``dfi_init_start`` is high, and matches the PHY's rate whenever
+  CKE is high.
+- ``dfi_init_start`` rises only after SRE in both pseudo-channels and tCKSRE.
+- ``dfi_init_start`` falls only after ``dfi_init_complete`` has fallen, and no
+  less than 16 cycles of the new clock (``SWITCH.STABLE``) after it.
+- CKE rises only once ``dfi_init_complete`` is high again.
+
+Port checks
+-----------
+
+These checks run in every run:
+
+- ``pass_out`` equals ``pass_in`` of the previous fabric cycle, through both
+  resets.
+- Fabric-side outputs change only on a ``fabric_clk`` edge or when a reset
+  asserts, which also shows that ``req_ready`` does not follow ``req_valid``.
+- ``req_ready`` and ``rsp_valid`` fall at once when either reset asserts and
+  stay low during it. ``ahb_hreadyout`` is high and ``ahb_hresp`` low at once
+  when ``fabric_rst_n`` asserts.
+- ``req_ready`` stays low after power-on until mode register 2 is written.
+- A response held with ``rsp_ready`` low keeps its valid, data, tag and status.
+- The AHB slave gives the two-cycle ERROR response, and with no transfer in its
+  data phase ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+- A register write offered in the first cycle after a reset either gets OKAY
+  and takes effect or gets ERROR and changes nothing.
+
+Not covered
+-----------
+
+- The reset race of review case S3 needs delays between a reset synchronizer
+  and the pointer flops. A zero-delay simulation clears them on one edge, so
+  the bench checks only the protocol (no replay, no phantom entry) and the
+  crossing check of sign-off covers the rest.
+- The bench does not override ``LANES``, so the four-lane ALU (F9) is not run.
+- No run changes RL or WL of the current rate (F10).
+- The long-run intake rate with refresh (F2) is not measured beyond the
+  reference workload.
+- Scan shift is not exercised, and ``scan_out`` is not checked.

@@ -1,0 +1,1573 @@
+// Matutum-AMO testbench
+
+module matutum_amo_tb;
+  import amo_reference_pkg::*;
+
+  localparam realtime LOW_PERIOD = 1.667;
+  localparam realtime FABRIC_PERIOD = 1.0;
+
+  // Clocks and resets
+  realtime high_period = 1.25;
+  realtime core_period = 1.25;
+  realtime fabric_edge = -1.0;
+  realtime reset_fall = -1.0;
+  logic phy_clk_high = 1'b0;
+  logic phy_clk_low = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_enable = 1'b0;
+  logic [15:0] scan_in = 16'd0;
+  logic [15:0] scan_out;
+
+  // Request and response links
+  logic req_valid;
+  logic req_ready;
+  logic [63:0] req_header;
+  logic [255:0] req_operand;
+  logic [31:0] req_byte_enable;
+  logic rsp_valid;
+  logic rsp_ready;
+  logic [255:0] rsp_data;
+  logic [15:0] rsp_tag;
+  logic [1:0] rsp_status;
+
+  // Configuration port
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // DFI
+  logic [39:0] dfi_pc0_row;
+  logic [31:0] dfi_pc0_col;
+  logic dfi_pc0_cke;
+  logic [255:0] dfi_pc0_wrdata;
+  logic dfi_pc0_wrdata_en;
+  logic [31:0] dfi_pc0_wrdata_mask;
+  logic [255:0] dfi_pc0_rddata;
+  logic dfi_pc0_rddata_valid;
+  logic [39:0] dfi_pc1_row;
+  logic [31:0] dfi_pc1_col;
+  logic dfi_pc1_cke;
+  logic [255:0] dfi_pc1_wrdata;
+  logic dfi_pc1_wrdata_en;
+  logic [31:0] dfi_pc1_wrdata_mask;
+  logic [255:0] dfi_pc1_rddata;
+  logic dfi_pc1_rddata_valid;
+  logic dfi_init_start;
+  logic dfi_init_complete;
+  logic [4:0] dfi_frequency;
+
+  // Pass-through
+  logic [287:0] pass_in = '0;
+  logic [287:0] pass_out;
+
+  // Observations of the links
+  int accepted_count;
+  logic [63:0] accepted_header;
+  logic [255:0] accepted_operand;
+  logic [31:0] accepted_byte_enable;
+  realtime accepted_time;
+  int response_count;
+  logic [255:0] response_data;
+  logic [15:0] response_tag;
+  logic [1:0] response_status;
+  realtime response_time;
+
+  int errors = 0;
+  string test_name;
+  logic [15:0] next_tag = 16'd0;
+  int seen_accepts = 0;
+  int seen_responses = 0;
+  bit recording = 1'b0;
+  realtime accept_times[$];
+  realtime answer_times[logic [15:0]];
+  int answered_at_core_reset = 0;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  matutum_amo dut (
+    .phy_clk_high(phy_clk_high),
+    .phy_clk_low(phy_clk_low),
+    .fabric_clk(fabric_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .test_mode(test_mode),
+    .scan_enable(scan_enable),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_header(req_header),
+    .req_operand(req_operand),
+    .req_byte_enable(req_byte_enable),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_data(rsp_data),
+    .rsp_tag(rsp_tag),
+    .rsp_status(rsp_status),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .dfi_pc0_row(dfi_pc0_row),
+    .dfi_pc0_col(dfi_pc0_col),
+    .dfi_pc0_cke(dfi_pc0_cke),
+    .dfi_pc0_wrdata(dfi_pc0_wrdata),
+    .dfi_pc0_wrdata_en(dfi_pc0_wrdata_en),
+    .dfi_pc0_wrdata_mask(dfi_pc0_wrdata_mask),
+    .dfi_pc0_rddata(dfi_pc0_rddata),
+    .dfi_pc0_rddata_valid(dfi_pc0_rddata_valid),
+    .dfi_pc1_row(dfi_pc1_row),
+    .dfi_pc1_col(dfi_pc1_col),
+    .dfi_pc1_cke(dfi_pc1_cke),
+    .dfi_pc1_wrdata(dfi_pc1_wrdata),
+    .dfi_pc1_wrdata_en(dfi_pc1_wrdata_en),
+    .dfi_pc1_wrdata_mask(dfi_pc1_wrdata_mask),
+    .dfi_pc1_rddata(dfi_pc1_rddata),
+    .dfi_pc1_rddata_valid(dfi_pc1_rddata_valid),
+    .dfi_init_start(dfi_init_start),
+    .dfi_init_complete(dfi_init_complete),
+    .dfi_frequency(dfi_frequency),
+    .pass_in(pass_in),
+    .pass_out(pass_out)
+  );
+
+  amo_dfi_model dfi (
+    .phy_clk_high(phy_clk_high),
+    .phy_clk_low(phy_clk_low),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .dfi_pc0_row(dfi_pc0_row),
+    .dfi_pc0_col(dfi_pc0_col),
+    .dfi_pc0_cke(dfi_pc0_cke),
+    .dfi_pc0_wrdata(dfi_pc0_wrdata),
+    .dfi_pc0_wrdata_en(dfi_pc0_wrdata_en),
+    .dfi_pc0_wrdata_mask(dfi_pc0_wrdata_mask),
+    .dfi_pc0_rddata(dfi_pc0_rddata),
+    .dfi_pc0_rddata_valid(dfi_pc0_rddata_valid),
+    .dfi_pc1_row(dfi_pc1_row),
+    .dfi_pc1_col(dfi_pc1_col),
+    .dfi_pc1_cke(dfi_pc1_cke),
+    .dfi_pc1_wrdata(dfi_pc1_wrdata),
+    .dfi_pc1_wrdata_en(dfi_pc1_wrdata_en),
+    .dfi_pc1_wrdata_mask(dfi_pc1_wrdata_mask),
+    .dfi_pc1_rddata(dfi_pc1_rddata),
+    .dfi_pc1_rddata_valid(dfi_pc1_rddata_valid),
+    .dfi_init_start(dfi_init_start),
+    .dfi_init_complete(dfi_init_complete),
+    .dfi_frequency(dfi_frequency)
+  );
+
+  amo_reference reference ();
+
+  amo_request_driver requests (
+    .clock(fabric_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .req_ready(req_ready),
+    .req_valid(req_valid),
+    .req_header(req_header),
+    .req_operand(req_operand),
+    .req_byte_enable(req_byte_enable),
+    .accepted_count(accepted_count),
+    .accepted_header(accepted_header),
+    .accepted_operand(accepted_operand),
+    .accepted_byte_enable(accepted_byte_enable),
+    .accepted_time(accepted_time)
+  );
+
+  amo_response_monitor responses (
+    .clock(fabric_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .rsp_valid(rsp_valid),
+    .rsp_data(rsp_data),
+    .rsp_tag(rsp_tag),
+    .rsp_status(rsp_status),
+    .rsp_ready(rsp_ready),
+    .response_count(response_count),
+    .response_data(response_data),
+    .response_tag(response_tag),
+    .response_status(response_status),
+    .response_time(response_time)
+  );
+
+  amo_ahb_master ahb (
+    .clock(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("[%0t] BENCH ERROR %s: %s", $time, test_name, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + dfi.errors + reference.errors + responses.errors + ahb.errors;
+  endfunction
+
+  // Clock generators, offset so that no two edges meet
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      high_period = text.atoreal();
+    end
+    core_period = high_period;
+    #0.1;
+    forever begin
+      phy_clk_high = 1'b1;
+      #(high_period / 2.0);
+      phy_clk_high = 1'b0;
+      #(high_period / 2.0);
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      phy_clk_low = 1'b1;
+      #0.834;
+      phy_clk_low = 1'b0;
+      #0.833;
+    end
+  end
+
+  initial begin
+    #0.23;
+    forever begin
+      fabric_clk = 1'b1;
+      fabric_edge = $realtime;
+      #(FABRIC_PERIOD / 2.0);
+      fabric_clk = 1'b0;
+      #(FABRIC_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #0.5;
+    forever begin
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  // Feed the reference model from the links
+  always @(accepted_count) begin
+    if (accepted_count == seen_accepts + 1) begin
+      seen_accepts = accepted_count;
+      if (dfi.trace) begin
+        $display("[%0t] trace request tag %04h sector %07h opcode %0d half %0d enables %08h operand %064h", $time,
+                 accepted_header[63:48], accepted_header[29:5], accepted_header[35:32], accepted_header[4],
+                 accepted_byte_enable, accepted_operand);
+      end
+      reference.accept(accepted_header, accepted_operand, accepted_byte_enable);
+      if (recording) begin
+        accept_times.push_back(accepted_time);
+      end
+    end
+  end
+
+  always @(response_count) begin
+    if (response_count == seen_responses + 1) begin
+      seen_responses = response_count;
+      if (dfi.trace) begin
+        $display("[%0t] trace response tag %04h status %02b data %064h", $time, response_tag, response_status, response_data);
+      end
+      reference.respond(response_tag, response_data, response_status);
+      answer_times[response_tag] = response_time;
+    end
+  end
+
+  // Pass-through is the input one fabric cycle late, whatever the resets do
+  initial begin
+    logic [287:0] previous;
+    bit primed;
+    primed = 1'b0;
+    previous = '0;
+    forever begin
+      @(posedge fabric_clk);
+      #0.1;
+      pass_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      #0.8;
+      if (primed && pass_out !== previous) begin
+        fail($sformatf("pass_out %072h, expected %072h", pass_out, previous));
+      end
+      previous = pass_in;
+      primed = 1'b1;
+    end
+  end
+
+  // Fabric-side outputs change only on a fabric_clk edge or when a reset asserts
+  initial begin
+    forever begin
+      @(req_ready or rsp_valid or rsp_data or rsp_tag or rsp_status or ahb_hreadyout or ahb_hresp or ahb_hrdata or pass_out);
+      if ($realtime > 2.0 && $realtime != fabric_edge && $realtime != reset_fall) begin
+        fail("fabric-side output changed off a fabric_clk edge");
+      end
+    end
+  end
+
+  // Link ports go idle at once when a reset asserts
+  always @(negedge fabric_rst_n or negedge core_rst_n) begin
+    reset_fall = $realtime;
+    #0.001;
+    if (req_ready || rsp_valid) begin
+      fail("req_ready or rsp_valid high just after a reset asserted");
+    end
+    if (!fabric_rst_n && (!ahb_hreadyout || ahb_hresp)) begin
+      fail("hreadyout low or hresp high just after fabric_rst_n asserted");
+    end
+  end
+
+  // Link ports stay idle during either reset and before initialization
+  initial begin
+    bit early_ready;
+    early_ready = 1'b0;
+    forever begin
+      @(posedge fabric_clk);
+      #0.9;
+      if (!core_rst_n || !fabric_rst_n) begin
+        if (req_ready || rsp_valid) begin
+          fail("req_ready or rsp_valid high during a reset");
+        end
+      end else if (dfi.powered && !(dfi.mr2_valid[0] && dfi.mr2_valid[1]) && req_ready && !early_ready) begin
+        fail("req_ready high before the DRAM was initialized");
+        early_ready = 1'b1;
+      end
+    end
+  end
+
+  // Stop early on a flood of errors
+  initial begin
+    int limit;
+    if (!$value$plusargs("error_limit=%d", limit)) begin
+      limit = 40;
+    end
+    forever begin
+      #500.0;
+      if (total_errors() > limit) begin
+        $display("[%0t] too many errors, stopping", $time);
+        finish();
+      end
+    end
+  end
+
+  task automatic finish();
+    int total;
+    total = total_errors();
+    $display("[%0t] %s: %0d atomics accepted, %0d answered, %0d dropped by resets, %0d errors", $time, test_name,
+             reference.accepted, reference.answered, reference.dropped, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Waits
+  task automatic fabric_cycles(input int count);
+    repeat (count) begin
+      @(posedge fabric_clk);
+    end
+    #0.1;
+  endtask
+
+  task automatic core_cycles(input int count);
+    #(real'(count) * core_period);
+    @(posedge fabric_clk);
+    #0.1;
+  endtask
+
+  // Register access
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    ahb.transfer(address, 1'b0, 3'b010, 32'd0, data, error);
+    if (error) begin
+      fail($sformatf("ERROR response reading register %03h", address));
+    end
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    ahb.transfer(address, 1'b1, 3'b010, data, unused, error);
+    if (error) begin
+      fail($sformatf("ERROR response writing register %03h", address));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, output bit busy_seen);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    busy_seen = 1'b0;
+    do begin
+      read_register(REG_STATUS, status);
+      busy_seen |= |(status & STATUS_BUSY);
+      polls++;
+    end while ((status & mask) !== value && polls < limit);
+    if ((status & mask) !== value) begin
+      fail($sformatf("STATUS %08h never reached %08h under mask %08h", status, value, mask));
+    end
+  endtask
+
+  // Stimulus
+  function automatic logic [255:0] random_operand();
+    logic [255:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      case ($urandom_range(3))
+        0: value[32 * lane +: 32] = $urandom_range(255);
+        1: value[32 * lane +: 32] = 32'hFFFF_FF00 | 32'($urandom_range(255));
+        default: value[32 * lane +: 32] = $urandom;
+      endcase
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] random_byte_enable();
+    case ($urandom_range(7))
+      0, 1: return 32'hFFFF_FFFF;
+      2: return 32'd0;
+      3: return 32'd1 << $urandom_range(31);
+      4: return 32'h0000_FFFF;
+      5: return 32'hFFFF_0000;
+      default: return $urandom;
+    endcase
+  endfunction
+
+  task automatic send(input logic [24:0] sector, input logic [3:0] opcode, input logic [255:0] operand,
+                      input logic [31:0] byte_enable, input logic half, input int gap);
+    requests.push(make_header(next_tag, opcode, sector, half, $urandom), operand, byte_enable, gap);
+    next_tag++;
+  endtask
+
+  task automatic send_random(input logic [24:0] sector, input int gap);
+    send(sector, 4'($urandom_range(9)), random_operand(), random_byte_enable(), 1'($urandom), gap);
+  endtask
+
+  // Wait for every answerable response
+  task automatic wait_responses(input realtime limit);
+    realtime start;
+    start = $realtime;
+    while ((reference.answerable_count() > 0 || requests.pending() > 0) && $realtime - start < limit) begin
+      @(posedge fabric_clk);
+    end
+    #0.1;
+    if (reference.answerable_count() > 0 || requests.pending() > 0) begin
+      fail($sformatf("%0d responses missing and %0d requests not taken after %0.0f ns", reference.answerable_count(),
+                     requests.pending(), limit));
+    end
+  endtask
+
+  // Wait for the block to drain, then for the last write bursts
+  task automatic wait_idle();
+    bit busy_seen;
+    wait_status(STATUS_BUSY | STATUS_IDLE | STATUS_SELF_REFRESH, STATUS_IDLE, 2000, busy_seen);
+    core_cycles(64);
+    if (dfi.pending_reads() != 0) begin
+      fail($sformatf("%0d sector reads never written back", dfi.pending_reads()));
+    end
+  endtask
+
+  // Settle the sectors that a reset left open
+  task automatic resolve_resets();
+    int count;
+    count = reference.doubtful_count();
+    while (reference.doubtful_count() > 0) begin
+      logic [24:0] sector;
+      sector = reference.first_doubtful();
+      reference.resolve(sector, dfi.peek(sector));
+    end
+    $display("[%0t] resolved %0d sectors after resets, %0d atomics got no response", $time, count, reference.dropped);
+  endtask
+
+  // DRAM contents equal the reference image
+  task automatic check_memory();
+    int mismatches;
+    mismatches = 0;
+    for (int index = 0; index < reference.touched_count(); index++) begin
+      logic [24:0] sector;
+      sector = reference.touched_sector(index);
+      if (reference.is_doubtful(sector)) begin
+        fail($sformatf("sector %07h still unresolved after a reset", sector));
+      end else if (dfi.peek(sector) !== reference.current(sector)) begin
+        mismatches++;
+        if (mismatches <= 8) begin
+          fail($sformatf("DRAM sector %07h holds %064h, expected %064h", sector, dfi.peek(sector), reference.current(sector)));
+        end
+      end
+    end
+    if (mismatches > 8) begin
+      fail($sformatf("%0d DRAM sectors differ from the reference", mismatches));
+    end
+    $display("[%0t] memory: %0d sectors compared, %0d differ", $time, reference.touched_count(), mismatches);
+    reference.confirm();
+  endtask
+
+  // Counters agree with what the links and the DRAM saw
+  task automatic check_counters(input bit exact_completed);
+    logic [31:0] data;
+    expect_register(REG_LEVEL, 32'd0, 32'h003F_01FF);
+    expect_register(REG_ACTIVATES, 32'(dfi.activates), 32'hFFFF_FFFF);
+    read_register(REG_COMPLETED, data);
+    if (exact_completed && data != 32'(reference.answered - answered_at_core_reset)) begin
+      fail($sformatf("COMPLETED reads %0d, %0d atomics were answered since reset", data,
+                     reference.answered - answered_at_core_reset));
+    end
+    $display("[%0t] counters: COMPLETED %0d, ACTIVATES %0d", $time, data, dfi.activates);
+  endtask
+
+  task automatic check_all_now(input bit exact_completed);
+    wait_responses(20000.0);
+    wait_idle();
+    resolve_resets();
+    if (reference.outstanding_count() != 0) begin
+      fail($sformatf("%0d atomics never answered", reference.outstanding_count()));
+    end
+    check_memory();
+    check_counters(exact_completed);
+  endtask
+
+  // Power-on, both resets together
+  task automatic power_on_now();
+    bit busy_seen;
+    $display("[%0t] %s: power-on", $time, test_name);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #40.0;
+    @(posedge fabric_clk);
+    #0.3;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    fabric_cycles(2);
+    wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 4000, busy_seen);
+    $display("[%0t] %s: ready", $time, test_name);
+  endtask
+
+  // Run the long common procedures in a process of their own, so that they are not copied into every caller
+  localparam int PROCEDURE_CHECK_ALL = 1;
+  localparam int PROCEDURE_POWER_ON = 2;
+  int procedure = 0;
+  bit procedure_exact = 1'b0;
+
+  initial begin
+    forever begin
+      wait (procedure != 0);
+      case (procedure)
+        PROCEDURE_CHECK_ALL: check_all_now(procedure_exact);
+        default: power_on_now();
+      endcase
+      procedure = 0;
+    end
+  end
+
+  task automatic check_all(input bit exact_completed);
+    procedure_exact = exact_completed;
+    procedure = PROCEDURE_CHECK_ALL;
+    wait (procedure == 0);
+  endtask
+
+  task automatic power_on();
+    procedure = PROCEDURE_POWER_ON;
+    wait (procedure == 0);
+  endtask
+
+  // Program the write group for traffic
+  task automatic configure();
+    write_register(REG_WRITE_GROUP, 32'd14);
+  endtask
+
+  // Change rate through CONTROL.RATE
+  task automatic change_rate(input logic rate);
+    logic [31:0] control;
+    int changes;
+    bit busy_seen;
+    changes = dfi.frequency_changes;
+    $display("[%0t] %s: rate change to %0s", $time, test_name, rate ? "low" : "high");
+    read_register(REG_CONTROL, control);
+    write_register(REG_CONTROL, {control[31:1], rate});
+    wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY | (rate ? STATUS_RATE : 32'd0), 8000, busy_seen);
+    if (dfi.frequency_changes != changes + 1 || dfi.rate != rate) begin
+      fail($sformatf("DFI model saw %0d frequency changes and runs at rate %0d", dfi.frequency_changes - changes, dfi.rate));
+    end
+    core_period = rate ? LOW_PERIOD : high_period;
+    $display("[%0t] %s: now at %0s rate", $time, test_name, rate ? "low" : "high");
+  endtask
+
+  // Set CONTROL.HOLD
+  task automatic hold_issue(input bit hold);
+    logic [31:0] control;
+    read_register(REG_CONTROL, control);
+    write_register(REG_CONTROL, {control[31:2], hold, control[0]});
+  endtask
+
+  task automatic wait_queued(input int count);
+    logic [31:0] level;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(REG_LEVEL, level);
+      polls++;
+    end while (level[8:0] != 9'(count) && polls < 300);
+    if (level[8:0] != 9'(count)) begin
+      fail($sformatf("LEVEL shows %0d queued atomics, expected %0d", level[8:0], count));
+    end
+  endtask
+
+  task automatic wait_accepted(input int count, input realtime limit);
+    realtime start;
+    start = $realtime;
+    while (accepted_count < count && $realtime - start < limit) begin
+      @(posedge fabric_clk);
+    end
+    #0.1;
+    if (accepted_count < count) begin
+      fail($sformatf("only %0d requests taken, waited for %0d", accepted_count, count));
+    end
+  endtask
+
+  // Random traffic over a set of rows
+  task automatic send_traffic(input int count, input logic [14:0] first_row, input int rows, input int gap_limit);
+    for (int number = 0; number < count; number++) begin
+      int pick;
+      pick = $urandom_range(31);
+      send_random(sector_index(pick[4], pick[3:0], first_row + 15'($urandom_range(rows - 1)), 5'($urandom)),
+                  $urandom_range(gap_limit));
+    end
+  endtask
+
+  // Reference workload
+  task automatic run_workload(input logic low_rate);
+    localparam int COUNT = 3000;
+    logic [14:0] active_row[32];
+    real cycles;
+    power_on();
+    configure();
+    if (low_rate) begin
+      change_rate(1'b1);
+    end
+
+    // One active row in every bank, one replaced after every 64 atomics
+    for (int index = 0; index < 32; index++) begin
+      active_row[index] = 15'($urandom);
+    end
+    for (int number = 0; number < COUNT; number++) begin
+      int pick;
+      if (number > 0 && number % 64 == 0) begin
+        logic [14:0] row;
+        pick = $urandom_range(31);
+        do begin
+          row = 15'($urandom);
+        end while (row == active_row[pick]);
+        active_row[pick] = row;
+      end
+      pick = $urandom_range(31);
+      send(sector_index(pick[4], pick[3:0], active_row[pick], 5'($urandom)), 4'($urandom_range(9)), random_operand(),
+           $urandom, 1'($urandom), 0);
+    end
+
+    // Measure over the steady window
+    accept_times.delete();
+    recording = 1'b1;
+    $display("[%0t] %s: %0d atomics offered every fabric cycle", $time, test_name, COUNT);
+    wait_accepted(COUNT, 200000.0);
+    recording = 1'b0;
+    check_all(1'b1);
+    if (accept_times.size() == COUNT) begin
+      cycles = (accept_times[COUNT - 1] - accept_times[255]) / core_period;
+      $display("FIGURE %s %0.3f", low_rate ? "intake_cycles_per_atomic_low" : "intake_cycles_per_atomic",
+               cycles / real'(COUNT - 256));
+    end else begin
+      fail($sformatf("%0d acceptances recorded, expected %0d", accept_times.size(), COUNT));
+    end
+  endtask
+
+  // One hot sector among others
+  task automatic run_hot_sector();
+    logic [24:0] hot;
+    logic [24:0] other;
+    logic [24:0] far;
+    power_on();
+    configure();
+    hot = sector_index(1'b0, 4'd5, 15'd77, 5'd3);
+    other = sector_index(1'b0, 4'd5, 15'd77, 5'd9);
+    far = sector_index(1'b1, 4'd2, 15'd500, 5'd17);
+
+    // A to S, B to T, A2 to S
+    $display("[%0t] %s: A to S, B to T, A2 to S", $time, test_name);
+    for (int round = 0; round < 16; round++) begin
+      send(hot, OP_ADD, random_operand(), 32'hFFFF_FFFF, 1'b0, 0);
+      send(other, OP_XOR, random_operand(), random_byte_enable(), 1'b0, 0);
+      send(hot, OP_SWAP, random_operand(), random_byte_enable(), 1'b0, 0);
+      if (round % 4 == 3) begin
+        send_random(far, 0);
+      end
+    end
+    wait_responses(20000.0);
+
+    // Back-to-back atomics to one sector
+    $display("[%0t] %s: back-to-back atomics to one sector", $time, test_name);
+    for (int round = 0; round < 32; round++) begin
+      send_random(hot, 0);
+    end
+    wait_responses(20000.0);
+
+    // Exchanges that straddle the write of the in-flight entry
+    $display("[%0t] %s: exchanges around the write of the in-flight entry", $time, test_name);
+    for (int gap = 0; gap < 48; gap++) begin
+      send(hot, OP_SWAP, random_operand(), 32'hFFFF_FFFF, 1'b0, 0);
+      send(hot, OP_SWAP, random_operand(), 32'hFFFF_FFFF, 1'b0, gap);
+      send(hot, OP_SWAP, random_operand(), 32'hFFFF_FFFF, 1'b0, 0);
+      if (gap % 3 == 0) begin
+        send(other, OP_SWAP, random_operand(), 32'hFFFF_FFFF, 1'b0, 0);
+        send(hot, OP_ADD, random_operand(), 32'hFFFF_FFFF, 1'b0, 0);
+      end
+      wait_responses(20000.0);
+    end
+
+    // Hot sector mixed with its row, a conflicting row and the other pseudo-channel
+    $display("[%0t] %s: hot sector in mixed traffic", $time, test_name);
+    for (int round = 0; round < 300; round++) begin
+      case ($urandom_range(5))
+        0, 1, 2: send_random(hot, $urandom_range(2));
+        3: send_random(sector_index(1'b0, 4'd5, 15'd77, 5'($urandom)), $urandom_range(2));
+        4: send_random(sector_index(1'b0, 4'd5, 15'd78, 5'($urandom_range(3))), $urandom_range(2));
+        default: send_random(sector_index(1'b1, 4'($urandom), 15'd500, 5'($urandom_range(3))), $urandom_range(2));
+      endcase
+    end
+    responses.ready_percent = 60;
+    check_all(1'b1);
+  endtask
+
+  // Many sectors of one row
+  task automatic run_hot_row();
+    logic [14:0] row;
+    int order[32];
+    longint previous;
+    int spaced;
+    bit write_seen;
+    power_on();
+    configure();
+    row = 15'd1234;
+    for (int index = 0; index < 32; index++) begin
+      order[index] = index;
+    end
+    order.shuffle();
+
+    // Queue every sector of the row, then let issue run
+    $display("[%0t] %s: 64 atomics queued on one row", $time, test_name);
+    hold_issue(1'b1);
+    for (int index = 0; index < 32; index++) begin
+      send_random(sector_index(1'b1, 4'd6, row, 5'(order[index])), 0);
+    end
+    for (int index = 0; index < 32; index++) begin
+      send_random(sector_index(1'b1, 4'd6, row, 5'($urandom)), 0);
+    end
+    wait_accepted(64, 10000.0);
+    wait_queued(64);
+    dfi.clear_log();
+    hold_issue(1'b0);
+    wait_responses(20000.0);
+
+    // Reads before the first write go out every two core cycles
+    spaced = 0;
+    previous = -1;
+    write_seen = 1'b0;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].channel == 1 && dfi.log[index].kind == dfi.LOG_WR) begin
+        write_seen = 1'b1;
+      end
+      if (!write_seen && dfi.log[index].channel == 1 && dfi.log[index].kind == dfi.LOG_RD) begin
+        if (previous >= 0 && dfi.log[index].cycle - previous != 2) begin
+          fail($sformatf("hot row read %0d cycles after the one before", dfi.log[index].cycle - previous));
+        end
+        previous = dfi.log[index].cycle;
+        spaced++;
+      end
+    end
+    if (spaced < 8) begin
+      fail($sformatf("only %0d reads before the first write of the hot row", spaced));
+    end
+    $display("[%0t] %s: %0d reads before the first write, two core cycles apart", $time, test_name, spaced);
+
+    // A stream over the row and its neighbour in the other pseudo-channel
+    $display("[%0t] %s: streaming one row", $time, test_name);
+    for (int index = 0; index < 300; index++) begin
+      send_random(sector_index(1'($urandom_range(3) == 0), 4'd6, row, 5'($urandom)), 0);
+    end
+    check_all(1'b1);
+  endtask
+
+  // Rows of one bank competing
+  task automatic run_row_conflict();
+    logic [31:0] age_limit;
+    longint first_read;
+    longint act_cycle;
+    int late_reads;
+    int reads_after;
+    power_on();
+    configure();
+
+    // A lone hit on the open row while another row of the bank waits
+    $display("[%0t] %s: lone hits with a waiting row", $time, test_name);
+    for (int round = 0; round < 12; round++) begin
+      logic channel;
+      logic [3:0] bank;
+      channel = 1'(round);
+      bank = 4'(round * 5);
+      send_random(sector_index(channel, bank, 15'd100 + 15'(round), 5'd1), 0);
+      wait_responses(20000.0);
+      send_random(sector_index(channel, bank, 15'd100 + 15'(round), 5'd5), 0);
+      send_random(sector_index(channel, bank, 15'd200 + 15'(round), 5'd5), round);
+      if (round % 3 == 0) begin
+        send_random(sector_index(channel, bank, 15'd100 + 15'(round), 5'd6), 2);
+      end
+      wait_responses(20000.0);
+    end
+
+    // A long batch runs into the age limit
+    $display("[%0t] %s: age limit", $time, test_name);
+    age_limit = 32'd40;
+    write_register(REG_AGE_LIMIT, age_limit);
+    hold_issue(1'b1);
+    for (int index = 0; index < 64; index++) begin
+      send_random(sector_index(1'b0, 4'd9, 15'd300, 5'(index)), 0);
+    end
+    send_random(sector_index(1'b0, 4'd9, 15'd301, 5'd0), 0);
+    for (int index = 0; index < 32; index++) begin
+      send_random(sector_index(1'b0, 4'd9, 15'd300, 5'(index)), 0);
+    end
+    wait_accepted(accepted_count + requests.pending(), 10000.0);
+    dfi.clear_log();
+    hold_issue(1'b0);
+    wait_responses(20000.0);
+
+    // Row 300 serves hits for at most the age limit once row 301 waits
+    first_read = -1;
+    act_cycle = -1;
+    late_reads = 0;
+    reads_after = 0;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].channel == 0 && dfi.log[index].bank == 4'd9) begin
+        if (dfi.log[index].kind == dfi.LOG_ACT && dfi.log[index].row == 15'd301 && act_cycle < 0) begin
+          act_cycle = dfi.log[index].cycle;
+        end
+        if (dfi.log[index].kind == dfi.LOG_RD && dfi.log[index].row == 15'd300) begin
+          if (first_read < 0) begin
+            first_read = dfi.log[index].cycle;
+          end
+          if (act_cycle < 0 && dfi.log[index].cycle > first_read + longint'(age_limit) + 8) begin
+            late_reads++;
+          end
+          if (act_cycle >= 0) begin
+            reads_after++;
+          end
+        end
+      end
+    end
+    if (act_cycle < 0) begin
+      fail("row 301 never opened");
+    end
+    if (late_reads > 0) begin
+      fail($sformatf("row 300 served %0d reads past the age limit while row 301 waited", late_reads));
+    end
+    if (reads_after == 0) begin
+      fail("row 300 finished before row 301 opened, so the age limit was not reached");
+    end
+    $display("[%0t] %s: row 301 opened %0d cycles after the first read of row 300, %0d reads of row 300 followed",
+             $time, test_name, act_cycle - first_read, reads_after);
+    write_register(REG_AGE_LIMIT, 32'd128);
+    check_all(1'b1);
+  endtask
+
+  // Registers after reset, their fields and the error responses
+  task automatic check_registers();
+    logic [11:0] mapped[];
+    logic [11:0] unmapped[];
+    logic [31:0] patterns[4];
+    logic [31:0] data;
+    logic error;
+    $display("[%0t] %s: register reset values", $time, test_name);
+    expect_register(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    expect_register(REG_CONTROL, 32'd0, 32'hFFFF_FFFF);
+    expect_register(REG_STATUS, STATUS_IDLE | STATUS_READY, 32'hFFFF_FFFF);
+    expect_register(REG_LEVEL, 32'd0, 32'hFFFF_FFFF);
+    expect_register(REG_AGE_LIMIT, 32'd128, 32'hFFFF_FFFF);
+    expect_register(REG_WRITE_GROUP, 32'd12, 32'hFFFF_FFFF);
+    expect_register(REG_COMPLETED, 32'd0, 32'hFFFF_FFFF);
+    expect_register(REG_ACTIVATES, 32'd0, 32'hFFFF_FFFF);
+    expect_register(REG_SWITCH, 32'd16, 32'hFFFF_FFFF);
+    for (int number = 0; number < 4; number++) begin
+      expect_register(REG_TIMING_HIGH + 12'(4 * number), timing_register(1'b0, number), 32'hFFFF_FFFF);
+      expect_register(REG_TIMING_LOW + 12'(4 * number), timing_register(1'b1, number), 32'hFFFF_FFFF);
+    end
+
+    // Writable fields, on registers that the current rate does not use
+    $display("[%0t] %s: register fields", $time, test_name);
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    mapped = '{REG_AGE_LIMIT, REG_WRITE_GROUP, REG_SWITCH, REG_TIMING_LOW, REG_TIMING_LOW + 12'h4, REG_TIMING_LOW + 12'h8,
+               REG_TIMING_LOW + 12'hC};
+    foreach (mapped[index]) begin
+      logic [31:0] original;
+      read_register(mapped[index], original);
+      foreach (patterns[number]) begin
+        write_register(mapped[index], patterns[number]);
+        expect_register(mapped[index], patterns[number] & register_mask(mapped[index]), 32'hFFFF_FFFF);
+      end
+      write_register(mapped[index], original);
+      expect_register(mapped[index], original, 32'hFFFF_FFFF);
+    end
+    for (int number = 0; number < 4; number++) begin
+      write_register(REG_TIMING_HIGH + 12'(4 * number), timing_register(1'b0, number));
+      expect_register(REG_TIMING_HIGH + 12'(4 * number), timing_register(1'b0, number), 32'hFFFF_FFFF);
+    end
+    write_register(REG_CONTROL, 32'hFFFF_FFFE);
+    expect_register(REG_CONTROL, 32'h0000_0002, 32'hFFFF_FFFF);
+    write_register(REG_CONTROL, 32'h0000_0000);
+    expect_register(REG_CONTROL, 32'h0000_0000, 32'hFFFF_FFFF);
+
+    // Writes to read-only registers change nothing
+    mapped = '{REG_ID, REG_STATUS, REG_LEVEL, REG_COMPLETED, REG_ACTIVATES};
+    foreach (mapped[index]) begin
+      logic [31:0] original;
+      logic [31:0] unused;
+      read_register(mapped[index], original);
+      ahb.transfer(mapped[index], 1'b1, 3'b010, ~original, unused, error);
+      expect_register(mapped[index], original, 32'hFFFF_FFFF);
+    end
+
+    // ERROR for other sizes, unaligned and unmapped addresses
+    $display("[%0t] %s: register error responses", $time, test_name);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb.transfer(REG_ID, 1'b0, 3'(size), 32'd0, data, error);
+        if (!error) begin
+          fail($sformatf("read with size %0d got OKAY", size));
+        end
+        ahb.transfer(REG_AGE_LIMIT, 1'b1, 3'(size), 32'd5, data, error);
+        if (!error) begin
+          fail($sformatf("write with size %0d got OKAY", size));
+        end
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb.transfer(REG_AGE_LIMIT + 12'(offset), 1'b1, 3'b010, 32'd7, data, error);
+      if (!error) begin
+        fail($sformatf("unaligned write to %03h got OKAY", REG_AGE_LIMIT + 12'(offset)));
+      end
+      ahb.transfer(REG_ID + 12'(offset), 1'b0, 3'b010, 32'd0, data, error);
+      if (!error) begin
+        fail($sformatf("unaligned read from %03h got OKAY", REG_ID + 12'(offset)));
+      end
+    end
+    expect_register(REG_AGE_LIMIT, 32'd128, 32'hFFFF_FFFF);
+    unmapped = '{12'h024, 12'h03C, 12'h050, 12'h05C, 12'h070, 12'h07C, 12'h080, 12'h400, 12'hFFC};
+    foreach (unmapped[index]) begin
+      ahb.transfer(unmapped[index], 1'b0, 3'b010, 32'd0, data, error);
+      if (!error) begin
+        fail($sformatf("read from unmapped %03h got OKAY", unmapped[index]));
+      end
+      ahb.transfer(unmapped[index], 1'b1, 3'b010, 32'hFFFF_FFFF, data, error);
+      if (!error) begin
+        fail($sformatf("write to unmapped %03h got OKAY", unmapped[index]));
+      end
+    end
+    expect_register(REG_CONTROL, 32'd0, 32'hFFFF_FFFF);
+  endtask
+
+  // Every operation under assorted byte enables
+  task automatic run_alu_ops();
+    logic [24:0] sectors[8];
+    logic [31:0] enables[8];
+    power_on();
+    check_registers();
+    configure();
+    for (int index = 0; index < 8; index++) begin
+      sectors[index] = sector_index(1'(index), 4'(index * 3), 15'd40 + 15'(index / 2), 5'(index * 7));
+    end
+    enables = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0001, 32'h8000_0000, 32'h0F0F_0F0F, 32'hFFFF_0000, 32'h0000_FFFF,
+                32'h1234_5678};
+
+    // Every opcode, including the unsupported ones
+    $display("[%0t] %s: every opcode", $time, test_name);
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      foreach (enables[index]) begin
+        send(sectors[$urandom_range(7)], 4'(opcode), random_operand(), enables[index], 1'($urandom), $urandom_range(1));
+      end
+      send(sectors[$urandom_range(7)], 4'(opcode), random_operand(), $urandom, 1'($urandom), 0);
+    end
+    wait_responses(20000.0);
+
+    // Compare-and-swap on both halves, lanes matching or not
+    $display("[%0t] %s: compare-and-swap", $time, test_name);
+    for (int round = 0; round < 48; round++) begin
+      logic [24:0] sector;
+      logic [255:0] value;
+      logic [255:0] operand;
+      logic half;
+      logic [3:0] matching;
+      logic [31:0] enable;
+      sector = sectors[round % 8];
+      half = 1'(round / 8);
+      matching = 4'(round * 7 + 3);
+      wait_accepted(accepted_count + requests.pending(), 10000.0);
+      value = reference.current(sector);
+      operand = random_operand();
+      for (int lane = 0; lane < 4; lane++) begin
+        if (matching[lane]) begin
+          operand[32 * lane +: 32] = value[32 * (lane + 4 * half) +: 32];
+        end
+      end
+      case (round % 6)
+        0: enable = 32'hFFFF_FFFF;
+        1: enable = half ? 32'h0000_FFFF : 32'hFFFF_0000;
+        2: enable = 32'h000F_000F << (4 * (round % 4));
+        3: enable = 32'h0101_0101;
+        4: enable = $urandom;
+        default: enable = 32'd0;
+      endcase
+      send(sector, OP_CAS, operand, enable, half, 0);
+      if (round % 5 == 0) begin
+        send(sector, OP_CAS, operand, enable, half, 0);
+      end
+    end
+    wait_responses(20000.0);
+
+    // Random operations on a few sectors
+    $display("[%0t] %s: mixed operations", $time, test_name);
+    for (int round = 0; round < 200; round++) begin
+      send(sectors[$urandom_range(7)], 4'($urandom_range(15)), random_operand(), random_byte_enable(), 1'($urandom),
+           $urandom_range(3));
+    end
+    responses.ready_percent = 70;
+    check_all(1'b1);
+  endtask
+
+  // Rate change with traffic queued and the response link stalled
+  task automatic change_under_load(input logic rate, input logic [14:0] first_row);
+    int starts;
+    int accepted_at_start;
+    int pending_at_start;
+
+    // One row a bank, so that the batch table never stops intake
+    send_traffic(300, first_row, 1, 1);
+    wait_accepted(accepted_count + 100, 20000.0);
+    responses.ready_percent = 0;
+    fabric_cycles(100);
+    starts = dfi.frequency_starts;
+    fork
+      change_rate(rate);
+      begin
+        wait (dfi.frequency_starts != starts);
+        accepted_at_start = accepted_count;
+        pending_at_start = requests.pending();
+        wait (dfi_init_complete == 1'b0);
+        wait (dfi_init_complete == 1'b1);
+        $display("[%0t] %s: %0d requests taken while the PHY changed frequency", $time, test_name,
+                 accepted_count - accepted_at_start);
+        if (pending_at_start > 0 && accepted_count == accepted_at_start) begin
+          fail("intake stopped during the rate change with the queue not full");
+        end
+      end
+    join
+    fabric_cycles(200);
+    responses.ready_percent = 60;
+    check_all(1'b1);
+  endtask
+
+  // Rate changes in each direction
+  task automatic run_rate_change();
+    power_on();
+    configure();
+
+    // High to low
+    $display("[%0t] %s: high to low under load", $time, test_name);
+    change_under_load(1'b1, 15'd600);
+
+    // High-rate timing set, not in use at low rate
+    for (int number = 0; number < 4; number++) begin
+      write_register(REG_TIMING_HIGH + 12'(4 * number), 32'hFFFF_FFFF);
+      expect_register(REG_TIMING_HIGH + 12'(4 * number), register_mask(REG_TIMING_HIGH + 12'(4 * number)), 32'hFFFF_FFFF);
+      write_register(REG_TIMING_HIGH + 12'(4 * number), timing_register(1'b0, number));
+      expect_register(REG_TIMING_HIGH + 12'(4 * number), timing_register(1'b0, number), 32'hFFFF_FFFF);
+    end
+
+    // Chained atomics at low rate
+    $display("[%0t] %s: chained atomics at low rate", $time, test_name);
+    for (int round = 0; round < 60; round++) begin
+      send_random(sector_index(1'(round % 3 == 0), 4'd7, 15'd640, 5'(round % 2)), 0);
+    end
+    check_all(1'b1);
+
+    // Low to high
+    $display("[%0t] %s: low to high under load", $time, test_name);
+    change_under_load(1'b0, 15'd700);
+  endtask
+
+  // Take the next reset with the request FIFO still full and a request offered
+  task automatic assert_reset(input bit core, input logic [14:0] next_row, input int next_count);
+    @(posedge fabric_clk);
+    #0.7;
+    if (core) begin
+      core_rst_n = 1'b0;
+      answered_at_core_reset = reference.answered;
+    end else begin
+      fabric_rst_n = 1'b0;
+    end
+    reference.reset_seen(core);
+    $display("[%0t] %s: %0s reset asserted with %0d atomics outstanding", $time, test_name, core ? "core" : "fabric",
+             reference.outstanding_count());
+
+    // Offer the next requests through the reset
+    requests.flush();
+    send_traffic(next_count, next_row, 4, 0);
+  endtask
+
+  // Release a reset with a register write in the first cycle
+  task automatic release_reset(input bit core, input logic [31:0] age_limit);
+    logic [31:0] unused;
+    logic error;
+    @(posedge fabric_clk);
+    #0.3;
+    if (core) begin
+      core_rst_n = 1'b1;
+    end else begin
+      fabric_rst_n = 1'b1;
+    end
+    ahb.transfer(REG_AGE_LIMIT, 1'b1, 3'b010, age_limit, unused, error);
+    $display("[%0t] %s: %0s reset released, first-cycle write got %0s", $time, test_name, core ? "core" : "fabric",
+             error ? "ERROR" : "OKAY");
+    if (!error) begin
+      expect_register(REG_AGE_LIMIT, age_limit, 32'hFFFF_FFFF);
+    end else begin
+      expect_register(REG_AGE_LIMIT, 32'd128, 32'hFFFF_FFFF);
+    end
+    write_register(REG_AGE_LIMIT, 32'd128);
+
+    // Registers return to their reset values with the core
+    if (core) begin
+      configure();
+    end
+  endtask
+
+  // Core reset alone
+  task automatic run_reset_core();
+    int starts;
+    int changes;
+    bit busy_seen;
+    power_on();
+    configure();
+    change_rate(1'b1);
+
+    // Mid-traffic at low rate
+    $display("[%0t] %s: core reset in mid-traffic at low rate", $time, test_name);
+    responses.ready_percent = 70;
+    send_traffic(400, 15'h1000, 8, 0);
+    wait_accepted(accepted_count + 150, 20000.0);
+    starts = dfi.frequency_starts;
+    assert_reset(1'b1, 15'h2000, 60);
+    #40.0;
+    release_reset(1'b1, 32'd77);
+    wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY | STATUS_RATE, 4000, busy_seen);
+    check_all(1'b1);
+    if (dfi.frequency_starts != starts || dfi.rate != 1'b1) begin
+      fail("the core reset changed the rate");
+    end
+
+    // During a change to high rate, before the PHY answers
+    $display("[%0t] %s: core reset while dfi_init_start is high", $time, test_name);
+    changes = dfi.frequency_changes;
+    send_traffic(200, 15'h3000, 8, 1);
+    wait_accepted(accepted_count + 60, 20000.0);
+    write_register(REG_CONTROL, 32'd0);
+    wait (dfi_init_start == 1'b1);
+    assert_reset(1'b1, 15'h4000, 40);
+    #20.0;
+    release_reset(1'b1, 32'd66);
+    wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 8000, busy_seen);
+    core_period = high_period;
+    if (dfi.frequency_changes != changes + 1 || dfi.rate != 1'b0) begin
+      fail("the rate change under way at the core reset did not complete to high rate");
+    end
+    check_all(1'b1);
+
+    // During a change to low rate, after dfi_init_complete fell
+    $display("[%0t] %s: core reset while the core clock switches", $time, test_name);
+    changes = dfi.frequency_changes;
+    send_traffic(200, 15'h5000, 8, 1);
+    wait_accepted(accepted_count + 60, 20000.0);
+    write_register(REG_CONTROL, 32'd1);
+    wait (dfi_init_start == 1'b1 && dfi_init_complete == 1'b0);
+    #3.0;
+    assert_reset(1'b1, 15'h6000, 40);
+    #20.0;
+    release_reset(1'b1, 32'd55);
+    wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY | STATUS_RATE, 8000, busy_seen);
+    core_period = LOW_PERIOD;
+    if (dfi.frequency_changes != changes + 1 || dfi.rate != 1'b1) begin
+      fail("the rate change under way at the core reset did not complete to low rate");
+    end
+    check_all(1'b1);
+    core_cycles(2000);
+    if (dfi.frequency_changes != changes + 1 || dfi.rate != 1'b1) begin
+      fail("another rate change followed the core reset");
+    end
+  endtask
+
+  // Only what sat in the two FIFOs and their port registers may be lost
+  task automatic check_losses(input int earlier);
+    if (reference.dropped - earlier > 10) begin
+      fail($sformatf("%0d atomics got no response after one fabric reset", reference.dropped - earlier));
+    end
+  endtask
+
+  // Fabric reset alone
+  task automatic run_reset_fabric();
+    logic [31:0] completed;
+    int dropped;
+    power_on();
+    configure();
+
+    // Mid-traffic
+    $display("[%0t] %s: fabric reset in mid-traffic", $time, test_name);
+    responses.ready_percent = 70;
+    send_traffic(400, 15'h1000, 8, 0);
+    wait_accepted(accepted_count + 150, 20000.0);
+    assert_reset(1'b0, 15'h2000, 60);
+    #20.0;
+    release_reset(1'b0, 32'd99);
+    check_all(1'b0);
+    check_losses(0);
+
+    // With responses waiting in the old-value memory
+    dropped = reference.dropped;
+    $display("[%0t] %s: fabric reset with the response link stalled", $time, test_name);
+    send_traffic(200, 15'h3000, 8, 0);
+    wait_accepted(accepted_count + 100, 20000.0);
+    responses.ready_percent = 0;
+    fabric_cycles(300);
+    assert_reset(1'b0, 15'h4000, 40);
+    responses.ready_percent = 100;
+    #20.0;
+    release_reset(1'b0, 32'd88);
+    check_all(1'b0);
+    check_losses(dropped);
+    read_register(REG_COMPLETED, completed);
+    if (completed > 32'(reference.accepted) || completed < 32'(reference.answered)) begin
+      fail($sformatf("COMPLETED reads %0d with %0d accepted and %0d answered", completed, reference.accepted,
+                     reference.answered));
+    end
+  endtask
+
+  // Full queue, batch table, in-flight table and old-value memory
+  task automatic run_full();
+    logic [31:0] level;
+    logic [31:0] later;
+    logic [31:0] completed;
+    logic [31:0] completed_later;
+    int most_in_flight;
+    power_on();
+    configure();
+
+    // Batch table: 64 open batches, then a 65th row
+    $display("[%0t] %s: 64 batches", $time, test_name);
+    hold_issue(1'b1);
+    for (int index = 0; index < 64; index++) begin
+      send_random(sector_index(1'(index), 4'(index / 2), 15'd800 + 15'(index / 32), 5'($urandom)), 0);
+    end
+    for (int index = 0; index < 8; index++) begin
+      send_random(sector_index(1'b0, 4'd0, 15'd900, 5'(index)), 0);
+    end
+    wait_accepted(64, 10000.0);
+    fabric_cycles(200);
+    if (req_ready) begin
+      fail("req_ready high with the batch table full and the request FIFO filled");
+    end
+    wait_queued(64);
+    hold_issue(1'b0);
+    check_all(1'b1);
+
+    // Queue: 256 atomics
+    $display("[%0t] %s: 256 queued atomics", $time, test_name);
+    hold_issue(1'b1);
+    send_traffic(300, 15'd1000, 2, 0);
+    fabric_cycles(1200);
+    if (req_ready) begin
+      fail("req_ready high with 256 atomics queued");
+    end
+    wait_queued(256);
+
+    // Release issue with the response link stalled
+    $display("[%0t] %s: issue with the response link stalled", $time, test_name);
+    responses.ready_percent = 0;
+    hold_issue(1'b0);
+    most_in_flight = 0;
+    for (int poll = 0; poll < 40; poll++) begin
+      read_register(REG_LEVEL, level);
+      if (int'(level[21:16]) > most_in_flight) begin
+        most_in_flight = int'(level[21:16]);
+      end
+    end
+    if (most_in_flight > 32) begin
+      fail($sformatf("LEVEL shows %0d sectors in flight", most_in_flight));
+    end
+    read_register(REG_LEVEL, level);
+    read_register(REG_COMPLETED, completed);
+    fabric_cycles(400);
+    read_register(REG_LEVEL, later);
+    read_register(REG_COMPLETED, completed_later);
+    if (level[8:0] != later[8:0] || completed != completed_later) begin
+      fail($sformatf("issue went on with the response link stalled: LEVEL %08h to %08h, COMPLETED %0d to %0d", level, later,
+                     completed, completed_later));
+    end
+    if (reference.answered != seen_responses || response_count != seen_responses) begin
+      fail("responses counted twice");
+    end
+    $display("[%0t] %s: stalled with LEVEL %08h, COMPLETED %0d, at most %0d in flight", $time, test_name, level, completed,
+             most_in_flight);
+    responses.ready_percent = 80;
+    check_all(1'b1);
+  endtask
+
+  // The two fixed latencies
+  task automatic run_latency();
+    localparam int CHAIN = 16;
+    logic [24:0] sector;
+    int read_count;
+    int write_count;
+    int delay;
+    realtime first_answer;
+    realtime last_answer;
+    logic [15:0] first_tag;
+    power_on();
+    configure();
+
+    // Read burst to write command with no other traffic
+    $display("[%0t] %s: isolated atomics", $time, test_name);
+    for (int round = 0; round < 8; round++) begin
+      sector = sector_index(1'(round), 4'(round * 3 + 1), 15'd2000 + 15'(round), 5'(round * 5));
+      dfi.clear_log();
+      send_random(sector, 0);
+      wait_responses(20000.0);
+      wait_idle();
+      write_count = 0;
+      foreach (dfi.log[index]) begin
+        if (dfi.log[index].kind == dfi.LOG_WR && dfi.log[index].sector == sector) begin
+          write_count++;
+          if (dfi.log[index].delay > 9 || dfi.log[index].delay < 0) begin
+            fail($sformatf("write of sector %07h left %0d cycles after its read burst", sector, dfi.log[index].delay));
+          end
+          $display("[%0t] %s: sector %07h written %0d cycles after its read burst", $time, test_name, sector,
+                   dfi.log[index].delay);
+        end
+      end
+      if (write_count != 1) begin
+        fail($sformatf("sector %07h written %0d times", sector, write_count));
+      end
+    end
+
+    // Chained atomics take the forwarded result
+    for (int round = 0; round < 3; round++) begin
+      $display("[%0t] %s: %0d chained atomics", $time, test_name, CHAIN);
+      sector = sector_index(1'(round), 4'd11, 15'd2100, 5'(round + 20));
+      hold_issue(1'b1);
+      first_tag = next_tag;
+      for (int index = 0; index < CHAIN; index++) begin
+        send(sector, round == 2 ? OP_CAS : 4'($urandom_range(8)), random_operand(), random_byte_enable(), 1'($urandom), 0);
+      end
+      wait_accepted(accepted_count + requests.pending(), 10000.0);
+      wait_queued(CHAIN);
+      dfi.clear_log();
+      hold_issue(1'b0);
+      wait_responses(20000.0);
+      wait_idle();
+      read_count = 0;
+      write_count = 0;
+      delay = 0;
+      foreach (dfi.log[index]) begin
+        if (dfi.log[index].sector == sector && dfi.log[index].kind == dfi.LOG_RD) begin
+          read_count++;
+        end
+        if (dfi.log[index].sector == sector && dfi.log[index].kind == dfi.LOG_WR) begin
+          write_count++;
+          delay = dfi.log[index].delay;
+        end
+      end
+      if (read_count != 1 || write_count != 1) begin
+        fail($sformatf("chain of %0d made %0d reads and %0d writes", CHAIN, read_count, write_count));
+      end
+      if (delay > 9 + 2 * (CHAIN - 1)) begin
+        fail($sformatf("chain of %0d written %0d cycles after its read burst", CHAIN, delay));
+      end
+      first_answer = answer_times[first_tag];
+      last_answer = answer_times[first_tag + 16'(CHAIN - 1)];
+      if (last_answer - first_answer > real'(2 * (CHAIN - 1)) * core_period + 6.0) begin
+        fail($sformatf("chain of %0d answered over %0.1f ns, slower than one atomic every two core cycles", CHAIN,
+                       last_answer - first_answer));
+      end
+      $display("[%0t] %s: chain written %0d cycles after its read burst, answered over %0.1f ns", $time, test_name, delay,
+               last_answer - first_answer);
+    end
+    check_all(1'b1);
+  endtask
+
+  // Watchdog
+  initial begin
+    realtime limit;
+    limit = 40000.0;
+    #(limit);
+    fail($sformatf("watchdog expired at %0.0f ns", limit));
+    finish();
+  end
+
+  // Run selection
+  event start;
+
+  initial begin
+    $timeformat(-9, 2, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("[%0t] test %s", $time, test_name);
+    #0.05;
+    if (!(test_name inside {"workload", "workload_low", "hot_sector", "hot_row", "row_conflict", "alu_ops", "rate_change",
+                            "reset_core", "reset_fabric", "full", "latency"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish();
+    end
+    ->start;
+  end
+
+  // Give each run its own process, because one process holding them all makes a C++ function too large to compile quickly
+  initial begin
+    @(start);
+    if (test_name == "workload") begin
+      run_workload(1'b0);
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "workload_low") begin
+      run_workload(1'b1);
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "hot_sector") begin
+      run_hot_sector();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "hot_row") begin
+      run_hot_row();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "row_conflict") begin
+      run_row_conflict();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "alu_ops") begin
+      run_alu_ops();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "rate_change") begin
+      run_rate_change();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "reset_fabric") begin
+      run_reset_fabric();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "full") begin
+      run_full();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "latency") begin
+      run_latency();
+      finish();
+    end
+  end
+
+endmodule
