@@ -1,0 +1,434 @@
+// Row batch table
+
+module amo_batch_table (
+    input  logic clock,
+    input  logic reset_n,
+    input  logic odd,
+
+    // Intake lookup, odd cycles
+    input  logic [19:0] lookup_key,
+    output logic        lookup_hit,
+    output logic [5:0]  lookup_index,
+    output logic [5:0]  free_index,
+    output logic        space,
+
+    // Intake insert, even cycles
+    input  logic        insert_valid,
+    input  logic        insert_hit,
+    input  logic [5:0]  insert_index,
+    input  logic [5:0]  insert_free,
+    input  logic [19:0] insert_key,
+    input  logic [7:0]  insert_entry,
+    input  logic [4:0]  insert_column,
+    input  logic        insert_row_open,
+    output logic        link_write,
+    output logic [7:0]  link_address,
+    output logic [12:0] link_data,
+
+    // Column pick
+    input  logic        pick_launch,
+    input  logic        pick_hold,
+    input  logic [31:0] bank_hit_ready,
+    input  logic [1:0]  pick_channel,
+    output logic        pick_fire,
+    output logic [7:0]  pick_entry,
+    output logic [24:0] pick_sector,
+    output logic        link_read,
+    output logic [7:0]  link_read_address,
+    input  logic [12:0] link_read_data,
+    output logic [1:0]  pick_demand,
+    output logic [1:0]  pick_pending_channel,
+    output logic [31:0] pick_pending_bank,
+
+    // Row arbiter request per pseudo-channel
+    input  logic [31:0]      bank_row_ready,
+    output logic [1:0]       row_request,
+    output logic [1:0][3:0]  row_bank,
+    output logic [1:0][14:0] row_row,
+    output logic [1:0][5:0]  row_batch,
+
+    // Row commands
+    input  logic [1:0]      activate,
+    input  logic [1:0][5:0] activate_batch,
+    input  logic [1:0]      precharge,
+    input  logic [1:0][3:0] precharge_bank,
+    input  logic [1:0]      precharge_all,
+
+    // Bank summaries
+    output logic [31:0] bank_waiting,
+    output logic [31:0] bank_has_hit
+);
+
+    localparam int BATCHES = 64;
+
+    logic [BATCHES-1:0]       valid;
+    logic [BATCHES-1:0]       open;
+    logic [BATCHES-1:0]       next_valid;
+    logic [BATCHES-1:0][19:0] key;
+    logic [BATCHES-1:0][7:0]  head;
+    logic [BATCHES-1:0][4:0]  head_column;
+    logic [BATCHES-1:0][7:0]  next;
+    logic [BATCHES-1:0][4:0]  next_column;
+    logic [BATCHES-1:0][7:0]  tail;
+
+    // Age order, older_upper[i][j] for i < j is set when batch i is older
+    logic [BATCHES-1:0][BATCHES-1:0] older_upper;
+    logic [BATCHES-1:0][BATCHES-1:0] older;
+
+    for (genvar i = 0; i < BATCHES; i++) begin : age_row
+        for (genvar j = 0; j < BATCHES; j++) begin : age_column
+            if (i == j) begin : self
+                assign older[i][j] = 1'b1;
+            end else if (i < j) begin : upper
+                assign older[i][j] = older_upper[i][j];
+            end else begin : lower
+                assign older[i][j] = !older_upper[j][i];
+            end
+        end
+    end
+
+    // Bank of each batch, one-hot from two predecoded halves
+    logic [BATCHES-1:0][4:0]  batch_bank;
+    logic [BATCHES-1:0]       batch_channel;
+    logic [BATCHES-1:0][31:0] bank_onehot;
+    logic [BATCHES-1:0]       batch_hit_ready;
+    logic [BATCHES-1:0]       batch_row_ready;
+
+    always_comb begin
+        for (int i = 0; i < BATCHES; i++) begin
+            batch_bank[i] = key[i][19:15];
+            batch_channel[i] = key[i][19];
+            for (int b = 0; b < 32; b++) begin
+                bank_onehot[i][b] = batch_bank[i][4:2] == b[4:2] && batch_bank[i][1:0] == b[1:0];
+            end
+            batch_hit_ready[i] = |(bank_onehot[i] & bank_hit_ready);
+            batch_row_ready[i] = |(bank_onehot[i] & bank_row_ready);
+        end
+    end
+
+    // Intake lookup
+    logic [BATCHES-1:0] key_match;
+    logic [5:0]         match_index;
+    logic               match_any;
+    logic [5:0]         lowest_free;
+    logic [6:0]         free_count;
+
+    always_comb begin
+        match_index = '0;
+        lowest_free = '0;
+        free_count = '0;
+        for (int i = 0; i < BATCHES; i++) begin
+            key_match[i] = valid[i] && key[i] == lookup_key;
+        end
+        for (int i = 0; i < BATCHES; i++) begin
+            match_index = match_index | (key_match[i] ? i[5:0] : 6'd0);
+        end
+        for (int i = BATCHES - 1; i >= 0; i--) begin
+            if (!valid[i]) begin
+                lowest_free = i[5:0];
+            end
+        end
+        for (int i = 0; i < BATCHES; i++) begin
+            free_count = free_count + {6'd0, !valid[i]};
+        end
+    end
+
+    assign match_any = |key_match;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            lookup_hit <= 1'b0;
+            lookup_index <= '0;
+            free_index <= '0;
+            space <= 1'b0;
+        end else begin
+            if (odd) begin
+                lookup_hit <= match_any;
+                lookup_index <= match_index;
+                free_index <= lowest_free;
+            end
+            space <= free_count >= 7'd3;
+        end
+    end
+
+    // Append when the matched batch survived the issue in between
+    logic               insert_append;
+    logic               insert_open;
+    logic               insert_direct;
+    logic [BATCHES-1:0] insert_free_onehot;
+    logic [BATCHES-1:0] insert_index_onehot;
+
+    always_comb begin
+        for (int i = 0; i < BATCHES; i++) begin
+            insert_index_onehot[i] = insert_index == i[5:0];
+        end
+    end
+
+    assign insert_append = insert_valid && insert_hit && |(valid & insert_index_onehot);
+    assign insert_open = insert_valid && !insert_append;
+    assign insert_direct = insert_append && !(|(next_valid & insert_index_onehot));
+
+    always_comb begin
+        for (int i = 0; i < BATCHES; i++) begin
+            insert_free_onehot[i] = insert_open && insert_free == i[5:0];
+        end
+    end
+
+    always_comb begin
+        link_address = '0;
+        for (int i = 0; i < BATCHES; i++) begin
+            link_address = link_address | (insert_index_onehot[i] ? tail[i] : 8'd0);
+        end
+    end
+
+    assign link_write = insert_append && !insert_direct;
+    assign link_data = {insert_column, insert_entry};
+
+    // Column pick, stage A in even cycles
+    logic [BATCHES-1:0] hit_candidate;
+    logic [BATCHES-1:0] hit_offer;
+    logic [BATCHES-1:0] hit_winner;
+    logic [BATCHES-1:0] pick_onehot;
+    logic               pick_pending;
+
+    always_comb begin
+        for (int i = 0; i < BATCHES; i++) begin
+            hit_candidate[i] = valid[i] && open[i] && batch_hit_ready[i];
+            hit_offer[i] = hit_candidate[i] && pick_channel[batch_channel[i]];
+        end
+        for (int i = 0; i < BATCHES; i++) begin
+            hit_winner[i] = hit_offer[i] && &(~hit_offer | older[i]);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            pick_pending <= 1'b0;
+            pick_onehot <= '0;
+            pick_demand <= '0;
+        end else begin
+            if (!odd && !pick_pending && pick_launch) begin
+                pick_pending <= |hit_offer;
+                pick_onehot <= hit_winner;
+            end else if (pick_fire) begin
+                pick_pending <= 1'b0;
+            end
+            pick_demand[0] <= |(hit_candidate & ~batch_channel);
+            pick_demand[1] <= |(hit_candidate & batch_channel);
+        end
+    end
+
+    always_comb begin
+        pick_pending_bank = '0;
+        for (int i = 0; i < BATCHES; i++) begin
+            pick_pending_bank = pick_pending_bank | (pick_onehot[i] ? bank_onehot[i] : 32'd0);
+        end
+        if (!pick_pending) begin
+            pick_pending_bank = '0;
+        end
+        pick_pending_channel[0] = |pick_pending_bank[15:0];
+        pick_pending_channel[1] = |pick_pending_bank[31:16];
+    end
+
+    // Column pick, stage B in odd cycles
+    logic [19:0] picked_key;
+    logic [4:0]  picked_column;
+    logic [7:0]  picked_next;
+    logic [7:0]  picked_tail;
+    logic        picked_next_valid;
+
+    always_comb begin
+        pick_entry = '0;
+        picked_key = '0;
+        picked_column = '0;
+        picked_next = '0;
+        picked_tail = '0;
+        for (int i = 0; i < BATCHES; i++) begin
+            pick_entry = pick_entry | (pick_onehot[i] ? head[i] : 8'd0);
+            picked_key = picked_key | (pick_onehot[i] ? key[i] : 20'd0);
+            picked_column = picked_column | (pick_onehot[i] ? head_column[i] : 5'd0);
+            picked_next = picked_next | (pick_onehot[i] ? next[i] : 8'd0);
+            picked_tail = picked_tail | (pick_onehot[i] ? tail[i] : 8'd0);
+        end
+        picked_next_valid = |(pick_onehot & next_valid);
+    end
+
+    assign pick_fire = odd && pick_pending && !pick_hold;
+    assign pick_sector = {picked_key[14:0], picked_key[18:15], picked_key[19], picked_column};
+    assign link_read = pick_fire && picked_next_valid && picked_next != picked_tail;
+    assign link_read_address = picked_next;
+
+    // Link data returns one cycle after the read
+    logic [BATCHES-1:0] link_target;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            link_target <= '0;
+        end else begin
+            link_target <= link_read ? pick_onehot : '0;
+        end
+    end
+
+    // Row arbiter, oldest waiting batch per pseudo-channel. Both channels
+    // share one age comparison, since a batch competes only within its own.
+    logic [BATCHES-1:0] row_candidate;
+    logic [BATCHES-1:0] row_winner;
+
+    always_comb begin
+        for (int i = 0; i < BATCHES; i++) begin
+            row_candidate[i] = valid[i] && !open[i] && batch_row_ready[i];
+        end
+        for (int i = 0; i < BATCHES; i++) begin
+            row_winner[i] = row_candidate[i] && &(~row_candidate | older[i] | (batch_channel ^ {BATCHES{batch_channel[i]}}));
+        end
+    end
+
+    logic [1:0][19:0] row_key;
+    logic [1:0][5:0]  row_index;
+
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            row_key[p] = '0;
+            row_index[p] = '0;
+            for (int i = 0; i < BATCHES; i++) begin
+                row_key[p] = row_key[p] | ((row_winner[i] && batch_channel[i] == p[0]) ? key[i] : 20'd0);
+                row_index[p] = row_index[p] | ((row_winner[i] && batch_channel[i] == p[0]) ? i[5:0] : 6'd0);
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            row_request <= '0;
+        end else begin
+            row_request[0] <= !odd && |(row_candidate & ~batch_channel);
+            row_request[1] <= !odd && |(row_candidate & batch_channel);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!odd) begin
+            for (int p = 0; p < 2; p++) begin
+                row_bank[p] <= row_key[p][18:15];
+                row_row[p] <= row_key[p][14:0];
+                row_batch[p] <= row_index[p];
+            end
+        end
+    end
+
+    // Bank summaries
+    logic [BATCHES-1:0]       batch_waiting;
+    logic [BATCHES-1:0]       batch_hit;
+    logic [31:0][BATCHES-1:0] in_bank;
+
+    assign batch_waiting = valid & ~open;
+    assign batch_hit = valid & open;
+
+    always_comb begin
+        for (int b = 0; b < 32; b++) begin
+            for (int i = 0; i < BATCHES; i++) begin
+                in_bank[b][i] = bank_onehot[i][b];
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            bank_waiting <= '0;
+            bank_has_hit <= '0;
+        end else begin
+            for (int b = 0; b < 32; b++) begin
+                bank_waiting[b] <= |(in_bank[b] & batch_waiting);
+                bank_has_hit[b] <= |(in_bank[b] & batch_hit);
+            end
+        end
+    end
+
+    // Banks and batches touched by row commands this cycle
+    logic [31:0]        bank_closing;
+    logic [BATCHES-1:0] batch_opening;
+
+    always_comb begin
+        for (int b = 0; b < 32; b++) begin
+            bank_closing[b] = precharge_all[b / 16] || (precharge[b / 16] && precharge_bank[b / 16] == b[3:0]);
+        end
+        for (int i = 0; i < BATCHES; i++) begin
+            batch_opening[i] = (activate[0] && activate_batch[0] == i[5:0]) || (activate[1] && activate_batch[1] == i[5:0]);
+        end
+    end
+
+    // Batch state
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            valid <= '0;
+            open <= '0;
+            next_valid <= '0;
+        end else begin
+            for (int i = 0; i < BATCHES; i++) begin
+                // Open a batch, or append to one
+                if (insert_free_onehot[i]) begin
+                    valid[i] <= 1'b1;
+                    open[i] <= insert_row_open;
+                    next_valid[i] <= 1'b0;
+                end else if (insert_direct && insert_index_onehot[i]) begin
+                    next_valid[i] <= 1'b1;
+                end
+
+                // Take the head at stage B
+                if (pick_fire && pick_onehot[i]) begin
+                    valid[i] <= next_valid[i];
+                    next_valid[i] <= next_valid[i] && next[i] != tail[i];
+                end
+
+                // Row commands
+                if (batch_opening[i]) begin
+                    open[i] <= 1'b1;
+                end
+                if (|(bank_onehot[i] & bank_closing)) begin
+                    open[i] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int i = 0; i < BATCHES; i++) begin
+            if (insert_free_onehot[i]) begin
+                key[i] <= insert_key;
+                head[i] <= insert_entry;
+                head_column[i] <= insert_column;
+                tail[i] <= insert_entry;
+            end else if (insert_append && insert_index_onehot[i]) begin
+                tail[i] <= insert_entry;
+                if (insert_direct) begin
+                    next[i] <= insert_entry;
+                    next_column[i] <= insert_column;
+                end
+            end
+
+            if (pick_fire && pick_onehot[i]) begin
+                head[i] <= next[i];
+                head_column[i] <= next_column[i];
+            end
+
+            if (link_target[i]) begin
+                next[i] <= link_read_data[7:0];
+                next_column[i] <= link_read_data[12:8];
+            end
+        end
+    end
+
+    // Age order, a new batch is the youngest
+    always_ff @(posedge clock) begin
+        for (int i = 0; i < BATCHES; i++) begin
+            for (int j = i + 1; j < BATCHES; j++) begin
+                if (insert_free_onehot[j]) begin
+                    older_upper[i][j] <= 1'b1;
+                end else if (insert_free_onehot[i]) begin
+                    older_upper[i][j] <= 1'b0;
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,222 @@
+// DRAM command bus of one pseudo-channel
+
+module amo_dram_command (
+    input  logic        clock,
+    input  logic        reset_n,
+    input  logic        odd,
+    input  logic [3:0]  trrd,
+    input  logic [5:0]  tfaw,
+    input  logic [15:0] trefi,
+    input  logic [8:0]  trfc,
+    input  logic        refresh_enable,
+    input  logic        row_enable,
+    input  logic [15:0] refresh_start,
+
+    // Row arbiter request
+    input  logic        row_request,
+    input  logic [3:0]  row_bank,
+    input  logic [14:0] row_row,
+    input  logic [5:0]  row_batch,
+    input  logic [15:0] activate_ready,
+    input  logic [15:0] close_ready,
+    input  logic        channel_quiet,
+    input  logic        channel_idle,
+
+    // Column commands
+    input  logic       read_command,
+    input  logic [3:0] read_bank,
+    input  logic [4:0] read_column,
+    input  logic       write_command,
+    input  logic [3:0] write_bank,
+    input  logic [4:0] write_column,
+
+    // Sequencer commands
+    input  logic        precharge_all_request,
+    input  logic        self_refresh_request,
+    input  logic        refresh_request,
+    input  logic        mode_request,
+    input  logic [11:0] mode_value,
+
+    output logic        refresh_pending,
+    output logic        activate,
+    output logic [3:0]  activate_bank,
+    output logic [14:0] activate_row,
+    output logic [5:0]  activate_batch,
+    output logic        precharge,
+    output logic [3:0]  precharge_bank,
+    output logic        precharge_all,
+    output logic        write_depart,
+    output logic [3:0]  write_depart_bank,
+
+    output logic [39:0] dfi_row,
+    output logic [31:0] dfi_col
+);
+
+    localparam logic [2:0] ROW_ACT = 3'd1;
+    localparam logic [2:0] ROW_PRE = 3'd2;
+    localparam logic [2:0] ROW_PREA = 3'd3;
+    localparam logic [2:0] ROW_REFAB = 3'd4;
+    localparam logic [2:0] ROW_SRE = 3'd5;
+    localparam logic [2:0] COLUMN_RD = 3'd1;
+    localparam logic [2:0] COLUMN_WR = 3'd2;
+    localparam logic [2:0] COLUMN_MRS = 3'd3;
+    localparam logic [3:0] MODE_REGISTER = 4'd2;
+
+    // Activate spacing, tRRD and four-activate window
+    logic [3:0]      rrd_wait;
+    logic [3:0][5:0] faw_wait;
+    logic            faw_ok;
+    logic [1:0]      faw_free;
+    logic [8:0]      block_wait;
+
+    always_comb begin
+        faw_ok = 1'b0;
+        faw_free = '0;
+        for (int w = 3; w >= 0; w--) begin
+            if (faw_wait[w] == '0) begin
+                faw_ok = 1'b1;
+                faw_free = w[1:0];
+            end
+        end
+    end
+
+    // Refresh, PREA then REFAB every tREFI
+    typedef enum logic [1:0] {
+        REFRESH_IDLE,
+        REFRESH_PRECHARGE,
+        REFRESH_WAIT,
+        REFRESH_BLOCK
+    } refresh_state_t;
+
+    refresh_state_t refresh_state;
+    logic [15:0] refresh_timer;
+    logic        refresh_precharge;
+    logic        refresh_command;
+
+    assign refresh_pending = refresh_state != REFRESH_IDLE;
+    assign refresh_precharge = odd && refresh_state == REFRESH_PRECHARGE && channel_idle && channel_quiet;
+    assign refresh_command = odd && refresh_state == REFRESH_WAIT && channel_quiet && block_wait == '0;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            refresh_state <= REFRESH_IDLE;
+            refresh_timer <= '0;
+        end else if (!refresh_enable) begin
+            refresh_state <= REFRESH_IDLE;
+            refresh_timer <= refresh_start;
+        end else begin
+            if (refresh_timer == '0) begin
+                refresh_timer <= trefi - 16'd1;
+            end else begin
+                refresh_timer <= refresh_timer - 16'd1;
+            end
+            case (refresh_state)
+                REFRESH_IDLE: begin
+                    if (refresh_timer == '0) begin
+                        refresh_state <= REFRESH_PRECHARGE;
+                    end
+                end
+                REFRESH_PRECHARGE: begin
+                    if (refresh_precharge) begin
+                        refresh_state <= REFRESH_WAIT;
+                    end
+                end
+                REFRESH_WAIT: begin
+                    if (refresh_command) begin
+                        refresh_state <= REFRESH_BLOCK;
+                    end
+                end
+                default: begin
+                    if (block_wait == '0) begin
+                        refresh_state <= REFRESH_IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Row arbiter, second stage in odd cycles
+    logic row_open_now;
+    logic row_close_now;
+    logic sequencer_row;
+
+    assign sequencer_row = precharge_all_request || self_refresh_request || refresh_request;
+    assign row_open_now = odd && row_enable && row_request && !refresh_pending && !sequencer_row && block_wait == '0 && activate_ready[row_bank] && rrd_wait == '0 && faw_ok;
+    assign row_close_now = odd && row_enable && row_request && !refresh_pending && !sequencer_row && block_wait == '0 && !activate_ready[row_bank] && close_ready[row_bank];
+
+    assign activate = row_open_now;
+    assign activate_bank = row_bank;
+    assign activate_row = row_row;
+    assign activate_batch = row_batch;
+    assign precharge = row_close_now;
+    assign precharge_bank = row_bank;
+    assign precharge_all = refresh_precharge || precharge_all_request;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            rrd_wait <= '0;
+            block_wait <= '0;
+            for (int w = 0; w < 4; w++) begin
+                faw_wait[w] <= '0;
+            end
+        end else begin
+            if (row_open_now) begin
+                rrd_wait <= trrd - 4'd1;
+            end else if (rrd_wait != '0) begin
+                rrd_wait <= rrd_wait - 4'd1;
+            end
+
+            for (int w = 0; w < 4; w++) begin
+                if (row_open_now && faw_free == w[1:0]) begin
+                    faw_wait[w] <= tfaw - 6'd1;
+                end else if (faw_wait[w] != '0) begin
+                    faw_wait[w] <= faw_wait[w] - 6'd1;
+                end
+            end
+
+            if (refresh_command || refresh_request) begin
+                block_wait <= trfc - 9'd1;
+            end else if (block_wait != '0) begin
+                block_wait <= block_wait - 9'd1;
+            end
+        end
+    end
+
+    // Command words
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            dfi_row <= '0;
+            dfi_col <= '0;
+            write_depart <= 1'b0;
+            write_depart_bank <= '0;
+        end else begin
+            if (self_refresh_request) begin
+                dfi_row <= {33'd0, 4'd0, ROW_SRE};
+            end else if (precharge_all) begin
+                dfi_row <= {33'd0, 4'd0, ROW_PREA};
+            end else if (refresh_command || refresh_request) begin
+                dfi_row <= {33'd0, 4'd0, ROW_REFAB};
+            end else if (row_open_now) begin
+                dfi_row <= {18'd0, row_row, row_bank, ROW_ACT};
+            end else if (row_close_now) begin
+                dfi_row <= {33'd0, row_bank, ROW_PRE};
+            end else begin
+                dfi_row <= '0;
+            end
+
+            if (mode_request) begin
+                dfi_col <= {13'd0, mode_value, MODE_REGISTER, COLUMN_MRS};
+            end else if (write_command) begin
+                dfi_col <= {20'd0, write_column, write_bank, COLUMN_WR};
+            end else if (read_command) begin
+                dfi_col <= {20'd0, read_column, read_bank, COLUMN_RD};
+            end else begin
+                dfi_col <= '0;
+            end
+
+            write_depart <= write_command;
+            write_depart_bank <= write_bank;
+        end
+    end
+
+endmodule

@@ -1,0 +1,43 @@
+# Matutum-AMO sign-off configuration
+include = "signoff/matutum_amo.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/matutum_amo/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/matutum_amo/base/6_final.odb"
+gds = "build/flow/results/asap7/matutum_amo/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "high_rate"
+sdc = ["constraints/high_rate.sdc"]
+
+[[mode]]
+name = "low_rate"
+sdc = ["constraints/low_rate.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# The kit ships only an empty stub of this macro
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# Scan is inserted by the flow
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
