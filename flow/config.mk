@@ -1,0 +1,62 @@
+# Matutum-AMO flow settings
+
+export DESIGN_NAME = matutum_amo
+export DESIGN_NICKNAME = matutum_amo
+export PLATFORM = asap7
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+
+# Sources and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/high_rate.sdc
+
+# Kit SRAM macros
+SRAM_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Timing corners, each with the macros' typical views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# Every RAM is a kit macro, so register arrays stay flops and never become inferred memories.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL ?= 0
+
+# Floorplan
+export DIE_AREA = 0 0 332.64 196.56
+export CORE_AREA = 1.08 1.08 331.56 195.48
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/post_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export HOLD_SLACK_MARGIN = 10
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
+
+# Stage inputs that the stock rules do not list, so that a changed hook reruns its stage
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+FLOW_CHECKS = $(PROJECT_ROOT)/flow/flow_checks.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(PROJECT_ROOT)/flow/scan_swap.tcl $(FLOW_CHECKS) \
+	$(PROJECT_ROOT)/scripts/check_constraints.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(FLOW_CHECKS)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT_ROOT)/flow/fence.tcl $(FLOW_CHECKS)
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

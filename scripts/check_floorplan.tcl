@@ -1,0 +1,343 @@
+# Floorplan and scan check
+
+set failures 0
+
+proc verdict {name passed detail} {
+    global failures
+    if {$passed} {
+        puts [format "check_floorplan: %-22s PASS  %s" $name $detail]
+    } else {
+        puts [format "check_floorplan: %-22s FAIL  %s" $name $detail]
+        incr failures
+    }
+}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+puts "check_floorplan: reading $::env(CHECK_DB)"
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set centre_x [expr {($core_left + $core_right) / 2.0}]
+set centre_y [expr {($core_bottom + $core_top) / 2.0}]
+
+# Sort the instances into macros, standard cells and flops
+set macros [dict create]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        regexp {(sram_[a-z_0-9]+)[./]macro$} [$inst getName] -> wrapper
+        dict set macros $wrapper $inst
+        continue
+    }
+    if {[$master isFiller]} {
+        continue
+    }
+    if {[string match DECAP* [$master getName]]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr flops
+        if {[string match SDF* [$master getName]]} {
+            incr scan_flops
+        } else {
+            lappend plain_flops "[$inst getName] ([$master getName])"
+        }
+    }
+}
+
+# Utilization of the core: standard cells with taps, plus macros
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+verdict utilization [expr {$utilization >= 44.0 && $utilization <= 53.0}] \
+    [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; target 52%% routed)" \
+        $utilization $cell_area $macro_area $core_area]
+
+# Outline: about 1.7 to 1, long sides north and south
+set aspect [expr {$core_width / $core_height}]
+verdict outline [expr {$aspect >= 1.6 && $aspect <= 1.8}] \
+    [format "core %.2f x %.2f um, %.2f to 1, long sides north and south" $core_width $core_height $aspect]
+
+# Macros: eight, flipped but never rotated, pins facing the logic, at their planned places
+set touch 0.5
+proc near {a b} {
+    return [expr {abs($a - $b) <= $::touch}]
+}
+set placed_right 1
+set details {}
+dict for {wrapper inst} $macros {
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    set bottom [microns [$box yMin]]
+    set top [microns [$box yMax]]
+    set orientation [$inst getOrient]
+    set west [expr {($left + $right) / 2.0 < $centre_x}]
+    if {$orientation ni {R0 MY MX}} {
+        set placed_right 0
+        lappend details "$wrapper rotated ($orientation)"
+    }
+    switch $wrapper {
+        sram_merge0 { set wanted [expr {[near $left $core_left] && [near $bottom $core_bottom]}] }
+        sram_merge1 { set wanted [expr {[near $right $core_right] && [near $bottom $core_bottom]}] }
+        sram_operand0 { set wanted [expr {[near $left $core_left] && $west && $bottom > $core_bottom + 40.0}] }
+        sram_operand1 { set wanted [expr {[near $right $core_right] && !$west && $bottom > $core_bottom + 40.0}] }
+        sram_header - sram_byte_enable - sram_row_link { set wanted [expr {[near $top $core_top] && $west}] }
+        sram_old_value { set wanted [expr {[near $top $core_top] && !$west}] }
+        default { set wanted 0 }
+    }
+    if {!$wanted} {
+        set placed_right 0
+        lappend details "$wrapper at ($left, $bottom)"
+    }
+}
+verdict macro_count [expr {[dict size $macros] == 8}] "[dict size $macros] SRAM macros: [lsort [dict keys $macros]]"
+verdict macro_places $placed_right [expr {[llength $details] ? [join $details {, }] : "each at its planned edge or corner, R0, MX or MY only"}]
+
+# Pins of each macro face the logic: every signal pin lies on the edge nearer the die centre
+set facing 1
+set details {}
+dict for {wrapper inst} $macros {
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    set inner_edge [expr {abs($left - $centre_x) < abs($right - $centre_x) ? $left : $right}]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        if {abs($pin_x - $inner_edge) > 0.2} {
+            set facing 0
+            lappend details $wrapper
+            break
+        }
+    }
+}
+verdict macro_pins_facing $facing [expr {$facing ? "every macro's pin edge faces the die centre" : "pins facing away: [join $details {, }]"}]
+
+# Keep-outs: a soft blockage at least 6 um deep along each pin edge, and no standard cell within 2 um of a macro
+set soft_boxes {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend soft_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+set guarded 1
+set details {}
+dict for {wrapper inst} $macros {
+    set box [$inst getBBox]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    set bottom [microns [$box yMin]]
+    set top [microns [$box yMax]]
+    set pin_edge [expr {[$inst getOrient] eq "MY" ? $right : $left}]
+    set found 0
+    foreach soft $soft_boxes {
+        lassign $soft x0 y0 x1 y1
+        set touches [expr {[near $x0 $pin_edge] || [near $x1 $pin_edge]}]
+        if {$touches && $x1 - $x0 >= 6.0 - 0.01 && $y0 <= $bottom + 0.01 && $y1 >= $top - 0.01} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        set guarded 0
+        lappend details "$wrapper has no 6 um pin-edge keep-out"
+    }
+}
+set crowded 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    dict for {wrapper macro} $macros {
+        set halo [$macro getBBox]
+        if {$x1 > [microns [$halo xMin]] - 2.0 + 0.01 && $x0 < [microns [$halo xMax]] + 2.0 - 0.01 &&
+            $y1 > [microns [$halo yMin]] - 2.0 + 0.01 && $y0 < [microns [$halo yMax]] + 2.0 - 0.01} {
+            incr crowded
+            if {$crowded <= 3} {
+                lappend details "[$inst getName] within 2 um of $wrapper"
+            }
+        }
+    }
+}
+verdict keep_outs [expr {$guarded && !$crowded}] \
+    [expr {$guarded && !$crowded ? "6 um soft keep-out on every pin edge, no cell within 2 um of a macro" : "[join $details {, }] ($crowded cells too close)"}]
+
+# Pin sides: each interface on its own edge and stretch
+proc pin_side {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set box [$bterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box yMax] >= [$die yMax]} {
+        return [list north $x]
+    } elseif {[$box yMin] <= [$die yMin]} {
+        return [list south $x]
+    } elseif {[$box xMin] <= [$die xMin]} {
+        return [list west $y]
+    }
+    return [list east $y]
+}
+set third_x [expr {$core_width / 3.0}]
+set third_y [expr {$core_height / 3.0}]
+set rules [list \
+    {req_*}       north [expr {$core_left}] $centre_x \
+    {rsp_*}       north $centre_x $core_right \
+    {ahb_*}       north [expr {$centre_x - $third_x / 2}] [expr {$centre_x + $third_x / 2}] \
+    {fabric_clk scan_clk core_rst_n fabric_rst_n} north [expr {$centre_x - $third_x / 2}] [expr {$centre_x + $third_x / 2}] \
+    {dfi_pc0_*}   south $core_left $centre_x \
+    {dfi_pc1_*}   south $centre_x $core_right \
+    {phy_clk_*}   south [expr {$centre_x - $third_x / 2}] [expr {$centre_x + $third_x / 2}] \
+    {dfi_init_* dfi_frequency*} south [expr {$centre_x - $third_x / 2}] [expr {$centre_x + $third_x / 2}] \
+    {pass_in*}    west [expr {$centre_y - $third_y / 2}] [expr {$centre_y + $third_y / 2}] \
+    {pass_out*}   east [expr {$centre_y - $third_y / 2}] [expr {$centre_y + $third_y / 2}] \
+    {test_mode scan_enable scan_in* scan_out*} west $core_bottom [expr {$core_bottom + $third_y}]]
+set misplaced {}
+set checked 0
+foreach {patterns edge from to} $rules {
+    foreach pattern $patterns {
+        foreach bterm [$block getBTerms] {
+            if {![string match $pattern [$bterm getName]]} {
+                continue
+            }
+            incr checked
+            lassign [pin_side [$bterm getName]] side position
+            if {$side ne $edge || $position < $from || $position > $to} {
+                lappend misplaced "[$bterm getName] $side [format %.1f $position]"
+            }
+        }
+    }
+}
+set total [llength [$block getBTerms]]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+        incr signal_ports
+    }
+}
+verdict pin_sides [expr {![llength $misplaced] && $checked == $signal_ports}] \
+    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first: [lrange $misplaced 0 2]" : "$checked of $signal_ports signal pins on their planned edge and stretch"}]
+
+# Routing layers: signals on M2 to M7 in the flow settings, supply straps and pins up to M9
+set settings [read [open flow/config.mk]]
+regexp {MIN_ROUTING_LAYER\s*=\s*(\S+)} $settings -> min_layer
+regexp {MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> max_layer
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer M7] getRoutingLevel]
+set high_signal {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+                lappend high_signal [$bterm getName]
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach shape [[$net getWire] getShapes] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
+            lappend high_signal [$net getName]
+            break
+        }
+    }
+}
+set supply_layers {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL"} {
+                dict set supply_layers [$layer getName] 1
+            }
+        }
+    }
+}
+set supply_pin_layers {}
+foreach name {VDD VSS} {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict set supply_pin_layers [[$box getTechLayer] getName] 1
+        }
+    }
+}
+set layers_right [expr {$min_layer eq "M2" && $max_layer eq "M7" && ![llength $high_signal]
+    && [dict exists $supply_layers M8] && [dict exists $supply_layers M9] && [dict keys $supply_pin_layers] eq "M9"}]
+verdict routing_layers $layers_right \
+    "signals $min_layer to $max_layer, [llength $high_signal] signal shapes above M7, supply on [lsort [dict keys $supply_layers]], supply pins on [dict keys $supply_pin_layers]"
+
+# Pass-through fence at the die centre, holding all 288 flops
+set fenced 0
+set fence_right 0
+foreach region [$block getRegions] {
+    if {[$region getName] ne "pass_through_fence"} {
+        continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set fx0 [microns [$box xMin]]
+    set fy0 [microns [$box yMin]]
+    set fx1 [microns [$box xMax]]
+    set fy1 [microns [$box yMax]]
+    set fence_right [expr {abs(($fx0 + $fx1) / 2.0 - $centre_x) < 5.0 && abs(($fy0 + $fy1) / 2.0 - $centre_y) < 5.0}]
+    foreach inst [$block getInsts] {
+        if {[regexp {^pass_through[./]} [$inst getName]] && [[$inst getMaster] isSequential]} {
+            set location [$inst getBBox]
+            if {[microns [$location xMin]] >= $fx0 && [microns [$location xMax]] <= $fx1 &&
+                [microns [$location yMin]] >= $fy0 && [microns [$location yMax]] <= $fy1} {
+                incr fenced
+            }
+        }
+    }
+}
+verdict pass_through_fence [expr {$fence_right && $fenced == 288}] "$fenced of 288 pass-through flops inside a fence at the die centre"
+
+# Scan: every flop is a scan flop except the set/reset flops of the clock mux and reset synchronizers
+set stray {}
+foreach flop $plain_flops {
+    if {![string match "*DFFASRHQN*" $flop]} {
+        lappend stray $flop
+    }
+}
+set share [expr {$flops ? 100.0 * $scan_flops / $flops : 0.0}]
+verdict scan_flops [expr {$flops > 0 && ![llength $stray]}] \
+    [format "%d of %d flops scanned (%.2f%%), %d set/reset flops left plain%s" $scan_flops $flops $share \
+        [expr {[llength $plain_flops] - [llength $stray]}] [expr {[llength $stray] ? ", unscanned: [lrange $stray 0 2]" : ""}]]
+
+if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"
