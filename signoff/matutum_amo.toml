@@ -41,3 +41,19 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# Port drivers and loads, as the constraints set them. Scan shift has no port
+# budget of its own, so every port is held to 0.5 ns there, the tightest
+# functional budget.
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
