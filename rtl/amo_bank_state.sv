@@ -10,6 +10,7 @@ module amo_bank_state (
     input  logic [5:0] twr,
     input  logic [4:0] wl,
     input  logic [9:0] age_limit,
+    input  logic       issue_enable,
 
     // Row commands
     input  logic [1:0]       activate,
@@ -122,12 +123,32 @@ module amo_bank_state (
                 // Read-modify-writes that hold the row open
                 pins[b] <= pins[b] + {5'd0, pin_take && pin_take_bank == b[4:0]} - {5'd0, pin_drop && pin_drop_bank == b[4:0]} - {5'd0, bank_write[b]};
 
-                // Hit age while another row waits
+                // Age of a row serving hits while another row waits
                 if (bank_activate[b]) begin
                     age[b] <= '0;
-                end else if (open[b] && bank_waiting[b] && age[b] != 10'h3ff) begin
+                end else if (issue_enable && open[b] && bank_has_hit[b] && bank_waiting[b] && age[b] != 10'h3ff) begin
                     age[b] <= age[b] + 10'd1;
                 end
+            end
+        end
+    end
+
+    // Registered for the arbiters, which check each batch's own open flag
+    // and recheck the bank before a row command. A row closes on the age
+    // limit only as the column pick sees it expire, so the pick never takes
+    // a hit on a row that closes in the same cycle.
+    logic [BANKS-1:0] expired_seen;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            bank_hit_ready <= '0;
+            bank_row_ready <= '0;
+            expired_seen <= '0;
+        end else begin
+            for (int b = 0; b < BANKS; b++) begin
+                bank_hit_ready[b] <= open[b] && column_wait[b] <= COLUMN_LEAD && !expired[b] && !bank_activate[b] && !bank_precharge[b];
+                bank_row_ready[b] <= activate_ready[b] || close_ready[b];
+                expired_seen[b] <= expired[b];
             end
         end
     end
@@ -136,21 +157,7 @@ module amo_bank_state (
         for (int b = 0; b < BANKS; b++) begin
             expired[b] = bank_waiting[b] && age[b] >= age_limit;
             activate_ready[b] = !open[b] && activate_wait[b] == '0;
-            close_ready[b] = open[b] && pins[b] == '0 && precharge_wait[b] == '0 && (!bank_has_hit[b] || expired[b]);
-        end
-    end
-
-    // Registered for the arbiters, which check each batch's own open flag
-    // and recheck the bank before a row command
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            bank_hit_ready <= '0;
-            bank_row_ready <= '0;
-        end else begin
-            for (int b = 0; b < BANKS; b++) begin
-                bank_hit_ready[b] <= open[b] && column_wait[b] <= COLUMN_LEAD && !expired[b] && !bank_activate[b] && !bank_precharge[b];
-                bank_row_ready[b] <= activate_ready[b] || close_ready[b];
-            end
+            close_ready[b] = open[b] && pins[b] == '0 && precharge_wait[b] == '0 && (!bank_has_hit[b] || expired_seen[b]);
         end
     end
 

@@ -6,6 +6,7 @@ module amo_batch_table (
     input  logic odd,
 
     // Intake lookup, odd cycles
+    input  logic        lookup_valid,
     input  logic [19:0] lookup_key,
     output logic        lookup_hit,
     output logic [5:0]  lookup_index,
@@ -50,6 +51,7 @@ module amo_batch_table (
     // Row commands
     input  logic [1:0]      activate,
     input  logic [1:0][5:0] activate_batch,
+    input  logic [1:0][3:0] activate_bank,
     input  logic [1:0]      precharge,
     input  logic [1:0][3:0] precharge_bank,
     input  logic [1:0]      precharge_all,
@@ -72,7 +74,7 @@ module amo_batch_table (
     logic [BATCHES-1:0][7:0]  tail;
 
     // Age order, older_upper[i][j] for i < j is set when batch i is older
-    logic [BATCHES-1:0][BATCHES-1:0] older_upper;
+    logic [BATCHES-2:0][BATCHES-1:0] older_upper;
     logic [BATCHES-1:0][BATCHES-1:0] older;
 
     for (genvar i = 0; i < BATCHES; i++) begin : age_row
@@ -87,23 +89,19 @@ module amo_batch_table (
         end
     end
 
-    // Bank of each batch, one-hot from two predecoded halves
-    logic [BATCHES-1:0][4:0]  batch_bank;
-    logic [BATCHES-1:0]       batch_channel;
-    logic [BATCHES-1:0][31:0] bank_onehot;
-    logic [BATCHES-1:0]       batch_hit_ready;
-    logic [BATCHES-1:0]       batch_row_ready;
+    // Bank of each batch and the bank state that concerns it
+    logic [BATCHES-1:0][4:0] batch_bank;
+    logic [BATCHES-1:0]      batch_channel;
+    logic [BATCHES-1:0]      batch_hit_ready;
+    logic [BATCHES-1:0]      batch_row_ready;
+    logic [BATCHES-1:0]      batch_closing;
 
-    always_comb begin
-        for (int i = 0; i < BATCHES; i++) begin
-            batch_bank[i] = key[i][19:15];
-            batch_channel[i] = key[i][19];
-            for (int b = 0; b < 32; b++) begin
-                bank_onehot[i][b] = batch_bank[i][4:2] == b[4:2] && batch_bank[i][1:0] == b[1:0];
-            end
-            batch_hit_ready[i] = |(bank_onehot[i] & bank_hit_ready);
-            batch_row_ready[i] = |(bank_onehot[i] & bank_row_ready);
-        end
+    for (genvar i = 0; i < BATCHES; i++) begin : per_batch
+        assign batch_bank[i] = key[i][19:15];
+        assign batch_channel[i] = key[i][19];
+        assign batch_hit_ready[i] = bank_hit_ready[batch_bank[i]];
+        assign batch_row_ready[i] = bank_row_ready[batch_bank[i]];
+        assign batch_closing[i] = batch_channel[i] ? precharge_all[1] || (precharge[1] && precharge_bank[1] == batch_bank[i][3:0]) : precharge_all[0] || (precharge[0] && precharge_bank[0] == batch_bank[i][3:0]);
     end
 
     // Intake lookup
@@ -147,7 +145,8 @@ module amo_batch_table (
                 lookup_index <= match_index;
                 free_index <= lowest_free;
             end
-            space <= free_count >= 7'd3;
+            // Leave room for the atomic already past the lookup
+            space <= free_count > {6'd0, lookup_valid};
         end
     end
 
@@ -184,20 +183,27 @@ module amo_batch_table (
     assign link_write = insert_append && !insert_direct;
     assign link_data = {insert_column, insert_entry};
 
-    // Column pick, stage A in even cycles
+    // Age arbiter, shared: column pick in even cycles, row arbiters in odd
+    // ones. A batch competes only within its own pseudo-channel.
     logic [BATCHES-1:0] hit_candidate;
     logic [BATCHES-1:0] hit_offer;
-    logic [BATCHES-1:0] hit_winner;
+    logic [BATCHES-1:0] row_candidate;
+    logic [BATCHES-1:0] contender;
+    logic [BATCHES-1:0] winner;
     logic [BATCHES-1:0] pick_onehot;
     logic               pick_pending;
+    logic [4:0]         winner_bank;
+    logic [4:0]         pick_bank;
 
     always_comb begin
         for (int i = 0; i < BATCHES; i++) begin
             hit_candidate[i] = valid[i] && open[i] && batch_hit_ready[i];
             hit_offer[i] = hit_candidate[i] && pick_channel[batch_channel[i]];
+            row_candidate[i] = valid[i] && !open[i] && batch_row_ready[i];
         end
+        contender = odd ? row_candidate : hit_offer;
         for (int i = 0; i < BATCHES; i++) begin
-            hit_winner[i] = hit_offer[i] && &(~hit_offer | older[i]);
+            winner[i] = contender[i] && &(~contender | older[i] | (batch_channel ^ {BATCHES{batch_channel[i]}}));
         end
     end
 
@@ -209,7 +215,7 @@ module amo_batch_table (
         end else begin
             if (!odd && !pick_pending && pick_launch) begin
                 pick_pending <= |hit_offer;
-                pick_onehot <= hit_winner;
+                pick_onehot <= winner;
             end else if (pick_fire) begin
                 pick_pending <= 1'b0;
             end
@@ -219,15 +225,23 @@ module amo_batch_table (
     end
 
     always_comb begin
-        pick_pending_bank = '0;
+        winner_bank = '0;
         for (int i = 0; i < BATCHES; i++) begin
-            pick_pending_bank = pick_pending_bank | (pick_onehot[i] ? bank_onehot[i] : 32'd0);
+            winner_bank = winner_bank | (winner[i] ? batch_bank[i] : 5'd0);
         end
-        if (!pick_pending) begin
-            pick_pending_bank = '0;
+    end
+
+    always_ff @(posedge clock) begin
+        if (!odd && !pick_pending && pick_launch) begin
+            pick_bank <= winner_bank;
         end
-        pick_pending_channel[0] = |pick_pending_bank[15:0];
-        pick_pending_channel[1] = |pick_pending_bank[31:16];
+    end
+
+    always_comb begin
+        pick_pending_bank = '0;
+        pick_pending_bank[pick_bank] = pick_pending;
+        pick_pending_channel[0] = pick_pending && !pick_bank[4];
+        pick_pending_channel[1] = pick_pending && pick_bank[4];
     end
 
     // Column pick, stage B in odd cycles
@@ -269,89 +283,100 @@ module amo_batch_table (
         end
     end
 
-    // Row arbiter, oldest waiting batch per pseudo-channel. Both channels
-    // share one age comparison, since a batch competes only within its own.
-    logic [BATCHES-1:0] row_candidate;
+    // Row arbiter result, used by the row commands of the next even cycle
     logic [BATCHES-1:0] row_winner;
 
-    always_comb begin
-        for (int i = 0; i < BATCHES; i++) begin
-            row_candidate[i] = valid[i] && !open[i] && batch_row_ready[i];
-        end
-        for (int i = 0; i < BATCHES; i++) begin
-            row_winner[i] = row_candidate[i] && &(~row_candidate | older[i] | (batch_channel ^ {BATCHES{batch_channel[i]}}));
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            row_winner <= '0;
+        end else if (odd) begin
+            row_winner <= winner;
         end
     end
-
-    logic [1:0][19:0] row_key;
-    logic [1:0][5:0]  row_index;
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            row_key[p] = '0;
-            row_index[p] = '0;
+            logic [19:0] selected_key;
+            selected_key = '0;
+            row_batch[p] = '0;
             for (int i = 0; i < BATCHES; i++) begin
-                row_key[p] = row_key[p] | ((row_winner[i] && batch_channel[i] == p[0]) ? key[i] : 20'd0);
-                row_index[p] = row_index[p] | ((row_winner[i] && batch_channel[i] == p[0]) ? i[5:0] : 6'd0);
+                selected_key = selected_key | ((row_winner[i] && batch_channel[i] == p[0]) ? key[i] : 20'd0);
+                row_batch[p] = row_batch[p] | ((row_winner[i] && batch_channel[i] == p[0]) ? i[5:0] : 6'd0);
             end
+            row_request[p] = !odd && |(row_winner & (p == 0 ? ~batch_channel : batch_channel));
+            row_bank[p] = selected_key[18:15];
+            row_row[p] = selected_key[14:0];
         end
     end
 
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            row_request <= '0;
-        end else begin
-            row_request[0] <= !odd && |(row_candidate & ~batch_channel);
-            row_request[1] <= !odd && |(row_candidate & batch_channel);
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (!odd) begin
-            for (int p = 0; p < 2; p++) begin
-                row_bank[p] <= row_key[p][18:15];
-                row_row[p] <= row_key[p][14:0];
-                row_batch[p] <= row_index[p];
-            end
-        end
-    end
-
-    // Bank summaries
-    logic [BATCHES-1:0]       batch_waiting;
-    logic [BATCHES-1:0]       batch_hit;
-    logic [31:0][BATCHES-1:0] in_bank;
-
-    assign batch_waiting = valid & ~open;
-    assign batch_hit = valid & open;
-
-    always_comb begin
-        for (int b = 0; b < 32; b++) begin
-            for (int i = 0; i < BATCHES; i++) begin
-                in_bank[b][i] = bank_onehot[i][b];
-            end
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            bank_waiting <= '0;
-            bank_has_hit <= '0;
-        end else begin
-            for (int b = 0; b < 32; b++) begin
-                bank_waiting[b] <= |(in_bank[b] & batch_waiting);
-                bank_has_hit[b] <= |(in_bank[b] & batch_hit);
-            end
-        end
-    end
-
-    // Banks and batches touched by row commands this cycle
-    logic [31:0]        bank_closing;
-    logic [BATCHES-1:0] batch_opening;
+    // Banks closed by PRE or PREA this cycle
+    logic [31:0] bank_closing;
 
     always_comb begin
         for (int b = 0; b < 32; b++) begin
             bank_closing[b] = precharge_all[b / 16] || (precharge[b / 16] && precharge_bank[b / 16] == b[3:0]);
         end
+    end
+
+    // Open batch with hits and count of waiting batches, per bank
+    logic [31:0]      bank_open_batch;
+    logic [31:0][6:0] waiting_count;
+    logic [4:0]       insert_bank;
+
+    assign insert_bank = insert_key[19:15];
+
+    // A batch opened on a row that closes in the same cycle waits
+    logic insert_opens_row;
+
+    assign insert_opens_row = insert_row_open && !bank_closing[insert_bank];
+
+    // Intake, row commands and the pick all meet in even cycles, so the
+    // count adds up every change of the cycle
+    logic [31:0] batch_emptied;
+
+    always_comb begin
+        for (int b = 0; b < 32; b++) begin
+            batch_emptied[b] = pick_fire && pick_bank == b[4:0] && !picked_next_valid;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            bank_open_batch <= '0;
+            for (int b = 0; b < 32; b++) begin
+                waiting_count[b] <= '0;
+            end
+        end else begin
+            for (int b = 0; b < 32; b++) begin
+                logic opened_waiting;
+                logic activated;
+                logic closed_with_hits;
+
+                opened_waiting = insert_open && insert_bank == b[4:0] && !insert_opens_row;
+                activated = activate[b / 16] && activate_bank[b / 16] == b[3:0];
+                closed_with_hits = bank_closing[b] && bank_open_batch[b] && !batch_emptied[b];
+                waiting_count[b] <= waiting_count[b] + {6'd0, opened_waiting} + {6'd0, closed_with_hits} - {6'd0, activated};
+
+                if (bank_closing[b] || batch_emptied[b]) begin
+                    bank_open_batch[b] <= 1'b0;
+                end else if (activated || (insert_open && insert_bank == b[4:0] && insert_opens_row)) begin
+                    bank_open_batch[b] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign bank_has_hit = bank_open_batch;
+
+    always_comb begin
+        for (int b = 0; b < 32; b++) begin
+            bank_waiting[b] = waiting_count[b] != '0;
+        end
+    end
+
+    logic [BATCHES-1:0] batch_opening;
+
+    always_comb begin
         for (int i = 0; i < BATCHES; i++) begin
             batch_opening[i] = (activate[0] && activate_batch[0] == i[5:0]) || (activate[1] && activate_batch[1] == i[5:0]);
         end
@@ -368,7 +393,7 @@ module amo_batch_table (
                 // Open a batch, or append to one
                 if (insert_free_onehot[i]) begin
                     valid[i] <= 1'b1;
-                    open[i] <= insert_row_open;
+                    open[i] <= insert_opens_row;
                     next_valid[i] <= 1'b0;
                 end else if (insert_direct && insert_index_onehot[i]) begin
                     next_valid[i] <= 1'b1;
@@ -384,7 +409,7 @@ module amo_batch_table (
                 if (batch_opening[i]) begin
                     open[i] <= 1'b1;
                 end
-                if (|(bank_onehot[i] & bank_closing)) begin
+                if (batch_closing[i] && !insert_free_onehot[i]) begin
                     open[i] <= 1'b0;
                 end
             end
@@ -419,15 +444,20 @@ module amo_batch_table (
     end
 
     // Age order, a new batch is the youngest
-    always_ff @(posedge clock) begin
+    // A batch whose row closes with hits left, on the age limit, queues
+    // again behind every other batch, so that the waiting row opens next
+    logic [BATCHES-1:0] youngest;
+
+    always_comb begin
         for (int i = 0; i < BATCHES; i++) begin
-            for (int j = i + 1; j < BATCHES; j++) begin
-                if (insert_free_onehot[j]) begin
-                    older_upper[i][j] <= 1'b1;
-                end else if (insert_free_onehot[i]) begin
-                    older_upper[i][j] <= 1'b0;
-                end
-            end
+            youngest[i] = insert_free_onehot[i] || (valid[i] && open[i] && !precharge_all[batch_channel[i]] && batch_closing[i]);
+        end
+    end
+
+    // Only bits above the diagonal are used
+    always_ff @(posedge clock) begin
+        for (int i = 0; i < BATCHES - 1; i++) begin
+            older_upper[i] <= (older_upper[i] & ~{BATCHES{youngest[i]}}) | youngest;
         end
     end
 

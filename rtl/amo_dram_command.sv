@@ -135,14 +135,14 @@ module amo_dram_command (
         end
     end
 
-    // Row arbiter, second stage in odd cycles
+    // Row arbiter, second stage in even cycles
     logic row_open_now;
     logic row_close_now;
     logic sequencer_row;
 
     assign sequencer_row = precharge_all_request || self_refresh_request || refresh_request;
-    assign row_open_now = odd && row_enable && row_request && !refresh_pending && !sequencer_row && block_wait == '0 && activate_ready[row_bank] && rrd_wait == '0 && faw_ok;
-    assign row_close_now = odd && row_enable && row_request && !refresh_pending && !sequencer_row && block_wait == '0 && !activate_ready[row_bank] && close_ready[row_bank];
+    assign row_open_now = !odd && row_enable && row_request && !refresh_pending && !sequencer_row && block_wait == '0 && activate_ready[row_bank] && rrd_wait == '0 && faw_ok;
+    assign row_close_now = !odd && row_enable && row_request && !refresh_pending && !sequencer_row && block_wait == '0 && !activate_ready[row_bank] && close_ready[row_bank];
 
     assign activate = row_open_now;
     assign activate_bank = row_bank;

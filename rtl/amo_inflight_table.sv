@@ -171,20 +171,16 @@ module amo_inflight_table (
     logic [ENTRIES-1:0] ready;
     logic [ENTRIES-1:0] channel_of;
 
-    always_comb begin
-        for (int f = 0; f < ENTRIES; f++) begin
-            ready[f] = valid[f] && !scheduled[f] && jobs[f] == '0;
-            channel_of[f] = sector[f][5];
-            entry_bank[f] = sector[f][9:6];
-            entry_column[f] = sector[f][4:0];
-            entry_mask[f] = ~byte_enable[f];
-        end
-        for (int p = 0; p < 2; p++) begin
-            for (int f = 0; f < ENTRIES; f++) begin
-                write_ready[p][f] = ready[f] && sector[f][5] == p[0];
-            end
-        end
+    for (genvar f = 0; f < ENTRIES; f++) begin : per_entry
+        assign ready[f] = valid[f] && !scheduled[f] && jobs[f] == '0;
+        assign channel_of[f] = sector[f][5];
+        assign entry_bank[f] = sector[f][9:6];
+        assign entry_column[f] = sector[f][4:0];
+        assign entry_mask[f] = ~byte_enable[f];
     end
+
+    assign write_ready[0] = ready & ~channel_of;
+    assign write_ready[1] = ready & channel_of;
 
     // Entries per pseudo-channel
     always_ff @(posedge clock) begin

@@ -18,6 +18,7 @@ module amo_intake (
     output logic          allocate,
 
     // Batch table
+    output logic          lookup_valid,
     output logic [19:0]   lookup_key,
     input  logic          lookup_hit,
     input  logic [5:0]    lookup_index,
@@ -98,6 +99,7 @@ module amo_intake (
     );
 
     assign lookup_key = {channel, bank, row};
+    assign lookup_valid = valid1;
 
     // Insert and write the queue in the following even cycle
     assign insert_valid = valid2;

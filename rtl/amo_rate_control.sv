@@ -93,6 +93,13 @@ module amo_rate_control (
         end
     end
 
+    // State groups
+    logic powering;
+    logic recovering;
+
+    assign powering = state == POWER_WAIT || state == POWER_EXIT || state == POWER_MODE || state == POWER_PRECHARGE;
+    assign recovering = state == RECOVER || state == RECOVER_PRECHARGE || state == RECOVER_REFRESH || state == RECOVER_MODE;
+
     // Commands go out in odd cycles, with the row arbiter idle
     logic command_slot;
     logic count_done;
@@ -125,7 +132,7 @@ module amo_rate_control (
             self_refresh <= 1'b0;
         end else if (!reset_n) begin
             // Restart recovery unless self-refresh entry has begun
-            if (state inside {RUN, DRAIN, ENTRY_PRECHARGE, RECOVER, RECOVER_PRECHARGE, RECOVER_REFRESH, RECOVER_MODE}) begin
+            if (state == RUN || state == DRAIN || state == ENTRY_PRECHARGE || recovering) begin
                 state <= RECOVER;
                 count <= txs;
                 issued <= 1'b1;
@@ -268,14 +275,14 @@ module amo_rate_control (
                     end
                 end
                 default: begin
-                    state <= POWER_WAIT;
+                    state <= RECOVER;
                 end
             endcase
         end
     end
 
-    assign busy = state inside {DRAIN, ENTRY_PRECHARGE, ENTRY, INIT_START, SWITCH, STABLE, INIT_END, EXIT, EXIT_MODE};
-    assign ready = !(state inside {POWER_WAIT, POWER_EXIT, POWER_MODE, POWER_PRECHARGE, RECOVER, RECOVER_PRECHARGE, RECOVER_REFRESH, RECOVER_MODE});
+    assign busy = ready && state != RUN;
+    assign ready = !powering && !recovering;
     assign issue_enable = state == RUN;
     assign drain_all = state == DRAIN;
     assign refresh_enable = state == RUN || state == DRAIN;

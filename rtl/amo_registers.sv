@@ -50,7 +50,14 @@ module amo_registers (
     localparam logic [31:0] TIMING3_LOW_RESET = {10'd0, 6'd6, 6'd6, 10'd216};
 
     // Writable fields of each timing register
-    localparam logic [31:0] TIMING_MASK [4] = '{32'hffff_ffff, 32'h7fff_ffff, 32'h01ff_ffff, 32'h003f_ffff};
+    function automatic logic [31:0] timing_mask(input logic [1:0] index);
+        case (index)
+            2'd0: timing_mask = 32'hffff_ffff;
+            2'd1: timing_mask = 32'h7fff_ffff;
+            2'd2: timing_mask = 32'h01ff_ffff;
+            default: timing_mask = 32'h003f_ffff;
+        endcase
+    endfunction
 
     logic [3:0][31:0] timing_high;
     logic [3:0][31:0] timing_low;
@@ -157,10 +164,10 @@ module amo_registers (
                     if (is_timing) begin
                         for (int t = 0; t < 4; t++) begin
                             if (timing_index == t[1:0] && !timing_set) begin
-                                timing_high[t] <= register_write_data & TIMING_MASK[t];
+                                timing_high[t] <= register_write_data & timing_mask(timing_index);
                             end
                             if (timing_index == t[1:0] && timing_set) begin
-                                timing_low[t] <= register_write_data & TIMING_MASK[t];
+                                timing_low[t] <= register_write_data & timing_mask(timing_index);
                             end
                         end
                     end

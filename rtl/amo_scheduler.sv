@@ -103,6 +103,10 @@ module amo_scheduler #(
     localparam int HORIZON = 64;
     localparam int MERGE_SPAN = HORIZON + 8;
     localparam int BURST_DEPTH = 8;
+
+    // A chained atomic reads its merge slot this many cycles before its
+    // slot, in the parity that the ALU result writes leave free
+    localparam int CHAIN_LEAD = (ALU_LATENCY % 2 == 0) ? 3 : 2;
     localparam logic [1:0] PHASE_READ = 2'd0;
     localparam logic [1:0] PHASE_DRAIN = 2'd1;
     localparam logic [1:0] PHASE_WRITE = 2'd2;
@@ -197,7 +201,7 @@ module amo_scheduler #(
     // Earliest positions, counted from the booking cycle
     logic [1:0][6:0]      read_block;
     logic [1:0][6:0]      write_block;
-    logic [1:0][3:0][6:0] group_block;
+    logic [7:0][6:0]      group_block;
     logic [6:0]           wait_next;
     logic [6:0]           read_floor;
     logic [6:0]           group_floor;
@@ -208,7 +212,7 @@ module amo_scheduler #(
 
     assign wait_next = (match_result_wait != '0) ? match_result_wait - 7'd1 : 7'd0;
     assign read_floor = (read_block[s3_channel] > 7'd1) ? read_block[s3_channel] - 7'd1 : 7'd0;
-    assign group_floor = (group_block[s3_channel][s3_group] > 7'd1) ? group_block[s3_channel][s3_group] - 7'd1 : 7'd0;
+    assign group_floor = (group_block[{s3_channel, s3_group}] > 7'd1) ? group_block[{s3_channel, s3_group}] - 7'd1 : 7'd0;
 
     always_comb begin
         read_minimum = 7'd2;
@@ -222,7 +226,7 @@ module amo_scheduler #(
     end
 
     // The forward slot follows the predecessor's slot directly
-    assign merge_minimum = wait_next + 7'd3;
+    assign merge_minimum = wait_next + 7'(CHAIN_LEAD + 1);
     assign forward_ok = wait_next >= 7'(ALU_LATENCY + 1);
     assign forward_position = wait_next + 7'd2 - 7'(ALU_LATENCY);
 
@@ -273,19 +277,23 @@ module amo_scheduler #(
 
     // Stage C4: book the first free ALU slot
     logic [HORIZON-1:0]         alu_busy;
-    logic [1:0][MERGE_SPAN-1:0] merge_busy;
+    logic [MERGE_SPAN-1:0]      merge_busy0;
+    logic [MERGE_SPAN-1:0]      merge_busy1;
+    logic [MERGE_SPAN-1:0]      merge_view;
     logic [31:0]                slot_ok;
     logic [31:0]                slot_forward;
     logic [4:0]                 slot_index;
     logic                       slot_found;
     logic                       booking;
 
+    assign merge_view = s4_channel ? merge_busy1 : merge_busy0;
+
     always_comb begin
         for (int k = 0; k < 32; k++) begin
             slot_forward[k] = s4_forward_ok && s4_forward == 7'(2 * k + 1);
-            slot_ok[k] = k != 0 && !alu_busy[2 * k + 1] && !merge_busy[s4_channel][2 * k + 1 + ALU_LATENCY];
+            slot_ok[k] = 2 * k + 1 > CHAIN_LEAD && !alu_busy[2 * k + 1] && !merge_view[2 * k + 1 + ALU_LATENCY];
             if (s4_chain) begin
-                slot_ok[k] = slot_ok[k] && (slot_forward[k] || (7'(2 * k + 1) >= s4_minimum && !merge_busy[s4_channel][2 * k - 1]));
+                slot_ok[k] = slot_ok[k] && (slot_forward[k] || (7'(2 * k + 1) >= s4_minimum && !merge_view[2 * k + 1 - CHAIN_LEAD]));
             end else begin
                 slot_ok[k] = slot_ok[k] && 7'(2 * k + 1) >= s4_minimum;
             end
@@ -408,9 +416,24 @@ module amo_scheduler #(
 
     assign operand_read = dispatch;
     assign operand_address = job_entry[dispatch_job];
-    assign chain_read = dispatch && !job_read[dispatch_job] && !job_forward[dispatch_job];
-    assign chain_read_channel = job_channel[dispatch_job];
-    assign chain_read_address = {generation[job_flight[dispatch_job]], job_flight[dispatch_job]};
+    // Chained reads of the merge slot, CHAIN_LEAD cycles ahead of the slot
+    logic [5:0] chain_slot;
+    logic [4:0] chain_job;
+    logic       chain_loaded;
+
+    assign chain_slot = now + 6'(CHAIN_LEAD);
+    assign chain_job = chain_slot[5:1];
+    assign chain_read = chain_slot[0] && job_valid[chain_job] && !job_read[chain_job] && !job_forward[chain_job];
+    assign chain_read_channel = job_channel[chain_job];
+    assign chain_read_address = {generation[job_flight[chain_job]], job_flight[chain_job]};
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            chain_loaded <= 1'b0;
+        end else begin
+            chain_loaded <= chain_read;
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -444,7 +467,7 @@ module amo_scheduler #(
     end
 
     assign operand_load = d1_valid;
-    assign chain_load = d1_valid && !d1_read && !d1_forward;
+    assign chain_load = chain_loaded;
     assign alu_valid = d2_valid;
     assign alu_opcode = d2_opcode;
     assign alu_half = d2_half;
@@ -501,41 +524,52 @@ module amo_scheduler #(
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            solo[p] = !force_write[p] && !pick_demand[!p];
-            group_done[p] = !force_write[p] && pick_demand[!p] && written[p] >= group_size;
+            solo[p] = !force_write[p] && !pick_demand[1 - p];
+            group_done[p] = !force_write[p] && pick_demand[1 - p] && written[p] >= group_size;
         end
     end
 
     // Write pick, lowest ready entry whose bank group is free
-    logic [1:0][31:0] write_candidate;
-    logic [1:0][4:0]  write_pick;
-    logic [1:0]       write_any;
-    logic [1:0]       write_go;
-    logic [6:0]       burst_delay;
+    logic [63:0]     write_candidate;
+    logic [1:0][4:0] write_pick;
+    logic [1:0]      write_any;
+    logic [1:0]      write_go;
+    logic [1:0]      burst_free;
+    logic [6:0]      burst_delay;
 
     assign burst_delay = (wl > 5'd3) ? {2'd0, wl} - 7'd3 : 7'd0;
+    assign burst_free[0] = !merge_busy0[burst_delay + 7'd1];
+    assign burst_free[1] = !merge_busy1[burst_delay + 7'd1];
+
+    logic [63:0]      ready_flat;
+    logic [31:0][1:0] entry_group;
+    logic [1:0][1:0]  write_group_of;
+
+    assign ready_flat = write_ready;
+
+    for (genvar f = 0; f < 32; f++) begin : per_entry
+        assign entry_group[f] = entry_bank[f][1:0];
+    end
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
             for (int f = 0; f < 32; f++) begin
-                write_candidate[p][f] = write_ready[p][f] && group_block[p][entry_bank[f][1:0]] <= 7'd1;
-                if (s3_valid && match_any && match_index == f[4:0]) begin
-                    write_candidate[p][f] = 1'b0;
-                end
+                write_candidate[32 * p + f] = ready_flat[32 * p + f] && group_block[{p[0], entry_group[f]}] <= 7'd1 && !(s3_valid && match_any && match_index == f[4:0]);
             end
             write_pick[p] = '0;
             for (int f = 31; f >= 0; f--) begin
-                if (write_candidate[p][f]) begin
+                if (write_candidate[32 * p + f]) begin
                     write_pick[p] = f[4:0];
                 end
             end
-            write_any[p] = |write_candidate[p];
-            write_go[p] = phase[p] == PHASE_WRITE && write_any[p] && write_block[p] <= 7'd1 && !merge_busy[p][burst_delay + 7'd1] && !group_done[p];
+            write_any[p] = write_candidate[32 * p +: 32] != '0;
+            write_go[p] = phase[p] == PHASE_WRITE && write_any[p] && write_block[p] <= 7'd1 && burst_free[p] && !group_done[p];
             write_schedule[p] = write_go[p];
             write_index[p] = write_pick[p];
             write_command[p] = write_go[p];
             write_bank[p] = entry_bank[write_pick[p]];
             write_column[p] = entry_column[write_pick[p]];
+            write_group_of[p] = entry_group[write_pick[p]];
         end
     end
 
@@ -640,7 +674,7 @@ module amo_scheduler #(
                 read_block[p] <= '0;
                 write_block[p] <= '0;
                 for (int g = 0; g < 4; g++) begin
-                    group_block[p][g] <= '0;
+                    group_block[4 * p + g] <= '0;
                 end
             end
         end else begin
@@ -658,12 +692,12 @@ module amo_scheduler #(
                 end
 
                 for (int g = 0; g < 4; g++) begin
-                    if (booking && !s4_chain && s4_channel == p[0] && s4_group == g[1:0] && group_gap > group_block[p][g]) begin
-                        group_block[p][g] <= group_gap;
-                    end else if (write_go[p] && entry_bank[write_pick[p]][1:0] == g[1:0]) begin
-                        group_block[p][g] <= write_gap;
-                    end else if (group_block[p][g] != '0) begin
-                        group_block[p][g] <= group_block[p][g] - 7'd1;
+                    if (booking && !s4_chain && s4_channel == p[0] && s4_group == g[1:0] && group_gap > group_block[4 * p + g]) begin
+                        group_block[4 * p + g] <= group_gap;
+                    end else if (write_go[p] && write_group_of[p] == g[1:0]) begin
+                        group_block[4 * p + g] <= write_gap;
+                    end else if (group_block[4 * p + g] != '0) begin
+                        group_block[4 * p + g] <= group_block[4 * p + g] - 7'd1;
                     end
                 end
             end
@@ -671,58 +705,61 @@ module amo_scheduler #(
     end
 
     // Slot and merge port reservations
-    logic [HORIZON-1:0]         alu_mark;
-    logic [1:0][MERGE_SPAN-1:0] merge_mark;
+    logic [HORIZON-1:0]    alu_mark;
+    logic [MERGE_SPAN-1:0] merge_mark0;
+    logic [MERGE_SPAN-1:0] merge_mark1;
+    logic [MERGE_SPAN-1:0] booking_mark;
 
     always_comb begin
         alu_mark = '0;
-        merge_mark[0] = '0;
-        merge_mark[1] = '0;
+        booking_mark = '0;
         if (booking) begin
             alu_mark[slot_offset[5:0]] = 1'b1;
-            merge_mark[s4_channel][slot_offset + 7'(ALU_LATENCY)] = 1'b1;
+            booking_mark[slot_offset + 7'(ALU_LATENCY)] = 1'b1;
             if (s4_chain && !slot_is_forward) begin
-                merge_mark[s4_channel][slot_offset - 7'd2] = 1'b1;
+                booking_mark[slot_offset - 7'(CHAIN_LEAD)] = 1'b1;
             end
         end
-        for (int p = 0; p < 2; p++) begin
-            if (write_go[p]) begin
-                merge_mark[p][burst_delay + 7'd1] = 1'b1;
-            end
+        merge_mark0 = s4_channel ? '0 : booking_mark;
+        merge_mark1 = s4_channel ? booking_mark : '0;
+        if (write_go[0]) begin
+            merge_mark0[burst_delay + 7'd1] = 1'b1;
+        end
+        if (write_go[1]) begin
+            merge_mark1[burst_delay + 7'd1] = 1'b1;
         end
     end
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             alu_busy <= '0;
-            merge_busy[0] <= '0;
-            merge_busy[1] <= '0;
+            merge_busy0 <= '0;
+            merge_busy1 <= '0;
         end else begin
             alu_busy <= (alu_busy | alu_mark) >> 1;
-            merge_busy[0] <= (merge_busy[0] | merge_mark[0]) >> 1;
-            merge_busy[1] <= (merge_busy[1] | merge_mark[1]) >> 1;
+            merge_busy0 <= (merge_busy0 | merge_mark0) >> 1;
+            merge_busy1 <= (merge_busy1 | merge_mark1) >> 1;
         end
     end
 
     // Write data reads wait WL - 2 cycles after the decision. A write whose
     // command has left still gets its burst across a core reset.
-    logic [1:0][BURST_DEPTH-1:0]       burst_valid;
-    logic [1:0][BURST_DEPTH-1:0][5:0]  burst_slot;
-    logic [1:0][BURST_DEPTH-1:0][31:0] burst_bytes;
+    logic [2*BURST_DEPTH-1:0]       burst_valid;
+    logic [2*BURST_DEPTH-1:0][5:0]  burst_slot;
+    logic [2*BURST_DEPTH-1:0][31:0] burst_bytes;
 
     always_ff @(posedge clock) begin
         if (!power_on_reset_n) begin
-            burst_valid[0] <= '0;
-            burst_valid[1] <= '0;
+            burst_valid <= '0;
         end else begin
             for (int p = 0; p < 2; p++) begin
                 for (int q = 0; q < BURST_DEPTH; q++) begin
                     if (write_go[p] && reset_n && burst_delay == 7'(q)) begin
-                        burst_valid[p][q] <= 1'b1;
+                        burst_valid[BURST_DEPTH * p + q] <= 1'b1;
                     end else if (q == BURST_DEPTH - 1) begin
-                        burst_valid[p][q] <= 1'b0;
+                        burst_valid[BURST_DEPTH * p + q] <= 1'b0;
                     end else begin
-                        burst_valid[p][q] <= burst_valid[p][q + 1];
+                        burst_valid[BURST_DEPTH * p + q] <= burst_valid[BURST_DEPTH * p + q + 1];
                     end
                 end
             end
@@ -733,11 +770,11 @@ module amo_scheduler #(
         for (int p = 0; p < 2; p++) begin
             for (int q = 0; q < BURST_DEPTH; q++) begin
                 if (write_go[p] && reset_n && burst_delay == 7'(q)) begin
-                    burst_slot[p][q] <= {generation[write_pick[p]], write_pick[p]};
-                    burst_bytes[p][q] <= entry_mask[write_pick[p]];
+                    burst_slot[BURST_DEPTH * p + q] <= {generation[write_pick[p]], write_pick[p]};
+                    burst_bytes[BURST_DEPTH * p + q] <= entry_mask[write_pick[p]];
                 end else if (q != BURST_DEPTH - 1) begin
-                    burst_slot[p][q] <= burst_slot[p][q + 1];
-                    burst_bytes[p][q] <= burst_bytes[p][q + 1];
+                    burst_slot[BURST_DEPTH * p + q] <= burst_slot[BURST_DEPTH * p + q + 1];
+                    burst_bytes[BURST_DEPTH * p + q] <= burst_bytes[BURST_DEPTH * p + q + 1];
                 end
             end
         end
@@ -745,12 +782,12 @@ module amo_scheduler #(
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            burst_read[p] = burst_valid[p][0];
-            burst_address[p] = burst_slot[p][0];
-            burst_mask[p] = burst_bytes[p][0];
+            burst_read[p] = burst_valid[BURST_DEPTH * p];
+            burst_address[p] = burst_slot[BURST_DEPTH * p];
+            burst_mask[p] = burst_bytes[BURST_DEPTH * p];
         end
     end
 
-    assign idle = !s2_valid && !s3_valid && !s4_valid && job_valid == '0 && !d1_valid && !d2_valid && burst_valid[0] == '0 && burst_valid[1] == '0 && pick_pending_channel == '0;
+    assign idle = !s2_valid && !s3_valid && !s4_valid && job_valid == '0 && !d1_valid && !d2_valid && burst_valid == '0 && pick_pending_channel == '0;
 
 endmodule

@@ -95,6 +95,8 @@ module matutum_amo #(
     logic low_enabled;
     logic power_on_n;
 
+    // Power-on is both resets asserted together. Only then do the clock mux,
+    // the rate and the DRAM power state return to their reset values.
     assign power_on_n = core_rst_n || fabric_rst_n;
 
     amo_clock_mux clock_mux (
@@ -474,6 +476,7 @@ module matutum_amo #(
     );
 
     // Intake
+    logic        lookup_valid;
     logic [19:0] lookup_key;
     logic        lookup_hit;
     logic [5:0]  lookup_index;
@@ -503,6 +506,7 @@ module matutum_amo #(
         .entry_available(entry_available),
         .free_entry(free_entry),
         .allocate(allocate_entry),
+        .lookup_valid(lookup_valid),
         .lookup_key(lookup_key),
         .lookup_hit(lookup_hit),
         .lookup_index(lookup_index),
@@ -556,6 +560,7 @@ module matutum_amo #(
         .clock(clock_core),
         .reset_n(core_reset_n),
         .odd(odd),
+        .lookup_valid(lookup_valid),
         .lookup_key(lookup_key),
         .lookup_hit(lookup_hit),
         .lookup_index(lookup_index),
@@ -592,6 +597,7 @@ module matutum_amo #(
         .row_batch(row_batch),
         .activate(activate),
         .activate_batch(activate_batch),
+        .activate_bank(activate_bank),
         .precharge(precharge),
         .precharge_bank(precharge_bank),
         .precharge_all(precharge_all),
@@ -617,6 +623,7 @@ module matutum_amo #(
         .twr(twr),
         .wl(wl),
         .age_limit(age_limit),
+        .issue_enable(issue_enable && !hold),
         .activate(activate),
         .activate_bank(activate_bank),
         .activate_row(activate_row),
@@ -821,51 +828,93 @@ module matutum_amo #(
     logic [1:0][39:0] dfi_row;
     logic [1:0][31:0] dfi_col;
 
-    for (genvar p = 0; p < 2; p++) begin : channel
-        amo_dram_command dram_command (
-            .clock(clock_core),
-            .reset_n(core_reset_n),
-            .odd(odd),
-            .trrd(trrd),
-            .tfaw(tfaw),
-            .trefi(trefi),
-            .trfc(trfc),
-            .refresh_enable(refresh_enable),
-            .row_enable(issue_enable),
-            .refresh_start(p == 0 ? trefi - 16'd1 : {1'b0, trefi[15:1]}),
-            .row_request(row_request[p]),
-            .row_bank(row_bank[p]),
-            .row_row(row_row[p]),
-            .row_batch(row_batch[p]),
-            .activate_ready(activate_ready[16 * p +: 16]),
-            .close_ready(close_ready[16 * p +: 16] & ~pick_pending_bank[16 * p +: 16]),
-            .channel_quiet(channel_quiet[p]),
-            .channel_idle(!channel_busy[p] && !pick_pending_channel[p]),
-            .read_command(read_command[p]),
-            .read_bank(read_bank[p]),
-            .read_column(read_column[p]),
-            .write_command(write_command[p]),
-            .write_bank(write_bank[p]),
-            .write_column(write_column[p]),
-            .precharge_all_request(sequencer_precharge),
-            .self_refresh_request(sequencer_self_refresh),
-            .refresh_request(sequencer_refresh),
-            .mode_request(sequencer_mode),
-            .mode_value(mode_value),
-            .refresh_pending(refresh_pending[p]),
-            .activate(activate[p]),
-            .activate_bank(activate_bank[p]),
-            .activate_row(activate_row[p]),
-            .activate_batch(activate_batch[p]),
-            .precharge(precharge[p]),
-            .precharge_bank(precharge_bank[p]),
-            .precharge_all(precharge_all[p]),
-            .write_depart(write_depart[p]),
-            .write_depart_bank(write_depart_bank[p]),
-            .dfi_row(dfi_row[p]),
-            .dfi_col(dfi_col[p])
-        );
-    end
+    amo_dram_command dram_command0 (
+        .clock(clock_core),
+        .reset_n(core_reset_n),
+        .odd(odd),
+        .trrd(trrd),
+        .tfaw(tfaw),
+        .trefi(trefi),
+        .trfc(trfc),
+        .refresh_enable(refresh_enable),
+        .row_enable(issue_enable),
+        .refresh_start(trefi - 16'd1),
+        .row_request(row_request[0]),
+        .row_bank(row_bank[0]),
+        .row_row(row_row[0]),
+        .row_batch(row_batch[0]),
+        .activate_ready(activate_ready[15:0]),
+        .close_ready(close_ready[15:0] & ~pick_pending_bank[15:0]),
+        .channel_quiet(channel_quiet[0]),
+        .channel_idle(!channel_busy[0] && !pick_pending_channel[0]),
+        .read_command(read_command[0]),
+        .read_bank(read_bank[0]),
+        .read_column(read_column[0]),
+        .write_command(write_command[0]),
+        .write_bank(write_bank[0]),
+        .write_column(write_column[0]),
+        .precharge_all_request(sequencer_precharge),
+        .self_refresh_request(sequencer_self_refresh),
+        .refresh_request(sequencer_refresh),
+        .mode_request(sequencer_mode),
+        .mode_value(mode_value),
+        .refresh_pending(refresh_pending[0]),
+        .activate(activate[0]),
+        .activate_bank(activate_bank[0]),
+        .activate_row(activate_row[0]),
+        .activate_batch(activate_batch[0]),
+        .precharge(precharge[0]),
+        .precharge_bank(precharge_bank[0]),
+        .precharge_all(precharge_all[0]),
+        .write_depart(write_depart[0]),
+        .write_depart_bank(write_depart_bank[0]),
+        .dfi_row(dfi_row[0]),
+        .dfi_col(dfi_col[0])
+    );
+
+    amo_dram_command dram_command1 (
+        .clock(clock_core),
+        .reset_n(core_reset_n),
+        .odd(odd),
+        .trrd(trrd),
+        .tfaw(tfaw),
+        .trefi(trefi),
+        .trfc(trfc),
+        .refresh_enable(refresh_enable),
+        .row_enable(issue_enable),
+        .refresh_start({1'b0, trefi[15:1]}),
+        .row_request(row_request[1]),
+        .row_bank(row_bank[1]),
+        .row_row(row_row[1]),
+        .row_batch(row_batch[1]),
+        .activate_ready(activate_ready[31:16]),
+        .close_ready(close_ready[31:16] & ~pick_pending_bank[31:16]),
+        .channel_quiet(channel_quiet[1]),
+        .channel_idle(!channel_busy[1] && !pick_pending_channel[1]),
+        .read_command(read_command[1]),
+        .read_bank(read_bank[1]),
+        .read_column(read_column[1]),
+        .write_command(write_command[1]),
+        .write_bank(write_bank[1]),
+        .write_column(write_column[1]),
+        .precharge_all_request(sequencer_precharge),
+        .self_refresh_request(sequencer_self_refresh),
+        .refresh_request(sequencer_refresh),
+        .mode_request(sequencer_mode),
+        .mode_value(mode_value),
+        .refresh_pending(refresh_pending[1]),
+        .activate(activate[1]),
+        .activate_bank(activate_bank[1]),
+        .activate_row(activate_row[1]),
+        .activate_batch(activate_batch[1]),
+        .precharge(precharge[1]),
+        .precharge_bank(precharge_bank[1]),
+        .precharge_all(precharge_all[1]),
+        .write_depart(write_depart[1]),
+        .write_depart_bank(write_depart_bank[1]),
+        .dfi_row(dfi_row[1]),
+        .dfi_col(dfi_col[1])
+    );
 
     assign dfi_pc0_row = dfi_row[0];
     assign dfi_pc1_row = dfi_row[1];

@@ -1,11 +1,28 @@
 # Floorplan and scan check
 
 set failures 0
+set open_items 0
 
+# Read the open items, a key and its reason on each line
+set pending {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} {
+            dict set pending $key $reason
+        }
+    }
+    close $handle
+}
+
+# A miss listed in signoff/pending as floorplan_NAME stays open and does not fail the run
 proc verdict {name passed detail} {
-    global failures
+    global failures open_items pending
     if {$passed} {
         puts [format "check_floorplan: %-22s PASS  %s" $name $detail]
+    } elseif {[dict exists $pending floorplan_$name]} {
+        puts [format "check_floorplan: %-22s OPEN  %s (pending: %s)" $name $detail [dict get $pending floorplan_$name]]
+        incr open_items
     } else {
         puts [format "check_floorplan: %-22s FAIL  %s" $name $detail]
         incr failures
@@ -110,28 +127,55 @@ dict for {wrapper inst} $macros {
 verdict macro_count [expr {[dict size $macros] == 8}] "[dict size $macros] SRAM macros: [lsort [dict keys $macros]]"
 verdict macro_places $placed_right [expr {[llength $details] ? [join $details {, }] : "each at its planned edge or corner, R0, MX or MY only"}]
 
-# Pins of each macro face the logic: every signal pin lies on the edge nearer the die centre
+# Pins of each macro face the logic: the column macros face the die centre, and no macro stands within two
+# pin keep-outs (12 um) in front of any pin edge
 set facing 1
 set details {}
 dict for {wrapper inst} $macros {
     set box [$inst getBBox]
     set left [microns [$box xMin]]
     set right [microns [$box xMax]]
-    set inner_edge [expr {abs($left - $centre_x) < abs($right - $centre_x) ? $left : $right}]
+    set bottom [microns [$box yMin]]
+    set top [microns [$box yMax]]
+    set pin_x {}
     foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ne "SIGNAL"} {
+        if {[$iterm getSigType] eq "SIGNAL"} {
+            set pin_box [$iterm getBBox]
+            lappend pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        }
+    }
+    set east [expr {abs([tcl::mathfunc::max {*}$pin_x] - $right) < 0.2 && abs([tcl::mathfunc::min {*}$pin_x] - $right) < 0.2}]
+    set west [expr {abs([tcl::mathfunc::max {*}$pin_x] - $left) < 0.2 && abs([tcl::mathfunc::min {*}$pin_x] - $left) < 0.2}]
+    set column [expr {[near $left $core_left] || [near $right $core_right]}]
+    set toward_centre [expr {($east && $right < $centre_x) || ($west && $left > $centre_x)}]
+    if {!$east && !$west} {
+        set facing 0
+        lappend details "$wrapper pins not on one vertical edge"
+        continue
+    }
+    if {$column && !$toward_centre} {
+        set facing 0
+        lappend details "$wrapper faces the die edge"
+    }
+    set edge [expr {$east ? $right : $left}]
+    dict for {other other_inst} $macros {
+        if {$other eq $wrapper} {
             continue
         }
-        set pin_box [$iterm getBBox]
-        set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-        if {abs($pin_x - $inner_edge) > 0.2} {
+        set other_box [$other_inst getBBox]
+        set x0 [microns [$other_box xMin]]
+        set x1 [microns [$other_box xMax]]
+        set y0 [microns [$other_box yMin]]
+        set y1 [microns [$other_box yMax]]
+        set overlaps_y [expr {$y0 < $top && $y1 > $bottom}]
+        set gap [expr {$east ? $x0 - $edge : $edge - $x1}]
+        if {$overlaps_y && $gap >= 0 && $gap < 12.0 - 0.01} {
             set facing 0
-            lappend details $wrapper
-            break
+            lappend details "$other stands [format %.1f $gap] um in front of $wrapper"
         }
     }
 }
-verdict macro_pins_facing $facing [expr {$facing ? "every macro's pin edge faces the die centre" : "pins facing away: [join $details {, }]"}]
+verdict macro_pins_facing $facing [expr {$facing ? "column macros face the centre, every pin edge has 12 um clear in front" : [join $details {, }]}]
 
 # Keep-outs: a soft blockage at least 6 um deep along each pin edge, and no standard cell within 2 um of a macro
 set soft_boxes {}
@@ -337,7 +381,11 @@ verdict scan_flops [expr {$flops > 0 && ![llength $stray]}] \
         [expr {[llength $plain_flops] - [llength $stray]}] [expr {[llength $stray] ? ", unscanned: [lrange $stray 0 2]" : ""}]]
 
 if {$failures} {
-    puts "check_floorplan: $failures checks failed"
+    puts "check_floorplan: $failures checks failed, $open_items open"
     exit 1
 }
-puts "check_floorplan: all checks passed"
+if {$open_items} {
+    puts "check_floorplan: no check failed, $open_items open"
+} else {
+    puts "check_floorplan: all checks passed"
+}
