@@ -1,0 +1,92 @@
+# Matutum-AMO
+
+Matutum-AMO is the far-atomic row batcher of one HBM3 channel slice. It takes
+atomic operations (add, min, max, logic, exchange, compare-and-swap) from the
+fabric over a valid/ready link, queues them in SRAM, groups them by DRAM row,
+reads each 32-byte sector once, applies the operations in an eight-lane ALU,
+writes the merged sector back over DFI and returns the old value. The block is
+one flat level, `matutum_amo`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with
+three modes on one layout: `high_rate` (800 MHz core), `low_rate` (600 MHz
+core) and `scan_shift`.
+
+The design is **not signed off**. It has been taken through global placement.
+No clock tree, routing or GDS exists yet.
+
+![Global placement of the trial netlist](runs/placed_gp.png)
+
+Trial netlist after global placement (flow run 3), 332 x 196 um core. Hatched
+outlines are the macro keep-outs and channel blockages.
+
+## Targets and results
+
+Figures name the commit of the RTL and the run that gave them. The flow
+figures come from a CI rehearsal on the RTL of commit `cdaa533` (listed as run
+4 in the runs table), the bench figures from commit `c486ce3`.
+
+| Target | Goal | Measured | Source |
+| --- | --- | --- | --- |
+| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 (placement goal -62 ps) | -448 ps after global placement, before timing repair | run 4, `cdaa533` |
+| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.048 (2.000 with refresh off) | bench `workload`, `c486ce3` |
+| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.100 | bench `workload_low`, `c486ce3` |
+| Testbench runs | 11 of 11 pass | 11 of 11 pass | Verilator, `c486ce3` |
+| Size | about 48,000 placed instances | 146,687 cells after synthesis, 158,874 after global placement | run 4, `cdaa533` |
+| Outline | about 1.7:1, long sides north and south | 332.6 x 196.6 um die, core 330.5 x 194.4 um (1.70:1) | `flow/config.mk` |
+| Utilization (routed) | 52% | 48% at global placement | run 4 |
+| Skew, insertion per domain | 80 ps, 350 ps | not measured (no clock tree yet) | |
+| SLVT share | at most 28% | not measured on a placed netlist yet | |
+| Static IR drop | at most 3% per rail | not measured | |
+| Hold at FF, all modes | >= 0 | not measured after a tree | |
+
+## What is open
+
+- Timing: the row arbiter's path from the bank summaries through the
+  oldest-batch choice of the batch table to the row command register
+  (`bank_state.bank_row_ready` to `batch_table.row_row`) is 0.45 ns over at SS,
+  and `req_valid` reaches the request FIFO's 352 store enables without a port
+  register (-124 ps against the 500 ps budget). Both need RTL changes.
+- Size: the netlist is about three times the planned size. The batch table
+  (64-batch age order, its search and per-batch state, about 46,000 cells) is
+  the largest unit, then the scheduler, the in-flight table and the bank
+  state. `LANES` moves the size by about 2,000 cells only (124,592 mapped
+  cells at eight lanes against 122,662 at four, in a synthesis outside the
+  flow), so no lane count comes near the plan, and eight lanes are kept. The
+  core was grown to 330 x 194 um to hold the netlist at the planned
+  utilization.
+- Intake rate: 2.048 and 2.100 cycles per atomic against 2.0. The loss is the
+  all-bank refresh blackout, as the design review (fault F2) predicts. Per-bank
+  refresh would remove it.
+- Floorplan check in CI: it judges the global placement, where keep-outs and
+  the pass-through fence are not yet legalized, and its layer check does not
+  allow the grid's M6 and M7 straps. These stand in `signoff/pending`.
+- Not started: timing repair to the placement goal, scan stitching, clock
+  trees, routing, GDS, hand-off views, the rate-change netlist simulation, the
+  skew and insertion report, coverage and mutants.
+
+## Repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file, top `matutum_amo` |
+| `models/` | Behavioural models of the four kit SRAM macros, for simulation |
+| `tb/` | Self-checking testbench with an HBM3 DFI model |
+| `model/` | SystemVerilog reference model, and the Murphi ordering models |
+| `constraints/` | One SDC per mode |
+| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks |
+| `scripts/` | Own checks (floorplan and scan targets, constraints) |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Specification, interface, design review, ordering model, verification plan |
+| `runs/` | Run records and the layout picture |
+
+## Building
+
+You need OpenROAD-flow-scripts with its asap7 platform in `$FLOW_HOME`,
+Yosys with read_slang, OpenROAD, Verilator, KLayout, rumur (for `make model`
+only) and the `signoff` command, which is the project's sign-off.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | Test command: bench through `signoff`, the flow through global placement, the early sign-off and the floorplan check |
+| `make synth`, `make floorplan`, `make place` | Flow stages, results in `build/flow` |
+| `make model` | Murphi models of the per-sector ordering rules (outside CI) |
+
+`build/` is a working folder and is never committed.
