@@ -26,9 +26,9 @@ figures come from a CI rehearsal on the RTL of commit `cdaa533` (listed as run
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
 | Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 (placement goal -62 ps) | -448 ps after global placement, before timing repair | run 4, `cdaa533` |
-| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.048 (2.000 with refresh off) | bench `workload`, `c486ce3` |
-| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.100 | bench `workload_low`, `c486ce3` |
-| Testbench runs | 11 of 11 pass | 11 of 11 pass | Verilator, `c486ce3` |
+| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.039 (2.000 with refresh off) | `signoff --only bench`, `c486ce3` |
+| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.063 | `signoff --only bench`, `c486ce3` |
+| Testbench runs | 11 of 11 pass | 10 of 11 in the sign-off build (`full` fails), 11 of 11 in a plain Verilator build | `signoff --only bench`, `c486ce3` |
 | Size | about 48,000 placed instances | 146,687 cells after synthesis, 158,874 after global placement | run 4, `cdaa533` |
 | Outline | about 1.7:1, long sides north and south | 332.6 x 196.6 um die, core 330.5 x 194.4 um (1.70:1) | `flow/config.mk` |
 | Utilization (routed) | 52% | 48% at global placement | run 4 |
@@ -52,9 +52,12 @@ figures come from a CI rehearsal on the RTL of commit `cdaa533` (listed as run
   flow), so no lane count comes near the plan, and eight lanes are kept. The
   core was grown to 330 x 194 um to hold the netlist at the planned
   utilization.
-- Intake rate: 2.048 and 2.100 cycles per atomic against 2.0. The loss is the
+- Intake rate: 2.039 and 2.063 cycles per atomic against 2.0. The loss is the
   all-bank refresh blackout, as the design review (fault F2) predicts. Per-bank
   refresh would remove it.
+- Testbench: the `full` run fails in the sign-off build, where the queue
+  stops at 241 of 256 atomics with `CONTROL.HOLD` set. It passes in a plain
+  Verilator build. Not yet diagnosed, listed in `signoff/pending`.
 - Floorplan check in CI: it judges the global placement, where keep-outs and
   the pass-through fence are not yet legalized, and its layer check does not
   allow the grid's M6 and M7 straps. These stand in `signoff/pending`.
