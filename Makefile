@@ -28,8 +28,8 @@ check-floorplan: place
 	CHECK_DB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
 layout-image: place
-	echo "read_db $(RESULTS)/3_place.odb; write_def build/flow/3_place.def" | openroad -no_splash -exit
-	klayout -zz -r scripts/layout_image.py -rd def_file=build/flow/3_place.def -rd image=runs/placed.png
+	IMAGE_DB=$(RESULTS)/3_place.odb IMAGE_BOXES=build/flow/3_place.boxes openroad -no_splash -exit scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_image.py -rd boxes=build/flow/3_place.boxes -rd image=runs/placed.png
 
 model:
 	$(MAKE) -C model

@@ -30,7 +30,9 @@ set_false_path -hold -from [get_clocks {clk_core clk_low}] -to [get_clocks clk_h
 set_false_path -hold -from [get_clocks clk_high] -to [get_clocks {clk_core clk_low}]
 
 # Ports on the core clock; scan ends are idle in functional modes and get half a period.
+# Resets reach only the reset synchronizers and get one fabric period.
 set core_clock clk_core
+set reset_bound 1000
 set dfi_budget 600
 set scan_budget 625
 source constraints/ports.sdc

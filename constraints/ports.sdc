@@ -1,10 +1,8 @@
 # Port budgets
-#
-# The mode file sets core_clock, the clock of the DFI registers, with dfi_budget and scan_budget in ps.
 
 source /opt/signoff/sdc.tcl
 
-# PHY, DFI
+# PHY, DFI, on the mode's core_clock and dfi_budget
 set phy [at_mean_arrival $core_clock]
 set dfi_inputs [get_ports -filter "direction == input" dfi_*]
 set dfi_outputs [get_ports -filter "direction == output" dfi_*]
@@ -36,15 +34,16 @@ set_input_delay {*}$fabric -min 0 [get_ports pass_in*]
 set_output_delay {*}$fabric -max 500 [get_ports pass_out*]
 set_output_delay {*}$fabric -min 0 [get_ports pass_out*]
 
-# Scan chain ends
+# Scan chain ends, with the mode's scan_budget
 set_input_delay {*}$phy -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$phy -min 0 [get_ports scan_in*]
 set_output_delay {*}$phy -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$phy -min 0 [get_ports scan_out*]
 
-# Resets assert asynchronously and release through a reset synchronizer in each domain.
-# Each is bounded to one period of the fabric clock, and its hold check is dropped.
+# Resets assert asynchronously and release through a reset synchronizer in each domain
 set_input_delay {*}$phy 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
-set_max_delay 1000 -from [get_ports {core_rst_n fabric_rst_n}]
+# Bound each reset pin by the mode's reset_bound, as an asynchronous input
+set_max_delay $reset_bound -from [get_ports {core_rst_n fabric_rst_n}]
+# Drop the hold check of the reset pins, whose release is timed only after their synchronizers
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -2,7 +2,7 @@
 
 source constraints/clocks.sdc
 
-# Scan clock, through the clock mux to every scanned register
+# Scan clock, through the clock mux to the core registers. Fabric registers shift on fabric_clk.
 create_clock -name clk_scan -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 50 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
@@ -24,8 +24,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_fabric clk_high 
 set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks {clk_fabric clk_high clk_low}]
 set_false_path -hold -from [get_clocks {clk_fabric clk_high clk_low}] -to [get_clocks clk_scan]
 
-# Ports on the scan clock, timed by the tester at a fifth of the shift period
+# Ports on the scan clock, timed by the tester at a fifth of the shift period.
+# In test mode the reset synchronizers pass the reset pins straight to every flop, so resets get half the shift period.
 set core_clock clk_scan
+set reset_bound 5000
 set dfi_budget 2000
 set scan_budget 2000
 source constraints/ports.sdc

@@ -24,14 +24,19 @@ export SYNTH_HDL_FRONTEND = slang
 # Every RAM is a kit macro, so register arrays stay flops and never become inferred memories.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 export CORNER = WC
+
+# LVT comes first, so flops and buffers are LVT. The kit's adder map and the early ABC pass
+# give slow arithmetic at 800 MHz, so adders are left to the final ABC mapping.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL ?= 0
 
 # Floorplan
-export DIE_AREA = 0 0 332.64 196.56
-export CORE_AREA = 1.08 1.08 331.56 195.48
+# The core, 316.71 x 186.30 um at 1.70 to 1, holds 52% once routed: 17,470 um2 of synthesized cells grown
+# by 25% for scan, buffering, taps, the tree and hold buffers, plus 8,880 um2 of macros.
+export DIE_AREA = 0 0 318.87 188.46
+export CORE_AREA = 1.08 1.08 317.79 187.38
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl

@@ -23,7 +23,7 @@ if {[dict size $::macros] != 8} {
 }
 
 # Every macro has its pins on its west edge. MY turns them east, toward the logic, on the west side.
-# Lower-left corners are given from the core's corners; width and height are read from the LEF.
+# Positions count from the core's corners, and sizes come from the LEF.
 proc macro_size {wrapper} {
     set master [[dict get $::macros $wrapper] getMaster]
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
@@ -33,7 +33,8 @@ proc put_macro {wrapper x y orientation} {
     place_macro -macro_name [[dict get $::macros $wrapper] getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# West column: merge macro for pseudo-channel 0 at the corner, operand bits 127:0 above it
+# West column: merge macro for pseudo-channel 0 at the corner, operand bits 127:0 above it.
+# Stacked macros stand two 2 um halos apart, so no row is left between them.
 set channel 4.0
 lassign [macro_size sram_merge0] merge_width merge_height
 put_macro sram_merge0 $core_left $core_bottom MY
@@ -52,6 +53,7 @@ set pin_keepout 6.0
 set edge_keepout 2.0
 lassign [macro_size sram_header] header_width header_height
 lassign [macro_size sram_byte_enable] byte_enable_width byte_enable_height
+# The header starts 30 um in, to leave a 13 um channel in front of operand0's upper pins.
 set header_left [expr {$core_left + 30.0}]
 set byte_enable_left [expr {$header_left + $header_width + 2 * $pin_keepout}]
 set row_link_left [expr {$byte_enable_left + $byte_enable_width + 2 * $edge_keepout}]

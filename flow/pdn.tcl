@@ -18,7 +18,7 @@ set core_height [ord::dbu_to_microns [$core dy]]
 set strap_offset [expr {fmod($core_height / 2.0 + 21.6, 43.2)}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 43.2 -offset $strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 43.2 -offset 10.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -5,10 +5,11 @@ global_connect
 source $::env(PROJECT_ROOT)/flow/flow_checks.tcl
 check_supplies
 
+# Report the slack at each corner
 foreach corner {slow fast} {
-    puts "Corner $corner"
-    report_worst_slack -max -corner $corner
-    report_worst_slack -min -corner $corner
-    report_tns -max -corner $corner
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    set tns [sta::total_negative_slack -corner $corner -max]
+    utl::info FLW 971 [format "Placed at %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps." $corner $setup $tns $hold]
 }
 report_design_area

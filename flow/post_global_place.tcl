@@ -2,6 +2,9 @@
 
 source $::env(PROJECT_ROOT)/flow/fence.tcl
 
+# Move the pass-through flops into the fence now, so that repair buffers their wires from where they stay
+detailed_placement
+
 # Connect the supplies of the port and repair buffers
 global_connect
 

@@ -11,7 +11,7 @@ set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential]} {
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
         continue
     }
     if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> edge drive flavor]} {

@@ -1,39 +1,34 @@
-Matutum-AMO runs
-================
+Runs
+====
 
-Every flow run of the block at full size, with the stage it reached. Times are
-at SS with OCV and the clock uncertainty of the specification, in the
-``high_rate`` constraints. A dash means the run did not reach the figure.
+Each row is one run of the flow on the asap7 platform with eight cores.
+Slack is at the slow corner in the high-rate mode, with parasitics estimated
+from placement and ideal clocks, so it is an estimate until routing. Hold is
+the fast corner before the clock tree, where it is not yet repaired. Overflow
+is global placement's own routing estimate (total overflow, share of tiles).
+No run has been routed, so there is no DRC count yet. Area is standard cells
+with taps plus macros.
 
-======== ================================ ================== ========= ============ ========== ========= ========= ==================
-Run      RTL                              Stage reached      WNS (ps)  TNS (ns)     Hold (ps)  Overflow  DRC       Cell area (um2)
-======== ================================ ================== ========= ============ ========== ========= ========= ==================
-trial    trial netlist                    synthesis          --        --           --         --        --        17,103 (101,456 cells)
-1        trial netlist                    floorplan, stopped --        --           --         --        --        --
-2        trial netlist                    global placement   --        --           --         --        --        21,670 before placement
-3        trial netlist                    global placement   -699      -225         --         --        --        22,210 with taps
-3b       trial netlist                    timing repair      -382      -190         --         --        --        not reached
-4        commit cdaa533                   global placement   -448      -220         --         --        --        18,295 after synthesis
-======== ================================ ================== ========= ============ ========== ========= ========= ==================
+=== ========== ============= ================== ========= ========= ========= =========== === ===========
+Run RTL        Core (um)     Stage reached      WNS (ps)  TNS (ns)  Hold (ps) Overflow    DRC Area (um2)
+=== ========== ============= ================== ========= ========= ========= =========== === ===========
+1   147k cells 316.7 x 186.3 global placement   not timed not timed not timed 535         n/a not reached
+2   147k cells 330.5 x 194.4 global placement   not timed not timed not timed 672 (4.64%) n/a not reached
+3   147k cells 330.5 x 194.4 detailed placement -394.3    -180.3    -10.3     672 (4.64%) n/a 31,157
+4   139k cells 316.7 x 186.3 detailed placement 3.1       0         -10.0     155 (0.93%) n/a 28,685
+=== ========== ============= ================== ========= ========= ========= =========== === ===========
 
-Run 1 stopped in the flow's own check (``FLW-0960 check_setup found
-unconstrained logic``), and then at global placement on a buffer whose supply
-pin had no net (``FLW-0950``). Run 2 stopped at the power grid check
-(``PSM-0069 Check connectivity failed on VDD``). Run 3 is the first placed
-netlist. Its worst path runs from ``registers.age_limit`` through the row
-arbiter's oldest-batch choice to ``batch_table.row_row``, over 1.9 ns of logic
-at SS, and 2,059 endpoints fail. Run 3b is timing repair on that placement,
-which had reached -382 ps after 2,900 iterations when this table was written.
-That path needs a pipeline stage in the RTL, not repair.
+Records:
 
-Records of runs that decided something:
+- ``synth_memories.rst``: synthesis stalled on register arrays inferred as memories.
+- ``fence_after_placement.rst``: the pass-through fence made global placement diverge.
+- ``first_placement.rst``: core size, the flow's supply checks, and timing of the first placed RTL (runs 1 to 3).
+- ``second_placement.rst``: the core sized from those runs, and the pipelined RTL placed with positive slack (run 4).
+- ``checks_on_bad_inputs.rst``: each flow check and script failing once on a damaged input.
 
-- *Synthesis stalls on register arrays*
-- *Pass-through fence and global placement*
-
-The trial netlist was synthesized from the RTL before the control units were
-first committed. Run 4 is the CI sequence on a clean clone of commit
-``cdaa533``: 146,687 cells after synthesis, 158,874 after global placement.
-Its worst path runs from ``bank_state.bank_row_ready`` to
-``batch_table.row_row`` (-448 ps), and ``req_valid`` reaches the request
-FIFO's store enables without a port register (-124 ps).
+``placed.png`` shows run 4 after detailed placement: macros dark grey, the
+pass-through fence as a black frame at the centre, and the flops of the main
+units in colour (batch table blue, bank state red, scheduler orange, in-flight
+table green, ALU purple, merge buffer brown, read return pink, request FIFO
+cyan, response FIFO olive). Combinational cells lose their unit's name in flat
+synthesis and are grey.

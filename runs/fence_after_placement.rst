@@ -30,13 +30,15 @@ Fix
 ---
 
 The scan swap runs first in ``flow/floorplan.tcl``. The fence is drawn after
-global placement by ``flow/fence.tcl``, and detailed placement moves the 288
-flops into it. Global placement already puts them near the middle, since each
-flop hangs between a west and an east pin.
+global placement by ``flow/fence.tcl``, and the same hook legalizes the design
+at once, which moves the 288 flops into the strip before repair buffers their
+wires (run 3 showed what happens otherwise, see ``first_placement.rst``).
+Global placement already puts them near the middle, since each flop hangs
+between a west and an east pin.
 
-=============================== ========================== =========================
+=============================== ========================== ============================
 Figure                          Fence at floorplan         Fence after global placement
-=============================== ========================== =========================
+=============================== ========================== ============================
 Fence region free area          -3,352 um2                 not seen by global placement
-Global placement                GPL-0305 at iteration 287  see the first run of the RTL
-=============================== ========================== =========================
+Global placement                GPL-0305 at iteration 287  converges (runs 3 and 4)
+=============================== ========================== ============================

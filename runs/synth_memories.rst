@@ -33,13 +33,13 @@ array is meant to become a memory. The flow now passes
 ``--no-implicit-memories`` to the slang front end (``SYNTH_SLANG_ARGS`` in
 ``flow/config.mk``), and the arrays are built from flops.
 
-============================== ================= ==================
-Figure                         Before            After
-============================== ================= ==================
-Synthesis                      stopped after 9 min finished in 18 min
-Cells                          not reached       101,456
-Flops                          not reached       13,759
-Area with macros               not reached       17,103 um2
-============================== ================= ==================
+================ =================== ==================
+Figure           Before              After
+================ =================== ==================
+Synthesis        stopped after 9 min finished in 18 min
+Cells            not reached         101,456
+Flops            not reached         13,759
+Area with macros not reached         17,103 um2
+================ =================== ==================
 
 Of the 18 minutes, ABC's mapping of the flat netlist takes 14.

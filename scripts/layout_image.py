@@ -1,46 +1,60 @@
-# Layout picture from a DEF
-
-import glob
-import os
+# Layout picture from instance boxes
 
 import pya
 
-platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-macros = ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_64x256"]
+colors = {
+    "logic": 0xb0b0b0,
+    "batch_table": 0x1f77b4,
+    "scheduler": 0xff7f0e,
+    "inflight_table": 0x2ca02c,
+    "bank_state": 0xd62728,
+    "alu": 0x9467bd,
+    "merge_buffer": 0x8c564b,
+    "read_return": 0xe377c2,
+    "request_fifo": 0x17becf,
+    "response_fifo": 0xbcbd22,
+    "pass_through": 0x000000,
+    "macro": 0x404040,
+    "fence": 0x000000,
+}
 
-# Take the kit's layer map and reader settings, with the cell and macro abstracts
-technology = pya.Technology()
-technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
-options = technology.load_layout_options
-config = options.lefdef_config
-config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-config.lef_files += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-config.lef_files += [os.path.join(platform, "lef", name + ".lef") for name in macros]
-config.read_lef_with_def = False
-config.produce_obstructions = True
-config.obstruction_suffix = ".OBS"
-config.obstruction_datatype = 3
-config.produce_labels = False
-print("layout_image: reading", def_file)
+# Read the boxes into one layer per group
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("matutum_amo")
+layers = {}
+die = None
+units = 1000.0
+print("layout_image: reading", boxes)
+with open(boxes) as handle:
+    for line in handle:
+        group, name, x0, y0, x1, y1 = line.split()
+        box = pya.Box(int(x0), int(y0), int(x1), int(y1))
+        if group == "die":
+            die = box
+            continue
+        key = group if group in colors else "logic"
+        if key not in layers:
+            layers[key] = layout.layer(len(layers) + 1, 0, key)
+        top.shapes(layers[key]).insert(box)
 
+# Draw macros solid, the cells in their group's colour and the fence as a frame
 view = pya.LayoutView()
-view.load_layout(def_file, options, False)
-view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
-view.add_missing_layers()
-view.max_hier()
-
-# Show cell outlines, macros, regions, pins and the upper supply grid; hide the dense lower metals
-hidden = {19, 20, 21, 25, 30, 35, 18, 29, 7, 101}
-for layer in view.each_layer():
-    info = view.cellview(0).layout().get_info(layer.layer_index()) if layer.layer_index() >= 0 else None
-    if info is not None and info.layer in hidden:
-        layer.visible = False
-
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("min-inst-label-size", "100000")
-view.set_config("ghost-cells-visible", "false")
-view.zoom_fit()
-view.save_image(image, 1800, 1100)
+view.set_config("cell-box-visible", "false")
+shapes = boxes.rsplit(".", 1)[0] + ".oas"
+layout.write(shapes)
+view.load_layout(shapes, False)
+view.add_missing_layers()
+view.max_hier()
+for node in view.each_layer():
+    key = view.cellview(0).layout().get_info(node.layer_index()).name
+    node.fill_color = colors[key]
+    node.frame_color = colors[key]
+    node.dither_pattern = 1 if key == "fence" else 0
+    node.width = 2 if key == "fence" else 0
+    node.transparent = key == "fence"
+view.zoom_box(pya.DBox(die.left / units, die.bottom / units, die.right / units, die.top / units))
+view.save_image(image, 1800, 1080)
 print("layout_image: wrote", image)

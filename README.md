@@ -9,59 +9,58 @@ one flat level, `matutum_amo`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with
 three modes on one layout: `high_rate` (800 MHz core), `low_rate` (600 MHz
 core) and `scan_shift`.
 
-The design is **not signed off**. It has been taken through global placement.
+The design is **not signed off**. It has been taken through detailed placement.
 No clock tree, routing or GDS exists yet.
 
-![Global placement of the trial netlist](runs/placed_gp.png)
+![Detailed placement, flow run 4](runs/placed.png)
 
-Trial netlist after global placement (flow run 3), 332 x 196 um core. Hatched
-outlines are the macro keep-outs and channel blockages.
+Flow run 4 after detailed placement, 316.7 x 186.3 um core: macros dark grey,
+the pass-through fence at the centre, flops coloured by unit (batch table
+blue, bank state red, scheduler orange, in-flight table green, ALU purple).
 
 ## Targets and results
 
-Figures name the commit of the RTL and the run that gave them. The flow
-figures come from a CI rehearsal on the RTL of commit `cdaa533` (listed as run
-4 in the runs table), the bench figures from commit `c486ce3`.
+Figures name the run and the RTL that gave them. Flow run 4 placed the RTL as
+it stood between commits `cdaa533` and `c486ce3`; the committed RTL has not yet
+been placed. Placement figures use estimated parasitics and ideal clocks. The
+bench figures come from `signoff --only bench` on commit `c486ce3`.
 
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 (placement goal -62 ps) | -448 ps after global placement, before timing repair | run 4, `cdaa533` |
+| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 (placement goal -62 ps) | +3.1 ps after detailed placement (`low_rate` +4.7, `scan_shift` +4.7) | flow run 4 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.039 (2.000 with refresh off) | `signoff --only bench`, `c486ce3` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.063 | `signoff --only bench`, `c486ce3` |
 | Testbench runs | 11 of 11 pass | 10 of 11 in the sign-off build (`full` fails), 11 of 11 in a plain Verilator build | `signoff --only bench`, `c486ce3` |
-| Size | about 48,000 placed instances | 146,687 cells after synthesis, 158,874 after global placement | run 4, `cdaa533` |
-| Outline | about 1.7:1, long sides north and south | 332.6 x 196.6 um die, core 330.5 x 194.4 um (1.70:1) | `flow/config.mk` |
-| Utilization (routed) | 52% | 48% at global placement | run 4 |
+| Size | about 48,000 placed instances | 139,051 cells (22,617 flops) after synthesis, 138,638 placed standard cells | flow run 4 |
+| Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1) | `flow/config.mk` |
+| Utilization (routed) | 52% | 48.6% after detailed placement | flow run 4 |
 | Skew, insertion per domain | 80 ps, 350 ps | not measured (no clock tree yet) | |
-| SLVT share | at most 28% | not measured on a placed netlist yet | |
+| SLVT share | at most 28% | 4.9% of standard cells | flow run 4, `scripts/check_vt.tcl` |
 | Static IR drop | at most 3% per rail | not measured | |
-| Hold at FF, all modes | >= 0 | not measured after a tree | |
+| Hold at FF, all modes | >= 0 | -10.0 ps before the clock tree and hold repair | flow run 4 |
 
 ## What is open
 
-- Timing: the row arbiter's path from the bank summaries through the
-  oldest-batch choice of the batch table to the row command register
-  (`bank_state.bank_row_ready` to `batch_table.row_row`) is 0.45 ns over at SS,
-  and `req_valid` reaches the request FIFO's 352 store enables without a port
-  register (-124 ps against the 500 ps budget). Both need RTL changes.
+- Timing: placed slack is only +3.1 ps, with the worst paths from `req_valid`
+  into the request FIFO's 352 store enables (no port register) and the batch
+  table's row pick. The committed RTL must be placed again, and the clock tree
+  will take most of that margin.
 - Size: the netlist is about three times the planned size. The batch table
   (64-batch age order, its search and per-batch state, about 46,000 cells) is
   the largest unit, then the scheduler, the in-flight table and the bank
   state. `LANES` moves the size by about 2,000 cells only (124,592 mapped
   cells at eight lanes against 122,662 at four, in a synthesis outside the
   flow), so no lane count comes near the plan, and eight lanes are kept. The
-  core was grown to 330 x 194 um to hold the netlist at the planned
-  utilization.
+  core was sized from the measured growth to 316.7 x 186.3 um.
 - Intake rate: 2.039 and 2.063 cycles per atomic against 2.0. The loss is the
   all-bank refresh blackout, as the design review (fault F2) predicts. Per-bank
   refresh would remove it.
 - Testbench: the `full` run fails in the sign-off build, where the queue
   stops at 241 of 256 atomics with `CONTROL.HOLD` set. It passes in a plain
   Verilator build. Not yet diagnosed, listed in `signoff/pending`.
-- Floorplan check in CI: it judges the global placement, where keep-outs and
-  the pass-through fence are not yet legalized, and its layer check does not
-  allow the grid's M6 and M7 straps. These stand in `signoff/pending`.
-- Not started: timing repair to the placement goal, scan stitching, clock
+- CI takes about 65 minutes (synthesis, placement and the early sign-off),
+  against the aim of 20.
+- Not started: scan stitching, clock
   trees, routing, GDS, hand-off views, the rate-change netlist simulation, the
   skew and insertion report, coverage and mutants.
 
