@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check-floorplan layout-image model ci bench-check global-place early-check
+.PHONY: synth floorplan place cts global-route route finish check-floorplan layout-image model ci bench-check global-place early-check
 
 synth:
 	$(ORFS) synth
@@ -23,6 +23,18 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+global-route:
+	$(ORFS) $(CURDIR)/$(RESULTS)/5_1_grt.odb
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
 
 check-floorplan: place
 	CHECK_DB=$(RESULTS)/3_place.odb openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -9,6 +9,7 @@
     "rtl/amo_batch_table.sv",
     "rtl/amo_clock_gate.sv",
     "rtl/amo_clock_mux.sv",
+    "rtl/amo_clock_select.sv",
     "rtl/amo_dram_command.sv",
     "rtl/amo_free_list.sv",
     "rtl/amo_inflight_table.sv",

@@ -11,8 +11,8 @@ set_input_delay {*}$phy -min 0 $dfi_inputs
 set_output_delay {*}$phy -max $dfi_budget $dfi_outputs
 set_output_delay {*}$phy -min 0 $dfi_outputs
 
-# Request and response links
-set fabric [at_mean_arrival clk_fabric]
+# Request and response links, on the mode's fabric_clock
+set fabric [at_mean_arrival $fabric_clock]
 set link_inputs [get_ports -filter "direction == input" {req_* rsp_*}]
 set link_outputs [get_ports -filter "direction == output" {req_* rsp_*}]
 set_input_delay {*}$fabric -max 500 $link_inputs

@@ -9,7 +9,7 @@ working their budgets, resets, hazards and floorplan through in the same way.
 Each row gives the failing case as it stood in the plan, the fix now in
 *Matutum-AMO specification* or the reason for none, and what covers it.
 Testbench runs are named as in ``+test=NAME``, and the Murphi models are run
-by ``make model``. F2 is still open.
+by ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +185,10 @@ by ``make model``. F2 is still open.
        queue hides most of it over the reference workload, whose figure may
        still come out slightly above 2.0.
      - high
-     - Open. The refreshes of the two pseudo-channels are staggered by half a
-       tREFI, which lessens the loss but does not remove it. Per-bank refresh
-       would remove it and needs a new row command and timing fields.
+     - Per-bank refresh replaces REFAB. Each bank gets one REFPB in seven
+       eighths of tREFI, in a fixed order, while the other banks keep working
+       (see *Matutum-AMO specification*, section "Refresh, self-refresh and
+       rate change"). REFAB stays only in the core-reset release sequence.
      - ``workload``, ``workload_low``, over the reference workload only. No
        run shows the long-run rate.
    * - F3

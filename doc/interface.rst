@@ -144,8 +144,8 @@ command. Row command word:
 ========= ========== ====================================================
 Bits      Field      Description
 ========= ========== ====================================================
-2:0       opcode     0 RNOP, 1 ACT, 2 PRE, 3 PREA, 4 REFAB, 5 SRE, 6 and 7 unused
-6:3       bank       Bank of ACT and PRE; bank group in bits 4:3
+2:0       opcode     0 RNOP, 1 ACT, 2 PRE, 3 PREA, 4 REFAB, 5 SRE, 6 REFPB, 7 unused
+6:3       bank       Bank of ACT, PRE and REFPB; bank group in bits 4:3
 21:7      row        Row of ACT
 39:22     zero
 ========= ========== ====================================================
@@ -371,7 +371,7 @@ TIMING1      13:10  TRTW      RD to WR command                      8      7
 TIMING1      19:14  TWR       end of write burst to PRE             13     10
 TIMING1      25:20  RL        read latency                          10     8
 TIMING1      30:26  WL        write latency                         4      3
-TIMING2      15:0   TREFI     REFAB interval                        3120   2340
+TIMING2      15:0   TREFI     refresh interval of each bank         3120   2340
 TIMING2      24:16  TRFC      REFAB to any command                  280    210
 TIMING3      9:0    TXS       self-refresh exit to any command      288    216
 TIMING3      15:10  TMRD      MRS to any command                    8      6
@@ -380,3 +380,7 @@ TIMING3      21:16  TCKSRE    SRE to ``dfi_init_start``             8      6
 
 Column commands of other bank groups may follow each other in consecutive
 core cycles (tCCD_S is one core cycle, one burst).
+
+The per-bank refresh times tRFCpb and tRREFD have no register. They are fixed
+for each rate and are given, with the rules of REFPB, in *Matutum-AMO
+specification*, section Refresh, self-refresh and rate change.

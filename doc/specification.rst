@@ -43,8 +43,8 @@ old-value SRAM until the response FIFO takes it back to the fabric clock.
 =========================== ====== ===========================================================
 Unit                        Clock  Function
 =========================== ====== ===========================================================
-``amo_request_fifo``        both   Four-entry asynchronous FIFO, Gray pointers
-``amo_response_fifo``       both   Four-entry asynchronous FIFO, Gray pointers
+``amo_request_fifo``        both   Four-entry asynchronous FIFO, Gray pointers, staging register at the port
+``amo_response_fifo``       both   Four-entry asynchronous FIFO, Gray pointers, two output registers
 ``amo_ahb_slave``           fabric AHB-Lite slave, wait states on ``ahb_hreadyout``
 ``amo_register_bridge``     both   Request and acknowledge handshake into the core clock
 ``amo_pass_through``        fabric One flop stage for the neighbour's read-return bus
@@ -273,18 +273,21 @@ this scheme (see Merge and write-back).
 Intake and queue
 ~~~~~~~~~~~~~~~~
 
-On an even cycle intake pops the request FIFO, decodes the header, maps the
-address and takes an entry from the 256-entry free list. It writes operand,
-header and byte enables at that entry and looks up the batch table by
-pseudo-channel, bank and row. A hit appends the entry to that batch, and a miss
-opens a new batch. The batch table holds the first two entries (head and next)
-and the tail of each batch. An append to a batch of one entry sets its next
-field directly, and an append to a longer batch writes the new entry's number
-into the row link of the tail. A queue entry returns to the free list when its
+On an odd cycle intake maps the address of the atomic at the head of the
+request FIFO and looks up the batch table by pseudo-channel, bank and row. On
+the next even cycle it pops the atomic, takes an entry from the 256-entry free
+list and writes operand, header and byte enables at that entry. A hit appends
+the entry to that batch, and a miss opens a new batch. The head changes only
+when it is popped, so the lookup still belongs to it. A hit on a batch that
+the column pick empties in the lookup cycle counts as a miss. The batch table
+holds the first two entries (head and next) and the tail of each batch. An
+append to a batch of one entry sets its next field directly, and an append to
+a longer batch writes the new entry's number into the row link of the tail. A queue entry returns to the free list when its
 operand and byte enables have been read for its ALU job.
 
 Intake waits when the free list is empty or all 64 batches are open and the
-atomic opens a new one. ``req_ready`` falls once the request FIFO is full.
+atomic opens a new one. An atomic that joins an open batch is taken with the
+table full. ``req_ready`` falls once the request FIFO is full.
 
 Row commands
 ~~~~~~~~~~~~
@@ -297,7 +300,8 @@ open row is closed when:
 - no hit on it remains and another row of the bank waits,
 - it has served hits for more than ``AGE_LIMIT`` cycles while another row of
   the bank waits (from then on it takes no new hit), or
-- a refresh or self-refresh entry needs all banks closed.
+- its bank is due for a per-bank refresh, or a self-refresh entry needs all
+  banks closed.
 
 A row never closes while its bank has an atomic whose read has gone out and
 whose write has not, or whose write burst ended less than tWR ago, because an
@@ -432,11 +436,11 @@ that no member enabled.
 
 Under load, writes leave in read and write phases. One pseudo-channel reads
 while the other writes. A read phase ends after ``WRITE_GROUP`` reads, when its
-pseudo-channel has no hit to offer, when a refresh or self-refresh is due on it,
-or when the in-flight table is full. The write phase starts tRTW after the last
-read command and sends up to ``WRITE_GROUP`` completed entries, one a cycle,
-ordered so that two writes to one bank group are not adjacent wherever the
-group allows it. The next read command of that pseudo-channel comes no earlier
+pseudo-channel has no hit to offer, when a self-refresh entry drains the
+block, or when the in-flight table is full. The write phase starts tRTW after
+the last read command and sends up to ``WRITE_GROUP`` completed entries, one a
+cycle, ordered so that two writes to one bank group are not adjacent wherever
+the group allows it. The next read command of that pseudo-channel comes no earlier
 than tWTR after the end of its last write burst. With no read waiting on its
 pseudo-channel, an entry's write leaves as soon as its chain is done. The cycle
 budget of that case is:
@@ -468,11 +472,50 @@ The old-value credit returns when the response enters the response FIFO.
 Refresh, self-refresh and rate change
 -------------------------------------
 
-Refresh is per pseudo-channel with REFAB every tREFI. When it is due, the
-pseudo-channel stops taking picks, sends the writes of its in-flight entries,
-precharges all banks once tRAS and tWR allow, waits tRP, sends REFAB and takes
-no command for tRFC. The two pseudo-channels refresh half a tREFI apart, so
-that one of them always carries traffic.
+Each pseudo-channel refreshes one bank at a time with REFPB, in the fixed
+order 0 to 15, and starts again at bank 0. A timer asks for one REFPB every
+sixteenth of seven eighths of tREFI, which is 170 cycles at high rate and 128
+at low rate with the reset values. Every bank is therefore refreshed once in
+each tREFI, with one eighth of tREFI left over for a REFPB that has to wait.
+A refresh that is still waiting when the next one is asked for is owed and is
+sent as soon as it can be, so the schedule never drifts. The schedules of the
+two pseudo-channels are half an interval apart.
+
+When bank b is due, it takes no new hit from the column pick and no ACT from
+the row arbiter. Four cycles later, once the picks already made are counted
+in the bank, the controller closes the open row with PRE as soon as rule H2
+and tRAS allow. It then sends REFPB with b in the bank field when all of the
+following hold:
+
+- the bank is closed and tRP (and tRC after its last ACT) has passed,
+- at least tRREFD has passed since the last REFPB of the pseudo-channel,
+- at least tRRD has passed since the last ACT, and
+- tRFC has passed since a REFAB.
+
+The bank takes no ACT for tRFCpb after its REFPB, and an ACT to any other bank
+waits the longer of tRRD and tRREFD. The other 15 banks carry on with picks,
+column commands, ACT and PRE throughout, and a column command may share the
+cycle of a REFPB. The PRE and REFPB of a refresh go out in either parity and
+come before the row arbiter's commands. A command of the sequencer (PREA, SRE,
+REFAB or MRS) comes before them. Because every PREA waits until no bank is
+within tRFCpb of its REFPB, a self-refresh entry never cuts a bank refresh
+short.
+
+The per-bank times are fixed rather than programmed, because they do not
+change with the other DRAM timings. They are the JEDEC HBM3 values for the
+device (160 ns for tRFCpb and 8 ns for tRREFD), rounded up to core cycles and
+selected by the current rate:
+
+========= ====== ======
+Time      High   Low
+========= ====== ======
+tRFCpb    128    96
+tRREFD    7      5
+========= ====== ======
+
+REFAB is sent only in the release sequence of a core reset, where it refreshes
+every bank at once after the PREA. After power-on, a self-refresh exit or that
+REFAB, the per-bank schedule restarts at bank 0 with a full interval.
 
 Self-refresh entry stops issue, drains the in-flight table, precharges all
 banks and sends SRE with CKE low on both pseudo-channels. Exit raises CKE and
@@ -558,30 +601,22 @@ Mean occupancy (G = 14, d = 4)              (1.5G − 1.5 + tRTW + d) / 2       
 Peak occupancy (G = 14, d = 4)              G + floor((tRTW − 3 + d) / 2) + 1 19     19
 =========================================== ================================= ====== ======
 
-The 32 entries suffice. The 13 left over take held entries (rule H7), row
-changes that stall one pseudo-channel's reads, and the read-ahead of one
-pseudo-channel while the other refreshes.
+The 32 entries suffice. The 13 left over take held entries (rule H7) and row
+changes that stall one pseudo-channel's reads, including those of a bank that
+is being refreshed.
 
 Refresh
 ~~~~~~~
 
-Refresh is the one loss that the budget cannot absorb. A refreshing
-pseudo-channel takes no read for about tRFC + tRP + tRCD plus the drain of its
-writes (about 325 cycles at high rate and 250 at low rate). The other
-pseudo-channel cannot take the freed slots, because carrying a read and a write
-every two cycles alone would need its bus for every cycle with no room for
-turnarounds. It keeps its own share and reads ahead only as far as the free
-in-flight entries allow. Each refresh therefore loses about 70 slots at high
-rate and 50 at low rate, which is about 9% of the slots at either rate.
-
-Over a long run the intake settles near 2.2 cycles per atomic. The reference
-workload below lasts about 6,000 core cycles, in which three to five refreshes
-fall and lose some 200 to 250 slots. The 256-entry queue holds about that many
-before intake slows, so the figure lies close to 2.0 and may exceed it
-slightly, depending on where the refreshes fall. A longer run will show more.
-Per-bank refresh would remove the loss, since the other 15 banks of the
-pseudo-channel keep working. It needs a row command and timing fields that the
-interface page does not have yet.
+Per-bank refresh takes one bank out of service for about tRFCpb + tRP + tRCD
+plus the wait for its row, which is some 160 cycles at high rate and 120 at
+low rate, once in every interval of 170 or 128 cycles. One of the 16 banks of
+each pseudo-channel is therefore closed most of the time. The reference
+workload sends an atomic to a given bank about once in 64 cycles, so two or
+three atomics wait in the queue for the refreshed bank while the other 15
+banks carry the reads and writes. The column pick and the row arbiter pass
+over that bank, so no slot is lost as long as the queue holds hits for other
+banks, and intake stays at one atomic every two cycles at either rate.
 
 Reference workload
 ~~~~~~~~~~~~~~~~~~
@@ -753,9 +788,20 @@ Ports                Clock          Period     Outside, in and out   Setup uncer
 ``pass_out``         ``clk_fabric`` 1000 ps    500 ps out            30 ps               470 ps out
 ==================== ============== ========== ===================== =================== ==========================
 
-Every input goes straight into a flop and every output comes straight from a
-flop. The pass-through flops sit 127 um from each of their pins, and a
-buffered M6 wire of that length takes well under the 400 ps or so that is left
+Every input reaches its port register through at most a few gates, and every
+output leaves from a flop or from a 2:1 multiplexer of two flops. The request
+FIFO has a staging register at the port, which takes ``req_header``,
+``req_operand`` and ``req_byte_enable`` in every cycle with no enable, and a
+valid flop behind one AND gate of ``req_valid`` and ``req_ready``. The staged
+word is written into the store in the next cycle, and ``req_ready`` counts it,
+so the FIFO still holds four atomics in all. The response FIFO shows its word
+from one of two output registers through a 2:1 multiplexer whose select is a
+flop. Each register is refilled from the store only while it is empty, and the
+store entry stays occupied until its word is taken, so ``rsp_ready`` moves the
+select, two full flags and the read pointer and never the 274 data enables.
+
+The pass-through flops sit 127 um from each of their pins, and a buffered M6
+wire of that length takes well under the 400 ps or so that is left
 after setup or clock-to-output. Each input has a hold budget of 0 ps outside,
 so its path to the port register must be longer than the hold time plus that
 register's clock lateness against the mean (up to 5% of the period) plus 8 ps of

@@ -83,7 +83,8 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
    * - ``alu_ops``
      - Every register, then all 16 opcodes under eight byte-enable patterns,
        compare-and-swap on both halves with matching and failing lanes and
-       with byte enables outside the half, then random operations
+       with byte enables outside the half, then each lane of each half
+       enabled alone, matching and failing, then random operations
      - Reset values, writable fields, ERROR for every other size, unaligned
        and unmapped addresses with nothing changed, writes to read-only
        registers without effect. Old values and status bits.
@@ -103,8 +104,9 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        register write and a request are offered in the first cycle after
        release.
      - The rate is kept and a started change completes (DFI model clock
-       check), no response for a dropped atomic, PREA, REFAB and MRS before
-       the first ACT, write bursts still WL after their command, DRAM contents
+       check), no response for a dropped atomic, PREA, a refresh and MRS
+       before the first ACT, write bursts still WL after their command, ERROR
+       for register accesses during the first reset, DRAM contents
      - R8, R10, R11, F3, F4, S3 (protocol only), S4
    * - ``reset_fabric``
      - A fabric reset alone in mid-traffic, then one with the response link
@@ -113,8 +115,10 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        other atomic answered once and correctly, DRAM contents
      - R8, R11, F5, S3 (protocol only)
    * - ``full``
-     - Under ``CONTROL.HOLD``, 64 open batches and a 65th row, then 256
-       queued atomics. Issue released with the response link stalled.
+     - Under ``CONTROL.HOLD``, 64 open batches and a 65th row. Then 300
+       atomics, of which the first 64 open all 64 batches and the rest join
+       them with the table full. Issue released with the response link
+       stalled.
      - ``req_ready`` stays low, ``LEVEL`` shows 64 and 256, no more than 32
        sectors in flight, issue stops while the old-value SRAM is full,
        nothing lost after the release
@@ -190,16 +194,28 @@ Data                         Read burst exactly RL after RD, write data exactly 
 Mode register 2              RL and WL come only from MRS to mode register 2 and must be those of
                              the current rate. No RD or WR before the first MRS, after a frequency
                              change or after a core reset until it is rewritten.
-REFAB                        All banks closed and tRP passed. Nothing for tRFC after it.
-                             REFAB at least every tREFI + tREFI/8 cycles (3,510 at high rate,
-                             2,632 at low rate), counted from the last REFAB, or from tXS after
-                             self-refresh exit.
+REFPB                        Bank closed, tRP after its PRE and tRC after its ACT, tRRD after any
+                             ACT and tRREFD after the last REFPB of the pseudo-channel. No command
+                             to that bank for tRFCpb after it, and no ACT to another bank for
+                             tRREFD. Column commands to other banks may share its cycle.
+REFAB                        All banks closed, tRP passed and no bank within tRFCpb of its REFPB.
+                             Nothing for tRFC after it.
+Refresh interval             Every bank is refreshed, by REFPB or REFAB, within tREFI of its last
+                             refresh (3,120 cycles at high rate, 2,340 at low rate), counted from
+                             tXS after self-refresh exit. There is no postponement credit.
 Self-refresh                 SRE with CKE falling in the same cycle, all banks closed, tRP passed.
                              No command while CKE is low, and nothing for tXS after CKE rises.
 MRS                          All banks closed, nothing for tMRD after it
+PREA, SRE, MRS               No bank within tRFCpb of its REFPB
 Core reset                   No command and no CKE change in a cycle that starts in reset. Before
-                             the first ACT after the reset, PREA, REFAB and MRS to mode register 2.
+                             the first ACT after the reset, PREA and MRS to mode register 2, and
+                             before the first ACT to a bank, a refresh of that bank. Refresh stops
+                             in reset, so a bank's refresh interval that spans a reset may end as
+                             late as tXS + tREFI/8 after the release.
 ============================ =====================================================================
+
+tRFCpb and tRREFD are the fixed values of *Matutum-AMO specification*, section
+Refresh, self-refresh and rate change, for the current rate.
 
 The PHY raises ``dfi_init_complete`` 16 cycles after power-on. In a frequency
 change it drops ``dfi_init_complete`` four cycles after ``dfi_init_start``

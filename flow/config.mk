@@ -7,7 +7,7 @@ export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
 
 # Sources and constraints
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/high_rate.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Kit SRAM macros
 SRAM_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256
@@ -62,6 +62,23 @@ FLOW_CHECKS = $(PROJECT_ROOT)/flow/flow_checks.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(PROJECT_ROOT)/flow/scan_swap.tcl $(FLOW_CHECKS) \
 	$(PROJECT_ROOT)/scripts/check_constraints.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(FLOW_CHECKS)
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT_ROOT)/flow/fence.tcl $(FLOW_CHECKS)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT_ROOT)/flow/fence.tcl $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/clock_root.tcl $(FLOW_CHECKS)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+
+# Clock tree: SLVT BUFx12 trunks, the SRAM clock pins moved onto the register tree, and repair
+# only after the constraints are read again, since the port budgets follow the tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export MATUTUM_SDC = $(SDC_FILE)
+
+# The stock timing reports never end once the port budgets count from pins behind the clock mux,
+# so each stage's hook reports its own slack instead.
+export SKIP_REPORT_METRICS = 1
+
+# Final report: the grid analysis needs a resistance on M8 and M9
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
+
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

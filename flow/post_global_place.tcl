@@ -1,5 +1,6 @@
-# Pass-through fence and checks after global placement
+# Scan chains, pass-through fence and checks after global placement
 
+source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 source $::env(PROJECT_ROOT)/flow/fence.tcl
 
 # Move the pass-through flops into the fence now, so that repair buffers their wires from where they stay

@@ -52,6 +52,8 @@ package amo_reference_pkg;
     int wl;
     int trefi;
     int trfc;
+    int trfcpb;
+    int trrefd;
     int txs;
     int tmrd;
     int tcksre;
@@ -62,10 +64,10 @@ package amo_reference_pkg;
     timing_t timing;
     if (rate == 1'b0) begin
       timing = '{trcd: 12, trp: 12, tras: 27, trc: 39, trrd: 2, tccd_l: 2, tfaw: 13, twtr: 3, trtw: 8,
-                 twr: 13, rl: 10, wl: 4, trefi: 3120, trfc: 280, txs: 288, tmrd: 8, tcksre: 8};
+                 twr: 13, rl: 10, wl: 4, trefi: 3120, trfc: 280, trfcpb: 128, trrefd: 7, txs: 288, tmrd: 8, tcksre: 8};
     end else begin
       timing = '{trcd: 9, trp: 9, tras: 20, trc: 29, trrd: 2, tccd_l: 2, tfaw: 10, twtr: 3, trtw: 7,
-                 twr: 10, rl: 8, wl: 3, trefi: 2340, trfc: 210, txs: 216, tmrd: 6, tcksre: 6};
+                 twr: 10, rl: 8, wl: 3, trefi: 2340, trfc: 210, trfcpb: 96, trrefd: 5, txs: 216, tmrd: 6, tcksre: 6};
     end
     return timing;
   endfunction

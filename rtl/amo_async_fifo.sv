@@ -2,7 +2,9 @@
 
 module amo_async_fifo #(
     parameter int WIDTH = 8,
-    parameter int DEPTH = 4
+    parameter int DEPTH = 4,
+    parameter bit PUSH_STAGE = 1'b0,
+    parameter bit POP_PAIR = 1'b0
 ) (
     input  logic             push_clock,
     input  logic             push_reset_n,
@@ -59,6 +61,8 @@ module amo_async_fifo #(
     logic                     push_copy_reset_n;
     logic                     push_ready_register;
     logic                     push_fire;
+    logic                     store_write;
+    logic [WIDTH-1:0]         store_data;
     logic [POINTER_WIDTH-1:0] write_pointer;
     logic [POINTER_WIDTH-1:0] write_pointer_next;
     logic [POINTER_WIDTH-1:0] write_gray;
@@ -81,7 +85,7 @@ module amo_async_fifo #(
     logic                     pop_clear;
     logic                     pop_copy_reset_n;
     logic                     pop_valid_register;
-    logic                     pop_load;
+    logic                     store_read;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] read_pointer_next;
     logic [POINTER_WIDTH-1:0] read_gray;
@@ -232,17 +236,43 @@ module amo_async_fifo #(
     end
 
     // Push side: write pointer and ready
-    assign push_fire = push_valid && push_ready_register;
+    assign push_fire = push_valid && push_ready;
+
+    if (PUSH_STAGE) begin : push_stage
+        // Stage every word at the port and write it into the store a cycle
+        // later, so that the input valid only reaches one flop. The ready
+        // counts the staged word and assumes a transfer whenever it is high.
+        logic             stage_valid;
+        logic [WIDTH-1:0] stage_data;
+
+        always_ff @(posedge push_clock) begin
+            if (!push_local_reset_n || push_clear) begin
+                stage_valid <= 1'b0;
+            end else begin
+                stage_valid <= push_fire;
+            end
+        end
+
+        always_ff @(posedge push_clock) begin
+            stage_data <= push_data;
+        end
+
+        assign store_write = stage_valid;
+        assign store_data = stage_data;
+        assign push_used_next = write_pointer_next - read_pointer_at_push + POINTER_WIDTH'(push_ready_register);
+    end else begin : push_direct
+        assign store_write = push_fire;
+        assign store_data = push_data;
+        assign push_used_next = write_pointer_next - read_pointer_at_push;
+    end
 
     always_comb begin
         if (push_clear) begin
             write_pointer_next = '0;
         end else begin
-            write_pointer_next = write_pointer + POINTER_WIDTH'(push_fire);
+            write_pointer_next = write_pointer + POINTER_WIDTH'(store_write);
         end
     end
-
-    assign push_used_next = write_pointer_next - read_pointer_at_push;
 
     always_ff @(posedge push_clock) begin
         write_pointer <= write_pointer_next;
@@ -255,8 +285,8 @@ module amo_async_fifo #(
     end
 
     always_ff @(posedge push_clock) begin
-        if (push_fire) begin
-            store[write_pointer[ADDRESS_WIDTH-1:0]] <= push_data;
+        if (store_write) begin
+            store[write_pointer[ADDRESS_WIDTH-1:0]] <= store_data;
         end
     end
 
@@ -338,31 +368,99 @@ module amo_async_fifo #(
         end
     end
 
-    // Pop side: read pointer and output register
-    assign pop_load = pop_run && (read_pointer != write_pointer_at_pop) && (!pop_valid_register || pop_ready);
+    // Pop side: read pointer and output
+    if (!POP_PAIR) begin : pop_register
+        logic pop_load;
+
+        assign pop_load = pop_run && (read_pointer != write_pointer_at_pop) && (!pop_valid_register || pop_ready);
+        assign store_read = pop_load;
+
+        always_ff @(posedge pop_clock) begin
+            if (!pop_local_reset_n) begin
+                pop_valid_register <= 1'b0;
+            end else begin
+                pop_valid_register <= pop_run_next && (pop_load || (pop_valid_register && !pop_ready));
+            end
+        end
+
+        always_ff @(posedge pop_clock) begin
+            if (pop_load) begin
+                pop_data <= store[read_pointer[ADDRESS_WIDTH-1:0]];
+            end
+        end
+    end else begin : pop_pair
+        // Show the word from two output registers in turn and refill each only
+        // while it is empty, so that the output ready never reaches the data
+        // enables. The read pointer moves when a word is taken, which keeps
+        // both copies within the store depth.
+        logic [1:0]               slot_full;
+        logic [1:0]               slot_full_next;
+        logic [1:0][WIDTH-1:0]    slot_data;
+        logic                     shown;
+        logic                     shown_next;
+        logic                     fill;
+        logic                     fill_slot;
+        logic [POINTER_WIDTH-1:0] fill_pointer;
+        logic                     pop_take;
+
+        assign fill_slot = slot_full[shown] ? !shown : shown;
+        assign fill = pop_run && (fill_pointer != write_pointer_at_pop) && !(&slot_full);
+        assign pop_take = pop_valid && pop_ready;
+        assign store_read = pop_take;
+
+        always_comb begin
+            slot_full_next = slot_full;
+            if (pop_take) begin
+                slot_full_next[shown] = 1'b0;
+            end
+            if (fill) begin
+                slot_full_next[fill_slot] = 1'b1;
+            end
+            shown_next = shown ^ pop_take;
+        end
+
+        always_ff @(posedge pop_clock) begin
+            if (!pop_local_reset_n || pop_clear) begin
+                slot_full <= '0;
+                shown <= 1'b0;
+                fill_pointer <= '0;
+            end else begin
+                slot_full <= slot_full_next;
+                shown <= shown_next;
+                fill_pointer <= fill_pointer + POINTER_WIDTH'(fill);
+            end
+        end
+
+        always_ff @(posedge pop_clock) begin
+            if (!pop_local_reset_n) begin
+                pop_valid_register <= 1'b0;
+            end else begin
+                pop_valid_register <= pop_run_next && slot_full_next[shown_next];
+            end
+        end
+
+        for (genvar k = 0; k < 2; k++) begin : slot
+            always_ff @(posedge pop_clock) begin
+                if (fill && fill_slot == k[0]) begin
+                    slot_data[k] <= store[fill_pointer[ADDRESS_WIDTH-1:0]];
+                end
+            end
+        end
+
+        assign pop_data = slot_data[shown];
+    end
 
     always_comb begin
         if (pop_clear) begin
             read_pointer_next = '0;
         end else begin
-            read_pointer_next = read_pointer + POINTER_WIDTH'(pop_load);
+            read_pointer_next = read_pointer + POINTER_WIDTH'(store_read);
         end
     end
 
     always_ff @(posedge pop_clock) begin
         read_pointer <= read_pointer_next;
         read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
-        if (!pop_local_reset_n) begin
-            pop_valid_register <= 1'b0;
-        end else begin
-            pop_valid_register <= pop_run_next && (pop_load || (pop_valid_register && !pop_ready));
-        end
-    end
-
-    always_ff @(posedge pop_clock) begin
-        if (pop_load) begin
-            pop_data <= store[read_pointer[ADDRESS_WIDTH-1:0]];
-        end
     end
 
     // Close both ports at once when either reset is asserted

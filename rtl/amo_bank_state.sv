@@ -8,6 +8,7 @@ module amo_bank_state (
     input  logic [5:0] tras,
     input  logic [5:0] trc,
     input  logic [5:0] twr,
+    input  logic [7:0] trfcpb,
     input  logic [4:0] wl,
     input  logic [9:0] age_limit,
     input  logic       issue_enable,
@@ -19,6 +20,11 @@ module amo_bank_state (
     input  logic [1:0]       precharge,
     input  logic [1:0][3:0]  precharge_bank,
     input  logic [1:0]       precharge_all,
+
+    // Per-bank refresh
+    input  logic [31:0]      refresh_hold,
+    input  logic [1:0]       refresh,
+    input  logic [1:0][3:0]  refresh_bank,
 
     // Column traffic
     input  logic [1:0]      write_depart,
@@ -41,6 +47,9 @@ module amo_bank_state (
     output logic [31:0] bank_row_ready,
     output logic [31:0] activate_ready,
     output logic [31:0] close_ready,
+    output logic [31:0] bank_open,
+    output logic [31:0] bank_idle,
+    output logic [31:0] bank_closable,
     output logic [1:0]  channel_quiet
 );
 
@@ -51,7 +60,7 @@ module amo_bank_state (
 
     logic [BANKS-1:0]       open;
     logic [BANKS-1:0][14:0] row;
-    logic [BANKS-1:0][6:0]  activate_wait;
+    logic [BANKS-1:0][7:0]  activate_wait;
     logic [BANKS-1:0][5:0]  column_wait;
     logic [BANKS-1:0][6:0]  precharge_wait;
     logic [BANKS-1:0][5:0]  pins;
@@ -66,12 +75,14 @@ module amo_bank_state (
     logic [BANKS-1:0] bank_activate;
     logic [BANKS-1:0] bank_precharge;
     logic [BANKS-1:0] bank_write;
+    logic [BANKS-1:0] bank_refresh;
 
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             bank_activate[b] = activate[b / 16] && activate_bank[b / 16] == b[3:0];
             bank_precharge[b] = (precharge[b / 16] && precharge_bank[b / 16] == b[3:0]) || precharge_all[b / 16];
             bank_write[b] = write_depart[b / 16] && write_bank[b / 16] == b[3:0];
+            bank_refresh[b] = refresh[b / 16] && refresh_bank[b / 16] == b[3:0];
         end
     end
 
@@ -95,13 +106,15 @@ module amo_bank_state (
                     open[b] <= 1'b0;
                 end
 
-                // Activate spacing
+                // Activate spacing, and the refresh time of a refreshed bank
                 if (bank_activate[b]) begin
-                    activate_wait[b] <= {1'b0, trc} - 7'd1;
-                end else if (bank_precharge[b] && activate_wait[b] < {1'b0, trp}) begin
-                    activate_wait[b] <= {1'b0, trp} - 7'd1;
+                    activate_wait[b] <= {2'b0, trc} - 8'd1;
+                end else if (bank_refresh[b]) begin
+                    activate_wait[b] <= trfcpb - 8'd1;
+                end else if (bank_precharge[b] && activate_wait[b] < {2'b0, trp}) begin
+                    activate_wait[b] <= {2'b0, trp} - 8'd1;
                 end else if (activate_wait[b] != '0) begin
-                    activate_wait[b] <= activate_wait[b] - 7'd1;
+                    activate_wait[b] <= activate_wait[b] - 8'd1;
                 end
 
                 // Row to column delay
@@ -146,7 +159,7 @@ module amo_bank_state (
             expired_seen <= '0;
         end else begin
             for (int b = 0; b < BANKS; b++) begin
-                bank_hit_ready[b] <= open[b] && column_wait[b] <= COLUMN_LEAD && !expired[b] && !bank_activate[b] && !bank_precharge[b];
+                bank_hit_ready[b] <= open[b] && column_wait[b] <= COLUMN_LEAD && !expired[b] && !bank_activate[b] && !bank_precharge[b] && !refresh_hold[b];
                 bank_row_ready[b] <= activate_ready[b] || close_ready[b];
                 expired_seen[b] <= expired[b];
             end
@@ -156,8 +169,10 @@ module amo_bank_state (
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
             expired[b] = bank_waiting[b] && age[b] >= age_limit;
-            activate_ready[b] = !open[b] && activate_wait[b] == '0;
-            close_ready[b] = open[b] && pins[b] == '0 && precharge_wait[b] == '0 && (!bank_has_hit[b] || expired_seen[b]);
+            bank_idle[b] = !open[b] && activate_wait[b] == '0;
+            bank_closable[b] = open[b] && pins[b] == '0 && precharge_wait[b] == '0;
+            activate_ready[b] = bank_idle[b] && !refresh_hold[b];
+            close_ready[b] = bank_closable[b] && (!bank_has_hit[b] || expired_seen[b]);
         end
     end
 
@@ -171,6 +186,7 @@ module amo_bank_state (
         end
     end
 
+    assign bank_open = open;
     assign query_open = open[query_bank];
     assign query_row = row[query_bank];
 

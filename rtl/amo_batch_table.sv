@@ -6,7 +6,6 @@ module amo_batch_table (
     input  logic odd,
 
     // Intake lookup, odd cycles
-    input  logic        lookup_valid,
     input  logic [19:0] lookup_key,
     output logic        lookup_hit,
     output logic [5:0]  lookup_index,
@@ -72,6 +71,7 @@ module amo_batch_table (
     logic [BATCHES-1:0][7:0]  next;
     logic [BATCHES-1:0][4:0]  next_column;
     logic [BATCHES-1:0][7:0]  tail;
+    logic [BATCHES-1:0]       pick_onehot;
 
     // Age order, older_upper[i][j] for i < j is set when batch i is older
     logic [BATCHES-2:0][BATCHES-1:0] older_upper;
@@ -109,12 +109,10 @@ module amo_batch_table (
     logic [5:0]         match_index;
     logic               match_any;
     logic [5:0]         lowest_free;
-    logic [6:0]         free_count;
 
     always_comb begin
         match_index = '0;
         lowest_free = '0;
-        free_count = '0;
         for (int i = 0; i < BATCHES; i++) begin
             key_match[i] = valid[i] && key[i] == lookup_key;
         end
@@ -126,12 +124,15 @@ module amo_batch_table (
                 lowest_free = i[5:0];
             end
         end
-        for (int i = 0; i < BATCHES; i++) begin
-            free_count = free_count + {6'd0, !valid[i]};
-        end
     end
 
     assign match_any = |key_match;
+
+    // A hit on a batch that the pick empties in the same cycle counts as a
+    // miss, so intake pops it only when a free batch is left
+    logic match_emptied;
+
+    assign match_emptied = pick_fire && |(key_match & pick_onehot & ~next_valid);
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -139,14 +140,11 @@ module amo_batch_table (
             lookup_index <= '0;
             free_index <= '0;
             space <= 1'b0;
-        end else begin
-            if (odd) begin
-                lookup_hit <= match_any;
-                lookup_index <= match_index;
-                free_index <= lowest_free;
-            end
-            // Leave room for the atomic already past the lookup
-            space <= free_count > {6'd0, lookup_valid};
+        end else if (odd) begin
+            lookup_hit <= match_any && !match_emptied;
+            lookup_index <= match_index;
+            free_index <= lowest_free;
+            space <= !(&valid);
         end
     end
 
@@ -190,7 +188,6 @@ module amo_batch_table (
     logic [BATCHES-1:0] row_candidate;
     logic [BATCHES-1:0] contender;
     logic [BATCHES-1:0] winner;
-    logic [BATCHES-1:0] pick_onehot;
     logic               pick_pending;
     logic [4:0]         winner_bank;
     logic [4:0]         pick_bank;

@@ -6,11 +6,12 @@ module amo_dram_command (
     input  logic        odd,
     input  logic [3:0]  trrd,
     input  logic [5:0]  tfaw,
-    input  logic [15:0] trefi,
     input  logic [8:0]  trfc,
+    input  logic [3:0]  trrefd,
     input  logic        refresh_enable,
     input  logic        row_enable,
-    input  logic [15:0] refresh_start,
+    input  logic [11:0] refresh_interval,
+    input  logic [11:0] refresh_start,
 
     // Row arbiter request
     input  logic        row_request,
@@ -19,8 +20,11 @@ module amo_dram_command (
     input  logic [5:0]  row_batch,
     input  logic [15:0] activate_ready,
     input  logic [15:0] close_ready,
-    input  logic        channel_quiet,
-    input  logic        channel_idle,
+
+    // Bank state for refresh
+    input  logic [15:0] bank_open,
+    input  logic [15:0] bank_idle,
+    input  logic [15:0] bank_closable,
 
     // Column commands
     input  logic       read_command,
@@ -38,6 +42,9 @@ module amo_dram_command (
     input  logic [11:0] mode_value,
 
     output logic        refresh_pending,
+    output logic [15:0] refresh_hold,
+    output logic        refresh,
+    output logic [3:0]  refresh_bank,
     output logic        activate,
     output logic [3:0]  activate_bank,
     output logic [14:0] activate_row,
@@ -57,6 +64,7 @@ module amo_dram_command (
     localparam logic [2:0] ROW_PREA = 3'd3;
     localparam logic [2:0] ROW_REFAB = 3'd4;
     localparam logic [2:0] ROW_SRE = 3'd5;
+    localparam logic [2:0] ROW_REFPB = 3'd6;
     localparam logic [2:0] COLUMN_RD = 3'd1;
     localparam logic [2:0] COLUMN_WR = 3'd2;
     localparam logic [2:0] COLUMN_MRS = 3'd3;
@@ -80,77 +88,109 @@ module amo_dram_command (
         end
     end
 
-    // Refresh, PREA then REFAB every tREFI
+    // Per-bank refresh, one bank at a time in bank order. The timer owes a
+    // refresh every interval, and a late refresh is caught up by the count.
     typedef enum logic [1:0] {
         REFRESH_IDLE,
+        REFRESH_SETTLE,
         REFRESH_PRECHARGE,
-        REFRESH_WAIT,
-        REFRESH_BLOCK
+        REFRESH_COMMAND
     } refresh_state_t;
 
-    refresh_state_t refresh_state;
-    logic [15:0] refresh_timer;
-    logic        refresh_precharge;
-    logic        refresh_command;
+    // Wait after the hold for picks already made to reach the bank counts
+    localparam logic [2:0] SETTLE_CYCLES = 3'd4;
 
+    refresh_state_t refresh_state;
+    logic [11:0]    refresh_timer;
+    logic [2:0]     refresh_owed;
+    logic [2:0]     settle_wait;
+    logic           refresh_precharge;
+    logic           refresh_due;
+    logic           sequencer_row;
+    logic           sequencer_busy;
+
+    assign sequencer_row = precharge_all_request || self_refresh_request || refresh_request;
+    assign sequencer_busy = sequencer_row || mode_request;
+    assign refresh_due = refresh_enable && refresh_timer == '0;
     assign refresh_pending = refresh_state != REFRESH_IDLE;
-    assign refresh_precharge = odd && refresh_state == REFRESH_PRECHARGE && channel_idle && channel_quiet;
-    assign refresh_command = odd && refresh_state == REFRESH_WAIT && channel_quiet && block_wait == '0;
+    assign refresh_precharge = refresh_state == REFRESH_PRECHARGE && bank_closable[refresh_bank] && !sequencer_busy;
+    assign refresh = refresh_state == REFRESH_COMMAND && bank_idle[refresh_bank] && rrd_wait == '0 && block_wait == '0 && !sequencer_busy;
+
+    always_comb begin
+        refresh_hold = '0;
+        refresh_hold[refresh_bank] = refresh_pending;
+    end
 
     always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            refresh_state <= REFRESH_IDLE;
-            refresh_timer <= '0;
-        end else if (!refresh_enable) begin
+        if (!reset_n || !refresh_enable) begin
             refresh_state <= REFRESH_IDLE;
             refresh_timer <= refresh_start;
+            refresh_owed <= '0;
+            refresh_bank <= '0;
+            settle_wait <= '0;
         end else begin
+            // Interval timer
             if (refresh_timer == '0) begin
-                refresh_timer <= trefi - 16'd1;
+                refresh_timer <= refresh_interval - 12'd1;
             end else begin
-                refresh_timer <= refresh_timer - 16'd1;
+                refresh_timer <= refresh_timer - 12'd1;
             end
+
+            // Refreshes owed
+            if (refresh_due && !refresh && refresh_owed != 3'h7) begin
+                refresh_owed <= refresh_owed + 3'd1;
+            end else if (refresh && !refresh_due) begin
+                refresh_owed <= refresh_owed - 3'd1;
+            end
+
+            // Close the bank, then refresh it
             case (refresh_state)
                 REFRESH_IDLE: begin
-                    if (refresh_timer == '0) begin
+                    if (refresh_owed != '0) begin
+                        refresh_state <= REFRESH_SETTLE;
+                        settle_wait <= SETTLE_CYCLES;
+                    end
+                end
+                REFRESH_SETTLE: begin
+                    if (settle_wait == '0) begin
                         refresh_state <= REFRESH_PRECHARGE;
+                    end else begin
+                        settle_wait <= settle_wait - 3'd1;
                     end
                 end
                 REFRESH_PRECHARGE: begin
-                    if (refresh_precharge) begin
-                        refresh_state <= REFRESH_WAIT;
-                    end
-                end
-                REFRESH_WAIT: begin
-                    if (refresh_command) begin
-                        refresh_state <= REFRESH_BLOCK;
+                    if (refresh_precharge || !bank_open[refresh_bank]) begin
+                        refresh_state <= REFRESH_COMMAND;
                     end
                 end
                 default: begin
-                    if (block_wait == '0) begin
+                    if (refresh) begin
                         refresh_state <= REFRESH_IDLE;
+                        refresh_bank <= refresh_bank + 4'd1;
                     end
                 end
             endcase
         end
     end
 
-    // Row arbiter, second stage in even cycles
+    // Row arbiter, second stage in even cycles, behind refresh
     logic row_open_now;
     logic row_close_now;
-    logic sequencer_row;
+    logic row_free;
+    logic [3:0] row_spacing;
 
-    assign sequencer_row = precharge_all_request || self_refresh_request || refresh_request;
-    assign row_open_now = !odd && row_enable && row_request && !refresh_pending && !sequencer_row && block_wait == '0 && activate_ready[row_bank] && rrd_wait == '0 && faw_ok;
-    assign row_close_now = !odd && row_enable && row_request && !refresh_pending && !sequencer_row && block_wait == '0 && !activate_ready[row_bank] && close_ready[row_bank];
+    assign row_free = !odd && row_enable && row_request && !sequencer_row && !refresh_precharge && !refresh && block_wait == '0;
+    assign row_open_now = row_free && activate_ready[row_bank] && rrd_wait == '0 && faw_ok;
+    assign row_close_now = row_free && !activate_ready[row_bank] && close_ready[row_bank];
+    assign row_spacing = (trrefd > trrd) ? trrefd : trrd;
 
     assign activate = row_open_now;
     assign activate_bank = row_bank;
     assign activate_row = row_row;
     assign activate_batch = row_batch;
-    assign precharge = row_close_now;
-    assign precharge_bank = row_bank;
-    assign precharge_all = refresh_precharge || precharge_all_request;
+    assign precharge = row_close_now || refresh_precharge;
+    assign precharge_bank = refresh_precharge ? refresh_bank : row_bank;
+    assign precharge_all = precharge_all_request;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -160,7 +200,9 @@ module amo_dram_command (
                 faw_wait[w] <= '0;
             end
         end else begin
-            if (row_open_now) begin
+            if (refresh) begin
+                rrd_wait <= row_spacing - 4'd1;
+            end else if (row_open_now) begin
                 rrd_wait <= trrd - 4'd1;
             end else if (rrd_wait != '0) begin
                 rrd_wait <= rrd_wait - 4'd1;
@@ -174,7 +216,7 @@ module amo_dram_command (
                 end
             end
 
-            if (refresh_command || refresh_request) begin
+            if (refresh_request) begin
                 block_wait <= trfc - 9'd1;
             end else if (block_wait != '0) begin
                 block_wait <= block_wait - 9'd1;
@@ -194,8 +236,12 @@ module amo_dram_command (
                 dfi_row <= {33'd0, 4'd0, ROW_SRE};
             end else if (precharge_all) begin
                 dfi_row <= {33'd0, 4'd0, ROW_PREA};
-            end else if (refresh_command || refresh_request) begin
+            end else if (refresh_request) begin
                 dfi_row <= {33'd0, 4'd0, ROW_REFAB};
+            end else if (refresh) begin
+                dfi_row <= {33'd0, refresh_bank, ROW_REFPB};
+            end else if (refresh_precharge) begin
+                dfi_row <= {33'd0, refresh_bank, ROW_PRE};
             end else if (row_open_now) begin
                 dfi_row <= {18'd0, row_row, row_bank, ROW_ACT};
             end else if (row_close_now) begin

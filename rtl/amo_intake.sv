@@ -3,7 +3,6 @@
 module amo_intake (
     input  logic          clock,
     input  logic          reset_n,
-    input  logic          test_mode,
     input  logic          odd,
     input  logic          enable,
 
@@ -18,7 +17,6 @@ module amo_intake (
     output logic          allocate,
 
     // Batch table
-    output logic          lookup_valid,
     output logic [19:0]   lookup_key,
     input  logic          lookup_hit,
     input  logic [5:0]    lookup_index,
@@ -46,52 +44,14 @@ module amo_intake (
     output logic [31:0]   queue_byte_enable
 );
 
-    // Pop in even cycles
-    logic       valid1;
-    logic       valid2;
-    logic [7:0] entry;
-
-    assign pop_ready = enable && !odd && entry_available && batch_space;
-    assign allocate = pop_ready && pop_valid;
-
-    always_ff @(posedge clock) begin
-        if (!reset_n) begin
-            valid1 <= 1'b0;
-            valid2 <= 1'b0;
-        end else begin
-            valid1 <= allocate;
-            valid2 <= valid1;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (allocate) begin
-            entry <= free_entry;
-        end
-    end
-
-    logic         word_clock;
-    logic [351:0] word;
-
-    amo_clock_gate word_gate (
-        .clock(clock),
-        .enable(allocate),
-        .test_enable(test_mode),
-        .gated_clock(word_clock)
-    );
-
-    always_ff @(posedge word_clock) begin
-        word <= pop_data;
-    end
-
-    // Map the address
+    // Map the address of the FIFO head
     logic [4:0]  column;
     logic        channel;
     logic [3:0]  bank;
     logic [14:0] row;
 
     amo_address_map address_map (
-        .sector(word[29:5]),
+        .sector(pop_data[29:5]),
         .column(column),
         .channel(channel),
         .bank(bank),
@@ -99,23 +59,38 @@ module amo_intake (
     );
 
     assign lookup_key = {channel, bank, row};
-    assign lookup_valid = valid1;
 
-    // Insert and write the queue in the following even cycle
-    assign insert_valid = valid2;
+    // Look the head up in odd cycles. The head changes only when it is
+    // popped, so the result still belongs to it in the next even cycle.
+    logic looked;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            looked <= 1'b0;
+        end else begin
+            looked <= odd && pop_valid;
+        end
+    end
+
+    // Pop in even cycles, when the atomic joins a live batch or a batch is free
+    assign pop_ready = enable && !odd && looked && entry_available && (lookup_hit || batch_space);
+    assign allocate = pop_ready && pop_valid;
+
+    // Insert and write the queue in the cycle of the pop
+    assign insert_valid = allocate;
     assign insert_hit = lookup_hit;
     assign insert_index = lookup_index;
     assign insert_free = free_batch;
     assign insert_key = lookup_key;
-    assign insert_entry = entry;
+    assign insert_entry = free_entry;
     assign insert_column = column;
     assign query_bank = {channel, bank};
     assign insert_row_open = query_open && query_row == row;
 
-    assign queue_write = valid2;
-    assign queue_address = entry;
-    assign queue_header = word[63:0];
-    assign queue_operand = word[319:64];
-    assign queue_byte_enable = word[351:320];
+    assign queue_write = allocate;
+    assign queue_address = free_entry;
+    assign queue_header = pop_data[63:0];
+    assign queue_operand = pop_data[319:64];
+    assign queue_byte_enable = pop_data[351:320];
 
 endmodule

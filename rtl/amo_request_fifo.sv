@@ -16,8 +16,10 @@ module amo_request_fifo (
 );
 
     amo_async_fifo #(
-        .WIDTH (352),
-        .DEPTH (4)
+        .WIDTH        (352),
+        .DEPTH        (4),
+        .PUSH_STAGE   (1'b1),
+        .POP_PAIR     (1'b0)
     ) fifo (
         .push_clock   (fabric_clock),
         .push_reset_n (fabric_reset_n),

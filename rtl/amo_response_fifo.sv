@@ -15,8 +15,10 @@ module amo_response_fifo (
 );
 
     amo_async_fifo #(
-        .WIDTH (274),
-        .DEPTH (4)
+        .WIDTH        (274),
+        .DEPTH        (4),
+        .PUSH_STAGE   (1'b0),
+        .POP_PAIR     (1'b1)
     ) fifo (
         .push_clock   (core_clock),
         .push_reset_n (core_reset_n),

@@ -16,7 +16,6 @@ module amo_scheduler #(
     input  logic [3:0] tccd_l,
     input  logic [4:0] write_group,
     input  logic       issue_enable,
-    input  logic [1:0] refresh_pending,
     input  logic       drain_all,
     input  logic       old_value_space,
 
@@ -501,7 +500,7 @@ module amo_scheduler #(
     logic [1:0]      force_write;
 
     assign group_size = (write_group == '0) ? 5'd1 : write_group;
-    assign force_write = refresh_pending | {2{drain_all}};
+    assign force_write = {2{drain_all}};
 
     always_comb begin
         pipeline_channel = pick_pending_channel;
@@ -629,8 +628,8 @@ module amo_scheduler #(
     end
 
     // The reader picks first, the other channel fills its gaps
-    assign channel_allowed[0] = issue_enable && phase[0] == PHASE_READ && !refresh_pending[0];
-    assign channel_allowed[1] = issue_enable && phase[1] == PHASE_READ && !refresh_pending[1];
+    assign channel_allowed[0] = issue_enable && phase[0] == PHASE_READ;
+    assign channel_allowed[1] = issue_enable && phase[1] == PHASE_READ;
     assign pick_channel = reader ? 2'b10 : 2'b01;
     // Keep bookings close to their slots. A pick that would only queue behind
     // booked jobs is skipped, which costs no slot and keeps read commands and

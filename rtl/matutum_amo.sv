@@ -76,6 +76,12 @@ module matutum_amo #(
     localparam int ALU_LATENCY = (LANES == 8) ? 2 : 3;
     localparam int SIDE_WIDTH = 23;
 
+    // Per-bank refresh times, 160 ns and 8 ns at each rate
+    localparam logic [7:0] TRFCPB_HIGH = 8'd128;
+    localparam logic [7:0] TRFCPB_LOW = 8'd96;
+    localparam logic [3:0] TRREFD_HIGH = 4'd7;
+    localparam logic [3:0] TRREFD_LOW = 4'd5;
+
     // Cycle parity, readiness and ALU results, used throughout
     logic                  odd;
     logic                  controller_ready;
@@ -111,6 +117,16 @@ module matutum_amo #(
         .clock_core(clock_core)
     );
 
+    // Fabric clock, replaced by the scan clock in test mode
+    logic fabric_clock;
+
+    amo_clock_select fabric_clock_select (
+        .clock(fabric_clk),
+        .scan_clock(scan_clk),
+        .test_mode(test_mode),
+        .clock_out(fabric_clock)
+    );
+
     // Resets
     logic core_reset_n;
     logic power_on_reset_n;
@@ -131,7 +147,7 @@ module matutum_amo #(
     );
 
     amo_reset_sync fabric_reset_sync (
-        .clock(fabric_clk),
+        .clock(fabric_clock),
         .reset_in_n(fabric_rst_n),
         .test_mode(test_mode),
         .reset_out_n(fabric_reset_n)
@@ -139,7 +155,7 @@ module matutum_amo #(
 
     // Pass-through
     amo_pass_through pass_through (
-        .clock(fabric_clk),
+        .clock(fabric_clock),
         .pass_in(pass_in),
         .pass_out(pass_out)
     );
@@ -154,7 +170,7 @@ module matutum_amo #(
     logic [273:0] response_pop_data;
 
     amo_request_fifo request_fifo (
-        .fabric_clock(fabric_clk),
+        .fabric_clock(fabric_clock),
         .fabric_reset_n(fabric_rst_n),
         .core_clock(clock_core),
         .core_reset_n(core_rst_n),
@@ -171,7 +187,7 @@ module matutum_amo #(
     amo_response_fifo response_fifo (
         .core_clock(clock_core),
         .core_reset_n(core_rst_n),
-        .fabric_clock(fabric_clk),
+        .fabric_clock(fabric_clock),
         .fabric_reset_n(fabric_rst_n),
         .test_mode(test_mode),
         .push_valid(response_push_valid),
@@ -204,7 +220,7 @@ module matutum_amo #(
     logic        register_error;
 
     amo_ahb_slave ahb_slave (
-        .clock(fabric_clk),
+        .clock(fabric_clock),
         .reset_n(fabric_reset_n),
         .fabric_reset_n(fabric_rst_n),
         .ahb_hsel(ahb_hsel),
@@ -230,7 +246,7 @@ module matutum_amo #(
     );
 
     amo_register_bridge register_bridge (
-        .fabric_clock(fabric_clk),
+        .fabric_clock(fabric_clock),
         .fabric_reset_n(fabric_rst_n),
         .core_clock(clock_core),
         .core_reset_n(core_rst_n),
@@ -337,6 +353,17 @@ module matutum_amo #(
     assign txs = timing3[9:0];
     assign tmrd = timing3[15:10];
     assign tcksre = timing3[21:16];
+
+    // Per-bank refresh, 16 REFPB in seven eighths of tREFI
+    logic [7:0]  trfcpb;
+    logic [3:0]  trrefd;
+    logic [15:0] refresh_window;
+    logic [11:0] refresh_interval;
+
+    assign trfcpb = current_rate ? TRFCPB_LOW : TRFCPB_HIGH;
+    assign trrefd = current_rate ? TRREFD_LOW : TRREFD_HIGH;
+    assign refresh_window = trefi - {3'd0, trefi[15:3]};
+    assign refresh_interval = refresh_window[15:4];
 
     // Rate change and power states
     logic        issue_enable;
@@ -476,7 +503,6 @@ module matutum_amo #(
     );
 
     // Intake
-    logic        lookup_valid;
     logic [19:0] lookup_key;
     logic        lookup_hit;
     logic [5:0]  lookup_index;
@@ -497,7 +523,6 @@ module matutum_amo #(
     amo_intake intake (
         .clock(clock_core),
         .reset_n(core_reset_n),
-        .test_mode(test_mode),
         .odd(odd),
         .enable(controller_ready),
         .pop_valid(pop_valid),
@@ -506,7 +531,6 @@ module matutum_amo #(
         .entry_available(entry_available),
         .free_entry(free_entry),
         .allocate(allocate_entry),
-        .lookup_valid(lookup_valid),
         .lookup_key(lookup_key),
         .lookup_hit(lookup_hit),
         .lookup_index(lookup_index),
@@ -560,7 +584,6 @@ module matutum_amo #(
         .clock(clock_core),
         .reset_n(core_reset_n),
         .odd(odd),
-        .lookup_valid(lookup_valid),
         .lookup_key(lookup_key),
         .lookup_hit(lookup_hit),
         .lookup_index(lookup_index),
@@ -612,6 +635,12 @@ module matutum_amo #(
     logic [4:0]      pin_take_bank;
     logic            pin_drop;
     logic [4:0]      pin_drop_bank;
+    logic [31:0]     bank_open;
+    logic [31:0]     bank_idle;
+    logic [31:0]     bank_closable;
+    logic [31:0]     refresh_hold;
+    logic [1:0]      refresh;
+    logic [1:0][3:0] refresh_bank;
 
     amo_bank_state bank_state (
         .clock(clock_core),
@@ -621,6 +650,7 @@ module matutum_amo #(
         .tras(tras),
         .trc(trc),
         .twr(twr),
+        .trfcpb(trfcpb),
         .wl(wl),
         .age_limit(age_limit),
         .issue_enable(issue_enable && !hold),
@@ -630,6 +660,9 @@ module matutum_amo #(
         .precharge(precharge),
         .precharge_bank(precharge_bank),
         .precharge_all(precharge_all),
+        .refresh_hold(refresh_hold),
+        .refresh(refresh),
+        .refresh_bank(refresh_bank),
         .write_depart(write_depart),
         .write_bank(write_depart_bank),
         .pin_take(pin_take),
@@ -645,6 +678,9 @@ module matutum_amo #(
         .bank_row_ready(bank_row_ready),
         .activate_ready(activate_ready),
         .close_ready(close_ready),
+        .bank_open(bank_open),
+        .bank_idle(bank_idle),
+        .bank_closable(bank_closable),
         .channel_quiet(channel_quiet)
     );
 
@@ -750,7 +786,6 @@ module matutum_amo #(
         .tccd_l(tccd_l),
         .write_group(write_group),
         .issue_enable(issue_enable && !hold),
-        .refresh_pending(refresh_pending),
         .drain_all(drain_all),
         .old_value_space(old_value_space),
         .pick_launch(pick_launch),
@@ -834,19 +869,21 @@ module matutum_amo #(
         .odd(odd),
         .trrd(trrd),
         .tfaw(tfaw),
-        .trefi(trefi),
         .trfc(trfc),
+        .trrefd(trrefd),
         .refresh_enable(refresh_enable),
         .row_enable(issue_enable),
-        .refresh_start(trefi - 16'd1),
+        .refresh_interval(refresh_interval),
+        .refresh_start(refresh_interval - 12'd1),
         .row_request(row_request[0]),
         .row_bank(row_bank[0]),
         .row_row(row_row[0]),
         .row_batch(row_batch[0]),
         .activate_ready(activate_ready[15:0]),
         .close_ready(close_ready[15:0] & ~pick_pending_bank[15:0]),
-        .channel_quiet(channel_quiet[0]),
-        .channel_idle(!channel_busy[0] && !pick_pending_channel[0]),
+        .bank_open(bank_open[15:0]),
+        .bank_idle(bank_idle[15:0]),
+        .bank_closable(bank_closable[15:0] & ~pick_pending_bank[15:0]),
         .read_command(read_command[0]),
         .read_bank(read_bank[0]),
         .read_column(read_column[0]),
@@ -859,6 +896,9 @@ module matutum_amo #(
         .mode_request(sequencer_mode),
         .mode_value(mode_value),
         .refresh_pending(refresh_pending[0]),
+        .refresh_hold(refresh_hold[15:0]),
+        .refresh(refresh[0]),
+        .refresh_bank(refresh_bank[0]),
         .activate(activate[0]),
         .activate_bank(activate_bank[0]),
         .activate_row(activate_row[0]),
@@ -878,19 +918,21 @@ module matutum_amo #(
         .odd(odd),
         .trrd(trrd),
         .tfaw(tfaw),
-        .trefi(trefi),
         .trfc(trfc),
+        .trrefd(trrefd),
         .refresh_enable(refresh_enable),
         .row_enable(issue_enable),
-        .refresh_start({1'b0, trefi[15:1]}),
+        .refresh_interval(refresh_interval),
+        .refresh_start({1'b0, refresh_interval[11:1]}),
         .row_request(row_request[1]),
         .row_bank(row_bank[1]),
         .row_row(row_row[1]),
         .row_batch(row_batch[1]),
         .activate_ready(activate_ready[31:16]),
         .close_ready(close_ready[31:16] & ~pick_pending_bank[31:16]),
-        .channel_quiet(channel_quiet[1]),
-        .channel_idle(!channel_busy[1] && !pick_pending_channel[1]),
+        .bank_open(bank_open[31:16]),
+        .bank_idle(bank_idle[31:16]),
+        .bank_closable(bank_closable[31:16] & ~pick_pending_bank[31:16]),
         .read_command(read_command[1]),
         .read_bank(read_bank[1]),
         .read_column(read_column[1]),
@@ -903,6 +945,9 @@ module matutum_amo #(
         .mode_request(sequencer_mode),
         .mode_value(mode_value),
         .refresh_pending(refresh_pending[1]),
+        .refresh_hold(refresh_hold[31:16]),
+        .refresh(refresh[1]),
+        .refresh_bank(refresh_bank[1]),
         .activate(activate[1]),
         .activate_bank(activate_bank[1]),
         .activate_row(activate_row[1]),

@@ -380,6 +380,82 @@ verdict scan_flops [expr {$flops > 0 && ![llength $stray]}] \
     [format "%d of %d flops scanned (%.2f%%), %d set/reset flops left plain%s" $scan_flops $flops $share \
         [expr {[llength $plain_flops] - [llength $stray]}] [expr {[llength $stray] ? ", unscanned: [lrange $stray 0 2]" : ""}]]
 
+# Scan chains: walk each from scan_in through the shift pins to scan_out
+source flow/clock_root.tcl
+set chained [dict create]
+set chain_faults {}
+set lengths {}
+set chain_ports 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> port]} {
+        continue
+    }
+    incr chain_ports
+    set net [$bterm getNet]
+    set length 0
+    set domains {}
+    set last ""
+    set ended 0
+    while {$net ne "NULL" && $length <= 30000} {
+        set next "NULL"
+        set shift_pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend shift_pins $inst
+            } elseif {$length == 0 || [regexp {^scan_out_buffer} [$inst getName]]} {
+                if {[regexp {^(scan_in_buffer|scan_out_buffer)} [$inst getName]]} {
+                    set next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        foreach output [$net getBTerms] {
+            if {[$output getName] eq "scan_out\[$port\]"} {
+                set ended 1
+            }
+        }
+        if {$ended} {
+            break
+        }
+        if {[llength $shift_pins] > 1} {
+            lappend chain_faults "chain $port forks after [llength $shift_pins] shift pins"
+            break
+        }
+        if {[llength $shift_pins] == 1} {
+            set flop [lindex $shift_pins 0]
+            if {[dict exists $chained [$flop getName]]} {
+                lappend chain_faults "[$flop getName] is in two chains"
+                break
+            }
+            dict set chained [$flop getName] $port
+            lappend domains [scan_clock_root [[$flop findITerm CLK] getNet]]
+            set last $flop
+            incr length
+            set next [[$flop findITerm QN] getNet]
+        }
+        set net $next
+    }
+    if {!$ended} {
+        lappend chain_faults "chain $port does not reach scan_out\[$port\] after $length flops"
+    } elseif {[llength [lsort -unique $domains]] != 1} {
+        lappend chain_faults "chain $port mixes clock domains [lsort -unique $domains]"
+    } elseif {[regexp {_sync\.} [$last getName]]} {
+        lappend chain_faults "chain $port ends on synchronizer flop [$last getName]"
+    }
+    lappend lengths $length
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+if {$unchained} {
+    lappend chain_faults "$unchained scan flops in no chain"
+}
+verdict scan_chains [expr {$chain_ports == 16 && ![llength $chain_faults]}] \
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 3] {, }] : \
+        "16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, one clock domain each, none ending on a synchronizer"}]
+
 if {$failures} {
     puts "check_floorplan: $failures checks failed, $open_items open"
     exit 1

@@ -57,3 +57,9 @@ load_ff = 4
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "amo_rate_control"
+text = ["default: begin"]
+reason = "the state register only ever takes the 18 named codes of its enum, because reset and every transition assign one of them"

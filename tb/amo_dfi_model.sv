@@ -34,6 +34,7 @@ module amo_dfi_model (
   localparam logic [2:0] ROW_PREA = 3'd3;
   localparam logic [2:0] ROW_REFAB = 3'd4;
   localparam logic [2:0] ROW_SRE = 3'd5;
+  localparam logic [2:0] ROW_REFPB = 3'd6;
   localparam logic [2:0] COL_NOP = 3'd0;
   localparam logic [2:0] COL_RD = 3'd1;
   localparam logic [2:0] COL_WR = 3'd2;
@@ -53,6 +54,7 @@ module amo_dfi_model (
   localparam int LOG_REFAB = 4;
   localparam int LOG_SRE = 5;
   localparam int LOG_EXIT = 6;
+  localparam int LOG_REFPB = 7;
   localparam int LOG_RD = 11;
   localparam int LOG_WR = 12;
   localparam int LOG_MRS = 13;
@@ -95,6 +97,7 @@ module amo_dfi_model (
   logic [4:0] previous_frequency = 5'd0;
   logic complete_seen = 1'b0;
   bit reset_at_edge = 1'b0;
+  bit reset_before = 1'b0;
   int frequency_changes = 0;
   int frequency_starts = 0;
 
@@ -105,7 +108,7 @@ module amo_dfi_model (
   longint exit_cycle[2];
   longint refab_cycle[2];
   longint mrs_cycle[2];
-  longint last_refresh[2];
+  longint last_refpb[2];
   bit mr2_valid[2];
   logic mr2_rate[2];
   int read_latency[2];
@@ -115,6 +118,9 @@ module amo_dfi_model (
   longint act_cycle[2][16];
   longint pre_cycle[2][16];
   longint write_end[2][16];
+  longint refpb_cycle[2][16];
+  longint refresh_due[2][16];
+  bit refresh_needed[2][16];
   longint last_act[2];
   longint act_window[2][4];
   int act_pointer[2];
@@ -122,7 +128,6 @@ module amo_dfi_model (
   longint last_read[2];
   longint last_write_end[2];
   bit precharge_needed[2];
-  bit refresh_needed[2];
   bit mode_needed[2];
 
   // Data
@@ -135,6 +140,7 @@ module amo_dfi_model (
   // Observations for the tests
   command_t log[$];
   int activates = 0;
+  int bank_refreshes = 0;
   int reads = 0;
   int writes = 0;
   realtime high_edge = -1.0;
@@ -150,6 +156,7 @@ module amo_dfi_model (
       LOG_REFAB: return "REFAB";
       LOG_SRE: return "SRE";
       LOG_EXIT: return "CKE-high";
+      LOG_REFPB: return "REFPB";
       LOG_RD: return "RD";
       LOG_WR: return "WR";
       default: return "MRS";
@@ -225,7 +232,7 @@ module amo_dfi_model (
       exit_cycle[channel] = NEVER;
       refab_cycle[channel] = NEVER;
       mrs_cycle[channel] = NEVER;
-      last_refresh[channel] = 0;
+      last_refpb[channel] = NEVER;
       mr2_valid[channel] = 1'b0;
       mr2_rate[channel] = 1'b0;
       read_latency[channel] = 0;
@@ -235,7 +242,6 @@ module amo_dfi_model (
       last_read[channel] = NEVER;
       last_write_end[channel] = NEVER;
       precharge_needed[channel] = 1'b0;
-      refresh_needed[channel] = 1'b0;
       mode_needed[channel] = 1'b0;
       for (int bank = 0; bank < 16; bank++) begin
         bank_open[channel][bank] = 1'b0;
@@ -243,6 +249,9 @@ module amo_dfi_model (
         act_cycle[channel][bank] = NEVER;
         pre_cycle[channel][bank] = NEVER;
         write_end[channel][bank] = NEVER;
+        refpb_cycle[channel][bank] = NEVER;
+        refresh_due[channel][bank] = 0;
+        refresh_needed[channel][bank] = 1'b0;
       end
       for (int index = 0; index < 4; index++) begin
         act_window[channel][index] = NEVER;
@@ -253,6 +262,7 @@ module amo_dfi_model (
     write_due.delete();
     open_reads.delete();
     activates = 0;
+    bank_refreshes = 0;
   endfunction
 
   // Power-on is both resets together
@@ -293,8 +303,24 @@ module amo_dfi_model (
     activates = 0;
     for (int channel = 0; channel < 2; channel++) begin
       precharge_needed[channel] = !self_refresh[channel];
-      refresh_needed[channel] = !self_refresh[channel];
       mode_needed[channel] = 1'b1;
+      for (int bank = 0; bank < 16; bank++) begin
+        refresh_needed[channel][bank] = !self_refresh[channel];
+      end
+    end
+  endtask
+
+  // Refresh stops during a core reset. The release sequence waits tXS and then gets the eighth of tREFI that the
+  // per-bank schedule leaves for a refresh that has to wait.
+  task automatic core_release_step();
+    longint due;
+    for (int channel = 0; channel < 2; channel++) begin
+      due = cycle + longint'(timing.txs + timing.trefi / 8);
+      for (int bank = 0; bank < 16; bank++) begin
+        if (refresh_due[channel][bank] < due) begin
+          refresh_due[channel][bank] = due;
+        end
+      end
     end
   endtask
 
@@ -365,7 +391,10 @@ module amo_dfi_model (
     complete_seen = dfi_init_complete;
     if (reset_at_edge) begin
       core_reset_step();
+    end else if (reset_before) begin
+      core_release_step();
     end
+    reset_before = reset_at_edge;
 
     // Sample both pseudo-channels
     row[0] = dfi_pc0_row;
@@ -577,7 +606,9 @@ module amo_dfi_model (
       end
       self_refresh[channel] = 1'b0;
       exit_cycle[channel] = cycle;
-      last_refresh[channel] = cycle + longint'(timing.txs);
+      for (int index = 0; index < 16; index++) begin
+        refresh_due[channel][index] = cycle + longint'(timing.txs + timing.trefi);
+      end
       add_log(channel, LOG_EXIT, 4'd0, 15'd0, 5'd0, 0, 12'd0);
     end
     if (!cke && previous_cke[channel] && row_opcode != ROW_SRE) begin
@@ -616,6 +647,17 @@ module amo_dfi_model (
     end
     if (column_opcode == COL_MRS && row_opcode != ROW_NOP) begin
       channel_fail(channel, "row command together with MRS");
+    end
+
+    // Commands that need every bank idle wait for a bank refresh to end
+    if (row_opcode inside {ROW_PREA, ROW_REFAB, ROW_SRE} || column_opcode == COL_MRS) begin
+      for (int index = 0; index < 16; index++) begin
+        if (cycle < refpb_cycle[channel][index] + longint'(timing.trfcpb)) begin
+          channel_fail(channel, $sformatf("%0s %0d cycles after REFPB of bank %0d, tRFCpb is %0d",
+                                          column_opcode == COL_MRS ? "MRS" : row_name(row_opcode),
+                                          cycle - refpb_cycle[channel][index], index, timing.trfcpb));
+        end
+      end
     end
 
     // Column command
@@ -716,8 +758,12 @@ module amo_dfi_model (
         if (precharge_needed[channel]) begin
           channel_fail(channel, "ACT after a core reset before PREA");
         end
-        if (refresh_needed[channel]) begin
-          channel_fail(channel, "ACT after a core reset before REFAB");
+        if (refresh_needed[channel][bank]) begin
+          channel_fail(channel, $sformatf("ACT to bank %0d after a core reset before the bank was refreshed", bank));
+        end
+        if (cycle < refpb_cycle[channel][bank] + longint'(timing.trfcpb)) begin
+          channel_fail(channel, $sformatf("ACT %0d cycles after REFPB of bank %0d, tRFCpb is %0d",
+                                          cycle - refpb_cycle[channel][bank], bank, timing.trfcpb));
         end
         if (mode_needed[channel]) begin
           channel_fail(channel, "ACT after a core reset before the MRS to mode register 2");
@@ -733,6 +779,10 @@ module amo_dfi_model (
         if (cycle < last_act[channel] + longint'(timing.trrd)) begin
           channel_fail(channel, $sformatf("ACT %0d cycles after another ACT, tRRD is %0d", cycle - last_act[channel],
                                           timing.trrd));
+        end
+        if (cycle < last_refpb[channel] + longint'(timing.trrefd)) begin
+          channel_fail(channel, $sformatf("ACT %0d cycles after a REFPB, tRREFD is %0d", cycle - last_refpb[channel],
+                                          timing.trrefd));
         end
         if (cycle < act_window[channel][act_pointer[channel]] + longint'(timing.tfaw)) begin
           channel_fail(channel, $sformatf("fifth ACT %0d cycles after the first of four, tFAW is %0d",
@@ -779,8 +829,10 @@ module amo_dfi_model (
         end
         if (row_opcode == ROW_REFAB) begin
           refab_cycle[channel] = cycle;
-          last_refresh[channel] = cycle;
-          refresh_needed[channel] = 1'b0;
+          for (int index = 0; index < 16; index++) begin
+            refresh_due[channel][index] = cycle + longint'(timing.trefi);
+            refresh_needed[channel][index] = 1'b0;
+          end
           add_log(channel, LOG_REFAB, 4'd0, 15'd0, 5'd0, 0, 12'd0);
         end else begin
           if (cke) begin
@@ -791,20 +843,60 @@ module amo_dfi_model (
           add_log(channel, LOG_SRE, 4'd0, 15'd0, 5'd0, 0, 12'd0);
         end
       end
+      ROW_REFPB: begin
+        if (bank_open[channel][bank]) begin
+          channel_fail(channel, $sformatf("REFPB to open bank %0d", bank));
+        end
+        if (cycle < pre_cycle[channel][bank] + longint'(timing.trp)) begin
+          channel_fail(channel, $sformatf("REFPB %0d cycles after PRE of bank %0d, tRP is %0d",
+                                          cycle - pre_cycle[channel][bank], bank, timing.trp));
+        end
+        if (cycle < refpb_cycle[channel][bank] + longint'(timing.trfcpb)) begin
+          channel_fail(channel, $sformatf("REFPB %0d cycles after REFPB of bank %0d, tRFCpb is %0d",
+                                          cycle - refpb_cycle[channel][bank], bank, timing.trfcpb));
+        end
+        if (cycle < last_refpb[channel] + longint'(timing.trrefd)) begin
+          channel_fail(channel, $sformatf("REFPB %0d cycles after another REFPB, tRREFD is %0d", cycle - last_refpb[channel],
+                                          timing.trrefd));
+        end
+        if (cycle < act_cycle[channel][bank] + longint'(timing.trc)) begin
+          channel_fail(channel, $sformatf("REFPB %0d cycles after ACT of bank %0d, tRC is %0d", cycle - act_cycle[channel][bank],
+                                          bank, timing.trc));
+        end
+        if (cycle < last_act[channel] + longint'(timing.trrd)) begin
+          channel_fail(channel, $sformatf("REFPB %0d cycles after an ACT, tRRD is %0d", cycle - last_act[channel], timing.trrd));
+        end
+        refpb_cycle[channel][bank] = cycle;
+        last_refpb[channel] = cycle;
+        refresh_due[channel][bank] = cycle + longint'(timing.trefi);
+        refresh_needed[channel][bank] = 1'b0;
+        bank_refreshes++;
+        add_log(channel, LOG_REFPB, bank, 15'd0, 5'd0, 0, 12'd0);
+      end
       default: begin
         channel_fail(channel, $sformatf("unused row opcode %0d", row_opcode));
       end
     endcase
 
-    // Refresh interval
+    // Every bank refreshed in each window of tREFI
     if (cke && !self_refresh[channel]) begin
-      if (cycle - last_refresh[channel] > longint'(timing.trefi + timing.trefi / 8)) begin
-        channel_fail(channel, $sformatf("no REFAB for %0d cycles, tREFI is %0d", cycle - last_refresh[channel], timing.trefi));
-        last_refresh[channel] = cycle;
+      for (int index = 0; index < 16; index++) begin
+        if (cycle > refresh_due[channel][index]) begin
+          channel_fail(channel, $sformatf("bank %0d not refreshed for more than tREFI (%0d cycles)", index, timing.trefi));
+          refresh_due[channel][index] = cycle + longint'(timing.trefi);
+        end
       end
     end
     previous_cke[channel] = cke;
   endtask
+
+  function automatic string row_name(input logic [2:0] opcode);
+    case (opcode)
+      ROW_PREA: return "PREA";
+      ROW_REFAB: return "REFAB";
+      default: return "SRE";
+    endcase
+  endfunction
 
   function automatic bit all_closed(input int channel);
     for (int index = 0; index < 16; index++) begin

@@ -718,6 +718,7 @@ module matutum_amo_tb;
     check_all(1'b1);
     if (accept_times.size() == COUNT) begin
       cycles = (accept_times[COUNT - 1] - accept_times[255]) / core_period;
+      $display("[%0t] %s: %0d bank refreshes during the run", $time, test_name, dfi.bank_refreshes);
       $display("FIGURE %s %0.3f", low_rate ? "intake_cycles_per_atomic_low" : "intake_cycles_per_atomic",
                cycles / real'(COUNT - 256));
     end else begin
@@ -1076,6 +1077,25 @@ module matutum_amo_tb;
     end
     wait_responses(20000.0);
 
+    // Each lane of each half alone, matching and failing
+    $display("[%0t] %s: compare-and-swap lane by lane", $time, test_name);
+    for (int round = 0; round < 16; round++) begin
+      logic [24:0] sector;
+      logic [255:0] value;
+      logic [255:0] operand;
+      logic half;
+      int lane;
+      sector = sectors[round % 8];
+      half = 1'(round / 8);
+      lane = (round / 2) % 4;
+      wait_accepted(accepted_count + requests.pending(), 10000.0);
+      value = reference.current(sector);
+      operand = random_operand();
+      operand[32 * lane +: 32] = value[32 * (lane + 4 * half) +: 32] ^ 32'(round % 2);
+      send(sector, OP_CAS, operand, 32'hF << (4 * (lane + 4 * half)), half, 0);
+    end
+    wait_responses(20000.0);
+
     // Random operations on a few sectors
     $display("[%0t] %s: mixed operations", $time, test_name);
     for (int round = 0; round < 200; round++) begin
@@ -1193,6 +1213,24 @@ module matutum_amo_tb;
     end
   endtask
 
+  // Register accesses while the core is in reset get ERROR
+  task automatic access_in_reset();
+    logic [31:0] data;
+    logic error;
+    #8.0;
+    ahb.transfer(REG_AGE_LIMIT, 1'b1, 3'b010, 32'd33, data, error);
+    if (!error) begin
+      fail("register write during a core reset got OKAY");
+    end
+    ahb.transfer(REG_ID, 1'b0, 3'b010, 32'd0, data, error);
+    if (!error) begin
+      fail($sformatf("register read during a core reset got OKAY with %08h", data));
+    end
+    if (core_rst_n) begin
+      fail("register accesses outlasted the core reset");
+    end
+  endtask
+
   // Core reset alone
   task automatic run_reset_core();
     int starts;
@@ -1209,7 +1247,10 @@ module matutum_amo_tb;
     wait_accepted(accepted_count + 150, 20000.0);
     starts = dfi.frequency_starts;
     assert_reset(1'b1, 15'h2000, 60);
-    #40.0;
+    fork
+      access_in_reset();
+      #40.0;
+    join
     release_reset(1'b1, 32'd77);
     wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY | STATUS_RATE, 4000, busy_seen);
     check_all(1'b1);
@@ -1309,6 +1350,7 @@ module matutum_amo_tb;
     logic [31:0] completed;
     logic [31:0] completed_later;
     int most_in_flight;
+    int batches[64];
     power_on();
     configure();
 
@@ -1331,9 +1373,18 @@ module matutum_amo_tb;
     check_all(1'b1);
 
     // Queue: 256 atomics
+    // Open all 64 batches first, so that the later atomics join them while the table is full.
     $display("[%0t] %s: 256 queued atomics", $time, test_name);
     hold_issue(1'b1);
-    send_traffic(300, 15'd1000, 2, 0);
+    foreach (batches[index]) begin
+      batches[index] = index;
+    end
+    batches.shuffle();
+    foreach (batches[index]) begin
+      send_random(sector_index(1'(batches[index]), 4'(batches[index] / 4), 15'd1000 + 15'((batches[index] / 2) % 2),
+                  5'($urandom)), 0);
+    end
+    send_traffic(236, 15'd1000, 2, 0);
     fabric_cycles(1200);
     if (req_ready) begin
       fail("req_ready high with 256 atomics queued");
