@@ -92,7 +92,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=full",
-      "+test=latency"
+      "+test=latency",
+      "+test=refresh"
     ]
   },
   "spec": "doc/specification.rst",

@@ -243,11 +243,11 @@ one sector                                     Applied in arrival order. Each re
 one row, other sectors                         Order is free. Each sector's outcome is as if the atomics ran alone.
 one bank, other rows                           Order is free.
 full queue (256 atomics)                       ``req_ready`` stays low until an entry is free. No request is lost.
-full batch table (64 open batches)             Intake waits. ``req_ready`` falls once the request FIFO is full.
+full batch table (64 open batches)             An atomic that joins an open batch is taken. One that needs a new batch waits at the head of the request FIFO, and ``req_ready`` falls once that FIFO is full.
 full in-flight table (32 sectors)              Issue waits. Queued atomics keep their order per sector.
 response link stalled                          Responses wait in the response FIFO and the old-value memory (64 sectors), then issue waits. No response is lost or reordered.
 AHB access during a rate change                Accepted, with more wait states while the core clock switches.
-AHB access while the core is in reset          ERROR response, nothing changes.
+AHB access while the core is in reset          ERROR response, nothing changes. A transfer already waiting on the core when the reset is asserted also ends with ERROR.
 link transfer while either domain is in reset  Not possible. ``req_ready`` and ``rsp_valid`` are low.
 ============================================== ==========================================================================
 
@@ -288,7 +288,7 @@ Event                            What you see
 ================================ ==============================================================================================
 ``fabric_rst_n`` asserted        ``req_ready``, ``rsp_valid`` and ``ahb_hresp`` low and ``ahb_hreadyout`` high at once. Both asynchronous FIFOs are emptied, so requests still in the request FIFO are dropped without a response and responses in the response FIFO are lost. Atomics already taken by the core continue. Their responses wait in the old-value memory, and issue stops when it is full. They leave once the fabric side is out of reset.
 ``core_rst_n`` asserted          ``req_ready`` and ``rsp_valid`` low at once. Queued and in-flight atomics are dropped, and both FIFOs are emptied. AHB transfers get ERROR. The current rate, the mux select, ``dfi_frequency``, the DRAM power state and a rate change already started are kept. DFI outputs go idle (no command).
-``core_rst_n`` released          The controller completes a rate change already started, exits self-refresh if needed, waits tRFC, precharges all banks, writes mode register 2 with the current rate's latencies, waits tMRD, and then accepts traffic.
+``core_rst_n`` released          The controller completes a rate change already started and exits self-refresh if the DRAM is in it. Otherwise it waits tXS, precharges all banks (PREA) and sends REFAB to each pseudo-channel. It then writes mode register 2 with the current rate's latencies, waits tMRD, and accepts traffic.
 both asserted (power-on)         Everything resets. High rate is selected.
 after power-on                   The controller waits for ``dfi_init_complete``, raises CKE, waits tXS, writes mode register 2 in both pseudo-channels, waits tMRD and precharges all banks. ``STATUS.READY`` then rises and ``req_ready`` may rise.
 ================================ ==============================================================================================

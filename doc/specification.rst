@@ -834,6 +834,7 @@ Run              Covers
 ``reset_fabric`` Fabric reset in traffic
 ``full``         Full queue, batch table, in-flight table and old-value SRAM
 ``latency``      The forward and the 9-cycle write-back
+``refresh``      Per-bank refresh schedule, other banks working during REFPB
 ================ ==================================================================
 
 The per-sector ordering rules are model-checked in Murphi before their RTL, by

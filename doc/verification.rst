@@ -52,11 +52,14 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
    * - ``workload``
      - The reference workload of the specification, 3,000 atomics at high
        rate, request valid every fabric cycle, response link always ready
-     - Prints ``FIGURE intake_cycles_per_atomic``. Gives the power activity.
+     - Prints ``FIGURE intake_cycles_per_atomic``, which must be at most 2.0
+       (one fabric cycle is allowed for sampling). Other banks of a
+       pseudo-channel take ACT and column commands within tRFCpb of a REFPB.
+       Gives the power activity.
      - R2, R5, R7, S1
    * - ``workload_low``
      - The same at low rate, after a change through ``CONTROL.RATE``
-     - Prints ``FIGURE intake_cycles_per_atomic_low``
+     - Prints ``FIGURE intake_cycles_per_atomic_low``, with the same checks
      - R2, R7, S1, S5
    * - ``hot_sector``
      - A to S, B to T, A2 to S in rounds. 32 back-to-back atomics to S. Three
@@ -75,10 +78,15 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
    * - ``row_conflict``
      - A lone hit on an open row while a row of the same bank waits, twelve
        times with different gaps. Then ``AGE_LIMIT`` at 40 and 96 atomics on
-       row 300 queued ahead of one on row 301 of the same bank.
-     - Every write goes to the row its read used (DFI model). Row 300 takes no
-       read later than 48 cycles after its first while row 301 waits, and row
-       301 opens before row 300 is done.
+       row 300 queued ahead of one on row 301 of the same bank. Then, under
+       ``CONTROL.HOLD``, 27 rows of pseudo-channel 1, a hit on the open row of
+       bank 4 and a row of the idle bank 5, held for 200 cycles.
+     - Every write goes to the row its read used (DFI model). After a lone
+       hit the row closes no more than 16 cycles after tWR allows it. Row 300
+       takes no read later than 48 cycles after its first while row 301
+       waits, and row 301 opens before row 300 is done. The row of bank 5
+       opens within tRFCpb + tRP + 16 cycles of its acceptance, without
+       waiting for the release.
      - R3, R5
    * - ``alu_ops``
      - Every register, then all 16 opcodes under eight byte-enable patterns,
@@ -106,13 +114,17 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
      - The rate is kept and a started change completes (DFI model clock
        check), no response for a dropped atomic, PREA, a refresh and MRS
        before the first ACT, write bursts still WL after their command, ERROR
-       for register accesses during the first reset, DRAM contents
+       for register accesses during the first reset, a register read caught
+       in flight by the second reset ends (with ERROR if it ends after the
+       reset), DRAM contents
      - R8, R10, R11, F3, F4, S3 (protocol only), S4
    * - ``reset_fabric``
      - A fabric reset alone in mid-traffic, then one with the response link
-       stalled, each timed and followed up as in ``reset_core``
+       stalled, each timed and followed up as in ``reset_core``. At the end,
+       both resets and ``test_mode`` for four ``scan_clk`` cycles.
      - Ports idle at once, at most ten atomics unanswered per reset, every
-       other atomic answered once and correctly, DRAM contents
+       other atomic answered once and correctly, DRAM contents. In test mode
+       ``pass_out`` takes ``pass_in`` only on ``scan_clk`` edges.
      - R8, R11, F5, S3 (protocol only)
    * - ``full``
      - Under ``CONTROL.HOLD``, 64 open batches and a 65th row. Then 300
@@ -131,6 +143,15 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        after the burst, and its responses come at one atomic every two core
        cycles.
      - R7, F11
+   * - ``refresh``
+     - 600 atomics, each to a random bank and row, then no traffic for 28
+       refresh intervals
+     - Every bank opens a row within tRFCpb of a REFPB to another bank of its
+       pseudo-channel. With no traffic, each REFPB to a bank that needed no
+       PRE falls on one schedule of (tREFI − tREFI/8)/16 cycles (170 at high
+       rate), and pseudo-channel 1 runs half an interval after
+       pseudo-channel 0.
+     - None
 
 The specification's review cases R12 and R13 are checked by the flow's own
 reports, not by the bench.
@@ -237,7 +258,7 @@ Port checks
 These checks run in every run:
 
 - ``pass_out`` equals ``pass_in`` of the previous fabric cycle, through both
-  resets.
+  resets, except in the test-mode check of ``reset_fabric``.
 - Fabric-side outputs change only on a ``fabric_clk`` edge or when a reset
   asserts, which also shows that ``req_ready`` does not follow ``req_valid``.
 - ``req_ready`` and ``rsp_valid`` fall at once when either reset asserts and
@@ -261,4 +282,11 @@ Not covered
 - No run changes RL or WL of the current rate (F10).
 - The long-run intake rate with refresh (F2) is not measured beyond the
   reference workload.
-- Scan shift is not exercised, and ``scan_out`` is not checked.
+- Scan shift is not exercised, and ``scan_out`` is not checked. Test mode is
+  raised only under reset, to check the fabric tree's test select.
+- The DFI model checks against the reset values of the timing sets, and no run
+  programs tRRD above tRREFD, so the case where tRRD sets the spacing of an ACT
+  after a REFPB is not run.
+- The refresh schedule is checked to the cycle only with no traffic, and the
+  offset between the pseudo-channels is allowed one cycle either way of half
+  an interval.

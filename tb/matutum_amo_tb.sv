@@ -94,6 +94,7 @@ module matutum_amo_tb;
   realtime accept_times[$];
   realtime answer_times[logic [15:0]];
   int answered_at_core_reset = 0;
+  bit scan_clocked = 1'b0;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -323,7 +324,7 @@ module matutum_amo_tb;
       #0.1;
       pass_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       #0.8;
-      if (primed && pass_out !== previous) begin
+      if (primed && !scan_clocked && pass_out !== previous) begin
         fail($sformatf("pass_out %072h, expected %072h", pass_out, previous));
       end
       previous = pass_in;
@@ -335,7 +336,7 @@ module matutum_amo_tb;
   initial begin
     forever begin
       @(req_ready or rsp_valid or rsp_data or rsp_tag or rsp_status or ahb_hreadyout or ahb_hresp or ahb_hrdata or pass_out);
-      if ($realtime > 2.0 && $realtime != fabric_edge && $realtime != reset_fall) begin
+      if ($realtime > 2.0 && $realtime != fabric_edge && $realtime != reset_fall && !scan_clocked) begin
         fail("fabric-side output changed off a fabric_clk edge");
       end
     end
@@ -721,8 +722,56 @@ module matutum_amo_tb;
       $display("[%0t] %s: %0d bank refreshes during the run", $time, test_name, dfi.bank_refreshes);
       $display("FIGURE %s %0.3f", low_rate ? "intake_cycles_per_atomic_low" : "intake_cycles_per_atomic",
                cycles / real'(COUNT - 256));
+
+      // Acceptances are seen on fabric edges, so one fabric cycle is allowed for sampling
+      if (cycles > 2.0 * real'(COUNT - 256) + FABRIC_PERIOD / core_period) begin
+        fail($sformatf("intake took %0.1f core cycles for %0d atomics, more than two a piece", cycles, COUNT - 256));
+      end
     end else begin
       fail($sformatf("%0d acceptances recorded, expected %0d", accept_times.size(), COUNT));
+    end
+    check_refresh_overlap();
+  endtask
+
+  // Other banks of a pseudo-channel take ACT and column commands while one bank refreshes
+  task automatic check_refresh_overlap();
+    longint refresh_cycle[2];
+    logic [3:0] refresh_bank[2];
+    int windows[2];
+    int activates[2];
+    int columns[2];
+    timing_t timing;
+    timing = reset_timing(dfi.rate);
+    for (int channel = 0; channel < 2; channel++) begin
+      refresh_cycle[channel] = -1000000;
+      windows[channel] = 0;
+      activates[channel] = 0;
+      columns[channel] = 0;
+    end
+    foreach (dfi.log[index]) begin
+      int channel;
+      bit inside_window;
+      channel = dfi.log[index].channel;
+      inside_window = dfi.log[index].cycle < refresh_cycle[channel] + longint'(timing.trfcpb) &&
+                      dfi.log[index].bank != refresh_bank[channel];
+      case (dfi.log[index].kind)
+        dfi.LOG_REFPB: begin
+          refresh_cycle[channel] = dfi.log[index].cycle;
+          refresh_bank[channel] = dfi.log[index].bank;
+          windows[channel]++;
+        end
+        dfi.LOG_ACT: activates[channel] += int'(inside_window);
+        dfi.LOG_RD, dfi.LOG_WR: columns[channel] += int'(inside_window);
+        default: begin
+        end
+      endcase
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      $display("[%0t] %s: pc%0d, %0d ACT and %0d column commands to other banks within tRFCpb of %0d REFPB", $time,
+               test_name, channel, activates[channel], columns[channel], windows[channel]);
+      if (windows[channel] == 0 || activates[channel] == 0 || columns[channel] == 0) begin
+        fail($sformatf("pc%0d: the other banks did not work while a bank refreshed", channel));
+      end
     end
   endtask
 
@@ -842,6 +891,36 @@ module matutum_amo_tb;
     check_all(1'b1);
   endtask
 
+  // A row whose hits are done closes for the waiting row once tWR allows. Allow 16 cycles for the decision, far less
+  // than the age limit or a refresh would take to close it.
+  task automatic check_lone_close(input logic channel, input logic [3:0] bank, input logic [14:0] old_row);
+    longint last_write;
+    longint close_cycle;
+    longint earliest;
+    timing_t timing;
+    timing = reset_timing(dfi.rate);
+    last_write = -1;
+    close_cycle = -1;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].channel == int'(channel) && dfi.log[index].bank == bank) begin
+        if (dfi.log[index].kind == dfi.LOG_WR && dfi.log[index].row == old_row) begin
+          last_write = dfi.log[index].cycle;
+          close_cycle = -1;
+        end
+        if (dfi.log[index].kind == dfi.LOG_PRE && last_write >= 0 && close_cycle < 0) begin
+          close_cycle = dfi.log[index].cycle;
+        end
+      end
+    end
+    earliest = last_write + longint'(timing.wl + 1 + timing.twr);
+    if (last_write < 0 || close_cycle < 0) begin
+      fail($sformatf("bank %0d of pc%0d: row %0d never written and closed", bank, channel, old_row));
+    end else if (close_cycle > earliest + 16) begin
+      fail($sformatf("row %0d closed %0d cycles after tWR allowed it, with another row waiting", old_row,
+                     close_cycle - earliest));
+    end
+  endtask
+
   // Rows of one bank competing
   task automatic run_row_conflict();
     logic [31:0] age_limit;
@@ -861,12 +940,14 @@ module matutum_amo_tb;
       bank = 4'(round * 5);
       send_random(sector_index(channel, bank, 15'd100 + 15'(round), 5'd1), 0);
       wait_responses(20000.0);
+      dfi.clear_log();
       send_random(sector_index(channel, bank, 15'd100 + 15'(round), 5'd5), 0);
       send_random(sector_index(channel, bank, 15'd200 + 15'(round), 5'd5), round);
       if (round % 3 == 0) begin
         send_random(sector_index(channel, bank, 15'd100 + 15'(round), 5'd6), 2);
       end
       wait_responses(20000.0);
+      check_lone_close(channel, bank, 15'd100 + 15'(round));
     end
 
     // A long batch runs into the age limit
@@ -922,6 +1003,49 @@ module matutum_amo_tb;
              $time, test_name, act_cycle - first_read, reads_after);
     write_register(REG_AGE_LIMIT, 32'd128);
     check_all(1'b1);
+    check_idle_bank();
+    check_all(1'b1);
+  endtask
+
+  // A row in an idle bank opens at once under CONTROL.HOLD, behind 27 rows of the other pseudo-channel and a hit held
+  // on the open row of the neighbouring bank. Only a refresh of the bank itself may delay it, by tRFCpb and tRP.
+  task automatic check_idle_bank();
+    timing_t timing;
+    longint accept_cycle;
+    longint act_cycle;
+    timing = reset_timing(dfi.rate);
+    $display("[%0t] %s: idle bank beside an open row", $time, test_name);
+    send_random(sector_index(1'b0, 4'd4, 15'd10, 5'd0), 0);
+    wait_responses(20000.0);
+    hold_issue(1'b1);
+    for (int index = 0; index < 27; index++) begin
+      send_random(sector_index(1'b1, 4'(index % 16), 15'd40 + 15'(index / 16), 5'(index)), 0);
+    end
+    send_random(sector_index(1'b0, 4'd4, 15'd10, 5'd1), 0);
+    wait_accepted(accepted_count + requests.pending(), 10000.0);
+    dfi.clear_log();
+    send_random(sector_index(1'b0, 4'd5, 15'd20, 5'd0), 0);
+    wait_accepted(accepted_count + 1, 10000.0);
+    accept_cycle = dfi.cycle;
+    wait_queued(29);
+    core_cycles(200);
+    hold_issue(1'b0);
+    wait_responses(20000.0);
+    act_cycle = -1;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].kind == dfi.LOG_ACT && dfi.log[index].channel == 0 && dfi.log[index].bank == 4'd5 &&
+          act_cycle < 0) begin
+        act_cycle = dfi.log[index].cycle;
+      end
+    end
+    if (act_cycle < 0) begin
+      fail("the row of the idle bank never opened");
+    end else if (act_cycle > accept_cycle + longint'(timing.trfcpb + timing.trp + 16)) begin
+      fail($sformatf("the row of the idle bank opened %0d cycles after its atomic was taken", act_cycle - accept_cycle));
+    end else begin
+      $display("[%0t] %s: the row of the idle bank opened %0d cycles after its atomic was taken", $time, test_name,
+               act_cycle - accept_cycle);
+    end
   endtask
 
   // Registers after reset, their fields and the error responses
@@ -1231,6 +1355,20 @@ module matutum_amo_tb;
     end
   endtask
 
+  // A register read that the core reset catches in flight ends, with ERROR if it ends after the reset
+  task automatic access_across_reset();
+    logic [31:0] data;
+    logic error;
+    realtime start;
+    start = $realtime;
+    ahb.transfer(REG_LEVEL, 1'b0, 3'b010, 32'd0, data, error);
+    if (reset_fall > start && $realtime > reset_fall && !error) begin
+      fail("register read in flight at a core reset got OKAY after the reset");
+    end
+    $display("[%0t] %s: register read across the core reset ended after %0.0f ns with %0s", $time, test_name,
+             $realtime - start, error ? "ERROR" : "OKAY");
+  endtask
+
   // Core reset alone
   task automatic run_reset_core();
     int starts;
@@ -1265,6 +1403,10 @@ module matutum_amo_tb;
     wait_accepted(accepted_count + 60, 20000.0);
     write_register(REG_CONTROL, 32'd0);
     wait (dfi_init_start == 1'b1);
+    fork
+      access_across_reset();
+    join_none
+    fabric_cycles(3);
     assert_reset(1'b1, 15'h4000, 40);
     #20.0;
     release_reset(1'b1, 32'd66);
@@ -1305,6 +1447,32 @@ module matutum_amo_tb;
     end
   endtask
 
+  // In test mode the fabric tree carries scan_clk, so pass_out moves on scan_clk edges only. Both resets are held
+  // because the core tree switches too.
+  task automatic check_test_clock();
+    logic [287:0] expected;
+    $display("[%0t] %s: pass-through on scan_clk in test mode", $time, test_name);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    scan_clocked = 1'b1;
+    #20.0;
+    test_mode = 1'b1;
+    @(posedge scan_clk);
+    repeat (4) begin
+      @(posedge scan_clk);
+      expected = pass_in;
+      #0.2;
+      for (int cycle = 0; cycle < 9; cycle++) begin
+        if (pass_out !== expected) begin
+          fail($sformatf("pass_out %072h in test mode, expected %072h from the last scan_clk edge", pass_out, expected));
+        end
+        @(posedge fabric_clk);
+        #0.5;
+      end
+    end
+    test_mode = 1'b0;
+  endtask
+
   // Fabric reset alone
   task automatic run_reset_fabric();
     logic [31:0] completed;
@@ -1341,6 +1509,7 @@ module matutum_amo_tb;
       fail($sformatf("COMPLETED reads %0d with %0d accepted and %0d answered", completed, reference.accepted,
                      reference.answered));
     end
+    check_test_clock();
   endtask
 
   // Full queue, batch table, in-flight table and old-value memory
@@ -1421,6 +1590,116 @@ module matutum_amo_tb;
              most_in_flight);
     responses.ready_percent = 80;
     check_all(1'b1);
+  endtask
+
+  // Per-bank refresh among row changes in every bank, then with no traffic
+  task automatic run_refresh();
+    timing_t timing;
+    int interval;
+    longint refresh_cycle[2];
+    logic [3:0] refresh_bank[2];
+    int overlapping[2][16];
+    int fewest;
+    power_on();
+    configure();
+    timing = reset_timing(1'b0);
+    interval = (timing.trefi - timing.trefi / 8) / 16;
+
+    // Row changes in every bank
+    $display("[%0t] %s: row changes in every bank", $time, test_name);
+    dfi.clear_log();
+    for (int number = 0; number < 600; number++) begin
+      int pick;
+      pick = $urandom_range(31);
+      send_random(sector_index(pick[4], pick[3:0], 15'($urandom), 5'($urandom)), 0);
+    end
+    check_all(1'b1);
+
+    // Every bank opens rows while other banks of its pseudo-channel refresh
+    for (int channel = 0; channel < 2; channel++) begin
+      refresh_cycle[channel] = -1000000;
+      refresh_bank[channel] = 4'd0;
+      for (int bank = 0; bank < 16; bank++) begin
+        overlapping[channel][bank] = 0;
+      end
+    end
+    foreach (dfi.log[index]) begin
+      int channel;
+      channel = dfi.log[index].channel;
+      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
+        refresh_cycle[channel] = dfi.log[index].cycle;
+        refresh_bank[channel] = dfi.log[index].bank;
+      end else if (dfi.log[index].kind == dfi.LOG_ACT && dfi.log[index].bank != refresh_bank[channel] &&
+                   dfi.log[index].cycle < refresh_cycle[channel] + longint'(timing.trfcpb)) begin
+        overlapping[channel][dfi.log[index].bank]++;
+      end
+    end
+    fewest = 1000000;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if (overlapping[channel][bank] == 0) begin
+          fail($sformatf("bank %0d of pc%0d never opened a row while another bank refreshed", bank, channel));
+        end
+        if (overlapping[channel][bank] < fewest) begin
+          fewest = overlapping[channel][bank];
+        end
+      end
+    end
+    $display("[%0t] %s: every bank took at least %0d ACT while another bank of its pseudo-channel refreshed", $time,
+             test_name, fewest);
+
+    // A bank that is already closed is refreshed on the timer, one bank every interval, the two pseudo-channels half
+    // an interval apart
+    $display("[%0t] %s: refresh schedule with no traffic", $time, test_name);
+    dfi.clear_log();
+    core_cycles(28 * interval);
+    check_schedule(interval);
+    check_all(1'b1);
+  endtask
+
+  task automatic check_schedule(input int interval);
+    bit precharged[2][16];
+    longint first[2];
+    longint offset;
+    int timely[2];
+    for (int channel = 0; channel < 2; channel++) begin
+      first[channel] = -1;
+      timely[channel] = 0;
+      for (int bank = 0; bank < 16; bank++) begin
+        precharged[channel][bank] = 1'b0;
+      end
+    end
+    foreach (dfi.log[index]) begin
+      int channel;
+      int bank;
+      channel = dfi.log[index].channel;
+      bank = int'(dfi.log[index].bank);
+      if (dfi.log[index].kind == dfi.LOG_PRE) begin
+        precharged[channel][bank] = 1'b1;
+      end
+      if (dfi.log[index].kind == dfi.LOG_REFPB && !precharged[channel][bank]) begin
+        if (first[channel] < 0) begin
+          first[channel] = dfi.log[index].cycle;
+        end else if ((dfi.log[index].cycle - first[channel]) % longint'(interval) != 0) begin
+          fail($sformatf("pc%0d REFPB of closed bank %0d at cycle %0d, off the %0d-cycle schedule that began at %0d", channel,
+                         bank, dfi.log[index].cycle, interval, first[channel]));
+        end
+        timely[channel]++;
+      end
+      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
+        precharged[channel][bank] = 1'b0;
+      end
+    end
+    if (timely[0] < 4 || timely[1] < 4) begin
+      fail($sformatf("only %0d and %0d REFPB of closed banks with no traffic", timely[0], timely[1]));
+    end else begin
+      offset = (first[1] - first[0] + longint'(interval) * 64) % longint'(interval);
+      if (offset < longint'(interval / 2 - 1) || offset > longint'(interval / 2 + 1)) begin
+        fail($sformatf("pc1 refreshes %0d cycles after pc0 in each %0d-cycle interval, not half of it", offset, interval));
+      end
+    end
+    $display("[%0t] %s: %0d and %0d REFPB of closed banks on the %0d-cycle schedule", $time, test_name, timely[0],
+             timely[1], interval);
   endtask
 
   // The two fixed latencies
@@ -1525,7 +1804,7 @@ module matutum_amo_tb;
     $display("[%0t] test %s", $time, test_name);
     #0.05;
     if (!(test_name inside {"workload", "workload_low", "hot_sector", "hot_row", "row_conflict", "alu_ops", "rate_change",
-                            "reset_core", "reset_fabric", "full", "latency"})) begin
+                            "reset_core", "reset_fabric", "full", "latency", "refresh"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish();
     end
@@ -1617,6 +1896,14 @@ module matutum_amo_tb;
     @(start);
     if (test_name == "latency") begin
       run_latency();
+      finish();
+    end
+  end
+
+  initial begin
+    @(start);
+    if (test_name == "refresh") begin
+      run_refresh();
       finish();
     end
   end
