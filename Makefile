@@ -13,7 +13,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts global-route route finish check-floorplan layout-image model ci bench-check global-place early-check
+.PHONY: synth floorplan place cts global-route route finish check-floorplan layout-image model ci bench-check mutant-check global-place early-check \
+	sim-reset sim-scan clock-report-cts clock-report views own-checks signoff
 
 synth:
 	$(ORFS) synth
@@ -46,15 +47,60 @@ layout-image: place
 model:
 	$(MAKE) -C model
 
-# Continuous integration: bench, flow through global placement, early sign-off, floorplan check
-ci: bench-check global-place early-check
+# Continuous integration: bench, coverage, the flow through global placement, then
+# mutants beside the early sign-off, and the floorplan check
+ci: bench-check global-place
+	$(MAKE) --no-print-directory -j2 mutant-check early-check
 	CHECK_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
 bench-check:
-	signoff run signoff/matutum_amo.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/matutum_amo.toml --only lock,design,bench,coverage --out build/signoff/ci
+
+mutant-check:
+	signoff run signoff/matutum_amo.toml --only mutants --out build/signoff/mutants
 
 global-place:
 	$(ORFS) $(CURDIR)/$(RESULTS)/3_3_place_gp.odb
 
-early-check: global-place
+early-check:
 	signoff run signoff/matutum_amo.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Run flow steps by name without their prerequisites, to restart from a stage
+# whose inputs changed in content (for example make do-4_1_cts do-4_cts)
+do-%:
+	$(ORFS) do-$*
+
+# Netlist simulations and clock report before routing
+sim-reset: synth
+	scripts/run_check.sh reset_x scripts/reset_x_sim.sh $(RESULTS)/1_2_yosys.v
+
+sim-scan: place
+	scripts/run_check.sh scan_shift scripts/scan_shift_sim.sh $(RESULTS)/3_place.odb
+
+clock-report-cts: cts
+	CLOCK_DB=$(RESULTS)/4_cts.odb CLOCK_REPORT=build/views/clock_tree_cts.rpt openroad -threads 2 -no_splash -exit scripts/report_clock_tree.tcl
+
+# Hand-off views from the routed database: LEF, Liberty per mode and corner, netlists, SPEF and SDCs
+views: finish
+	VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_OUT=build/views/out scripts/write_views.sh
+
+# Own checks on the routed database, each open only under its row in signoff/pending
+own-checks: finish
+	status=0; \
+	scripts/run_check.sh floorplan env CHECK_DB=$(RESULTS)/6_final.odb openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	scripts/run_check.sh slvt_share env CHECK_DB=$(RESULTS)/6_final.odb openroad -no_splash -exit scripts/check_vt.tcl || status=1; \
+	scripts/run_check.sh clock_tree env CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_REPORT=build/views/clock_tree.rpt \
+		openroad -threads 2 -no_splash -exit scripts/report_clock_tree.tcl || status=1; \
+	scripts/run_check.sh reset_x scripts/reset_x_sim.sh $(RESULTS)/6_final.odb || status=1; \
+	scripts/run_check.sh scan_shift scripts/scan_shift_sim.sh $(RESULTS)/6_final.odb || status=1; \
+	scripts/run_check.sh rate_change scripts/rate_change_sim.sh $(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# Sign-off from a clean checkout: the flow to GDS, the views, the sign-off command and the own checks
+signoff: finish
+	status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
+	signoff run signoff/matutum_amo.toml --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+

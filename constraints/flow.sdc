@@ -2,8 +2,17 @@
 
 source constraints/high_rate.sdc
 
+# The core clock's port reference, $phy, comes from the port budgets of the high-rate mode.
+
 # Free the scan enable for the flow, so that repair buffers its net and fixes hold on the shift paths.
 # The mode constraints hold it at 0 in the functional modes and at 1 in scan shift.
 unset_case_analysis [get_ports scan_enable]
-set_input_delay {*}[at_mean_arrival clk_core] -max $scan_budget [get_ports scan_enable]
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_enable]
+# The enable is static in every mode, and a capture would give it a whole shift period, so it gets a full
+# core period here and its tree of some 23,000 pins is held only to slew and to that bound.
+set_input_delay {*}$phy -max 0 [get_ports scan_enable]
+set_input_delay {*}$phy -min 0 [get_ports scan_enable]
+
+# Free shift paths reach the scan ports too, which no mode times at the functional budget. Give them a
+# whole period here, since scan shift allows the tester a fifth of 10 ns.
+set_input_delay {*}$phy -max 0 [get_ports scan_in*]
+set_output_delay {*}$phy -max 0 [get_ports scan_out*]

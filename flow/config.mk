@@ -53,7 +53,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY ?= 0.62
 export HOLD_SLACK_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/read_constraints.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/read_constraints.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
 
 # Stage inputs that the stock rules do not list, so that a changed hook reruns its stage
@@ -63,8 +65,8 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(PROJECT_ROOT)/flow/s
 	$(PROJECT_ROOT)/scripts/check_constraints.tcl $(wildcard $(PROJECT_ROOT)/constraints/*.sdc)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(FLOW_CHECKS)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT_ROOT)/flow/fence.tcl $(PROJECT_ROOT)/flow/scan_stitch.tcl $(PROJECT_ROOT)/flow/clock_root.tcl $(FLOW_CHECKS)
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
-$(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL) $(SDC_FILE)
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 
 # Clock tree: SLVT BUFx12 trunks, the SRAM clock pins moved onto the register tree, and repair
 # only after the constraints are read again, since the port budgets follow the tree
@@ -78,7 +80,11 @@ export MATUTUM_SDC = $(SDC_FILE)
 # so each stage's hook reports its own slack instead.
 export SKIP_REPORT_METRICS = 1
 
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
+
 # Final report: the grid analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)

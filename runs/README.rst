@@ -16,6 +16,8 @@ Run RTL        Core (um)     Stage reached      WNS (ps)  TNS (ns)  Hold (ps) Ov
 2   147k cells 330.5 x 194.4 global placement   not timed not timed not timed 672 (4.64%) n/a not reached
 3   147k cells 330.5 x 194.4 detailed placement -394.3    -180.3    -10.3     672 (4.64%) n/a 31,157
 4   139k cells 316.7 x 186.3 detailed placement 3.1       0         -10.0     155 (0.93%) n/a 28,685
+5   139k cells 316.7 x 186.3 placement, stopped not timed not timed not timed not reached n/a not reached
+6   142k cells 316.7 x 186.3 clock tree repair  3.7       0         -5.2      103 (0.63%) n/a 29,297
 === ========== ============= ================== ========= ========= ========= =========== === ===========
 
 Records:
@@ -25,8 +27,9 @@ Records:
 - ``first_placement.rst``: core size, the flow's supply checks, and timing of the first placed RTL (runs 1 to 3).
 - ``second_placement.rst``: the core sized from those runs, and the pipelined RTL placed with positive slack (run 4).
 - ``checks_on_bad_inputs.rst``: each flow check and script failing once on a damaged input.
+- ``scan_and_clock_tree.rst``: scan stitching, the scan enable in the flow's constraints, and the first clock tree (runs 5 and 6).
 
-``placed.png`` shows run 4 after detailed placement: macros dark grey, the
+``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main
 units in colour (batch table blue, bank state red, scheduler orange, in-flight
 table green, ALU purple, merge buffer brown, read return pink, request FIFO

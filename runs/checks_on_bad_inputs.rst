@@ -5,7 +5,8 @@ The flow stops on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply, and the floorplan and Vt scripts
 fail on a miss. Each was run once on a damaged copy of a good input, and each
 failed as intended. The good inputs were the floorplan and global placement
-databases of run 4, and the damaged copies were kept out of the flow's own
+databases of run 4 (for the scan chains, run 4's global placement stitched by
+the flow's own script), and the damaged copies were kept out of the flow's own
 folders.
 
 =============================== ======================================== ==========================================================
@@ -18,6 +19,8 @@ unconnected supply              ``sram_old_value`` VDD pin disconnected  FLW-095
 floorplan targets               ``sram_operand1`` turned to MXR90,       ``macro_places``, ``macro_pins_facing`` and ``pin_sides``
                                 ``pass_out[0]`` moved to the south edge  FAIL, ``3 checks failed``
 SLVT share                      40,000 RVT cells swapped to SLVT         ``SLVT is 33.6% of 138467 standard cells, above 28%``
+scan chains                     SI of chain 5's last flop disconnected   ``scan_chains FAIL chain 5 does not reach scan_out[5] after``
+                                                                         ``1456 flops, 1 scan flops in no chain``
 =============================== ======================================== ==========================================================
 
 The grid check also caught a real fault while the floorplan was developed.

@@ -82,11 +82,30 @@ foreach inst [$block getInsts] {
 # Utilization of the core: standard cells with taps, plus macros
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization >= 44.0 && $utilization <= 53.0}] \
-    [format "%.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; target 52%% routed)" \
-        $utilization $cell_area $macro_area $core_area]
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set row_fill [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0.0}]
 
-# Outline: about 1.7 to 1, long sides north and south
+# Judge a routed database by its own bounds. The core is sized for 52% once routed. Below 45% it is more than
+# 15% larger than that rule needs, area that a block repeated in 128 channels should give back. Above 60% the
+# rows beside the macros are about 55% full, too close to the flow's 0.62 placement density to leave room for
+# ECO and hold buffers. A placed design still lacks the tree, hold buffers and repair, so it is held to 44 to 53%.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+lassign [expr {$routed ? {45.0 60.0 routed} : {44.0 53.0 placed}}] lowest highest stage
+verdict utilization [expr {$utilization >= $lowest && $utilization <= $highest}] \
+    [format "%.1f%% %s, bounds %.0f to %.0f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2, rows %.1f%% full; target 52%% routed)" \
+        $utilization $stage $lowest $highest $cell_area $macro_area $core_area $row_fill]
+
+# Outline: about 1.7 to 1, taken as within 0.1 either way, long sides north and south
 set aspect [expr {$core_width / $core_height}]
 verdict outline [expr {$aspect >= 1.6 && $aspect <= 1.8}] \
     [format "core %.2f x %.2f um, %.2f to 1, long sides north and south" $core_width $core_height $aspect]
@@ -399,23 +418,33 @@ foreach bterm [$block getBTerms] {
     while {$net ne "NULL" && $length <= 30000} {
         set next "NULL"
         set shift_pins {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+
+        # Follow the net through port and repair buffers, and inverters, to the next shift pin
+        set frontier [list $net]
+        set seen [dict create]
+        while {[llength $frontier]} {
+            set current [lindex $frontier 0]
+            set frontier [lrange $frontier 1 end]
+            if {[dict exists $seen [$current getId]]} {
                 continue
             }
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                lappend shift_pins $inst
-            } elseif {$length == 0 || [regexp {^scan_out_buffer} [$inst getName]]} {
-                if {[regexp {^(scan_in_buffer|scan_out_buffer)} [$inst getName]]} {
-                    set next [[$inst findITerm Y] getNet]
+            dict set seen [$current getId] 1
+            foreach output [$current getBTerms] {
+                if {[$output getName] eq "scan_out\[$port\]"} {
+                    set ended 1
                 }
             }
-        }
-        foreach output [$net getBTerms] {
-            if {[$output getName] eq "scan_out\[$port\]"} {
-                set ended 1
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} {
+                    lappend shift_pins $inst
+                } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                    lappend frontier [[$inst findITerm Y] getNet]
+                }
             }
         }
         if {$ended} {

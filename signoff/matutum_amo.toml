@@ -58,6 +58,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Scan chain ends in the functional modes, where they are idle and the
+# constraints give them half a core period
+[[timing.port]]
+name = "scan_*"
+modes = ["high_rate", "low_rate"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "amo_rate_control"
