@@ -22,6 +22,7 @@ Run RTL        Core (um)     Stage reached      WNS (ps)  TNS (ns)  Hold (ps) Ov
 
 Records:
 
+- ``lane_count.rst``: the cell count at the first synthesis and the choice of eight ALU lanes.
 - ``synth_memories.rst``: synthesis stalled on register arrays inferred as memories.
 - ``fence_after_placement.rst``: the pass-through fence made global placement diverge.
 - ``first_placement.rst``: core size, the flow's supply checks, and timing of the first placed RTL (runs 1 to 3).

@@ -84,12 +84,27 @@ The eight SRAM clock pins were taken off before the tree and hung on the leaf
 of the nearest register of the core tree after it, between 3.3 and 44.4 um
 from that register. Building the tree took 8.5 minutes.
 
-Timing repair after the tree is slow on this design. With the port budgets
-counted from reference pins, about ten repair iterations take three minutes,
-against about 800 in five minutes before the tree. The repair started at
--77.4 ps with 478 failing endpoints and had reached -11.4 ps after 110
-iterations, 40 minutes in. Reading the budgets as plain numbers in the flow
-(the mean clock arrival added to each budget) is the next thing to try.
+Timing repair after the tree is slow on this design. About ten repair
+iterations take three minutes, against about 800 in five minutes before the
+tree. The repair started at -77.4 ps with 478 failing endpoints and stood at
+-8.0 ps after 487 iterations, two hours in, still in its setup pass.
+
+A separate session on the placed database of run 6 (tree built with the same
+settings, four threads) measured where the time goes:
+
+=========================================== ==================== ====================
+Step                                        Budgets as numbers   Budgets from pins
+=========================================== ==================== ====================
+Reading the implementation constraints      not measured         454 s
+First full timing update                    408 s                424 s
+Ten cell swaps, each with a timing update   4.5 s                15.8 s
+=========================================== ==================== ====================
+
+Budgets counted from reference pins make each incremental update about 3.5
+times slower, and every full update takes about seven minutes at 145,000
+cells. The flow should read the budgets as plain numbers (each budget plus the
+mean clock arrival of its clock) for repair, and leave the reference pins to
+the mode constraints that sign-off reads.
 
 Not checked
 -----------

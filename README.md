@@ -28,7 +28,7 @@ on the RTL of `f93cd00` with the bench of `1eb4914`.
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
 | Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 (placement goal -62 ps) | +3.7 ps after detailed placement (`low_rate` +83.7, `scan_shift` +521.4) | flow run 6, `scripts/report_timing.tcl` |
-| Setup at SS after the clock tree | WNS >= 0 | -77.4 ps before repair, -11.4 ps while repair was still running | flow run 6 |
+| Setup at SS after the clock tree | WNS >= 0 | -77.4 ps before repair, -8.0 ps after 487 repair iterations, still in the setup pass | flow run 6 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench` |
 | Testbench runs | 12 of 12 pass | 12 of 12 on RTL, 12 of 12 on the synthesized netlist from four starts (gate-level, zero delay) | `signoff --only bench`, `--only gatesim` (the final netlist part fails: no routed database) |
@@ -46,12 +46,14 @@ on the RTL of `f93cd00` with the bench of `1eb4914`.
 
 ## What is open
 
-- Clock tree and routing: timing repair after the tree is slow with the port
-  budgets counted from reference pins (about ten iterations in three minutes),
-  and had not finished its setup pass when this state was recorded. Hold
-  repair, global and detailed routing, antenna repair, fill, GDS, the ECO stage
-  and the hand-off views have not run. The flow hooks for the tree, global
-  routing and the final report exist and the tree hook has run once.
+- Clock tree and routing: timing repair after the tree is slow at this size
+  (about ten iterations in three minutes, see `runs/scan_and_clock_tree.rst`),
+  and had not finished its setup pass when this state was recorded. Budgets
+  counted from reference pins make each timing update about 3.5 times slower,
+  so the flow should repair against numeric budgets. Hold repair, global and
+  detailed routing, antenna repair, fill, GDS, the ECO stage and the hand-off
+  views have not run. The hooks for the tree, global routing and the final
+  report exist, and the tree hook has run once.
 - Sign-off: no whole `signoff run` has been made, since it needs the routed
   database. The own checks on the routed database (`make own-checks`), the
   skew and insertion report and the rate-change netlist simulation with SDF
