@@ -271,6 +271,30 @@ These checks run in every run:
 - A register write offered in the first cycle after a reset either gets OKAY
   and takes effect or gets ERROR and changes nothing.
 
+Coverage and mutants
+--------------------
+
+``signoff`` measures both from the twelve runs. On the RTL of commit
+``f93cd00`` the runs reach 99.2% of lines and 98.7% of branches, with one
+exclusion (the default of the rate controller's state case, which no input
+reaches). It caught 27 of 30 mutants drawn over all modules and 18 of 20 in
+control logic. These survive:
+
+========= ========================================== =====================================================
+Mutant    Change                                     Why no run sees it
+========= ========================================== =====================================================
+5         Fabric reset synchronizer bypassed         Moves the release by two cycles, which the interface
+                                                     leaves free. The crossing check judges the structure.
+19        Operand SRAM write enable stuck high       The extra write lands in the entry just read, which
+                                                     is freed at once.
+30        Write phase ends during the rate-change    Changes only the drain time, which has no stated
+          drain                                      bound.
+94        ``d1_half`` loaded outside dispatch        The job table seems to hold the value a cycle early
+                                                     (not proved).
+105       ``slot_forward`` forced for one slot       Most likely a slot that ``slot_ok`` already excludes
+                                                     (not proved).
+========= ========================================== =====================================================
+
 Not covered
 -----------
 
