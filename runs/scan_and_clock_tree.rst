@@ -86,8 +86,14 @@ from that register. Building the tree took 8.5 minutes.
 
 Timing repair after the tree is slow on this design. About ten repair
 iterations take three minutes, against about 800 in five minutes before the
-tree. The repair started at -77.4 ps with 478 failing endpoints and stood at
--8.0 ps after 487 iterations, two hours in, still in its setup pass.
+tree. The repair started at -77.4 ps with 478 failing endpoints and ended its
+setup pass at -1.4 ps after 789 iterations, nearly three hours in::
+
+   0* | ... |  -77.440 | -6821.9 | -14453.0 | 478 | pass_through.pass_out\[190\]$_DFF_P_/SE
+   789+ | ... |  -1.439 | -6565.3 |     -1.4 |   4 | batch_table.pick_bank\[1\]$_DFFE_PP_/D
+
+The hold pass had not finished when this record was written, so the run has
+no saved tree database yet.
 
 A separate session on the placed database of run 6 (tree built with the same
 settings, four threads) measured where the time goes:
@@ -110,5 +116,5 @@ Not checked
 -----------
 
 No figure here comes from routed parasitics. The hold repair after the tree,
-global and detailed routing, and the routed timing were not reached in this
-run.
+the skew and insertion report, global and detailed routing, and the routed
+timing were not reached in this run.
