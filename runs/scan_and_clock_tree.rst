@@ -86,14 +86,15 @@ from that register. Building the tree took 8.5 minutes.
 
 Timing repair after the tree is slow on this design. About ten repair
 iterations take three minutes, against about 800 in five minutes before the
-tree. The repair started at -77.4 ps with 478 failing endpoints and ended its
-setup pass at -1.4 ps after 789 iterations, nearly three hours in::
+tree. The repair started at -77.4 ps with 478 failing endpoints and had reached
+-1.4 ps, with four endpoints failing, after 789 iterations, nearly three hours
+in::
 
    0* | ... |  -77.440 | -6821.9 | -14453.0 | 478 | pass_through.pass_out\[190\]$_DFF_P_/SE
    789+ | ... |  -1.439 | -6565.3 |     -1.4 |   4 | batch_table.pick_bank\[1\]$_DFFE_PP_/D
 
-The hold pass had not finished when this record was written, so the run has
-no saved tree database yet.
+The setup pass had not printed its final line, and the hold pass had not
+run, when this record was written, so the run has no saved tree database yet.
 
 A separate session on the placed database of run 6 (tree built with the same
 settings, four threads) measured where the time goes:

@@ -31,7 +31,7 @@ on the RTL of `f93cd00` with the bench of `1eb4914`.
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
 | Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 (placement goal -62 ps) | +3.7 ps after detailed placement (`low_rate` +83.7, `scan_shift` +521.4) | flow run 6, `scripts/report_timing.tcl` |
-| Setup at SS after the clock tree | WNS >= 0 | -77.4 ps before repair, -1.4 ps at the end of the setup pass (789 iterations, estimated parasitics); hold repair not finished | flow run 6 |
+| Setup at SS after the clock tree | WNS >= 0 | -77.4 ps before repair, -1.4 ps (four endpoints) after 789 repair iterations, estimated parasitics; the setup pass had not ended and hold repair had not run | flow run 6 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench` |
 | Testbench runs | 12 of 12 pass | 12 of 12 on RTL, 12 of 12 on the synthesized netlist from four starts (gate-level, zero delay) | `signoff --only bench`, `--only gatesim` (the final netlist part fails: no routed database) |
@@ -51,7 +51,7 @@ on the RTL of `f93cd00` with the bench of `1eb4914`.
 
 - Clock tree and routing: timing repair after the tree is slow at this size
   (about ten iterations in three minutes, see `runs/scan_and_clock_tree.rst`),
-  and its hold pass had not finished when this state was recorded. Budgets
+  and had not finished its setup pass when this state was recorded. Budgets
   counted from reference pins make each timing update about 3.5 times slower,
   so the flow should repair against numeric budgets. Hold repair, global and
   detailed routing, antenna repair, fill, GDS, the ECO stage and the hand-off
