@@ -123,10 +123,14 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
      - R8, R10, R11, F3, F4, S3 (protocol only), S4
    * - ``reset_fabric``
      - A fabric reset alone in mid-traffic, then one with the response link
-       stalled, each timed and followed up as in ``reset_core``. At the end,
-       both resets and ``test_mode`` for four ``scan_clk`` cycles.
+       stalled, each timed and followed up as in ``reset_core``. Then a fabric
+       reset of the idle block, with a byte write in the first cycle after
+       the release. At the end, both resets and ``test_mode`` for four
+       ``scan_clk`` cycles.
      - Ports idle at once, at most ten atomics unanswered per reset, every
-       other atomic answered once and correctly, DRAM contents. In test mode
+       other atomic answered once and correctly, DRAM contents. The transfer
+       in the first cycle after each release gets no response before the
+       third fabric edge after the release (see below). In test mode
        ``pass_out`` takes ``pass_in`` only on ``scan_clk`` edges.
      - R8, R11, F5, S3 (protocol only)
    * - ``full``
@@ -275,18 +279,29 @@ These checks run in every run:
 - A register write offered in the first cycle after a reset either gets OKAY
   and takes effect or gets ERROR and changes nothing.
 
+The slave's state machine leaves a fabric reset through the two-flop fabric
+reset synchronizer, and only its bus release flop leaves it at the first edge
+(*Matutum-AMO specification*, section Resets). A transfer offered in the first
+cycle after ``fabric_rst_n`` is released is therefore held with wait states,
+``ahb_hresp`` low, until the third fabric edge after the release. It gets at
+least two wait states before an OKAY, and at least three, counting the first
+cycle of the ERROR response, before an ERROR. The refused byte write of
+``reset_fabric`` is the case that shows it, because a register access waits
+longer on the register bridge.
+
 Coverage and mutants
 --------------------
 
 ``signoff`` measures both from the twelve runs. On the RTL of commit
 ``f0f0de2`` the runs reach 99.4% of lines and 99.1% of branches, with one
 exclusion (the default of the rate controller's state case, which no input
-reaches). The mutant check caught 27 of 30 mutants drawn over all modules and
+reaches). The mutant check catches 29 of 30 mutants drawn over all modules and
 19 of 20 in control logic. Mutant numbers are those of the sign-off's draw,
 which is taken from the text of each expression and so seldom moves when other
 code changes.
 
-Each survivor has been traced to the ports, with this outcome:
+The mutants below survived an earlier bench, or still survive. Each has
+been traced to the ports, with this outcome:
 
 .. list-table::
    :header-rows: 1
@@ -300,26 +315,32 @@ Each survivor has been traced to the ports, with this outcome:
      - The top-level fabric reset synchronizer is bypassed, so the AHB
        slave's state machine leaves reset with ``fabric_rst_n``
      - A transfer in the first cycle after a fabric reset is served one fabric
-       cycle sooner. A refused transfer gets its ERROR after one wait state
-       fewer. A register access ends in the same cycle as before, because the
-       register bridge is still recovering when the slave passes it on.
-     - Survives. The interface does not bound the number of wait states.
+       cycle sooner. A refused transfer gets its ERROR after two wait states
+       instead of three. A register access ends in the same cycle as before,
+       because the register bridge is still recovering when the slave passes
+       it on.
+     - Caught by the refused byte write after the third fabric reset of
+       ``reset_fabric``.
    * - 19
      - Write enable of ``sram_operand0`` stuck high
-     - None. Each operand read also writes the entry being read, but that
-       entry returns to the free list in the same cycle, and intake rewrites
-       it before any later read.
-     - Survives. The equivalence follows from the queue rules of the
-       specification but is not proved, because a proof needs the free list,
-       the batch table and the job table together.
+     - Each operand read is also a write of the entry being read, so the
+       macro gives no read data in that cycle.
+     - Caught since every macro is simulated with the project's own model,
+       whose output is unknown after a write cycle. The operand read then
+       returns no data and the old values at ``rsp_*`` are wrong. The kit's
+       model returns the stored word during a write, which hid the mutant.
    * - 30
      - ``solo`` set during the drain of a rate change
      - While the drain waits for results, the write phase falls back to the
        read phase and returns, so a write command can leave up to two cycles
-       later (7 instead of 5 cycles after its read burst in ``rate_change``).
-       The 9-cycle write-back bound still holds.
-     - Survives. The interface bounds neither the drain nor the write timing
-       inside the 9-cycle bound.
+       later. With two atomics of one pseudo-channel in flight, each write
+       leaves 7 cycles after its read burst at high rate instead of 5, which
+       is what the same pair takes outside a drain.
+     - Survives. The specification's cycle budget puts the write at r + 5
+       and leaves four cycles of the nine for arbitration at the merge SRAM.
+       Outside a drain the writes of one to four atomics leave 5 to 8 cycles
+       after their read bursts, and no document gives the drain a tighter
+       bound than normal operation.
    * - 94
      - The ``d1_*`` dispatch registers load in every cycle without a dispatch
        and hold at the dispatch

@@ -4,10 +4,14 @@ design = "design.json"
 # The block holds about three times the planned cells, so every tool gets four times its time
 patience = 4
 
+# The ECO stage's flow variant holds the final layout; -D variant=base judges the routed layout before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/matutum_amo/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/matutum_amo/eco/6_final.odb"
-gds = "build/flow/results/asap7/matutum_amo/eco/6_final.gds"
+odb = "build/flow/results/asap7/matutum_amo/$variant/6_final.odb"
+gds = "build/flow/results/asap7/matutum_amo/$variant/6_final.gds"
 
 # Modes
 [[mode]]
@@ -23,14 +27,18 @@ name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
 # Macros
+# The kit's models OR each write into the stored word, so every macro is simulated with the project's own model
 [[macro]]
 name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
 
 # The kit ships only an empty stub of this macro
 [[macro]]

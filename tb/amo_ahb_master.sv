@@ -23,6 +23,7 @@ module amo_ahb_master (
   bit trace = 1'b0;
   int timeout_cycles = 20000;
   int transfers = 0;
+  int wait_states = 0;
   bit busy = 1'b0;
   bit data_phase = 1'b0;
   logic previous_ready = 1'b1;
@@ -154,6 +155,7 @@ module amo_ahb_master (
       end
       result_data = ahb_hrdata;
       result_error = ahb_hresp;
+      wait_states = cycles;
       transfers++;
       if (trace) begin
         $display("[%0t] trace ahb %0s %03h size %0d data %08h %0s after %0d wait states", $time, request_write ? "write" : "read",

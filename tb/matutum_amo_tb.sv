@@ -1346,7 +1346,7 @@ module matutum_amo_tb;
   endtask
 
   // Release a reset with a register write in the first cycle
-  task automatic release_reset(input bit core, input logic [31:0] age_limit);
+  task automatic release_reset(input bit core, input logic [31:0] age_limit, input logic [2:0] size);
     logic [31:0] unused;
     logic error;
     @(posedge fabric_clk);
@@ -1356,9 +1356,19 @@ module matutum_amo_tb;
     end else begin
       fabric_rst_n = 1'b1;
     end
-    ahb.transfer(REG_AGE_LIMIT, 1'b1, 3'b010, age_limit, unused, error);
-    $display("[%0t] %s: %0s reset released, first-cycle write got %0s", $time, test_name, core ? "core" : "fabric",
-             error ? "ERROR" : "OKAY");
+    ahb.transfer(REG_AGE_LIMIT, 1'b1, size, age_limit, unused, error);
+    $display("[%0t] %s: %0s reset released, first-cycle write of size %0d got %0s after %0d wait states", $time, test_name,
+             core ? "core" : "fabric", size, error ? "ERROR" : "OKAY", ahb.wait_states);
+    if (size != 3'b010 && !error) begin
+      fail($sformatf("first-cycle write of size %0d got OKAY", size));
+    end
+
+    // The slave's state machine leaves a fabric reset through the two-flop reset synchronizer, so neither an OKAY nor
+    // the first cycle of an ERROR may come before the third fabric edge after the release
+    if (!core && ahb.wait_states < (error ? 3 : 2)) begin
+      fail($sformatf("first-cycle write after a fabric reset answered with %0s after %0d wait states",
+                     error ? "ERROR" : "OKAY", ahb.wait_states));
+    end
     if (!error) begin
       expect_register(REG_AGE_LIMIT, age_limit, 32'hFFFF_FFFF);
     end else begin
@@ -1424,7 +1434,7 @@ module matutum_amo_tb;
       access_in_reset();
       #40.0;
     join
-    release_reset(1'b1, 32'd77);
+    release_reset(1'b1, 32'd77, 3'b010);
     wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY | STATUS_RATE, 4000, busy_seen);
     check_all(1'b1);
     if (dfi.frequency_starts != starts || dfi.rate != 1'b1) begin
@@ -1444,7 +1454,7 @@ module matutum_amo_tb;
     fabric_cycles(3);
     assert_reset(1'b1, 15'h4000, 40);
     #20.0;
-    release_reset(1'b1, 32'd66);
+    release_reset(1'b1, 32'd66, 3'b010);
     wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 8000, busy_seen);
     core_period = high_period;
     if (dfi.frequency_changes != changes + 1 || dfi.rate != 1'b0) begin
@@ -1462,7 +1472,7 @@ module matutum_amo_tb;
     #3.0;
     assert_reset(1'b1, 15'h6000, 40);
     #20.0;
-    release_reset(1'b1, 32'd55);
+    release_reset(1'b1, 32'd55, 3'b010);
     wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY | STATUS_RATE, 8000, busy_seen);
     core_period = LOW_PERIOD;
     if (dfi.frequency_changes != changes + 1 || dfi.rate != 1'b1) begin
@@ -1522,7 +1532,7 @@ module matutum_amo_tb;
     wait_accepted(accepted_count + 150, 20000.0);
     assert_reset(1'b0, 15'h2000, 60);
     #20.0;
-    release_reset(1'b0, 32'd99);
+    release_reset(1'b0, 32'd99, 3'b010);
     check_all(1'b0);
     check_losses(0);
 
@@ -1536,7 +1546,7 @@ module matutum_amo_tb;
     assert_reset(1'b0, 15'h4000, 40);
     responses.ready_percent = 100;
     #20.0;
-    release_reset(1'b0, 32'd88);
+    release_reset(1'b0, 32'd88, 3'b010);
     check_all(1'b0);
     check_losses(dropped);
     read_register(REG_COMPLETED, completed);
@@ -1544,6 +1554,16 @@ module matutum_amo_tb;
       fail($sformatf("COMPLETED reads %0d with %0d accepted and %0d answered", completed, reference.accepted,
                      reference.answered));
     end
+
+    // Reset the idle block, then offer a byte write, which the slave refuses itself, in the first cycle after
+    $display("[%0t] %s: fabric reset with a refused write after it", $time, test_name);
+    @(posedge fabric_clk);
+    #0.7;
+    fabric_rst_n = 1'b0;
+    reference.reset_seen(1'b0);
+    #20.0;
+    release_reset(1'b0, 32'd111, 3'b000);
+    check_all(1'b0);
     check_test_clock();
   endtask
 
@@ -1944,3 +1964,4 @@ module matutum_amo_tb;
   end
 
 endmodule
+

@@ -41,7 +41,7 @@ on the RTL of `f0f0de2` and on run 8's netlists.
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
 | Testbench runs | all pass | 18 of 18 items on RTL; gatesim 24 of 24 on the synthesized netlist (the final netlist part needs the routed database) | `signoff --only bench,gatesim` |
 | Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage`, commit `35a2ffd` |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20; mutant 94 proved equivalent, three survive with reasons | `signoff --only mutants`, commit `35a2ffd`; `scripts/prove_mutants.sh` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; mutant 94 proved equivalent, mutant 30 survives with its reason | `signoff --only mutants` on the bench of this commit; `scripts/prove_mutants.sh` |
 | Crossings, structure, equivalence | pass | crossings 12 of 12 items (3,758 crossings), structure 7 of 7, equiv 6 of 6 | `signoff --only`, run 8's placed netlist |
 | Size | about 48,000 placed instances | 140,436 cells (22,972 registers) after synthesis, 166,608 instances at detailed routing | run 8 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
@@ -95,11 +95,10 @@ on the RTL of `f0f0de2` and on run 8's netlists.
   arcs, which at the AO222 alone is 12 ps more than the arc with the other
   clocks low, so the figure is pessimistic. The check is kept against a plain
   625 ps and fails on that netlist.
-- Mutants: three survive. Mutant 5 (the fabric reset synchronizer bypassed)
-  and mutant 30 (the write phase ending during the rate-change drain) change
-  only a number of wait states or a write time that the interface leaves free.
-  Mutant 19 (an extra operand SRAM write) changes no port, but its equivalence
-  is not proved. They are listed in `doc/verification.rst`.
+- Mutants: mutant 30 (the write phase ending during the rate-change drain)
+  survives. It delays a write command by up to two cycles, inside the 9-cycle
+  write-back bound, and no document bounds the drain more tightly than normal
+  operation. It is listed in `doc/verification.rst`.
 - The scan clock was free for repair in run 9 from resizing on, and held at 0
   in its floorplan and global placement. A clean build stopped in the
   floorplan's endpoint check on that free input, so the flow holds it at 0
