@@ -6,22 +6,24 @@ Slack is at the slow corner in the high-rate mode at the stage reached, with
 parasitics estimated from placement (ideal clocks before the tree) or from
 global routing. Hold is the fast corner at that stage. Overflow is global
 placement's own routing estimate (total overflow, share of tiles), or global
-routing's where it ran. No run has been routed in detail, so there is no DRC
-count yet. Area is standard cells with taps plus macros.
+routing's where it ran. DRC is the detailed router's own count of markers at
+its last pass. Area is standard cells with taps plus macros.
 
-=== ========== ============= ================== ========= ========= ========= =========== === ===========
-Run RTL        Core (um)     Stage reached      WNS (ps)  TNS (ns)  Hold (ps) Overflow    DRC Area (um2)
-=== ========== ============= ================== ========= ========= ========= =========== === ===========
-1   147k cells 316.7 x 186.3 global placement   not timed not timed not timed 535         n/a not reached
-2   147k cells 330.5 x 194.4 global placement   not timed not timed not timed 672 (4.64%) n/a not reached
-3   147k cells 330.5 x 194.4 detailed placement -394.3    -180.3    -10.3     672 (4.64%) n/a 31,157
-4   139k cells 316.7 x 186.3 detailed placement 3.1       0         -10.0     155 (0.93%) n/a 28,685
-5   139k cells 316.7 x 186.3 placement, stopped not timed not timed not timed not reached n/a not reached
-6   142k cells 316.7 x 186.3 clock tree repair  3.7       0         -5.2      103 (0.63%) n/a 29,297
-7   142k cells 316.7 x 186.3 clock tree repair  -28.2     -1.7      not run   103 (0.63%) n/a not reached
-8   140k cells 316.7 x 186.3 global route       -113.1    -26.7     -17.1     0 (global)  n/a 31,036
-9   140k cells 316.7 x 186.3 global route       -3.4      -0.01     -0.2 (SS) 0 (global)  n/a 31,222
-=== ========== ============= ================== ========= ========= ========= =========== === ===========
+=== ========== ============= =================== ========== ========= ========== =========== ====== ===========
+Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps)  Overflow    DRC    Area (um2)
+=== ========== ============= =================== ========== ========= ========== =========== ====== ===========
+1   147k cells 316.7 x 186.3 global placement    not timed  not timed not timed  535         n/a    not reached
+2   147k cells 330.5 x 194.4 global placement    not timed  not timed not timed  672 (4.64%) n/a    not reached
+3   147k cells 330.5 x 194.4 detailed placement  -394.3     -180.3    -10.3      672 (4.64%) n/a    31,157
+4   139k cells 316.7 x 186.3 detailed placement  3.1        0         -10.0      155 (0.93%) n/a    28,685
+5   139k cells 316.7 x 186.3 placement, stopped  not timed  not timed not timed  not reached n/a    not reached
+6   142k cells 316.7 x 186.3 clock tree repair   3.7        0         -5.2       103 (0.63%) n/a    29,297
+7   142k cells 316.7 x 186.3 clock tree repair   -28.2      -1.7      not run    103 (0.63%) n/a    not reached
+8   140k cells 316.7 x 186.3 global route        -113.1     -26.7     -17.1      0 (global)  n/a    31,036
+9   140k cells 316.7 x 186.3 global route        -3.4       -0.01     -0.2 (SS)  0 (global)  n/a    31,222
+10  140k cells 316.7 x 186.3 global route        -306.5     -663.5    -14.2 (SS) 0 (global)  n/a    31,378
+11  140k cells 316.7 x 186.3 GDS, two DRT passes -2.1 (GRT) -0.005    2.2 (SS)   0 (global)  17,330 31,161
+=== ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
 budgets; its slack is at the start of the repair after the tree, which was
@@ -30,8 +32,9 @@ frozen RTL; its detailed route was stopped in the first pass (see
 ``run8.rst``). Run 9 repeats run 8 from the floorplan with the SRAMs on the
 routing tracks and the repair at global route; its slack is at global route
 after that repair, and its hold figure there is the slow corner's (the fast
-corner read +10.0 ps). Its detailed route had not finished when this index was
-written.
+corner read +10.0 ps). Its detailed route was stopped after two passes. Run 11
+took the same flow to GDS; its slack and hold are those at global route, and
+its DRC count is the router's after its second pass.
 
 Records:
 
@@ -48,6 +51,7 @@ Records:
 - ``run9.rst``: run 8 repeated from the floorplan with the SRAMs on the routing tracks, through global routing and the first passes of detailed routing.
 - ``rate_change_sim.rst``: the rate-change simulation with delays on the mux cells.
 - ``run10.rst``: run 9 with more of M2 to M4 reserved at global route, which lost 303 ps of setup there.
+- ``run11.rst``: the frozen RTL to a first GDS, with two detailed-route passes.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main
@@ -55,3 +59,8 @@ units in colour (batch table blue, bank state red, scheduler orange, in-flight
 table green, ALU purple, merge buffer brown, read return pink, request FIFO
 cyan, response FIFO olive). Combinational cells lose their unit's name in flat
 synthesis and are grey.
+
+``routed.png`` shows run 11's routed layout as the flow's final report draws it
+(``final_routing``), reduced to 1,200 pixels with 64 colours by ImageMagick
+(``convert final_routing.webp.png -resize 1200x -colors 64 -strip
+routed.png``). The white crosses are the detailed router's remaining markers.
