@@ -360,16 +360,23 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
-            lappend high_signal [$net getName]
-            break
+    set top 0
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        set top [expr {max($top, [[$path cget -layer] getRoutingLevel])}]
+        while {[$paths getNextShape $piece]} {
+            set top [expr {max($top, [[$piece cget -layer] getRoutingLevel])}]
         }
+    }
+    if {$top > $top_signal} {
+        lappend high_signal [$net getName]
     }
 }
 set supply_layers {}
