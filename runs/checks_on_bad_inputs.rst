@@ -21,6 +21,9 @@ floorplan targets               ``sram_operand1`` turned to MXR90,       ``macro
 SLVT share                      40,000 RVT cells swapped to SLVT         ``SLVT is 33.6% of 138467 standard cells, above 28%``
 scan chains                     SI of chain 5's last flop disconnected   ``scan_chains FAIL chain 5 does not reach scan_out[5] after``
                                                                          ``1456 flops, 1 scan flops in no chain``
+routed signal layers            one signal net's wire replaced by a      ``routing_layers FAIL signals M2 to M7, 1 signal shapes``
+                                segment on M8 (run 11's routed layout,   ``above M7``, then ``1 checks failed, 0 open``
+                                ``scripts/damage_wire_layer.tcl``)
 =============================== ======================================== ==========================================================
 
 The grid check also caught a real fault while the floorplan was developed.
