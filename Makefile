@@ -92,11 +92,12 @@ clock-report-cts: cts
 ECO_SPEF_DIR ?=
 eco: $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_names.tcl
 	rm -f $(FINAL)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=../base ECO_SPEF_DIR=$(ECO_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(FINAL)/6_1_fill.odb
+	NAMES_DB=$(FINAL)/6_1_fill.odb openroad -no_splash -exit flow/eco_names.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	test -s $@
 

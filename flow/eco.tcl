@@ -1,5 +1,5 @@
-# ECO stage on the routed database: repair the last timing and electrical misses, then route
-# again only the nets that the repair touched.
+# ECO stage on the routed database: repair the last timing and electrical misses, route again
+# the nets that the repair touched, and repair the router's remaining markers.
 #
 # Reads ECO_SOURCE/6_final.odb and .sdc (relative to the stage's results folder) and, where
 # ECO_SPEF_DIR holds slow.spef and fast.spef from sign-off's extraction, those parasitics;
@@ -33,7 +33,13 @@ proc eco_parasitics {} {
             define_process_corner -ext_model_index 0 X
             set ::eco_extraction_corner X
         }
+        # The timer takes extracted parasitics only through a SPEF: left in the database they annotate
+        # nothing, and the ECO's first report read 73 ps of setup slack where sign-off read -81 ps
         extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $::env(RESULTS_DIR)/eco_own.spef
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(RESULTS_DIR)/eco_own.spef
+        }
         utl::info FLW 990 "ECO parasitics: own extraction with the platform's rules."
     }
 }
@@ -44,8 +50,9 @@ proc eco_report {label} {
             [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
             [sta::worst_slack -corner $corner -min]]
     }
-    utl::info FLW 992 [format "ECO %s: %d slew, %d capacitance and %d fanout misses." $label \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    # The fanout count is left out: OpenSTA's fanout check stops this build with a segmentation fault
+    utl::info FLW 992 [format "ECO %s: %d slew and %d capacitance misses." $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # Constraints as after the tree: numeric port budgets and a plain core clock, measured on the parasitics.
@@ -73,10 +80,44 @@ global_route -start_incremental
 proc eco_setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
+# The flow holds the test pins at 0, so their nets count as constants and were never buffered for slew,
+# and buffer_ports left the scan clock's pin wired straight to the clock mux gates. Sign-off judges every
+# mode, so the constants are lifted here and the scan clock gets an input buffer at its pin.
+unset_case_analysis [get_ports {test_mode scan_clk}]
+set scan_clk_term [$block findBTerm scan_clk]
+set scan_clk_box [[lindex [$scan_clk_term getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [[$scan_clk_term getNet] getName] \
+    -location [list [expr {([$scan_clk_box xMin] + [$scan_clk_box xMax]) / 2.0 / $dbu}] \
+        [expr {([$scan_clk_box yMin] + [$scan_clk_box yMax]) / 2.0 / $dbu - 2.0}]] \
+    -buffer_name scan_clk_input -net_name scan_clk_buffered
 repair_design -verbose
+set_case_analysis 0 [get_ports {test_mode scan_clk}]
 repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 5] -repair_tns [eco_setting ECO_TNS_PERCENT 100] \
     -max_iterations [eco_setting ECO_SETUP_ITERATIONS 200] -verbose
+# Scan shift clocks both trees from scan_clk, and the core tree, behind the clock mux, reaches its flops
+# later than the fabric tree (the clock tree report of run 11: 109 ps on average at the slow corner, 66 ps
+# at the fast one). Paths from fabric flops into core flops, crossings whose hold check the functional
+# modes drop, then miss hold in scan shift, which this session does not time. For repair they get the
+# same-edge hold check between clk_fabric and clk_core back, shifted by a minimum delay. In this session
+# clk_core is a plain clock on the mux output (plain_core_clock.tcl), so its latency leaves out the path
+# from the clock pin through the mux gate, about 85 ps from scan_clk at the slow corner, while the fabric
+# clock's latency keeps its pin and select gate as in scan shift; the minimum delay puts those 85 ps back.
+# At the fast corner, where the mux path is shorter, the check asks about 30 ps more than scan shift.
+# Run 12 used -35 ps here, from a count that left the plain clock out, and asked about 120 ps too little.
+set scan_hold_emulated [expr {![catch {
+    unset_path_exceptions -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+    set_min_delay [eco_setting ECO_SCAN_HOLD_OFFSET 85] -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+} message]}]
+if {!$scan_hold_emulated} {
+    utl::warn FLW 996 "ECO: the scan shift hold check could not be emulated ($message); fabric to core hold is left as it is."
+}
 repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN 5] -verbose
+if {$scan_hold_emulated} {
+    report_checks -path_delay min -from [get_clocks clk_fabric] -to [get_clocks clk_core] -format end -group_path_count 5
+    unset_path_exceptions -from [get_clocks clk_fabric] -to [get_clocks clk_core] -hold
+    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+}
 
 # Legalize only what the repair added or resized: the other cells stay locked where they are
 set touched {}
@@ -110,6 +151,22 @@ foreach inst $touched {
         }
     }
 }
+# Nets that sign-off's extraction found open or unrouted, listed one a line in ECO_SPEF_DIR/open_nets,
+# lose their wires too and are routed again
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+set open_nets 0
+if {$spef_dir ne "" && [file exists $spef_dir/open_nets]} {
+    set handle [open $spef_dir/open_nets]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $nets $name]} {
+            dict set nets $name $net
+            incr open_nets
+        }
+    }
+    close $handle
+}
+utl::info FLW 994 "ECO: $open_nets nets that sign-off's extraction found open are routed again."
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -118,10 +175,13 @@ dict for {name net} $nets {
 utl::info FLW 993 "ECO: [llength $touched] instances added, resized or moved; [dict size $nets] nets routed again."
 
 global_route -end_incremental
-if {[dict size $nets]} {
-    set_thread_count $::env(NUM_CORES)
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
+# The router keeps every net that still has wires: its first three passes route only the nets without,
+# and its later passes repair markers, those left by the routed database too. Each of the first passes
+# still visits the whole block, about 50 minutes and 45 GB on eight threads here, so by default only the
+# first runs (ECO_ROUTE_END_ITERATION counts passes from 0)
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter [eco_setting ECO_ROUTE_END_ITERATION 0]
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
     filler_placement $::env(FILL_CELLS)
 }

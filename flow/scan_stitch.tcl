@@ -151,14 +151,14 @@ foreach index $chain_order port $port_order {
         odb::dbInst_destroy $tie
     }
 
-    set shift_net [odb::dbNet_create $block "scan_in_buffered\[$port\]"]
-    scan_port_buffer $block $buffer_master "scan_in_buffer\[$port\]" $in_net $shift_net [lindex $chain 0]
+    set shift_net [odb::dbNet_create $block "scan_in_buffered_$port"]
+    scan_port_buffer $block $buffer_master "scan_in_buffer_$port" $in_net $shift_net [lindex $chain 0]
     foreach flop $chain {
         [$flop findITerm SI] disconnect
         [$flop findITerm SI] connect $shift_net
         set shift_net [[$flop findITerm QN] getNet]
     }
-    scan_port_buffer $block $buffer_master "scan_out_buffer\[$port\]" $shift_net $out_net [lindex $chain end]
+    scan_port_buffer $block $buffer_master "scan_out_buffer_$port" $shift_net $out_net [lindex $chain end]
     utl::info FLW 943 [format "Scan chain %d: %d %s flops, ends on %s." $port [llength $chain] \
         [lindex $chain_domain $index] [[lindex $chain end] getName]]
     if {([lindex $chain_domain $index] eq "fabric_clk") != ($port in $fabric_ports)} {
