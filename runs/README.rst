@@ -23,6 +23,8 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 9   140k cells 316.7 x 186.3 global route        -3.4       -0.01     -0.2 (SS)  0 (global)  n/a    31,222
 10  140k cells 316.7 x 186.3 global route        -306.5     -663.5    -14.2 (SS) 0 (global)  n/a    31,378
 11  140k cells 316.7 x 186.3 GDS, two DRT passes -2.1 (GRT) -0.005    2.2 (SS)   0 (global)  17,330 31,161
+11  (sign-off) 316.7 x 186.3 routed, base        -81.2      -26.5     1.6 (FF)   n/a         17,330 31,161
+12  140k cells 316.7 x 186.3 ECO of run 11       -41.6      -0.16     5.1        n/a         35,249 31,462
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -34,7 +36,13 @@ routing tracks and the repair at global route; its slack is at global route
 after that repair, and its hold figure there is the slow corner's (the fast
 corner read +10.0 ps). Its detailed route was stopped after two passes. Run 11
 took the same flow to GDS; its slack and hold are those at global route, and
-its DRC count is the router's after its second pass.
+its DRC count is the router's after its second pass. The second row of run
+11 is sign-off's own timing of that routed layout, one corner at a time with
+its own extraction; the hold figure there is the functional modes' worst, and
+scan shift misses hold (see ``run11.rst``). Run 12 is the ECO stage on run
+11's routed database; its slack and hold are the stage's own after repair,
+read with run 11's parasitics from sign-off, and its DRC count is the
+router's after its one pass.
 
 Records:
 
@@ -51,7 +59,8 @@ Records:
 - ``run9.rst``: run 8 repeated from the floorplan with the SRAMs on the routing tracks, through global routing and the first passes of detailed routing.
 - ``rate_change_sim.rst``: the rate-change simulation with delays on the mux cells.
 - ``run10.rst``: run 9 with more of M2 to M4 reserved at global route, which lost 303 ps of setup there.
-- ``run11.rst``: the frozen RTL to a first GDS, with two detailed-route passes.
+- ``run11.rst``: the frozen RTL to a first GDS, with two detailed-route passes, and the whole sign-off run and own checks on that layout.
+- ``run12.rst``: the ECO stage on run 11's routed database.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main

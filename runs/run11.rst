@@ -88,7 +88,93 @@ sources are not those of sign-off, whose ``ir`` check judges the drop.
 router left are the white crosses, thickest in the west half of the core's
 middle band and along the pass-through fence.
 
-The whole ``signoff run`` on this layout (``-D variant=base``, since the ECO
-stage has not run), the hand-off views and the own checks on the routed
-database were started once the GDS was written and had not ended when this
-record was written. The ECO stage did not run.
+Sign-off of the routed layout
+-----------------------------
+
+``signoff run signoff/matutum_amo.toml -D variant=base -j 6`` judged this
+layout before the ECO stage. It began at 01:28 of the next day and had not
+ended 5 hours 30 minutes later, when this record was written, so it has no
+verdict. The checks that passed by then:
+lock, design, size, bench (18 of 18), structure, placement, coverage,
+grid, equiv, crossings (12 of 12), gatesim (24 of 24 on the synthesized
+and the final netlist), corners, macros, mutants and rtl. Antenna, rebuilt
+and frozen had nothing to judge. What failed, with the tool's own lines:
+
+- ``lvs``: 901 shorts in the GDS, among them VDD to VSS, from the router's
+  remaining markers::
+
+      fail shorts: 901 shorts: pass_out[201] to pass_out[210], clknet_leaf_17_read_return.read_gate1.gated_clock to dfi_pc1_rddata[24], VDD to VSS to _000356_ to _000427_, ...
+
+- ``drc``: on 122 of the die's 608 windows, 545 markers in nine rules on M4
+  to M6 and V3 to V5 (M4.S.2 237, M4.AUX.3 137, M4.S.1 100, M5.S.2 34,
+  V4.S.1-2-3 23, V5.S.1-2-3 5, M6.S.2 4, V3.S.2 4, V3.S.1 1); another 58,459
+  markers lie in 17 rules that the tool also finds in stock blocks and does
+  not judge.
+- ``parasitics``: 64 of 163,129 loaded nets have no or partial parasitics,
+  that is, they are open (``_009506_``, ``scan_in_buffered[13]`` and 62 more).
+- ``electrical``: 331 pins over the 320 ps slew limit at SS (174 at TT, 195
+  at FF) in each mode, worst 1.721 ns, on 149 nets; the largest groups are 42
+  pins behind one BUFx10 and 26 pins on ``test_mode`` itself, an input that
+  the flow's constraints hold constant. The flow's own timer, reading the
+  same parasitics in the ECO stage, counted 348 slew misses. And ``scan_clk``
+  reaches the clock mux gates with no input buffer, since the flow's port
+  buffering skips an input held by case analysis.
+- ``slack``, high-rate mode at SS::
+
+      fail setup/high_rate/SS: -0.081167 ns (at least 0), batch_table.batch_bank[109]$_DFFE_PP_/QN to batch_table.older[287]$_DFF_P_/D; 1294 of 47126 endpoints miss, by 26.51 ns in all
+
+  The flow's last figure for this layout was -2.1 ps at global route; the
+  router's detours and the extracted wires cost the rest. The low-rate mode
+  meets setup (+12.4 ps at SS), and hold is met in both functional modes at
+  every corner (worst +1.6 ps at FF).
+- ``slack``, scan shift: hold misses at every corner (201 endpoints, worst
+  -101.5 ps at SS; 232 and -82.4 ps at TT; 321 and -75.8 ps at FF), removal
+  on six reset pins of synchronizer flops (worst -103.3 ps), and 4 to 8 ps of
+  output hold at ``scan_out[14]`` at TT and FF. Every failing path runs from
+  a fabric flop into a core flop: FIFO words into the pop side, the register
+  bridge's held request, Gray pointers and handshakes into their
+  synchronizers. In scan shift both trees hang from ``scan_clk``, and the
+  core tree, behind the clock mux, reaches its flops about 110 ps later than
+  the fabric tree at SS; the functional modes bound these crossings by a
+  maximum delay and drop their hold check.
+- ``power`` and ``ir`` stopped: the parasitics did not fit the layout,
+  because the scan stitch had named its port buffers ``scan_in_buffer[N]``
+  and ``scan_out_buffer[N]``, which a SPEF reader takes for bus bits::
+
+      error run: the parasitics do not fit the layout (instance scan_out_buffer\[12\]:A not found)
+
+  So the static drop of this layout has not been judged.
+
+Not reported by then: ``routing`` (its tiled check of the routed nets was on
+its third tile), ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
+(the constraints audit, one session a mode at SS, took 3 hours 14 minutes
+for each functional mode and was a third through scan shift), and
+``goals``, ``record``, ``levels`` and ``faults``, which come last. The run
+went on past the record; what it reports after is not part of this one.
+
+Own checks on the routed database
+---------------------------------
+
+``scripts/run_check.sh`` ran the project's checks on ``6_final.odb``:
+
+- floorplan and scan targets (``scripts/check_floorplan.tcl``): every item
+  passes, among them utilization 52.8% (cells and taps 22,279 um2, macros
+  8,882 um2, core 59,003 um2), the routed signal layers (M2 to M7, none
+  above) and 16 chains of 1,412 to 1,438 flops.
+- SLVT share: 9.4% of 162,530 standard cells.
+- four-state reset simulation on the routed netlist: passes.
+- scan shift simulation on the routed netlist: all 16 chains shift their
+  pattern with the traced length and inversion.
+- skew and insertion (``scripts/report_clock_tree.tcl``, the flow's SPEF, the
+  SDC's 5% derate): the fabric tree meets both targets in every mode (67.4 ps
+  and 298.2 ps at SS), the core tree misses them in both rate modes and in
+  scan shift: 129.4 ps of skew at SS (84.4 ps over the flops alone, since the
+  SRAM clock pins arrive last) and 513.0 ps of insertion in the high-rate
+  mode, against 80 ps and 350 ps. The report after the tree had read 48.3 ps
+  and 316.7 ps with estimated wires.
+- rate-change simulation on the routed netlist, slow-corner SDF on the mux
+  cells, four phases of the low-rate clock: every change completes in 4.1 to
+  4.9 cycles of the slower clock, with no pulse under the steady-state pulse
+  at the mux gate, but that pulse is 610 ps low (the path from the PLL pin
+  rises 134 ps and falls 149 ps after it), under the plain 625 ps, so the
+  check fails as on run 8's netlist (601 ps there).

@@ -1,0 +1,116 @@
+Run 12: the ECO stage on run 11's routed layout
+===============================================
+
+Run 12 is the ECO stage (``make eco``, ``flow/eco.tcl``) on run 11's routed
+database, in the flow variant ``eco``, on eight cores. It read sign-off's
+own extraction of run 11 (``ECO_SPEF_DIR`` with its slow and fast SPEF) and
+the list of nets that sign-off found open, and was given
+``ECO_SETUP_ITERATIONS=80``. Three earlier starts of the stage were
+stopped. The first read its own extraction, which the timer never took in (it
+read +73.3 ps of setup where sign-off read -81.2 ps), and then stopped with a
+segmentation fault in OpenSTA's fanout count. The second stopped when its
+script was edited while it ran, since OpenROAD reads a script as it goes. The
+third let its router run the passes that repair markers and was stopped a
+fifth of the way into its first pass, once that pass proved to take as long
+as a whole first route (45 GB, with swap). The stage now reads its own
+extraction through a SPEF, counts no fanout misses, and by default runs only
+the router's first pass.
+
+Repair
+------
+
+With sign-off's parasitics the stage's timer agreed with sign-off::
+
+    [INFO FLW-0991] ECO before at slow: setup WNS -81.2 ps, TNS -26511.3 ps, hold WNS -5.5 ps.
+    [INFO FLW-0991] ECO before at fast: setup WNS 66.3 ps, TNS 0.0 ps, hold WNS -60.2 ps.
+    [INFO FLW-0992] ECO before: 348 slew and 0 capacitance misses.
+
+The fast corner's hold miss is the flow's port budgets (see the README), not
+sign-off's, which read +1.6 ps there. The stage lifted the case analysis on
+``test_mode`` and ``scan_clk``, put a BUFx12 at the ``scan_clk`` pin and
+repaired slew (70 buffers on 52 nets). Setup repair ended short::
+
+    [INFO RSZ-0051] Resized 795 instances: 70 up, 0 up match, 0 down, 725 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+        final |       0 |     795 |        4 |      0 |    25 |    +0.0% |  -41.608 |    -7144.3 |     -154.7 |     16 | batch_table.pick_bank\[2\]$_DFFE_PP_/D
+
+Hold repair then also judged the fabric-to-core crossings with a same-edge
+check shifted by a minimum delay, in place of scan shift, which the stage
+does not time. It inserted 3,993 hold buffers on 432 endpoints (0.9% more
+area). The shift was -35 ps in this run. Counted again after the run, it
+should have been about +85 ps: in the stage's session ``clk_core`` is a plain
+clock on the mux output, so its latency leaves out the 85 ps from the clock
+pin through the mux gate that scan shift has. So this run asked about 120 ps
+too little of those paths at the slow corner, and ``flow/eco.tcl`` now uses
++85 ps.
+
+::
+
+    [INFO FLW-0994] ECO: 56 nets that sign-off's extraction found open are routed again.
+    [INFO FLW-0993] ECO: 4831 instances added, resized or moved; 8610 nets routed again.
+
+Routing
+-------
+
+The router's pin access took 25 minutes and its one pass 65 minutes (peak
+46.1 GB, with swap; ``ECO_ROUTE_END_ITERATION`` at its default of 0). That
+pass routes only the nets without wires and leaves the others, but it visits
+the whole block, and it counted the markers of the routed layout with those
+of the new wires::
+
+    [INFO DRT-0199]   Number of violations = 35249.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    896      0    473      0     53      0     40      0
+    EOL                  0   1825      0    747      0    557      0     83      0     29      0      1
+    Metal Spacing      102    954      0   2473      0    407      0     67      0     28      0      1
+    Recheck              0    476      0    353      0    516      0    172      0     22      0      2
+    Short                0   4097    238   3201     23   2201     84    457      7    238      0      5
+    eolKeepOut           0   8535      0   2689      0   2705      0    384      0    105      0      3
+    Total wire length = 1636997 um.
+    Total number of vias = 2063293.
+
+Twice run 11's 17,330: the 3,993 hold buffers went in where the layout was
+already crowded, and no repair pass followed. ``routed_eco.png`` is the final
+report's routing image of this layout (reduced as ``routed.png`` is); the
+markers crowd the core's middle band. With run 11's parasitics, stale on the
+8,610 rerouted nets, the stage's timer read after routing::
+
+    [INFO FLW-0991] ECO after at slow: setup WNS -41.6 ps, TNS -161.2 ps, hold WNS 5.8 ps.
+    [INFO FLW-0991] ECO after at fast: setup WNS 66.1 ps, TNS 0.0 ps, hold WNS 5.1 ps.
+    [INFO FLW-0992] ECO after: 118 slew and 0 capacitance misses.
+
+Cells and macros take 31,462 um2 (run 11: 31,161). The final report's own
+grid analysis, with the platform's default sources, read 9.94% (VDD) and
+10.40% (VSS) of static drop at 55 mW. The stage ran from 03:43 to 06:06,
+with names, final report and GDS.
+
+Sign-off
+--------
+
+``signoff run signoff/matutum_amo.toml --only
+slack,electrical,parasitics,lvs,power,ir,equiv,placement,grid -j 6 --out
+build/signoff/eco`` judged this layout from 06:06, beside the whole run of
+run 11, which was still going. It is no sign-off (``--only``); the checks it
+leaves out are those of run 11's whole run. What it had reported when this
+record was written:
+
+- ``placement`` 4 of 4, ``equiv`` 6 of 6 (the ECO netlist against the
+  synthesized one), ``grid`` 7 of 7: pass.
+- ``lvs``: 1,588 shorts (run 11: 901), VDD to VSS among them, from the
+  router's pass above::
+
+      fail shorts: 1588 shorts: pass_out[201] to pass_out[210], VDD to VSS to _000119_ to _000356_, ...
+
+- timing, one corner at a time on sign-off's extraction of this layout, as
+  far as it had gone: every loaded net now carries parasitics (run 11: 64
+  open); the low-rate mode meets setup at SS (+30.1 ps, run 11 +12.4 ps) but
+  ``scan_out[14]`` and ``scan_out[15]`` miss their output budget there by 63
+  and 71 ps, since the stage's hold repair delayed them for the flow's
+  fast-corner port budgets; hold in the functional modes is met (+4.7 ps at
+  FF); in scan shift at TT, hold misses on two endpoints by 13 ps at most
+  (run 11: 232 endpoints, -82.4 ps) and removal is met (+91.4 ps, run 11
+  -85.4 ps).
+
+The slow corner of the high-rate mode and of scan shift, the fast corner of
+scan shift, and electrical, power and ir had not reported; they are not part
+of this record.

@@ -11,17 +11,29 @@ core) and `scan_shift`.
 
 The design is **not signed off**. The RTL is frozen at commit `f0f0de2`
 (die 318.87 x 188.46 um, core 316.71 x 186.30 um; see `runs/rtl_freeze.rst`).
-Flow run 11 took the frozen RTL to a first GDS: no overflow at global route,
--2.1 ps of setup and +2.2 ps of hold at the slow corner after the repair
-there, and two detailed-route passes that left 17,330 of the router's markers,
-most of them on M2 and M3 (see `runs/run11.rst`). The ECO stage has not run
-on it. A whole `signoff run` of that layout was started; its verdict is not
-part of this commit.
+Flow run 11 took the frozen RTL to a first GDS. A whole `signoff run` of that
+routed layout (before the ECO stage) had not ended after five and a half hours,
+so it has no verdict; by then function, logic, crossings, equivalence,
+placement, grid and macros had passed, while detailed routing had left
+901 shorts and spacing markers on M4 to M6, 64 open nets and -81.2 ps of setup
+in the high-rate mode at SS, scan shift misses hold on fabric-to-core paths,
+and the power and drop checks could not read the parasitics (see
+`runs/run11.rst`). The ECO stage then repaired that layout with sign-off's
+parasitics (run 12, `runs/run12.rst`): the open nets are routed, scan shift's
+crossings nearly meet hold at TT, but its one router pass doubled the markers
+(35,249) and sign-off's LVS found 1,588 shorts; its partial `signoff --only`
+run had not ended at this commit.
 
 ![Routed layout, flow run 11](runs/routed.png)
 
 Flow run 11 after detailed routing, as drawn by the flow's final report: the
 white crosses are the router's remaining markers.
+
+![Routed layout after the ECO stage, run 12](runs/routed_eco.png)
+
+Run 12, the ECO stage on run 11's routed layout, as drawn by its final
+report: its one router pass around 3,993 new hold buffers left 35,249 markers,
+crowded in the core's middle band.
 
 ![Detailed placement, flow run 6](runs/placed.png)
 
@@ -32,90 +44,107 @@ blue, bank state red, scheduler orange, in-flight table green, ALU purple).
 ## Targets and results
 
 Figures name the run and the commit that gave them. Run 11 is the frozen RTL
-of `f0f0de2` with the flow of `e69242b` (see `runs/run11.rst`). Run 9 is the
-same RTL with the flow of `45173af` through the clock tree and of `f0d0a78`
-from global routing on (`runs/run9.rst`). Run 8 is the same RTL with the
-flow of `cd4364c` from its clock tree on (`runs/run8.rst`). Slack is the flow's
-own, with both corners loaded and the implementation constraints; before
-routing it uses estimated parasitics. `signoff --only` figures come from runs
-on the RTL of `f0f0de2` and on run 8's netlists.
+of `f0f0de2` with the flow of `e69242b` (see `runs/run11.rst`); "sign-off of
+run 11" is the whole `signoff run -D variant=base` of its routed layout with
+the configuration of `690b4cc`, which times each mode one corner at a time on
+its own extraction. Run 12 is the ECO stage of `5ca7872` on run 11's routed
+database (`runs/run12.rst`). Run 8 is the same RTL with the flow of `cd4364c`
+from its clock tree on (`runs/run8.rst`). Flow slack is the flow's own, with
+both corners loaded and the implementation constraints; before routing it
+uses estimated parasitics. The own checks ran on run 11's routed database.
 
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | +37.9 ps placed (ideal clocks), +3.7 ps after the tree and its repair, -2.1 ps at global route (TNS -4.5 ps) after a repair that started at -119.2 ps; not yet read after routing | run 11, `runs/run11.rst` |
-| Hold, both corners | >= 0 | +10.1 ps after the tree (15,950 hold buffers), +2.2 ps (SS) and +9.6 ps (FF) at global route (972 more); not yet read after routing | run 11 |
+| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
+| Hold, every mode and corner | >= 0 | functional modes +1.6 ps (FF) and +24.8 ps (SS); scan shift -101.5 ps (SS, 201 endpoints), -75.8 ps (FF, 321), removal -103.3 ps on 6 reset pins | sign-off of run 11 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
-| Testbench runs | all pass | 18 of 18 items on RTL; gatesim 24 of 24 on the synthesized netlist (the final netlist part needs the routed database) | `signoff --only bench,gatesim` |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage`, commit `35a2ffd` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; mutant 94 proved equivalent, mutant 30 survives with its reason | `signoff --only mutants` on the bench of this commit; `scripts/prove_mutants.sh` |
-| Crossings, structure, equivalence | pass | crossings 12 of 12 items (3,758 crossings), structure 7 of 7, equiv 6 of 6 | `signoff --only`, run 8's placed netlist |
+| Testbench runs | all pass | bench 18 of 18 on the RTL; gatesim 24 of 24 on the synthesized and the routed netlist | sign-off of run 11 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage`, commit `35a2ffd`; coverage 4 of 4 items in the sign-off of run 11 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; mutant 94 proved equivalent, mutant 30 survives with its reason | sign-off of run 11 (mutants 2 of 2 items); `scripts/prove_mutants.sh` |
+| Crossings, structure, equivalence | pass | crossings 12 of 12 items, structure 7 of 7, equiv 6 of 6, rtl 6 of 6 on the routed netlist | sign-off of run 11 |
 | Size | about 48,000 placed instances | 140,436 cells (22,972 registers) after synthesis, 166,608 instances at detailed routing | run 8 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
-| Utilization (routed) | 52% | 53% at global route and after routing (31,161 um2 of cells and macros) | run 11 |
-| Scan | 16 chains, core and fabric apart | 14 core chains of 1,437 or 1,438 flops on ports 0 to 13, two fabric chains of 1,412 on ports 14 and 15; shift simulation passes on the tree's netlist (with hold buffers) | run 8, `scripts/scan_shift_sim.sh` |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist (15 control outputs) | run 8, `scripts/reset_x_sim.sh` |
-| Skew, insertion per domain | 80 ps, 350 ps | core 48.3 ps and 316.7 ps (SS) in both rate modes, fabric 30.0 ps and 184.3 ps, scan shift 48.3 ps and 270.7 ps; estimated after the tree, not yet from routing | run 9 (flow of `45173af`), `scripts/report_clock_tree.tcl` as now committed |
-| SLVT share | at most 28% | 9.0% of 161,084 standard cells at global route | run 8, `scripts/check_vt.tcl` |
-| Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 4.1 to 4.9 cycles in both directions at four phases; no runt, but the mux path's own distortion gives 601 ps low pulses at the mux gate in steady state, under 625 ps | run 8's global-route netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
-| Static IR drop | at most 3% per rail | 9.64% (VDD), 10.10% (VSS) in the final report's own analysis with the platform's default sources; sign-off's not yet read | run 11 |
+| Utilization (routed) | 52% | 52.8% (cells and taps 22,279 um2, macros 8,882 um2, core 59,003 um2) | run 11, `scripts/check_floorplan.tcl` |
+| Scan | 16 chains, core and fabric apart | 14 core chains and 2 fabric chains of 1,412 to 1,438 flops; shift simulation passes through every chain on the routed netlist | run 11, `scripts/scan_shift_sim.sh` |
+| Four-state reset | no control output unknown after reset | passes on the routed netlist | run 11, `scripts/reset_x_sim.sh` |
+| Skew, insertion per domain | 80 ps, 350 ps | fabric 67.4 ps and 298.2 ps (SS); core 129.4 ps and 513.0 ps (SS) in the high-rate mode, 505.8 ps in the low-rate mode, 458.2 ps in scan shift: missed, the SRAM clock pins arriving last (84.4 ps of skew over the flops alone) | run 11 with the flow's SPEF, `scripts/report_clock_tree.tcl` |
+| SLVT share | at most 28% | 9.4% of 162,530 standard cells | run 11, `scripts/check_vt.tcl` |
+| Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 4.1 to 4.9 cycles in both directions at four phases; no runt, but the mux path's own distortion gives 610 ps low pulses at the mux gate in steady state, under 625 ps | run 11's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
+| Static IR drop | at most 3% per rail | not judged: sign-off's power and drop checks stopped on the scan buffers' bus-like names in the parasitics; the final report's own analysis with the platform's default sources read 9.64% (VDD) and 10.10% (VSS) | sign-off and final report of run 11 |
 
 ## What is open
 
-- Detailed routing. Run 11's router reached every pin and ran two passes
-  (2 hours 56 minutes on eight threads), leaving 17,330 markers, most of them
-  end-of-line keep-outs, spacing and shorts on M2 and M3, while M5 and M7 stay
-  nearly empty. Its memory grew from 5.4 GB to 47.7 GB in the first pass, the
-  whole memory of the machine, so it went on from swap. A clean route needs
-  more passes, which the next run must allow for, or a less crowded M2 (the
-  block holds about three times the planned cells, 17,000 of them hold
-  buffers). Run 10 (flow of `6358a3c`) reserved more of M2 to M4 at global
-  route and read -306.5 ps of setup there, against run 9's -3.4 ps
-  (`runs/run10.rst`), so the flow keeps the platform's adjustments.
-- Power grid: the final report's own analysis of run 11, fed by the
-  platform's default sources, read a worst static drop of 9.64% on VDD and
-  10.10% on VSS, against the 3% of the requirements. Sign-off's `ir` check,
-  with its own sources, had not reported when this was written.
-- Timing after routing: run 11 read -2.1 ps of setup and +2.2 ps of hold at
-  global route. The ECO stage (`make eco`, `flow/eco.tcl`) repairs the routed
-  database with extracted parasitics and has not run yet.
+- Sign-off verdict. The whole `signoff run` of run 11's routed layout
+  (`-D variant=base`) is recorded in `runs/run11.rst`. It had not ended at
+  this commit: `routing`, `clocks`, `sdc`, `constrained`, `exceptions`,
+  `goals` and `record` had not reported, the constraints audit alone taking
+  over three hours a mode. Every miss it showed stands in `signoff/pending`
+  with its figure; the layout is not signed off.
+- Detailed routing. Run 11's router ran two passes (2 hours 56 minutes on
+  eight threads, 47.7 GB) and left 17,330 markers; sign-off then found 901
+  shorts in the GDS (VDD to VSS among them), 545 markers in nine judged rules
+  on M4 to M6 and V3 to V5, and 64 open nets. The ECO stage's router keeps
+  routed nets, but each of its first passes visits the whole block in about
+  an hour at 45 GB, and run 12's one pass, with 8,610 nets to route again
+  around 3,993 new hold buffers, ended at 35,249 markers. A clean route needs
+  the router's repair passes, hours at this size, or a less crowded M2 (the
+  block holds about three times the planned cells).
+- Setup: sign-off read -81.2 ps in the high-rate mode at SS on run 11's
+  routed layout (1,294 endpoints), against -2.1 ps at global route in the
+  flow. Run 12's repair with sign-off's parasitics reached -41.6 ps by the
+  flow's timer and stopped (RSZ-0062) after 795 resizes.
+  On run 12's layout sign-off's timing of the high-rate mode at SS had not
+  reported at this commit; the low-rate mode meets setup there, but two scan
+  outputs miss their budget by up to 71 ps after the stage's hold repair.
+- Scan shift hold: every fabric-to-core path misses hold in scan shift (run
+  11: -101.5 ps at SS, 321 endpoints at FF, and removal on six reset pins of
+  synchronizers), since both trees hang from `scan_clk` there and the core
+  tree, behind the clock mux, arrives about 110 ps later. The flow never
+  times scan shift. Run 12 emulated it in its hold repair with a minimum delay
+  of -35 ps, which a recount after the run puts at +85 ps, so the stage now
+  uses +85 ps; the run's result is in `runs/run12.rst`.
+- Slew and the scan clock pin: 331 pins over the slew limit and an unbuffered
+  `scan_clk` in run 11, both from test inputs that the flow holds constant.
+  The ECO stage lifts those constants for its slew repair and buffers the
+  pin. Sign-off's electrical check of run 12 had not reported at this
+  commit; the stage's own timer counted 118 slew misses after it, from 348.
+- Power and drop: sign-off's `power` and `ir` checks could not read run 11's
+  parasitics, since the scan stitch named its port buffers like bus bits. The
+  stitch now writes plain names and the ECO stage renames those of earlier
+  databases (`flow/eco_names.tcl`). Sign-off's power check on run 12 was running
+  at this commit. The final report's own
+  analysis of run 11, with the platform's default sources, read 9.64% (VDD)
+  and 10.10% (VSS) against the 3% of the requirements.
+- Clock tree: after routing the core tree reads 129.4 ps of skew and 513 ps
+  of insertion at SS against 80 ps and 350 ps (the flops alone: 84.4 ps), with
+  the SRAM clock pins last; the fabric tree meets both.
 - Port budgets in the flow: after the tree, the flow repairs against numeric
   budgets (`flow/numeric_budgets.tcl`) and a plain core clock
   (`flow/plain_core_clock.tcl`), since reference pins and the generated clock
   with both corners loaded made repair many times slower. One number serves
   both corners, so the earliest input arrival counts from the fast corner and
-  the flow adds hold buffers on input paths at the slow corner that sign-off
-  would not ask for. Of run 9's 16,005 hold buffers after the tree, 2,550 stand
-  in chains that start at 1,049 input ports and 960 chains end at output ports,
-  whose earliest budget is set the same way. The other chains end at logic
-  before a flop (5,108), scan inputs (1,685), flop data pins (1,193) and SRAM
-  pins (370).
-- Sign-off: a whole `signoff run` of run 11's layout was started with
-  `-D variant=base` (the routed layout before the ECO stage), together with the
-  hand-off views and the own checks on the routed database; none of their
-  results is part of this commit. `signoff/pending` holds only the rate-change
-  row for that reason, not because nothing else fails. The skew and insertion
-  report from routing and the rate-change simulation on the routed netlist are
-  among those checks.
-- Rate-change pulse width: on run 8's global-route netlist the mux makes no
-  runt pulse in either direction, but the buffers and the AO222 between the
-  PLL pin and the mux output rise 162 ps and fall 186 ps after the pin, so the
-  high-rate clock's low pulses read 601 ps there in steady state, against the
-  625 ps of the requirement. Icarus takes the worst of each gate's conditional
-  arcs, which at the AO222 alone is 12 ps more than the arc with the other
-  clocks low, so the figure is pessimistic. The check is kept against a plain
-  625 ps and fails on that netlist.
+  the flow adds hold buffers on input paths that sign-off would not ask for:
+  on run 11's routed layout the flow's timer read -60.2 ps of hold at the fast
+  corner where sign-off read +1.6 ps. Of run 9's 16,005 hold buffers after
+  the tree, 2,550 stand in chains that start at 1,049 input ports.
+- Rate-change pulse width: on run 11's routed netlist the mux makes no runt
+  pulse in either direction and each change takes 4.1 to 4.9 cycles, but the
+  path from the PLL pin to the mux output rises 134 ps and falls 149 ps after
+  the pin, so the high-rate clock's low pulses read 610 ps there in steady
+  state, against the 625 ps of the requirement. Icarus takes the worst of each
+  gate's conditional arcs, so the figure is pessimistic. The check is kept
+  against a plain 625 ps and fails.
 - Mutants: mutant 30 (the write phase ending during the rate-change drain)
   survives. It delays a write command by up to two cycles, inside the 9-cycle
   write-back bound, and no document bounds the drain more tightly than normal
   operation. It is listed in `doc/verification.rst`.
-- The scan clock was free for repair in run 9 from resizing on, and held at 0
-  in its floorplan and global placement. A clean build stopped in the
-  floorplan's endpoint check on that free input, so the flow holds it at 0
-  again; its net is about 100 um with two sinks.
+- The scan clock is held at 0 in the flow's constraints (a clean build stopped
+  in the floorplan's endpoint check on it when free); its net is about 100 um
+  with two sinks.
 - Size: the netlist is about three times the planned size; `LANES` moves it by
   about 2,000 cells only (`runs/lane_count.rst`).
-- CI took 2,727 s at the last landing that passed, against the aim of
+- CI took 4,470 s at the last landing that passed, against the aim of
   20 minutes.
 
 ## Repository
