@@ -24,7 +24,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 10  140k cells 316.7 x 186.3 global route        -306.5     -663.5    -14.2 (SS) 0 (global)  n/a    31,378
 11  140k cells 316.7 x 186.3 GDS, two DRT passes -2.1 (GRT) -0.005    2.2 (SS)   0 (global)  17,330 31,161
 11  (sign-off) 316.7 x 186.3 routed, base        -81.2      -26.5     1.6 (FF)   n/a         17,330 31,161
-12  140k cells 316.7 x 186.3 ECO of run 11       -41.6      -0.16     5.1        n/a         35,249 31,462
+12  140k cells 316.7 x 186.3 ECO of run 11       -78.8      -9.5      4.7 (FF)   n/a         35,249 31,462
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -40,9 +40,9 @@ its DRC count is the router's after its second pass. The second row of run
 11 is sign-off's own timing of that routed layout, one corner at a time with
 its own extraction; the hold figure there is the functional modes' worst, and
 scan shift misses hold (see ``run11.rst``). Run 12 is the ECO stage on run
-11's routed database; its slack and hold are the stage's own after repair,
-read with run 11's parasitics from sign-off, and its DRC count is the
-router's after its one pass.
+11's routed database; its slack and hold are sign-off's, timed with
+``--only`` on its own extraction (the stage's own timer read -41.6 ps on run
+11's wires), and its DRC count is the router's after its one pass.
 
 Records:
 

@@ -103,14 +103,17 @@ record was written:
 
 - timing, one corner at a time on sign-off's extraction of this layout, as
   far as it had gone: every loaded net now carries parasitics (run 11: 64
-  open); the low-rate mode meets setup at SS (+30.1 ps, run 11 +12.4 ps) but
-  ``scan_out[14]`` and ``scan_out[15]`` miss their output budget there by 63
-  and 71 ps, since the stage's hold repair delayed them for the flow's
-  fast-corner port budgets; hold in the functional modes is met (+4.7 ps at
-  FF); in scan shift at TT, hold misses on two endpoints by 13 ps at most
-  (run 11: 232 endpoints, -82.4 ps) and removal is met (+91.4 ps, run 11
-  -85.4 ps).
+  open). Setup in the high-rate mode at SS reads -78.8 ps on 378 endpoints
+  (TNS -9.5 ns; run 11: -81.2 ps on 1,294, -26.5 ns), worst at
+  ``batch_table.pick_bank[2]``, the stage's own worst endpoint, which its
+  timer had put at -41.6 ps on run 11's wires: the rerouted nets lost the
+  rest. The low-rate mode meets setup at SS (+30.1 ps, run 11 +12.4 ps), but
+  ``scan_out[14]`` and ``scan_out[15]`` miss their output budget in both
+  modes by 63 and 71 ps, since the stage's hold repair delayed them for the
+  flow's fast-corner port budgets. Hold in the functional modes is met (+4.7
+  ps at FF). In scan shift, hold misses on two endpoints by 13 ps at most at
+  TT and on six by 27 ps at most at FF (run 11: 232 and 321 endpoints, -82.4
+  and -75.8 ps), and removal is met (+91.4 and +54.7 ps).
 
-The slow corner of the high-rate mode and of scan shift, the fast corner of
-scan shift, and electrical, power and ir had not reported; they are not part
-of this record.
+The slow corner of scan shift, and electrical, power and ir had not
+reported; they are not part of this record.

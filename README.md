@@ -20,7 +20,8 @@ in the high-rate mode at SS, scan shift misses hold on fabric-to-core paths,
 and the power and drop checks could not read the parasitics (see
 `runs/run11.rst`). The ECO stage then repaired that layout with sign-off's
 parasitics (run 12, `runs/run12.rst`): the open nets are routed, scan shift's
-crossings nearly meet hold at TT, but its one router pass doubled the markers
+crossings nearly meet hold (-27 ps on six endpoints at FF, from -75.8 ps on
+321), setup at SS reads -78.8 ps on 378 endpoints, but its one router pass doubled the markers
 (35,249) and sign-off's LVS found 1,588 shorts; its partial `signoff --only`
 run had not ended at this commit.
 
@@ -55,7 +56,7 @@ uses estimated parasitics. The own checks ran on run 11's routed database.
 
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
+| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; -78.8 ps on 378 (TNS -9.5 ns) after the ECO stage (run 12, partial sign-off); +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
 | Hold, every mode and corner | >= 0 | functional modes +1.6 ps (FF) and +24.8 ps (SS); scan shift -101.5 ps (SS, 201 endpoints), -75.8 ps (FF, 321), removal -103.3 ps on 6 reset pins | sign-off of run 11 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
@@ -94,9 +95,10 @@ uses estimated parasitics. The own checks ran on run 11's routed database.
   routed layout (1,294 endpoints), against -2.1 ps at global route in the
   flow. Run 12's repair with sign-off's parasitics reached -41.6 ps by the
   flow's timer and stopped (RSZ-0062) after 795 resizes.
-  On run 12's layout sign-off's timing of the high-rate mode at SS had not
-  reported at this commit; the low-rate mode meets setup there, but two scan
-  outputs miss their budget by up to 71 ps after the stage's hold repair.
+  On run 12's layout sign-off reads -78.8 ps on 378 endpoints (TNS -9.5 ns,
+  from -26.5 ns): the rerouted nets lost what the repair had gained on the
+  worst paths. Two scan outputs miss their functional budget there by up to
+  71 ps after the stage's hold repair.
 - Scan shift hold: every fabric-to-core path misses hold in scan shift (run
   11: -101.5 ps at SS, 321 endpoints at FF, and removal on six reset pins of
   synchronizers), since both trees hang from `scan_clk` there and the core
