@@ -115,5 +115,20 @@ record was written:
   TT and on six by 27 ps at most at FF (run 11: 232 and 321 endpoints, -82.4
   and -75.8 ps), and removal is met (+91.4 and +54.7 ps).
 
-The slow corner of scan shift, and electrical, power and ir had not
-reported; they are not part of this record.
+- ``parasitics`` passes, and ``power`` (98.3 mW at the signed-off period).
+- ``electrical``: the scan clock pin now has its buffer; 76 pins stay over
+  the slew limit at SS (64 at TT, 96 at FF), worst 442 ps (run 11: 331 pins,
+  1.721 ns).
+- ``ir``, with sign-off's own sources, judged for the first time::
+
+      fail drop/VDD: 19.125 % (at most 3), 134 mV at sram_row_link.macro (76.34, 166.512)
+      fail drop/VSS: 20.041 % (at most 3), 140 mV at sram_row_link.macro (76.34, 166.128)
+
+The run's last line::
+
+    SIGNOFF FAIL matutum_amo (not signed off): 3 passed; failed: power, parasitics, slack, electrical; open: ir, lvs; ...
+
+where power and parasitics "failed" only because ``signoff/pending`` still
+held run 11's rows for them, which nothing failed under; those rows and the
+rows for removal, output hold in scan shift and the scan clock pin are gone
+since.

@@ -22,8 +22,8 @@ and the power and drop checks could not read the parasitics (see
 parasitics (run 12, `runs/run12.rst`): the open nets are routed, scan shift's
 crossings nearly meet hold (-27 ps on six endpoints at FF, from -75.8 ps on
 321), setup at SS reads -78.8 ps on 378 endpoints, but its one router pass doubled the markers
-(35,249) and sign-off's LVS found 1,588 shorts; its partial `signoff --only`
-run had not ended at this commit.
+(35,249) and sign-off's LVS found 1,588 shorts, and sign-off's first
+judgement of the static drop read 19.1% (VDD) and 20.0% (VSS) against 3%.
 
 ![Routed layout, flow run 11](runs/routed.png)
 
@@ -72,7 +72,7 @@ uses estimated parasitics. The own checks ran on run 11's routed database.
 | Skew, insertion per domain | 80 ps, 350 ps | fabric 67.4 ps and 298.2 ps (SS); core 129.4 ps and 513.0 ps (SS) in the high-rate mode, 505.8 ps in the low-rate mode, 458.2 ps in scan shift: missed, the SRAM clock pins arriving last (84.4 ps of skew over the flops alone) | run 11 with the flow's SPEF, `scripts/report_clock_tree.tcl` |
 | SLVT share | at most 28% | 9.4% of 162,530 standard cells | run 11, `scripts/check_vt.tcl` |
 | Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 4.1 to 4.9 cycles in both directions at four phases; no runt, but the mux path's own distortion gives 610 ps low pulses at the mux gate in steady state, under 625 ps | run 11's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
-| Static IR drop | at most 3% per rail | not judged: sign-off's power and drop checks stopped on the scan buffers' bus-like names in the parasitics; the final report's own analysis with the platform's default sources read 9.64% (VDD) and 10.10% (VSS) | sign-off and final report of run 11 |
+| Static IR drop | at most 3% per rail | 19.1% (VDD) and 20.0% (VSS) at 98.3 mW, worst at `sram_row_link`: missed; run 11's check stopped on the scan buffers' names | partial sign-off of run 12 |
 
 ## What is open
 
@@ -109,13 +109,15 @@ uses estimated parasitics. The own checks ran on run 11's routed database.
 - Slew and the scan clock pin: 331 pins over the slew limit and an unbuffered
   `scan_clk` in run 11, both from test inputs that the flow holds constant.
   The ECO stage lifts those constants for its slew repair and buffers the
-  pin. Sign-off's electrical check of run 12 had not reported at this
-  commit; the stage's own timer counted 118 slew misses after it, from 348.
+  pin. On run 12 the scan clock pin passes and 76 pins remain over the
+  slew limit at SS (worst 442 ps).
 - Power and drop: sign-off's `power` and `ir` checks could not read run 11's
   parasitics, since the scan stitch named its port buffers like bus bits. The
   stitch now writes plain names and the ECO stage renames those of earlier
-  databases (`flow/eco_names.tcl`). Sign-off's power check on run 12 was running
-  at this commit. The final report's own
+  databases (`flow/eco_names.tcl`). On run 12 sign-off's power check
+  passes (98.3 mW) and its drop check reads 19.1% on VDD and 20.0% on VSS,
+  worst at the `sram_row_link` macro, against 3%: the grid and its feed need
+  rework. The final report's own
   analysis of run 11, with the platform's default sources, read 9.64% (VDD)
   and 10.10% (VSS) against the 3% of the requirements.
 - Clock tree: after routing the core tree reads 129.4 ps of skew and 513 ps
