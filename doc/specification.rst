@@ -784,12 +784,32 @@ M5 to M7 above it.
 Power
 ~~~~~
 
-The grid has M1 and M2 rails, M5 straps that also cross the macros' M4 supply
-pins, M6 and M7 straps that leave the pass-through band free, and an M8 and M9
-mesh. The block is fed over its M9 pins. Static IR drop must stay within 3% per
-rail, with 1.5 mW drawn by each SRAM and the rest from the activity of the
-workload run. Because the chip's own grid adds its drop above the M9 pins, the
-block should keep well inside its 3%. Signals are routed on M2 to M7.
+The grid has M1 and M2 rails under every row, M5 straps of 0.12 um at a 5.4 um
+pitch, and an M8 and M9 mesh at a 10.8 um pitch. Each M5 strap rises to every
+M8 strap that it crosses through a stack of two cuts on each of V5, V6 and V7.
+M6 and M7 carry no straps, only the stacks' pads, and keep their tracks for
+signals. A pad is as long as the M8 strap is wide, so the M8 straps are 0.4 um
+wide and the M9 straps, which carry no stacks, 1.6 um. Over each SRAM, M5
+straps at a 2.7 um pitch cross its M4 supply pins, 1.5 um clear of its edges.
+The block is fed over its M9 pins, which run from edge to edge. Signals are
+routed on M2 to M7.
+
+Static IR drop must stay within 3% per rail. Sign-off adds 1.5 mW to each
+SRAM's Liberty power, about 3.9 mW in all, and takes the rest from the activity
+of the workload run. Because the chip's own grid adds its drop above the M9
+pins, the block should keep well inside its 3%.
+
+The sizes follow from the current. At 98 mW and 0.7 V the block draws 140 mA,
+about 2.4 uA per um2 of core. An M5 strap collects a 5.4 um column, 13 uA per
+um, through 3.9 ohm per um, so it drops about 0.8 mV midway between stacks
+10.8 um apart. Each stack carries 0.14 mA through about 14 ohm, or 2 mV. An
+M8 strap collects a 10.8 um row and is fed by M9 every 10.8 um, which adds
+less than 1 mV. A narrow SRAM (8.36 um) draws 5.6 mA. Under the core straps
+alone it would meet one strap of each supply, which is why it gets straps of
+its own. The first grid had M6 and M7 straps at a 43.2 um pitch, and its drop
+was 19.1% on VDD in sign-off of run 12 (see the run records). Each M6 strap
+there carried the current of a 43.2 um square to its M7 crossings, and each M7
+strap fed those crossings from M8 straps up to 25 um away.
 
 Port timing budgets
 -------------------

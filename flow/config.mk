@@ -83,6 +83,7 @@ export SKIP_REPORT_METRICS = 1
 # Global route, with the stock repair at its parasitics. Run 8 skipped that repair and read -113.1 ps at
 # global route, where long nets of high fanout on M2 and M3 (one of 27 sinks with 96 ps of wire and 292 ps
 # of slew) took the batch table's pick paths past the period; with a plain core clock the repair is fast.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # Run 9's repair at global route began at -129.7 ps on 3,008 endpoints and had reached -29.9 ps after 350
 # iterations in 12 minutes, working through every endpoint. Here it works on the worst tenth only; the ECO

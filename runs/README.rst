@@ -25,6 +25,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 11  140k cells 316.7 x 186.3 GDS, two DRT passes -2.1 (GRT) -0.005    2.2 (SS)   0 (global)  17,330 31,161
 11  (sign-off) 316.7 x 186.3 routed, base        -81.2      -26.5     1.6 (FF)   n/a         17,330 31,161
 12  140k cells 316.7 x 186.3 ECO of run 11       -78.8      -9.5      4.7 (FF)   n/a         35,249 31,462
+13  140k cells 316.7 x 186.3 global route (1)    -169.5     -153.7    not run    0 (global)  n/a    not reached
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -42,7 +43,10 @@ its own extraction; the hold figure there is the functional modes' worst, and
 scan shift misses hold (see ``run11.rst``). Run 12 is the ECO stage on run
 11's routed database; its slack and hold are sign-off's, timed with
 ``--only`` on its own extraction (the stage's own timer read -41.6 ps on run
-11's wires), and its DRC count is the router's after its one pass.
+11's wires), and its DRC count is the router's after its one pass. Run 13 has the second
+power grid and the layer adjustments of ``pre_global_route.tcl``; (1) is the
+slack at the start of its repair at global route, which was still running
+(about -51 to -61 ps after 1,570 passes) when its record was written.
 
 Records:
 
@@ -60,7 +64,8 @@ Records:
 - ``rate_change_sim.rst``: the rate-change simulation with delays on the mux cells.
 - ``run10.rst``: run 9 with more of M2 to M4 reserved at global route, which lost 303 ps of setup there.
 - ``run11.rst``: the frozen RTL to a first GDS, with two detailed-route passes, and the whole sign-off run and own checks on that layout.
-- ``run12.rst``: the ECO stage on run 11's routed database.
+- ``run12.rst``: the ECO stage on run 11's routed database, and the whole sign-off run on its layout.
+- ``run13.rst``: a second power grid and layer adjustments for global routing, through global route.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main
