@@ -132,3 +132,61 @@ where power and parasitics "failed" only because ``signoff/pending`` still
 held run 11's rows for them, which nothing failed under; those rows and the
 rows for removal, output hold in scan shift and the scan clock pin are gone
 since.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/matutum_amo.toml -j 7 --record --out
+build/signoff/whole12`` then judged this layout in full, with the
+configuration of ``363df4f``. At this record's commit it
+was still going. What it had reported by then, in its own words::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 102 s
+    PASS  design       14 of 14 items passed, 142 s
+    PASS  bench        18 of 18 items passed, 144 s
+    PASS  structure    7 of 7 items passed, 180 s
+    PASS  coverage     4 of 4 items passed, 259 s
+    PASS  placement    4 of 4 items passed, 359 s
+    PASS  equiv        6 of 6 items passed, 458 s
+    OPEN  lvs          6 of 7 items passed, 1266 s
+    PASS  gatesim      24 of 24 items passed, 1828 s
+    PASS  crossings    12 of 12 items passed, 1955 s
+    PASS  grid         7 of 7 items passed, 2414 s
+    PASS  power        6 of 6 items passed, 2688 s
+    PASS  mutants      2 of 2 items passed, 3258 s
+    OPEN  drc          3 of 17 items passed, 3406 s
+    PASS  parasitics   3 of 3 items passed, 3833 s
+    OPEN  electrical   10 of 19 items passed, 3834 s
+    OPEN  slack        61 of 66 items passed, 3853 s
+    PASS  corners      14 of 14 items passed, 3859 s
+    PASS  rtl          6 of 6 items passed, 5944 s
+    OPEN  ir           0 of 2 items passed, 15781 s
+    PASS  macros       19 of 19 items passed, 15939 s
+
+OPEN marks a check whose every miss is listed in ``signoff/pending``. LVS,
+electrical, slack and the drop (19.125% on VDD, 20.041% on VSS) repeat the
+figures of the partial run above. The deck
+ran on the same 122 of 608 windows as for run 11 and judged markers in 14
+rules (run 11: nine), 940 in the twelve rules that the log prints::
+
+    fail rule/M4.S.2: 375 of 'Min. horizontal spacing between M4 : 40nm' at (44.16, 118.24) ...
+    fail rule/M4.AUX.3: 206 of 'M4 may not bend' at (44.72, 111.50) ...
+    fail rule/M4.S.1: 140 of 'Min. vertical spacing between M4 : 24nm' at (76.98, 101.51) ...
+    fail rule/V4.S.1-2-3: 103 of 'Min. spacing between V4 : 33nm' at (40.52, 114.56) ...
+    fail rule/M5.S.2: 80 of 'Min. vertical spacing between M5 : 40nm' at (41.15, 118.26) ...
+    fail rule/M6.S.2: 20 of 'Min. horizontal spacing between M6 : 40nm' at (151.57, 103.50) ...
+    note: 59363 markers lie in 17 rules that stock blocks break too, and are not judged
+
+and M3.S.6, M3.W.1, M7.S.2, V3.S.1, V3.S.2 and V3.W.1 with seven markers or
+fewer each. ``routing``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``goals`` and ``record`` had not reported after four and a
+half hours.
+
+The project's own checks ran on this layout in the same way as on run 11's:
+floorplan (utilization 53.3%), SLVT share (9.6% of 166,598 cells), the
+four-state reset and the scan shift through all 16 chains pass. The skew and
+insertion report reads 129.8 ps and 506.8 ps for the core tree at SS in the
+high-rate mode (the flops alone: 85.1 ps of skew), and the rate-change
+simulation reads 609 ps low pulses at the mux gate in steady state, with
+changes of 6.82 to 8.11 ns; both stay open in ``signoff/pending``.

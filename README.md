@@ -11,19 +11,19 @@ core) and `scan_shift`.
 
 The design is **not signed off**. The RTL is frozen at commit `f0f0de2`
 (die 318.87 x 188.46 um, core 316.71 x 186.30 um; see `runs/rtl_freeze.rst`).
-Flow run 11 took the frozen RTL to a first GDS. A whole `signoff run` of that
-routed layout (before the ECO stage) had not ended after five and a half hours,
-so it has no verdict; by then function, logic, crossings, equivalence,
-placement, grid and macros had passed, while detailed routing had left
-901 shorts and spacing markers on M4 to M6, 64 open nets and -81.2 ps of setup
-in the high-rate mode at SS, scan shift misses hold on fabric-to-core paths,
-and the power and drop checks could not read the parasitics (see
-`runs/run11.rst`). The ECO stage then repaired that layout with sign-off's
-parasitics (run 12, `runs/run12.rst`): the open nets are routed, scan shift's
-crossings nearly meet hold (-27 ps on six endpoints at FF, from -75.8 ps on
-321), setup at SS reads -78.8 ps on 378 endpoints, but its one router pass doubled the markers
-(35,249) and sign-off's LVS found 1,588 shorts, and sign-off's first
-judgement of the static drop read 19.1% (VDD) and 20.0% (VSS) against 3%.
+Flow run 11 took the frozen RTL to a first GDS, and the ECO stage repaired it
+with sign-off's parasitics (run 12, `runs/run12.rst`). A whole `signoff run`
+of run 12's layout has passed function, logic, crossings, equivalence,
+placement, grid, power and macros so far, and fails on what detailed routing
+left (1,588 shorts, about 940 judged DRC markers), on setup in the high-rate
+mode at SS (-78.8 ps on 378 endpoints), on scan shift hold (-27 ps on six
+endpoints), on two scan outputs, on 76 slew pins and on the static drop
+(19.1% on VDD and 20.0% on VSS against 3%). The drop came from the power grid, which has been
+rebuilt (M5 to M8 stacks and an M8 and M9 mesh every 10.8 um, an estimated
+1.4%). Run 13 carries the new grid and layer adjustments for global routing
+to global route (`runs/run13.rst`), whose repair began at -169.5 ps (run 11:
+-119.2 ps) and was still running at this commit; it has not been routed in
+detail.
 
 ![Routed layout, flow run 11](runs/routed.png)
 
@@ -49,15 +49,19 @@ of `f0f0de2` with the flow of `e69242b` (see `runs/run11.rst`); "sign-off of
 run 11" is the whole `signoff run -D variant=base` of its routed layout with
 the configuration of `690b4cc`, which times each mode one corner at a time on
 its own extraction. Run 12 is the ECO stage of `5ca7872` on run 11's routed
-database (`runs/run12.rst`). Run 8 is the same RTL with the flow of `cd4364c`
-from its clock tree on (`runs/run8.rst`). Flow slack is the flow's own, with
-both corners loaded and the implementation constraints; before routing it
-uses estimated parasitics. The own checks ran on run 11's routed database.
+database (`runs/run12.rst`); "sign-off of run 12" is the whole `signoff run`
+of its layout with the configuration of `363df4f`. Run 13 is the flow of this
+commit from the power grid to global route (`runs/run13.rst`). Run 8 is the
+same RTL with the flow of `cd4364c` from its clock tree on (`runs/run8.rst`).
+Flow slack is the flow's own, with both corners loaded and the implementation
+constraints; before routing it uses estimated parasitics. The own checks ran
+on run 11's routed database, and the skew and rate-change reports also on
+run 12's.
 
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; -78.8 ps on 378 (TNS -9.5 ns) after the ECO stage (run 12, partial sign-off); +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
-| Hold, every mode and corner | >= 0 | functional modes +1.6 ps (FF) and +24.8 ps (SS); scan shift -101.5 ps (SS, 201 endpoints), -75.8 ps (FF, 321), removal -103.3 ps on 6 reset pins | sign-off of run 11 |
+| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; -78.8 ps on 378 (TNS -9.5 ns) after the ECO stage (sign-off of run 12); +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
+| Hold, every mode and corner | >= 0 | functional modes +1.6 ps (FF) and +24.8 ps (SS); scan shift -101.5 ps (SS, 201 endpoints), -75.8 ps (FF, 321), removal -103.3 ps on 6 reset pins. After the ECO stage: functional modes met, scan shift -13 ps (TT, 2 endpoints) and -27 ps (FF, 6), removal met | sign-off of run 11 and of run 12 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
 | Testbench runs | all pass | bench 18 of 18 on the RTL; gatesim 24 of 24 on the synthesized and the routed netlist | sign-off of run 11 |
@@ -69,28 +73,32 @@ uses estimated parasitics. The own checks ran on run 11's routed database.
 | Utilization (routed) | 52% | 52.8% (cells and taps 22,279 um2, macros 8,882 um2, core 59,003 um2) | run 11, `scripts/check_floorplan.tcl` |
 | Scan | 16 chains, core and fabric apart | 14 core chains and 2 fabric chains of 1,412 to 1,438 flops; shift simulation passes through every chain on the routed netlist | run 11, `scripts/scan_shift_sim.sh` |
 | Four-state reset | no control output unknown after reset | passes on the routed netlist | run 11, `scripts/reset_x_sim.sh` |
-| Skew, insertion per domain | 80 ps, 350 ps | fabric 67.4 ps and 298.2 ps (SS); core 129.4 ps and 513.0 ps (SS) in the high-rate mode, 505.8 ps in the low-rate mode, 458.2 ps in scan shift: missed, the SRAM clock pins arriving last (84.4 ps of skew over the flops alone) | run 11 with the flow's SPEF, `scripts/report_clock_tree.tcl` |
+| Skew, insertion per domain | 80 ps, 350 ps | fabric 67.4 ps and 288.2 ps (SS); core 129.8 ps and 506.8 ps (SS) in the high-rate mode, 499.8 ps in the low-rate mode, 460.3 ps in scan shift: missed, the SRAM clock pins arriving last (85.1 ps of skew over the flops alone); run 11: 129.4 ps and 513.0 ps | run 12 with the flow's SPEF, `scripts/report_clock_tree.tcl` |
 | SLVT share | at most 28% | 9.4% of 162,530 standard cells | run 11, `scripts/check_vt.tcl` |
-| Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 4.1 to 4.9 cycles in both directions at four phases; no runt, but the mux path's own distortion gives 610 ps low pulses at the mux gate in steady state, under 625 ps | run 11's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
-| Static IR drop | at most 3% per rail | 19.1% (VDD) and 20.0% (VSS) at 98.3 mW, worst at `sram_row_link`: missed; run 11's check stopped on the scan buffers' names | partial sign-off of run 12 |
+| Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 4.1 to 4.9 cycles in both directions at four phases; no runt, but the mux path's own distortion gives 609 ps low pulses at the mux gate in steady state, under 625 ps (run 11: 610 ps) | run 12's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
+| Static IR drop | at most 3% per rail | 19.1% (VDD) and 20.0% (VSS) at 98.3 mW, worst at `sram_row_link`: missed. The rebuilt grid of run 13 reads an estimated 1.39% on VDD on run 12's placement and power; it is not yet routed or signed off | sign-off of run 12; grid comparison in `runs/run13.rst` |
 
 ## What is open
 
-- Sign-off verdict. The whole `signoff run` of run 11's routed layout
-  (`-D variant=base`) is recorded in `runs/run11.rst`. It had not ended at
-  this commit: `routing`, `clocks`, `sdc`, `constrained`, `exceptions`,
-  `goals` and `record` had not reported, the constraints audit alone taking
-  over three hours a mode. Every miss it showed stands in `signoff/pending`
-  with its figure; the layout is not signed off.
+- Sign-off verdict. Neither whole `signoff run` has ended: that of run 11
+  (`-D variant=base`, `runs/run11.rst`) was stopped with the machine after
+  five and a half hours, and that of run 12 (`runs/run12.rst`) was still
+  going at this commit. Between them every check but `clocks`, `sdc`,
+  `constrained`, `exceptions`, `goals` and `record` has reported (the
+  constraints audit takes over three hours a mode), and every miss stands in
+  `signoff/pending` with its figure. The layout is not signed off.
 - Detailed routing. Run 11's router ran two passes (2 hours 56 minutes on
   eight threads, 47.7 GB) and left 17,330 markers; sign-off then found 901
   shorts in the GDS (VDD to VSS among them), 545 markers in nine judged rules
   on M4 to M6 and V3 to V5, and 64 open nets. The ECO stage's router keeps
   routed nets, but each of its first passes visits the whole block in about
   an hour at 45 GB, and run 12's one pass, with 8,610 nets to route again
-  around 3,993 new hold buffers, ended at 35,249 markers. A clean route needs
-  the router's repair passes, hours at this size, or a less crowded M2 (the
-  block holds about three times the planned cells).
+  around 3,993 new hold buffers, ended at 35,249 markers (1,588 shorts and
+  about 940 judged markers in sign-off). A clean route needs the router's
+  repair passes, hours at this size. Run 13 moves a fifth of M2's wire to M5
+  to M7 at global route, without overflow, and frees M6 and M7 of straps, but
+  its setup at global route starts 50 ps worse than run 11's. Its detailed
+  route, with every repair pass, is the next long run.
 - Setup: sign-off read -81.2 ps in the high-rate mode at SS on run 11's
   routed layout (1,294 endpoints), against -2.1 ps at global route in the
   flow. Run 12's repair with sign-off's parasitics reached -41.6 ps by the
@@ -111,18 +119,17 @@ uses estimated parasitics. The own checks ran on run 11's routed database.
   The ECO stage lifts those constants for its slew repair and buffers the
   pin. On run 12 the scan clock pin passes and 76 pins remain over the
   slew limit at SS (worst 442 ps).
-- Power and drop: sign-off's `power` and `ir` checks could not read run 11's
-  parasitics, since the scan stitch named its port buffers like bus bits. The
-  stitch now writes plain names and the ECO stage renames those of earlier
-  databases (`flow/eco_names.tcl`). On run 12 sign-off's power check
-  passes (98.3 mW) and its drop check reads 19.1% on VDD and 20.0% on VSS,
-  worst at the `sram_row_link` macro, against 3%: the grid and its feed need
-  rework. The final report's own
-  analysis of run 11, with the platform's default sources, read 9.64% (VDD)
-  and 10.10% (VSS) against the 3% of the requirements.
-- Clock tree: after routing the core tree reads 129.4 ps of skew and 513 ps
-  of insertion at SS against 80 ps and 350 ps (the flops alone: 84.4 ps), with
-  the SRAM clock pins last; the fabric tree meets both.
+- Power and drop: sign-off read 19.1% on VDD and 20.0% on VSS on run 12,
+  worst at the narrow `sram_row_link` macro, against 3%. M6 straps every
+  43.2 um carried the current of a 43.2 um square each, fed from M7 crossings
+  up to 25 um from an M8 strap, and each narrow SRAM met one M5 strap of each
+  supply. The grid is rebuilt in `flow/pdn.tcl` (M5 to M8 stacks, M8 and M9
+  every 10.8 um, M5 straps over the SRAMs); rebuilt on run 12's database with
+  sign-off's instance powers it reads an estimated 1.39% on VDD (VSS not
+  solved). Sign-off has not yet judged it on a routed layout.
+- Clock tree: after the ECO stage the core tree reads 129.8 ps of skew and
+  506.8 ps of insertion at SS against 80 ps and 350 ps (the flops alone:
+  85.1 ps), with the SRAM clock pins last; the fabric tree meets both.
 - Port budgets in the flow: after the tree, the flow repairs against numeric
   budgets (`flow/numeric_budgets.tcl`) and a plain core clock
   (`flow/plain_core_clock.tcl`), since reference pins and the generated clock
@@ -132,10 +139,10 @@ uses estimated parasitics. The own checks ran on run 11's routed database.
   on run 11's routed layout the flow's timer read -60.2 ps of hold at the fast
   corner where sign-off read +1.6 ps. Of run 9's 16,005 hold buffers after
   the tree, 2,550 stand in chains that start at 1,049 input ports.
-- Rate-change pulse width: on run 11's routed netlist the mux makes no runt
+- Rate-change pulse width: on run 12's routed netlist the mux makes no runt
   pulse in either direction and each change takes 4.1 to 4.9 cycles, but the
-  path from the PLL pin to the mux output rises 134 ps and falls 149 ps after
-  the pin, so the high-rate clock's low pulses read 610 ps there in steady
+  path from the PLL pin to the mux output rises 133 ps and falls 149 ps after
+  the pin, so the high-rate clock's low pulses read 609 ps there in steady
   state, against the 625 ps of the requirement. Icarus takes the worst of each
   gate's conditional arcs, so the figure is pessimistic. The check is kept
   against a plain 625 ps and fails.
