@@ -25,7 +25,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 11  140k cells 316.7 x 186.3 GDS, two DRT passes -2.1 (GRT) -0.005    2.2 (SS)   0 (global)  17,330 31,161
 11  (sign-off) 316.7 x 186.3 routed, base        -81.2      -26.5     1.6 (FF)   n/a         17,330 31,161
 12  140k cells 316.7 x 186.3 ECO of run 11       -78.8      -9.5      4.7 (FF)   n/a         35,249 31,462
-13  140k cells 316.7 x 186.3 global route (1)    -169.5     -153.7    not run    0 (global)  n/a    not reached
+13  140k cells 316.7 x 186.3 global route (1)    -35.8      -0.110    10.0 (FF)  0 (global)  n/a    not reached
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -45,8 +45,8 @@ scan shift misses hold (see ``run11.rst``). Run 12 is the ECO stage on run
 ``--only`` on its own extraction (the stage's own timer read -41.6 ps on run
 11's wires), and its DRC count is the router's after its one pass. Run 13 has the second
 power grid and the layer adjustments of ``pre_global_route.tcl``; (1) is the
-slack at the start of its repair at global route, which was still running
-(about -51 to -61 ps after 1,570 passes) when its record was written.
+slack at the end of its repair at global route (-169.5 ps at its start), by
+the repair's own count, before the stage's last incremental route.
 
 Records:
 

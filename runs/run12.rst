@@ -163,6 +163,7 @@ was still going. What it had reported by then, in its own words::
     PASS  rtl          6 of 6 items passed, 5944 s
     OPEN  ir           0 of 2 items passed, 15781 s
     PASS  macros       19 of 19 items passed, 15939 s
+    FAIL  routing      4 of 43 items passed, 18653 s
 
 OPEN marks a check whose every miss is listed in ``signoff/pending``. LVS,
 electrical, slack and the drop (19.125% on VDD, 20.041% on VSS) repeat the
@@ -179,9 +180,13 @@ rules (run 11: nine), 940 in the twelve rules that the log prints::
     note: 59363 markers lie in 17 rules that stock blocks break too, and are not judged
 
 and M3.S.6, M3.W.1, M7.S.2, V3.S.1, V3.S.2 and V3.W.1 with seven markers or
-fewer each. ``routing``, ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``goals`` and ``record`` had not reported after four and a
-half hours.
+fewer each. The routing check, reported for this layout for the first time,
+reads the same markers from the database (M2 end-of-line keep-out 8,523, V3
+cut spacing 892, V4 471, V2 cut shorts 234 among 39 failing rule items); it
+failed rather than stood open, since ``signoff/pending`` had no row for it,
+which it has since. ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``goals`` and ``record`` had not reported after six hours, the audit of the
+low-rate mode still running.
 
 The project's own checks ran on this layout in the same way as on run 11's:
 floorplan (utilization 53.3%), SLVT share (9.6% of 166,598 cells), the

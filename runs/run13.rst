@@ -86,25 +86,31 @@ brought the total to -23.8 ps in about 930 passes. From then on the count of
 inserted buffers rose by one a pass while neither the worst slack (-22.5 ps
 at the scan input of ``read_return.read_data0[23]``, against its 10 ps
 margin) nor the total changed, and the stage was stopped after 1,010 passes,
-two and a half hours in. The second start leaves the margin out, as in run 11,
-and the ECO stage keeps the repair on the routed parasitics.
+two and a half hours in. The second start leaves the margin out, as in run 11.
 
 The second start's setup repair began at -169.5 ps on 2,879 endpoints, where
 run 11's began at -119.2 ps on 2,648: the adjustments cost setup at global
-route, as run 10's did. When this record was written, the repair had worked
-for 45 minutes and read between -51 and -61 ps after 1,570 passes, on the
-batch table's row winners::
+route, as run 10's did. It worked through the worst tenth and ended at
+-35.8 ps on ten endpoints (run 11: +0.04 ps), in 80 minutes::
 
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -169.461 |   -28363.6 |  -153656.7 |   2879 | batch_table.row_winner\[7\]$_SDFFE_PN0P_/D
-    1570* |       3 |     496 |      129 |      2 |    57 |    +0.1% |  -60.981 |    -9187.7 |    -9473.4 |   2879 | batch_table.row_winner\[9\]$_SDFFE_PN0P_/D
+    final |       3 |    1637 |      137 |      2 |    55 |    +0.1% |  -35.791 |    -6685.6 |     -110.4 |     10 | batch_table.pick_bank\[4\]$_DFFE_PP_/D
+
+Its hold repair met the same stall at the scan input of
+``read_return.read_data0[23]`` (-22.5 ps), with the buffer count rising each
+pass, but then went on and ended at +10.0 ps with 358 hold buffers kept
+(run 11: 972). So the margin was not the stall's cause, and the first start
+was stopped too early.
 
 Open
 ----
 
-The stage's end, its hold repair and its slack after the last incremental
-route had not been reached. If setup at global route ends well below run 11's
--2.1 ps, the adjustments on M2 to M4 go back to the platform's and only the
-freer M5 to M7 stay. The detailed route of this run, with every repair pass,
+The stage's slack after its last incremental route had not been reported
+when this record was written. Setup at global route ends 36 ps short where
+run 11's repair met the period, so the adjustments on M2 to M4 cost about as
+much as the ECO stage recovered on run 11; the next run puts M2 to M4 back to
+the platform's 0.25 and keeps M5 to M7 freer, unless the routed result of
+this run shows the markers gone. The detailed route of this run, with every repair pass,
 then the ECO stage and a whole sign-off run, are the next long runs. The new
 grid has not been through the kit's rules in sign-off, so its stacked cuts on
 V5 to V7 and its VSS drop are unchecked.

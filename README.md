@@ -22,7 +22,7 @@ endpoints), on two scan outputs, on 76 slew pins and on the static drop
 rebuilt (M5 to M8 stacks and an M8 and M9 mesh every 10.8 um, an estimated
 1.4%). Run 13 carries the new grid and layer adjustments for global routing
 to global route (`runs/run13.rst`), whose repair began at -169.5 ps (run 11:
--119.2 ps) and was still running at this commit; it has not been routed in
+-119.2 ps) and ended at -35.8 ps (run 11: met); it has not been routed in
 detail.
 
 ![Routed layout, flow run 11](runs/routed.png)
@@ -97,7 +97,8 @@ run 12's.
   about 940 judged markers in sign-off). A clean route needs the router's
   repair passes, hours at this size. Run 13 moves a fifth of M2's wire to M5
   to M7 at global route, without overflow, and frees M6 and M7 of straps, but
-  its setup at global route starts 50 ps worse than run 11's. Its detailed
+  its setup repair at global route ends 36 ps short where run 11's met the
+  period. Its detailed
   route, with every repair pass, is the next long run.
 - Setup: sign-off read -81.2 ps in the high-rate mode at SS on run 11's
   routed layout (1,294 endpoints), against -2.1 ps at global route in the
