@@ -130,9 +130,12 @@ own.
 Clock trees
 ~~~~~~~~~~~
 
-The core tree is rooted at the mux gate, which stands beside the PLL pins in
-the middle of the south edge, and is balanced to the die centre. One gate stands
-between each PLL pin and the tree. The insertion delay is budgeted as follows:
+The PLL pins are in the middle of the south edge. The placer puts the mux gate
+near the die centre, where the core tree is rooted and balanced, so each PLL
+pin's net runs about 90 um to it. The tree builder would
+buffer that net as well, so the flow removes those buffers after the tree is
+built, and the mux gate is the only cell between each PLL pin and the tree.
+The insertion delay is budgeted as follows:
 
 ========================================== =========
 Segment                                    Budget
@@ -144,10 +147,14 @@ Limit, per domain and in both rate modes   350 ps
 ========================================== =========
 
 To keep within it, the mux gate, the clock gates and the clock buffers are
-SLVT cells, and the tree's wires are estimated on M5. Skew is at most 80 ps per
-domain in both rate modes on the one tree. The SRAM clock pins hang on the same
-tree as the flops, not on a separate macro tree, because an early SRAM clock
-turns directly into hold buffers at its inputs.
+SLVT cells, the tree's wires are estimated on M5, and each leaf buffer drives
+a cluster of up to 30 flops within 80 um, which keeps the tree to nine levels.
+Skew is at most 80 ps per domain in both rate modes on the one tree. The SRAM
+clock pins are on the same tree as the flops, not on a separate macro tree,
+because an early SRAM clock turns directly into hold buffers at its inputs.
+Each SRAM clock pin has its own BUFx12 beside the pin, driven from the net
+above the leaf buffer of the nearest register, so that the pin's load stays
+off the registers' leaf nets.
 
 The fabric tree is rooted in the middle of the north edge and reaches the
 pass-through strip at the die centre. Its root has a test select of the same

@@ -71,6 +71,9 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_T
 # Clock tree: SLVT BUFx12 trunks, the SRAM clock pins moved onto the register tree, and repair
 # only after the constraints are read again, since the port budgets follow the tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Leaf clusters of up to 30 flops within 80 um take one level off the tree (run 14)
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
@@ -94,4 +97,4 @@ do-5_1_grt: export TNS_END_PERCENT = 10
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_ROOT)/flow/numeric_budgets.tcl $(PROJECT_ROOT)/flow/plain_core_clock.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)

@@ -64,6 +64,7 @@ source $::env(PROJECT_ROOT)/flow/numeric_budgets.tcl
 source $::env(PROJECT_ROOT)/flow/plain_core_clock.tcl
 source $::env(MATUTUM_SDC)
 set_propagated_clock [all_clocks]
+source [file join $::env(RESULTS_DIR) $::env(ECO_SOURCE) 4_cts_port_delays.tcl]
 eco_parasitics
 eco_report before
 

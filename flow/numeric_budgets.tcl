@@ -13,9 +13,17 @@
 #   output -max: delay - arrival at the slow corner (exact at slow)
 #   output -min: delay - the latest arrival over the corners (pessimistic at fast)
 # Sign-off reads the mode constraints with their reference pins, not this.
+#
+# The minimum sides are made exact at the other corner too by annotate_corners, which adds the
+# difference of the two arrivals to the minimum delay of the cell next to the port, at that corner
+# only: inputs arrive later at the slow corner, outputs are required earlier at the fast one.
+# Without it, repair after the tree put about 4,800 hold buffers on port paths (run 13) that the
+# mode constraints never ask for.
 
 namespace eval ::numeric_budgets {
     variable arrivals {}
+    variable corner_arrivals {}
+    variable minimum_sides {}
 
     # {slow_ps earliest_ps latest_ps} of the clock at the reference pin
     proc arrival {clock pin} {
@@ -30,6 +38,8 @@ namespace eval ::numeric_budgets {
             if {![dict exists $corners slow]} {
                 utl::error FLW 956 "No slow-corner arrival of $clock at [sta::get_full_name $pin]."
             }
+            variable corner_arrivals
+            dict set corner_arrivals $key [dict map {corner time} $corners {sta::time_sta_ui $time}]
             set times [dict values $corners]
             set value [list [sta::time_sta_ui [dict get $corners slow]] \
                 [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]]
@@ -42,6 +52,7 @@ namespace eval ::numeric_budgets {
 
     # Run the original command with the reference pin replaced by a numeric offset
     proc apply {command direction words} {
+        set targets [lindex $words end]
         set index [lsearch -exact $words -reference_pin]
         if {$index < 0} {
             return [uplevel 2 [list $command {*}$words]]
@@ -77,6 +88,10 @@ namespace eval ::numeric_budgets {
             lappend words -max
             set side_index [expr {[llength $words] - 1}]
         }
+        if {"min" in $sides} {
+            variable minimum_sides
+            lappend minimum_sides [list $direction "$clock,[sta::get_full_name $pin]" $targets]
+        }
         foreach side $sides {
             if {$direction eq "input"} {
                 set offset [expr {$side eq "max" ? $slow : $earliest}]
@@ -97,4 +112,104 @@ if {[info commands ::numeric_budgets::set_input_delay] eq ""} {
     rename ::set_output_delay ::numeric_budgets::set_output_delay
     proc ::set_input_delay {args} { ::numeric_budgets::apply ::numeric_budgets::set_input_delay input $args }
     proc ::set_output_delay {args} { ::numeric_budgets::apply ::numeric_budgets::set_output_delay output $args }
+}
+
+# Annotate, at each corner where the port's number is early (inputs) or late (outputs), the minimum
+# delay of the cells that the port drives or that drive it.
+proc ::numeric_budgets::arc_delays {from to} {
+    sta::redirect_string_begin
+    report_edges -from $from -to $to
+    set text [sta::redirect_string_end]
+    set delays {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*[\^v] -> ([\^v]) ([-0-9.:]+)} $line -> edge values]} {
+            dict set delays [expr {$edge eq "^" ? "rise" : "fall"}] [split $values :]
+        }
+    }
+    return $delays
+}
+
+proc ::numeric_budgets::annotate_corners {script} {
+    variable minimum_sides
+    variable corner_arrivals
+    # report_edges lists min:max for each corner in the flow's order
+    set corners $::env(CORNERS)
+    set annotated 0
+    set kept {}
+    set kept_nets {}
+    set commands {}
+    foreach side $minimum_sides {
+        lassign $side direction key ports
+        set times [dict get $corner_arrivals $key]
+        set values [dict values $times]
+        foreach port [get_ports $ports] {
+            set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [get_nets -quiet [[$bterm getNet] getName]]
+            if {$net eq ""} {
+                continue
+            }
+            lappend kept_nets $net
+            # Arcs next to the port: from each load pin to its cell's outputs, or into the driving pin
+            set arcs {}
+            if {$direction eq "input"} {
+                foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                    set cell [get_cells -of_objects $load]
+                    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                        lappend arcs $load $output
+                    }
+                    lappend kept $cell
+                }
+            } else {
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    set cell [get_cells -of_objects $driver]
+                    foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+                        lappend arcs $input $driver
+                    }
+                    lappend kept $cell
+                }
+            }
+            foreach {from to} $arcs {
+                set delays [arc_delays $from $to]
+                if {![dict size $delays]} {
+                    continue
+                }
+                foreach corner $corners {
+                    set index [lsearch -exact $corners $corner]
+                    if {$direction eq "input"} {
+                        set shift [expr {[dict get $times $corner] - [tcl::mathfunc::min {*}$values]}]
+                    } else {
+                        set shift [expr {[tcl::mathfunc::max {*}$values] - [dict get $times $corner]}]
+                    }
+                    if {$shift <= 0} {
+                        continue
+                    }
+                    dict for {edge list} $delays {
+                        set delay [lindex $list [expr {2 * $index}]]
+                        lappend commands [format \
+                            {set_assigned_delay -cell -scene %s -min -%s -from [get_pins {%s}] -to [get_pins {%s}] %.2f} \
+                            $corner $edge [get_full_name $from] [get_full_name $to] [expr {$delay + $shift}]]
+                        incr annotated
+                    }
+                }
+            }
+        }
+    }
+    # Keep the annotated cells and the port nets, so that repair buffers beyond them and the annotations stay valid
+    foreach cell [lsort -unique $kept] {
+        lappend commands "set_dont_touch \[get_cells {[get_full_name $cell]}\]"
+    }
+    foreach net [lsort -unique $kept_nets] {
+        lappend commands "set_dont_touch \[get_nets {[get_full_name $net]}\]"
+    }
+
+    # Apply them here, and keep them for the later stages, which read the constraints as written
+    set handle [open $script w]
+    puts $handle "# Port minimum delays at each corner, written after the clock tree by numeric_budgets.tcl"
+    puts $handle [join $commands "\n"]
+    close $handle
+    source $script
+    utl::info FLW 962 "Port minimum delays: $annotated arcs annotated at the corners where the numeric budget is early or late, [llength [lsort -unique $kept]] cells kept."
 }

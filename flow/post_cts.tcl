@@ -32,7 +32,61 @@ foreach inst [$block getInsts] {
     dict lappend registers [[tree_source_net $leaf] getId] [list [$box xMin] [$box yMin] $leaf]
 }
 
-# Hang each SRAM clock pin on the leaf net of the nearest register of its own tree
+# The tree builder buffers each PLL pin's net up to the clock mux gate, which it takes for a macro sink:
+# two buffers of about 28 ps each, ahead of the whole core tree. Drive the gate from the pin's net again
+# and delete those buffers; the buffers to the mux's own registers stay.
+proc buffers_to_gate {net gate} {
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {$inst eq $gate} {
+            return [list $term]
+        }
+        if {[string match clkbuf* [$inst getName]]} {
+            set path [buffers_to_gate [[$inst findITerm Y] getNet] $gate]
+            if {[llength $path]} {
+                return [linsert $path 0 $inst]
+            }
+        }
+    }
+    return {}
+}
+set mux_gate [$block findInst clock_mux.output_gate]
+if {$mux_gate eq "NULL"} {
+    utl::error FLW 958 "No clock mux gate clock_mux.output_gate."
+}
+foreach port {phy_clk_high phy_clk_low} {
+    set port_net [[$block findBTerm $port] getNet]
+    set path [buffers_to_gate $port_net $mux_gate]
+    if {![llength $path]} {
+        utl::error FLW 959 "No path from $port to the clock mux gate."
+    }
+    set gate_pin [lindex $path end]
+    set buffers [lrange $path 0 end-1]
+    $gate_pin disconnect
+    $gate_pin connect $port_net
+    foreach inst [lreverse $buffers] {
+        set out_net [[$inst findITerm Y] getNet]
+        set loads 0
+        foreach term [$out_net getITerms] {
+            if {[$term isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            utl::error FLW 960 "[$inst getName] still drives $loads pins after the mux gate moved to $port."
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+    }
+    utl::info FLW 961 "Clock mux gate driven from $port directly; [llength $buffers] tree buffers removed."
+}
+
+# Give each SRAM clock pin a buffer of its own beside the pin, fed from the net above the leaf buffer of
+# the nearest register of its own tree, so that the pin's load and wire stay off the registers' leaf net
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach entry $::sram_clocks {
     lassign $entry sram root
     if {![dict exists $registers [$root getId]]} {
@@ -49,9 +103,26 @@ foreach entry $::sram_clocks {
             set best_distance $distance
         }
     }
-    [$sram findITerm clk] connect $best
-    utl::info FLW 952 [format "%s clock on %s, %.1f um from its register." [$sram getName] [$best getName] \
-        [ord::dbu_to_microns $best_distance]]
+    set leaf_driver [$best getFirstOutput]
+    if {$leaf_driver eq "NULL" || ![string match clkbuf* [[$leaf_driver getInst] getName]]} {
+        [$sram findITerm clk] connect $best
+        utl::info FLW 952 [format "%s clock on %s, %.1f um from its register." [$sram getName] [$best getName] \
+            [ord::dbu_to_microns $best_distance]]
+        continue
+    }
+    set parent [[[$leaf_driver getInst] findITerm A] getNet]
+    set name "[$sram getName]_clkbuf"
+    set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    set buffer_net [odb::dbNet_create $block "[$sram getName]_clock"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $buffer_net
+    [$sram findITerm clk] connect $buffer_net
+    set width [$sram_buffer_master getWidth]
+    $buffer setLocation [expr {[$pin_box xMin] - $width - 1000}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 952 [format "%s clock from its own buffer on %s, above the leaf of a register %.1f um away." \
+        [$sram getName] [$parent getName] [ord::dbu_to_microns $best_distance]]
 }
 
 # Read the constraints again, so that the port budgets follow the built tree, as numbers for repair
@@ -60,6 +131,7 @@ source $::env(PROJECT_ROOT)/flow/numeric_budgets.tcl
 source $::env(PROJECT_ROOT)/flow/plain_core_clock.tcl
 source $::env(MATUTUM_SDC)
 estimate_parasitics -placement
+::numeric_budgets::annotate_corners $::env(RESULTS_DIR)/4_cts_port_delays.tcl
 
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper

@@ -25,7 +25,8 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 11  140k cells 316.7 x 186.3 GDS, two DRT passes -2.1 (GRT) -0.005    2.2 (SS)   0 (global)  17,330 31,161
 11  (sign-off) 316.7 x 186.3 routed, base        -81.2      -26.5     1.6 (FF)   n/a         17,330 31,161
 12  140k cells 316.7 x 186.3 ECO of run 11       -78.8      -9.5      4.7 (FF)   n/a         35,249 31,462
-13  140k cells 316.7 x 186.3 global route (1)    -35.8      -0.110    10.0 (FF)  0 (global)  n/a    not reached
+13  140k cells 316.7 x 186.3 global route        -156.5     -260.6    8.3 (FF)   0 (global)  n/a    31,251
+14  140k cells 316.7 x 186.3 clock tree repair   3.6        0         10.0 (FF)  n/a         n/a    not reached
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -44,9 +45,10 @@ scan shift misses hold (see ``run11.rst``). Run 12 is the ECO stage on run
 11's routed database; its slack and hold are sign-off's, timed with
 ``--only`` on its own extraction (the stage's own timer read -41.6 ps on run
 11's wires), and its DRC count is the router's after its one pass. Run 13 has the second
-power grid and the layer adjustments of ``pre_global_route.tcl``; (1) is the
-slack at the end of its repair at global route (-169.5 ps at its start), by
-the repair's own count, before the stage's last incremental route.
+power grid and layer adjustments for global routing; its repair there ended
+at -35.8 ps by its own count (-169.5 ps at its start), and the stage's last
+incremental route left -156.5 ps. Run 14 has a shallower core tree and port
+hold annotated at each corner, and global routing without the adjustments.
 
 Records:
 
@@ -66,6 +68,7 @@ Records:
 - ``run11.rst``: the frozen RTL to a first GDS, with two detailed-route passes, and the whole sign-off run and own checks on that layout.
 - ``run12.rst``: the ECO stage on run 11's routed database, and the whole sign-off run on its layout.
 - ``run13.rst``: a second power grid and layer adjustments for global routing, through global route.
+- ``run14.rst``: a shallower core tree, the PLL pins straight to the mux gate, SRAM clock buffers, and port hold exact at each corner in the flow's repair.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main

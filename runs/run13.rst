@@ -102,15 +102,30 @@ pass, but then went on and ended at +10.0 ps with 358 hold buffers kept
 (run 11: 972). So the margin was not the stall's cause, and the first start
 was stopped too early.
 
+End of the stage
+----------------
+
+The stage ended after 2 hours 20 minutes. Its repair of setup and hold took
+90 minutes (5,402 s). After the detailed placement and the last incremental
+route that follow the repair, the stage's own report read::
+
+    [INFO FLW-0980] Routed globally at slow: setup WNS -156.5 ps, TNS -260613.1 ps, hold WNS 11.5 ps.
+    [INFO FLW-0980] Routed globally at fast: setup WNS 75.4 ps, TNS 0.0 ps, hold WNS 8.3 ps.
+
+Run 11 read -2.1 ps and -4.5 ps of TNS at the same point. The same database,
+timed with parasitics estimated from placement, reads +23.3 ps of setup at
+the slow corner and no TNS, so the loss lies in the global routes of the
+nets, not in the netlist. The paths were not traced further. The likely
+cause is that, with the shares of M2 to M4 held back, the incremental route
+after the repair gave many nets longer routes than those the repair had
+timed. The adjustments are taken out again from
+run 14 on, which returns global routing to run 11's settings.
+
 Open
 ----
 
-The stage's slack after its last incremental route had not been reported
-when this record was written. Setup at global route ends 36 ps short where
-run 11's repair met the period, so the adjustments on M2 to M4 cost about as
-much as the ECO stage recovered on run 11; the next run puts M2 to M4 back to
-the platform's 0.25 and keeps M5 to M7 freer, unless the routed result of
-this run shows the markers gone. The detailed route of this run, with every repair pass,
-then the ECO stage and a whole sign-off run, are the next long runs. The new
-grid has not been through the kit's rules in sign-off, so its stacked cuts on
-V5 to V7 and its VSS drop are unchecked.
+The detailed route of this database, with every repair pass, was started to
+count the router's markers with the new grid and the adjustments against
+run 11's (75,155 after the first pass, 17,330 after the second). The new
+grid has not been through the kit's rules in sign-off, so its stacked cuts
+on V5 to V7 and its VSS drop are unchecked.

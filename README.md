@@ -20,10 +20,12 @@ mode at SS (-78.8 ps on 378 endpoints), on scan shift hold (-27 ps on six
 endpoints), on two scan outputs, on 76 slew pins and on the static drop
 (19.1% on VDD and 20.0% on VSS against 3%). The drop came from the power grid, which has been
 rebuilt (M5 to M8 stacks and an M8 and M9 mesh every 10.8 um, an estimated
-1.4%). Run 13 carries the new grid and layer adjustments for global routing
-to global route (`runs/run13.rst`), whose repair began at -169.5 ps (run 11:
--119.2 ps) and ended at -35.8 ps (run 11: met); it has not been routed in
-detail.
+1.4%). Run 13 carried the new grid and layer adjustments for global routing
+to global route (`runs/run13.rst`), which ended at -156.5 ps (run 11:
+-2.1 ps), so the adjustments were dropped. Run 14 (`runs/run14.rst`) rebuilds
+the clock tree with one level fewer and a quarter of the buffers, and
+repairs port hold at each corner's own arrival, which cuts the hold buffers
+after the tree from 15,909 to 5,833; it has not been routed.
 
 ![Routed layout, flow run 11](runs/routed.png)
 
@@ -50,8 +52,9 @@ run 11" is the whole `signoff run -D variant=base` of its routed layout with
 the configuration of `690b4cc`, which times each mode one corner at a time on
 its own extraction. Run 12 is the ECO stage of `5ca7872` on run 11's routed
 database (`runs/run12.rst`); "sign-off of run 12" is the whole `signoff run`
-of its layout with the configuration of `363df4f`. Run 13 is the flow of this
-commit from the power grid to global route (`runs/run13.rst`). Run 8 is the
+of its layout with the configuration of `363df4f`. Run 13 is the flow of
+`de2f7f8` from the power grid to global route (`runs/run13.rst`), and run 14
+the flow of this commit from the clock tree on (`runs/run14.rst`). Run 8 is the
 same RTL with the flow of `cd4364c` from its clock tree on (`runs/run8.rst`).
 Flow slack is the flow's own, with both corners loaded and the implementation
 constraints; before routing it uses estimated parasitics. The own checks ran
@@ -95,11 +98,11 @@ run 12's.
   an hour at 45 GB, and run 12's one pass, with 8,610 nets to route again
   around 3,993 new hold buffers, ended at 35,249 markers (1,588 shorts and
   about 940 judged markers in sign-off). A clean route needs the router's
-  repair passes, hours at this size. Run 13 moves a fifth of M2's wire to M5
-  to M7 at global route, without overflow, and frees M6 and M7 of straps, but
-  its setup repair at global route ends 36 ps short where run 11's met the
-  period. Its detailed
-  route, with every repair pass, is the next long run.
+  repair passes, hours at this size. Run 13 moved a fifth of M2's wire to M5
+  to M7 at global route, without overflow, but its global routes cost
+  setup (-156.5 ps at the end of the stage, against +23.3 ps on the same
+  database with estimated wires). Run 14's detailed route, with every repair
+  pass, is the next long run.
 - Setup: sign-off read -81.2 ps in the high-rate mode at SS on run 11's
   routed layout (1,294 endpoints), against -2.1 ps at global route in the
   flow. Run 12's repair with sign-off's parasitics reached -41.6 ps by the
@@ -130,16 +133,24 @@ run 12's.
   solved). Sign-off has not yet judged it on a routed layout.
 - Clock tree: after the ECO stage the core tree reads 129.8 ps of skew and
   506.8 ps of insertion at SS against 80 ps and 350 ps (the flops alone:
-  85.1 ps), with the SRAM clock pins last; the fabric tree meets both.
+  85.1 ps), with the SRAM clock pins last; the fabric tree meets both. The
+  latest path spent 140 ps between the PLL pin and the mux output, 56 ps of
+  it in two buffers that the tree builder had put in front of the mux gate.
+  Run 14 removes those, gives each SRAM clock pin its own buffer and builds
+  leaf clusters of 30 flops: with wires estimated from placement its core tree
+  reads 244.2 ps and 42.4 ps where run 13's read 317.5 ps and 49.8 ps. The
+  routed tree has read 190 ps more than that estimate, so it is not yet met.
 - Port budgets in the flow: after the tree, the flow repairs against numeric
   budgets (`flow/numeric_budgets.tcl`) and a plain core clock
   (`flow/plain_core_clock.tcl`), since reference pins and the generated clock
   with both corners loaded made repair many times slower. One number serves
-  both corners, so the earliest input arrival counts from the fast corner and
-  the flow adds hold buffers on input paths that sign-off would not ask for:
-  on run 11's routed layout the flow's timer read -60.2 ps of hold at the fast
-  corner where sign-off read +1.6 ps. Of run 9's 16,005 hold buffers after
-  the tree, 2,550 stand in chains that start at 1,049 input ports.
+  both corners, exact at one of them. From run 14 on, the minimum delay of the
+  cell next to each port is annotated at the other corner with the difference
+  of the two arrivals, so that hold repair sees each corner's own budget; in
+  run 13 about 4,800 of the 15,909 hold buffers after the tree stood on port
+  paths for the gap between the corners. The annotations are an estimate
+  made after the tree, and sign-off times the ports with their reference
+  pins.
 - Rate-change pulse width: on run 12's routed netlist the mux makes no runt
   pulse in either direction and each change takes 4.1 to 4.9 cycles, but the
   path from the PLL pin to the mux output rises 133 ps and falls 149 ps after
@@ -156,7 +167,7 @@ run 12's.
   with two sinks.
 - Size: the netlist is about three times the planned size; `LANES` moves it by
   about 2,000 cells only (`runs/lane_count.rst`).
-- CI took 4,470 s at the last landing that passed, against the aim of
+- CI took 3,388 s at the last landing that passed, against the aim of
   20 minutes.
 
 ## Repository
