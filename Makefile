@@ -51,8 +51,10 @@ model:
 
 # Continuous integration: bench, coverage, the flow through global placement, then
 # mutants beside the early sign-off, and the floorplan check
-ci: bench-check global-place
-	$(MAKE) --no-print-directory -j3 mutant-check prove-mutants early-check
+# The checks that need no layout run beside the flow
+ci:
+	$(MAKE) --no-print-directory -j4 bench-check mutant-check prove-mutants global-place
+	$(MAKE) --no-print-directory early-check
 	CHECK_DB=$(RESULTS)/3_3_place_gp.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 
 bench-check:

@@ -198,11 +198,12 @@ proc ::numeric_budgets::annotate_corners {script} {
         }
     }
     # Keep the annotated cells and the port nets, so that repair buffers beyond them and the annotations stay valid
-    foreach cell [lsort -unique $kept] {
-        lappend commands "set_dont_touch \[get_cells {[get_full_name $cell]}\]"
+    set cell_names [lsort -unique [lmap cell $kept {get_full_name $cell}]]
+    foreach name $cell_names {
+        lappend commands "set_dont_touch \[get_cells {$name}\]"
     }
-    foreach net [lsort -unique $kept_nets] {
-        lappend commands "set_dont_touch \[get_nets {[get_full_name $net]}\]"
+    foreach name [lsort -unique [lmap net $kept_nets {get_full_name $net}]] {
+        lappend commands "set_dont_touch \[get_nets {$name}\]"
     }
 
     # Apply them here, and keep them for the later stages, which read the constraints as written
@@ -211,5 +212,5 @@ proc ::numeric_budgets::annotate_corners {script} {
     puts $handle [join $commands "\n"]
     close $handle
     source $script
-    utl::info FLW 962 "Port minimum delays: $annotated arcs annotated at the corners where the numeric budget is early or late, [llength [lsort -unique $kept]] cells kept."
+    utl::info FLW 962 "Port minimum delays: $annotated arcs annotated at the corners where the numeric budget is early or late, [llength $cell_names] cells kept."
 }

@@ -124,8 +124,10 @@ run 14 on, which returns global routing to run 11's settings.
 Open
 ----
 
-The detailed route of this database, with every repair pass, was started to
-count the router's markers with the new grid and the adjustments against
-run 11's (75,155 after the first pass, 17,330 after the second). The new
+The detailed route of this database was started to count the router's
+markers with the new grid and the adjustments against run 11's. It was
+stopped 14 minutes into its first pass, at 38 GB, to leave the memory to run
+14's global route. At 30% of that pass it had 12,078 markers, where run 11's
+router had 17,819 at the same point (75,155 at the end of its first pass). The new
 grid has not been through the kit's rules in sign-off, so its stacked cuts
 on V5 to V7 and its VSS drop are unchecked.

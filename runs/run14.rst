@@ -5,8 +5,8 @@ Run 14 repeats run 13 from the clock tree on, with three changes to the tree
 stage and one to the port budgets that its repair uses. It takes run 13's
 placed database unchanged. The tree stage ran in a trial folder on four
 threads, and its result was copied into the flow variant ``run14``, whose
-global route runs on eight. Whether the tree stage gives the same result on
-eight threads, as a clean ``make`` runs it, has not been checked.
+global route runs on eight. The same stage on eight threads, as a clean
+``make`` runs it, wrote a database with the same checksum.
 
 Causes
 ------
