@@ -26,7 +26,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 11  (sign-off) 316.7 x 186.3 routed, base        -81.2      -26.5     1.6 (FF)   n/a         17,330 31,161
 12  140k cells 316.7 x 186.3 ECO of run 11       -78.8      -9.5      4.7 (FF)   n/a         35,249 31,462
 13  140k cells 316.7 x 186.3 global route        -156.5     -260.6    8.3 (FF)   0 (global)  n/a    31,251
-14  140k cells 316.7 x 186.3 clock tree repair   3.6        0         10.0 (FF)  n/a         n/a    not reached
+14  140k cells 316.7 x 186.3 global route        -17.0      -0.250    8.4 (FF)   0 (global)  n/a    30,046
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port

@@ -84,5 +84,43 @@ Global route
 Run 13's global route read -156.5 ps of setup after its last incremental
 route (``run13.rst``), so run 14 leaves out its layer adjustments and routes
 globally with run 11's settings. ``flow/pre_global_route.tcl`` now only
-applies the port annotations. The stage was started on eight threads from
-the tree above; its result is not in this record yet.
+applies the port annotations. The stage took 1 hour 41 minutes on eight
+threads, 63 minutes of it in repair. Setup repair began at -94.6 ps on 1,135
+endpoints and met the period::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -94.563 |   -15367.6 |   -23997.7 |   1135 | scheduler.burst_mask\[54\]$_DFF_P_/D
+    final |      12 |     621 |      147 |      0 |    64 |    +0.1% |    0.134 |    -6250.7 |        0.0 |      0 | batch_table.older\[469\]$_DFF_P_/D
+
+Hold repair began at -9.4 ps on 1,831 endpoints, mostly SRAM data inputs and
+port registers. From about its 500th pass the worst slack stood at +2.9 ps
+(``request_fifo.fifo.push_stage.stage_data[209]``, an input-port register)
+while one buffer a pass was added, as in run 13's stall at -22.5 ps; it
+ended at +10.0 ps after about 1,500 passes with 1,966 buffers, about half of
+them from the stall. The cause was not traced. The stage's own report after
+its last incremental route::
+
+    [INFO FLW-0980] Routed globally at slow: setup WNS -17.0 ps, TNS -250.2 ps, hold WNS 25.3 ps.
+    [INFO FLW-0980] Routed globally at fast: setup WNS 131.7 ps, TNS 0.0 ps, hold WNS 8.4 ps.
+
+=========================== ================= ================= ================
+Global route                Run 11            Run 13            Run 14
+=========================== ================= ================= ================
+Setup at the repair's start -119.2 ps (2,648) -169.5 ps (2,879) -94.6 ps (1,135)
+Setup at the stage's end    -2.1 ps           -156.5 ps         -17.0 ps
+TNS at the stage's end      -0.005 ns         -260.6 ns         -0.250 ns
+Hold buffers in the stage   972               358               1,966
+Wire                        1,924,299 um      2,003,341 um      1,839,828 um
+M2 demand                   648k              508k              619k
+Overflow                    0                 0                 0
+Design area                 31,161 um2        31,251 um2        30,046 um2
+=========================== ================= ================= ================
+
+Open
+----
+
+The 17 ps lost between the repair's end and the stage's end come from the
+last incremental route, as in run 13 but far smaller. The detailed route of
+this database, with every repair pass, is the next long run; its first pass
+was started after the stage. The routed tree's insertion and skew, the
+rate-change pulse on the new root path, and whether sign-off's hold agrees
+with the annotated port budgets are known only after routing.

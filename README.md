@@ -25,7 +25,9 @@ to global route (`runs/run13.rst`), which ended at -156.5 ps (run 11:
 -2.1 ps), so the adjustments were dropped. Run 14 (`runs/run14.rst`) rebuilds
 the clock tree with one level fewer and a quarter of the buffers, and
 repairs port hold at each corner's own arrival, which cuts the hold buffers
-after the tree from 15,909 to 5,833; it has not been routed.
+after the tree from 15,909 to 5,833. Its global route ends at -17.0 ps of
+setup (TNS -0.25 ns) with 4% less wire than run 11's; it has not been routed
+in detail.
 
 ![Routed layout, flow run 11](runs/routed.png)
 
@@ -101,8 +103,9 @@ run 12's.
   repair passes, hours at this size. Run 13 moved a fifth of M2's wire to M5
   to M7 at global route, without overflow, but its global routes cost
   setup (-156.5 ps at the end of the stage, against +23.3 ps on the same
-  database with estimated wires). Run 14's detailed route, with every repair
-  pass, is the next long run.
+  database with estimated wires). Run 14, without the adjustments, ends its
+  global route at -17.0 ps with 1,839,828 um of wire and no overflow; its
+  detailed route, with every repair pass, is the next long run.
 - Setup: sign-off read -81.2 ps in the high-rate mode at SS on run 11's
   routed layout (1,294 endpoints), against -2.1 ps at global route in the
   flow. Run 12's repair with sign-off's parasitics reached -41.6 ps by the
