@@ -186,7 +186,12 @@ cut spacing 892, V4 471, V2 cut shorts 234 among 39 failing rule items); it
 failed rather than stood open, since ``signoff/pending`` had no row for it,
 which it has since. ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
 ``goals`` and ``record`` had not reported after six hours, the audit of the
-low-rate mode still running.
+low-rate mode still running. A later ``signoff run --only
+clocks,sdc,constrained,exceptions,goals -j 6`` on the same layout, with the
+configuration of ``de2f7f8`` and its own ``--out``, audited the high-rate and
+low-rate constraints in 3 hours 4 minutes and 3 hours 7 minutes; the scan
+shift audit had not ended when the run was stopped, so those checks still
+have no verdict on this layout.
 
 The project's own checks ran on this layout in the same way as on run 11's:
 floorplan (utilization 53.3%), SLVT share (9.6% of 166,598 cells), the

@@ -120,7 +120,9 @@ Open
 
 The 17 ps lost between the repair's end and the stage's end come from the
 last incremental route, as in run 13 but far smaller. The detailed route of
-this database, with every repair pass, is the next long run; its first pass
-was started after the stage. The routed tree's insertion and skew, the
+this database, with every repair pass, is the next long run. Its first pass
+was started after the stage and had 16,932 markers at 30% (run 11: 17,819;
+run 13 with the adjustments: 12,078) when this record was written, and was
+stopped before the end of the pass. The routed tree's insertion and skew, the
 rate-change pulse on the new root path, and whether sign-off's hold agrees
 with the annotated port budgets are known only after routing.

@@ -91,7 +91,9 @@ run 12's.
   going at this commit. Between them every check but `clocks`, `sdc`,
   `constrained`, `exceptions`, `goals` and `record` has reported (the
   constraints audit takes over three hours a mode), and every miss stands in
-  `signoff/pending` with its figure. The layout is not signed off.
+  `signoff/pending` with its figure. A separate run of those checks on run
+  12's layout finished the high-rate and low-rate audits but was stopped in
+  the scan shift audit. The layout is not signed off.
 - Detailed routing. Run 11's router ran two passes (2 hours 56 minutes on
   eight threads, 47.7 GB) and left 17,330 markers; sign-off then found 901
   shorts in the GDS (VDD to VSS among them), 545 markers in nine judged rules
