@@ -9,7 +9,8 @@ FINAL = build/flow/results/asap7/matutum_amo/eco
 # DFFHQx4 has no scan twin, and the platform resets this list, so it is set here
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock rules leave 2_1_floorplan.sdc to the floorplan step's side effect, so they run serially
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow \
 	NUM_CORES=$(NUM_CORES) \
