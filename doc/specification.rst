@@ -488,7 +488,12 @@ r + 5       Write command on ``dfi_pcN_col``
 =========== ===============================================================
 
 That leaves four cycles of the 9-cycle latency for arbitration at the merge
-SRAM.
+SRAM and for the phase change. When the other pseudo-channel has no hit to
+offer, the write phase falls back to the read phase while nothing is ready and
+returns three cycles later, so a lone atomic at low rate is written at r + 6,
+and the writes of one to four atomics of one pseudo-channel leave at r + 5 to
+r + 8. A self-refresh entry's drain holds the write phase instead, so the
+atomics that it finds in flight are written as soon as they are done.
 
 Response
 ~~~~~~~~

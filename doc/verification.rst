@@ -144,11 +144,16 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
      - F6
    * - ``latency``
      - Eight isolated atomics, then three chains of 16 atomics to one sector
-       queued under ``CONTROL.HOLD``
-     - Write command at most 9 core cycles after the read burst. A chain makes
-       one read and one write, its write leaves at most 9 + 2(N − 1) cycles
-       after the burst, and its responses come at one atomic every two core
-       cycles.
+       queued under ``CONTROL.HOLD``. Then a change to low rate and one back,
+       each requested in the AHB transfer after the one that releases a lone
+       atomic on pseudo-channel 0, and an isolated atomic at low rate between
+       them.
+     - Write command at most 9 core cycles after the read burst, also at low
+       rate and for the atomic that the drain of a rate change finds in
+       flight. That atomic's read must leave before the change is requested
+       and its write after, or the run fails. A chain makes one read and one
+       write, its write leaves at most 9 + 2(N − 1) cycles after the burst,
+       and its responses come at one atomic every two core cycles.
      - R7, F11
    * - ``refresh``
      - 600 atomics, each to a random bank and row, then no traffic for 28
@@ -332,15 +337,20 @@ been traced to the ports, with this outcome:
    * - 30
      - ``solo`` set during the drain of a rate change
      - While the drain waits for results, the write phase falls back to the
-       read phase and returns, so a write command can leave up to two cycles
-       later. With two atomics of one pseudo-channel in flight, each write
-       leaves 7 cycles after its read burst at high rate instead of 5, which
-       is what the same pair takes outside a drain.
-     - Survives. The specification's cycle budget puts the write at r + 5
-       and leaves four cycles of the nine for arbitration at the merge SRAM.
-       Outside a drain the writes of one to four atomics leave 5 to 8 cycles
-       after their read bursts, and no document gives the drain a tighter
-       bound than normal operation.
+       read phase and returns, as it does outside a drain when the other
+       pseudo-channel has no hit. A write command can then leave up to two
+       cycles later. The lone atomic that ``latency`` catches in the change
+       to high rate is written 6 cycles after its read burst instead of 5.
+       With two atomics of one pseudo-channel in flight, each write leaves 7
+       cycles after its read burst at high rate instead of 5.
+     - Survives. The interface bounds the write at 9 cycles in a drain as
+       elsewhere, and every delay that the mutant gives is one that normal
+       operation also gives. Outside a drain the writes of one to four
+       atomics leave 5 to 8 cycles after their read bursts, and the isolated
+       atomic of ``latency`` at low rate is written after 6. The
+       specification's cycle budget of r + 5 is therefore not a rule at the
+       ports, and no document gives the drain a tighter bound than normal
+       operation.
    * - 94
      - The ``d1_*`` dispatch registers load in every cycle without a dispatch
        and hold at the dispatch

@@ -625,11 +625,15 @@ module matutum_amo_tb;
   task automatic change_rate(input logic rate);
     logic [31:0] control;
     int changes;
-    bit busy_seen;
     changes = dfi.frequency_changes;
     $display("[%0t] %s: rate change to %0s", $time, test_name, rate ? "low" : "high");
     read_register(REG_CONTROL, control);
     write_register(REG_CONTROL, {control[31:1], rate});
+    finish_rate_change(rate, changes);
+  endtask
+
+  task automatic finish_rate_change(input logic rate, input int changes);
+    bit busy_seen;
     wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY | (rate ? STATUS_RATE : 32'd0), 8000, busy_seen);
     if (dfi.frequency_changes != changes + 1 || dfi.rate != rate) begin
       fail($sformatf("DFI model saw %0d frequency changes and runs at rate %0d", dfi.frequency_changes - changes, dfi.rate));
@@ -1757,6 +1761,69 @@ module matutum_amo_tb;
              timely[1], interval);
   endtask
 
+  // Find the read and write of one sector in the DFI log
+  task automatic find_write_back(input logic [24:0] sector, output int read_count, output int write_count,
+                                 output int delay, output realtime read_time, output realtime write_time);
+    read_count = 0;
+    write_count = 0;
+    delay = -1;
+    read_time = 0.0;
+    write_time = 0.0;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].sector == sector && dfi.log[index].kind == dfi.LOG_RD) begin
+        read_count++;
+        read_time = dfi.log[index].time_ns;
+      end
+      if (dfi.log[index].sector == sector && dfi.log[index].kind == dfi.LOG_WR) begin
+        write_count++;
+        delay = dfi.log[index].delay;
+        write_time = dfi.log[index].time_ns;
+      end
+    end
+  endtask
+
+  // Catch a lone atomic of pseudo-channel 0 in flight with a rate change
+  task automatic write_back_in_drain(input logic [24:0] sector, input logic rate);
+    logic [31:0] control;
+    int changes;
+    int read_count;
+    int write_count;
+    int delay;
+    realtime read_time;
+    realtime write_time;
+    realtime requested;
+    $display("[%0t] %s: atomic in flight at a rate change to %0s", $time, test_name, rate ? "low" : "high");
+    changes = dfi.frequency_changes;
+    read_register(REG_CONTROL, control);
+    hold_issue(1'b1);
+    send_random(sector, 0);
+    wait_accepted(accepted_count + requests.pending(), 10000.0);
+    wait_queued(1);
+    dfi.clear_log();
+
+    // Release issue and request the rate in the next transfer, so that the change arrives between the read and the write
+    write_register(REG_CONTROL, {control[31:2], 1'b0, control[0]});
+    write_register(REG_CONTROL, {control[31:2], 1'b0, rate});
+    requested = $realtime;
+    finish_rate_change(rate, changes);
+    wait_responses(20000.0);
+    wait_idle();
+
+    find_write_back(sector, read_count, write_count, delay, read_time, write_time);
+    if (read_count != 1 || write_count != 1) begin
+      fail($sformatf("sector %07h read %0d and written %0d times across the rate change", sector, read_count, write_count));
+    end else begin
+      $display("[%0t] %s: sector %07h written %0d cycles after its read burst, %0.2f ns after the rate request", $time,
+               test_name, sector, delay, write_time - requested);
+      if (read_time > requested || write_time < requested) begin
+        fail($sformatf("sector %07h not in flight at the rate request (read %0.2f ns, write %0.2f ns, request %0.2f ns)", sector,
+                       read_time, write_time, requested));
+      end else if (delay > 9 || delay < 0) begin
+        fail($sformatf("write of sector %07h left %0d cycles after its read burst during the drain", sector, delay));
+      end
+    end
+  endtask
+
   // The two fixed latencies
   task automatic run_latency();
     localparam int CHAIN = 16;
@@ -1766,6 +1833,8 @@ module matutum_amo_tb;
     int delay;
     realtime first_answer;
     realtime last_answer;
+    realtime read_time;
+    realtime write_time;
     logic [15:0] first_tag;
     power_on();
     configure();
@@ -1836,6 +1905,22 @@ module matutum_amo_tb;
       $display("[%0t] %s: chain written %0d cycles after its read burst, answered over %0.1f ns", $time, test_name, delay,
                last_answer - first_answer);
     end
+
+    // Time the write-back in the drain of each rate change and at low rate
+    write_back_in_drain(sector_index(1'b0, 4'd5, 15'd2200, 5'd7), 1'b1);
+    sector = sector_index(1'b0, 4'd9, 15'd2210, 5'd3);
+    dfi.clear_log();
+    send_random(sector, 0);
+    wait_responses(20000.0);
+    wait_idle();
+    find_write_back(sector, read_count, write_count, delay, read_time, write_time);
+    if (write_count != 1) begin
+      fail($sformatf("sector %07h written %0d times", sector, write_count));
+    end else if (delay > 9 || delay < 0) begin
+      fail($sformatf("write of sector %07h left %0d cycles after its read burst at low rate", sector, delay));
+    end
+    $display("[%0t] %s: sector %07h written %0d cycles after its read burst at low rate", $time, test_name, sector, delay);
+    write_back_in_drain(sector_index(1'b0, 4'd6, 15'd2220, 5'd12), 1'b0);
     check_all(1'b1);
   endtask
 

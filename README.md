@@ -164,8 +164,10 @@ run 12's.
   gate's conditional arcs, so the figure is pessimistic. The check is kept
   against a plain 625 ps and fails.
 - Mutants: mutant 30 (the write phase ending during the rate-change drain)
-  survives. It delays a write command by up to two cycles, inside the 9-cycle
-  write-back bound, and no document bounds the drain more tightly than normal
+  survives. It makes the drain write as normal operation does, which delays a
+  write command by up to two cycles, inside the 9-cycle write-back bound. The
+  `latency` run drives it with an atomic in flight at each rate change and
+  passes on it, because no document bounds the drain more tightly than normal
   operation. It is listed in `doc/verification.rst`.
 - The scan clock is held at 0 in the flow's constraints (a clean build stopped
   in the floorplan's endpoint check on it when free); its net is about 100 um
