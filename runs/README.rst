@@ -27,6 +27,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 12  140k cells 316.7 x 186.3 ECO of run 11       -78.8      -9.5      4.7 (FF)   n/a         35,249 31,462
 13  140k cells 316.7 x 186.3 global route        -156.5     -260.6    8.3 (FF)   0 (global)  n/a    31,251
 14  140k cells 316.7 x 186.3 global route        -17.0      -0.250    8.4 (FF)   0 (global)  n/a    30,046
+15  140k cells 316.7 x 186.3 detailed route      -17.0      -0.250    8.4 (FF)   0 (global)  n/a    30,046
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -48,7 +49,9 @@ scan shift misses hold (see ``run11.rst``). Run 12 is the ECO stage on run
 power grid and layer adjustments for global routing; its repair there ended
 at -35.8 ps by its own count (-169.5 ps at its start), and the stage's last
 incremental route left -156.5 ps. Run 14 has a shallower core tree and port
-hold annotated at each corner, and global routing without the adjustments.
+hold annotated at each corner, and global routing without the adjustments. Run 15
+is run 14's flow from an empty build folder, whose figures equal run 14's up
+to global route; its row gives them until its detailed route ends.
 
 Records:
 
@@ -69,6 +72,7 @@ Records:
 - ``run12.rst``: the ECO stage on run 11's routed database, and the whole sign-off run on its layout.
 - ``run13.rst``: a second power grid and layer adjustments for global routing, through global route.
 - ``run14.rst``: a shallower core tree, the PLL pins straight to the mux gate, SRAM clock buffers, and port hold exact at each corner in the flow's repair.
+- ``run15.rst``: run 14's flow from a clean checkout, through detailed routing.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main

@@ -26,8 +26,11 @@ to global route (`runs/run13.rst`), which ended at -156.5 ps (run 11:
 the clock tree with one level fewer and a quarter of the buffers, and
 repairs port hold at each corner's own arrival, which cuts the hold buffers
 after the tree from 15,909 to 5,833. Its global route ends at -17.0 ps of
-setup (TNS -0.25 ns) with 4% less wire than run 11's; it has not been routed
-in detail.
+setup (TNS -0.25 ns) with 4% less wire than run 11's. Run 15
+(`runs/run15.rst`) is the same flow from an empty build folder with
+`make finish`. It gave run 14's figures exactly up to global route, and its
+detailed route with every repair pass was still running at this commit, so
+no layout with the new grid and tree has been routed in full.
 
 ![Routed layout, flow run 11](runs/routed.png)
 
@@ -106,8 +109,12 @@ run 12's.
   to M7 at global route, without overflow, but its global routes cost
   setup (-156.5 ps at the end of the stage, against +23.3 ps on the same
   database with estimated wires). Run 14, without the adjustments, ends its
-  global route at -17.0 ps with 1,839,828 um of wire and no overflow; its
-  detailed route, with every repair pass, is the next long run.
+  global route at -17.0 ps with 1,839,828 um of wire and no overflow. Run 15
+  repeats it from a clean build and routes it in detail with the router's
+  default of up to 64 passes. Its first pass took 69 minutes at 47.8 GB on
+  eight threads and left 74,028 markers (run 11: 75,155), two thirds of
+  them on M2. At that pace a clean route runs for many hours, so it must
+  start from a kept global-route database.
 - Setup: sign-off read -81.2 ps in the high-rate mode at SS on run 11's
   routed layout (1,294 endpoints), against -2.1 ps at global route in the
   flow. Run 12's repair with sign-off's parasitics reached -41.6 ps by the
@@ -162,7 +169,11 @@ run 12's.
   the pin, so the high-rate clock's low pulses read 609 ps there in steady
   state, against the 625 ps of the requirement. Icarus takes the worst of each
   gate's conditional arcs, so the figure is pessimistic. The check is kept
-  against a plain 625 ps and fails.
+  against a plain 625 ps and fails. On run 15's tree-stage database, with
+  wires estimated from placement, the pulses read 632 ps and 618 ps, and 629
+  and 621 ps on a copy with the mux gate beside the PLL pins. Since the half
+  period is 625 ps, any difference between the path's rise and fall delays
+  puts one of the two pulses under it.
 - Mutants: mutant 30 (the write phase ending during the rate-change drain)
   survives. It makes the drain write as normal operation does, which delays a
   write command by up to two cycles, inside the 9-cycle write-back bound. The
@@ -174,8 +185,9 @@ run 12's.
   with two sinks.
 - Size: the netlist is about three times the planned size; `LANES` moves it by
   about 2,000 cells only (`runs/lane_count.rst`).
-- CI took 3,388 s at the last landing that passed, against the aim of
-  20 minutes.
+- CI took about 55 minutes in a local run of this commit (four flow threads,
+  beside a detailed route), against the aim of 20 minutes. Synthesis
+  (15 minutes) and global placement (23 minutes) set most of it.
 
 ## Repository
 
