@@ -27,7 +27,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 12  140k cells 316.7 x 186.3 ECO of run 11       -78.8      -9.5      4.7 (FF)   n/a         35,249 31,462
 13  140k cells 316.7 x 186.3 global route        -156.5     -260.6    8.3 (FF)   0 (global)  n/a    31,251
 14  140k cells 316.7 x 186.3 global route        -17.0      -0.250    8.4 (FF)   0 (global)  n/a    30,046
-15  140k cells 316.7 x 186.3 detailed route      -17.0      -0.250    8.4 (FF)   0 (global)  n/a    30,046
+15  140k cells 316.7 x 186.3 DRT pass 2, stopped -17.0 GRT  -0.250    8.4 (FF)   0 (global)  17,555 30,046
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -51,7 +51,8 @@ at -35.8 ps by its own count (-169.5 ps at its start), and the stage's last
 incremental route left -156.5 ps. Run 14 has a shallower core tree and port
 hold annotated at each corner, and global routing without the adjustments. Run 15
 is run 14's flow from an empty build folder, whose figures equal run 14's up
-to global route; its row gives them until its detailed route ends.
+to global route; its DRC count is the router's after its second pass, and
+its route was stopped in the third.
 
 Records:
 

@@ -77,3 +77,28 @@ as many markers as run 11's first pass, two thirds of them on M2::
 
 The router held 37 GB from a third of the pass on and 47.8 GB at its end,
 with 48 GB of memory in the machine, and began to use swap there.
+
+The second pass took 76 minutes and left about as many markers as run 11's
+second pass (17,330)::
+
+    [INFO DRT-0199]   Number of violations = 17555.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0    356      0    148      0     16      0      4
+    EOL                  0   1442      0    289      0    334      0     30      0      6      0
+    Metal Spacing       63    399      0   1865      0    327      0     22      0    127      0
+    Recheck             25    521      0    456      0     80      0      1      0      0      0
+    Short                0   1186     34    541      7    418      6     31      1     14      0
+    eolKeepOut           0   6147      0    989      0   1478      0    162      0     28      0
+    [INFO DRT-0267] cpu time = 09:04:13, elapsed time = 01:16:16, memory = 39255.92 (MB), peak = 47786.84 (MB)
+
+Open
+----
+
+The route was stopped in its third pass, 4 hours 47 minutes after the
+global route's end, so this run has no routed database, GDS or timing after
+routing. The new grid and tree behave like run 11's in the router, and
+markers at this pace need many more passes. The next route must start from a
+kept global-route database, and more router threads (9 hours of CPU a pass on
+eight) and the M2 end-of-line keep-outs (6,147 after the second pass) are the
+first things to try. The routed tree's insertion and skew, setup after
+routing, and the port budgets in sign-off stay unmeasured.

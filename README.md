@@ -29,8 +29,9 @@ after the tree from 15,909 to 5,833. Its global route ends at -17.0 ps of
 setup (TNS -0.25 ns) with 4% less wire than run 11's. Run 15
 (`runs/run15.rst`) is the same flow from an empty build folder with
 `make finish`. It gave run 14's figures exactly up to global route, and its
-detailed route with every repair pass was still running at this commit, so
-no layout with the new grid and tree has been routed in full.
+detailed route with every repair pass had 17,555 markers after two passes
+(run 11: 17,330) and was stopped in its third, so no layout with the new
+grid and tree has been routed in full.
 
 ![Routed layout, flow run 11](runs/routed.png)
 
@@ -113,8 +114,10 @@ run 12's.
   repeats it from a clean build and routes it in detail with the router's
   default of up to 64 passes. Its first pass took 69 minutes at 47.8 GB on
   eight threads and left 74,028 markers (run 11: 75,155), two thirds of
-  them on M2. At that pace a clean route runs for many hours, so it must
-  start from a kept global-route database.
+  them on M2, and its second pass took 76 minutes and left 17,555 (run 11:
+  17,330). The route was stopped in its third pass. At that pace a clean
+  route runs for many hours, so it must start from a kept global-route
+  database.
 - Setup: sign-off read -81.2 ps in the high-rate mode at SS on run 11's
   routed layout (1,294 endpoints), against -2.1 ps at global route in the
   flow. Run 12's repair with sign-off's parasitics reached -41.6 ps by the
