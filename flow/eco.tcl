@@ -64,8 +64,9 @@ source $::env(PROJECT_ROOT)/flow/numeric_budgets.tcl
 source $::env(PROJECT_ROOT)/flow/plain_core_clock.tcl
 source $::env(MATUTUM_SDC)
 set_propagated_clock [all_clocks]
-source [file join $::env(RESULTS_DIR) $::env(ECO_SOURCE) 4_cts_port_delays.tcl]
 eco_parasitics
+# The port cells' minimum delays are annotated afresh on these parasitics, as at global route
+::numeric_budgets::annotate_corners [file join $::env(RESULTS_DIR) eco_port_delays.tcl]
 eco_report before
 
 # Snapshot of every instance, to find what the repair changed
