@@ -93,11 +93,12 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # stage repairs the rest with the routed parasitics.
 do-5_1_grt: export TNS_END_PERCENT = 10
 
-# Detailed route: at most eleven passes (the router counts the bound inclusively). The first passes
-# revisit the whole block (69 and 76 minutes each in run 15, at 48 GB on eight threads, where the
-# router's memory grows with its threads), so the stock limit of 64 passes could outlast a working
-# stretch; with this bound the stage always ends and writes its database, with what markers are left.
-export DETAILED_ROUTE_END_ITERATION ?= 10
+# Detailed route: at most 31 passes (the router counts the bound inclusively). The first passes revisit
+# the whole block (35 to 43 minutes each in run 16, at 48 GB on eight threads, where the router's memory
+# grows with its threads); from the fifth on each took one to two and a half minutes, and eleven passes left
+# six markers, still falling. The bound keeps a stagnant route from outlasting a working stretch, so that
+# the stage always ends and writes its database, with what markers are left.
+export DETAILED_ROUTE_END_ITERATION ?= 30
 
 # Final report: the grid analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl

@@ -28,6 +28,8 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 13  140k cells 316.7 x 186.3 global route        -156.5     -260.6    8.3 (FF)   0 (global)  n/a    31,251
 14  140k cells 316.7 x 186.3 global route        -17.0      -0.250    8.4 (FF)   0 (global)  n/a    30,046
 15  140k cells 316.7 x 186.3 DRT pass 2, stopped -17.0 GRT  -0.250    8.4 (FF)   0 (global)  17,555 30,046
+16  140k cells 316.7 x 186.3 GDS, 11 DRT passes  -17.0 GRT  -0.250    8.8 (FF)   0 (global)  6      30,013
+16  (sign-off) 316.7 x 186.3 routed, base        -98.0      -29.85    -9.6 (FF)  n/a         6      30,013
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -52,7 +54,10 @@ incremental route left -156.5 ps. Run 14 has a shallower core tree and port
 hold annotated at each corner, and global routing without the adjustments. Run 15
 is run 14's flow from an empty build folder, whose figures equal run 14's up
 to global route; its DRC count is the router's after its second pass, and
-its route was stopped in the third.
+its route was stopped in the third. Run 16 measures the port budgets again at
+global route and bounds the detailed route at eleven passes; its first row is
+the flow's, its second sign-off's timing of the routed layout with no ECO
+stage, whose hold figure is the functional modes' worst (see ``run16.rst``).
 
 Records:
 
@@ -74,6 +79,7 @@ Records:
 - ``run13.rst``: a second power grid and layer adjustments for global routing, through global route.
 - ``run14.rst``: a shallower core tree, the PLL pins straight to the mux gate, SRAM clock buffers, and port hold exact at each corner in the flow's repair.
 - ``run15.rst``: run 14's flow from a clean checkout, through detailed routing.
+- ``run16.rst``: port budgets measured at global route, eleven detailed-route passes to six markers, the routed layout's sign-off, clock tree and rate change.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main
@@ -86,3 +92,8 @@ synthesis and are grey.
 (``final_routing``), reduced to 1,200 pixels with 64 colours by ImageMagick
 (``convert final_routing.webp.png -resize 1200x -colors 64 -strip
 routed.png``). The white crosses are the detailed router's remaining markers.
+
+``routed16.png`` shows run 16's routed layout as the flow's final report draws
+it (``final_all``), reduced by ImageMagick (``convert final_all.webp.png
+-resize 1100x -colors 128 PNG8:routed16.png``). The white crosses are the
+router's six remaining markers.
