@@ -209,3 +209,25 @@ Changes take 5.62 to 8.03 ns (3.4 to 4.8 cycles of 600 MHz) over the four
 phases, with no runt; the steady-state low pulse is 620 ps (run 12: 609 ps),
 from the 5 ps between the path's rise and fall delays (run 12: 16 ps), so
 the plain 625 ps check still fails.
+
+The run ended after this record was first written, in 1 hour 49 minutes,
+with the checks below and its verdict::
+
+    PASS  exceptions   3 of 3 items passed, 5142 s
+    PASS  constrained  26 of 26 items passed, 5143 s
+    FAIL  clocks       18 of 21 items passed, 5143 s
+            fail slew/high_rate/TT: 103.38 ps (at most 60), request_fifo.fifo.push_stage.stage_data[72]$_DFF_P_/CLK; 34 of 22972 pins over
+    PASS  sdc          32 of 32 items passed, 5146 s
+    FAIL  ir           2 of 3 items passed, 5261 s
+            fail pending/*: nothing fails under the pending row matutum_amo:ir: remove the row
+    FAIL  routing      4 of 9 items passed, 6557 s
+            fail shorts: 1 shorts: VDD to net32841 on M3 at 163.529 98.010 um
+    SIGNOFF FAIL matutum_amo (not signed off): 15 passed; failed: routing, ir, drc, slack, clocks, electrical; open: lvs; not applicable: antenna; not run: design, bench, coverage, mutants, rtl, frozen, rebuilt, levels, goals, faults, record
+
+The drop on the new grid passes: 1.3891% on VDD and 1.2689% on VSS at
+84.6 mW (report.json), worst at ``sram_byte_enable.macro``, against 3%
+(run 12 on the old grid: 19.1% and 20.0%), so the drop row is removed. The
+constraint audits took about 64 minutes a mode on this machine. The clock
+slew, routing shorts and the DRC and drop rows' removal account for the
+checks that failed rather than stood open; each has its row from this
+commit on.

@@ -22,8 +22,11 @@ parasitics and corners, and the DRC deck judges no marker; it fails on one
 short in LVS, on setup in the high-rate mode at SS (-98.0 ps on 1,350
 endpoints), on small hold misses at input ports (up to 9.6 ps at FF), on
 scan shift hold and removal, on 271 slew pins and the unbuffered scan clock
-pin, all listed in `signoff/pending`. Its drop, routing and constraint
-checks had not reported at this commit. The routed core tree meets the skew
+pin, all listed in `signoff/pending`. It meets the static drop on the new
+grid (1.39% on VDD, 1.27% on VSS) and passes sdc, constrained and
+exceptions for the first time; clock-pin slew at TT misses on 34 fabric
+pins (103.4 ps against 60 ps), and the routing check fails on the six
+router markers. Verdict: SIGNOFF FAIL. The routed core tree meets the skew
 target (66.4 ps) and misses insertion (380.8 ps against 350 ps).
 
 Earlier layouts: flow run 11 took the frozen RTL to a first GDS on the old
@@ -93,7 +96,7 @@ layouts.
 | Skew, insertion per domain | 80 ps, 350 ps | run 16: core 66.4 ps of skew, met, and 380.8 ps of insertion at SS in the high-rate mode (379.4 ps low-rate, 384.7 ps scan shift), missed; fabric 47.7 ps and 280.9 ps, met. Run 12: fabric 67.4 ps and 288.2 ps (SS); core 129.8 ps and 506.8 ps (SS) in the high-rate mode, 499.8 ps in the low-rate mode, 460.3 ps in scan shift: missed, the SRAM clock pins arriving last (85.1 ps of skew over the flops alone); run 11: 129.4 ps and 513.0 ps | run 16 (and run 12) with the flow's SPEF, `scripts/report_clock_tree.tcl` |
 | SLVT share | at most 28% | 8.6% of 149,677 standard cells (run 11: 9.4%) | run 16, `scripts/check_vt.tcl` |
 | Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 3.4 to 4.8 cycles in both directions at four phases; no runt, but the mux path's own distortion (85 ps rising, 90 ps falling from the PLL pin) gives 620 ps low pulses at the mux gate in steady state, under 625 ps (run 12: 609 ps) | run 16's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
-| Static IR drop | at most 3% per rail | run 12: 19.1% (VDD) and 20.0% (VSS) at 98.3 mW, worst at `sram_row_link`: missed. Run 16, on the rebuilt grid: the flow's final report reads 0.90% (VDD) and 1.05% (VSS) with its own supply assumptions; sign-off's drop check had not reported at this commit | sign-off of run 12; run 16's final report |
+| Static IR drop | at most 3% per rail | run 12: 19.1% (VDD) and 20.0% (VSS) at 98.3 mW, worst at `sram_row_link`: missed. Run 16, on the rebuilt grid: 1.39% (VDD) and 1.27% (VSS) at 84.6 mW, worst at `sram_byte_enable`: met | sign-off of run 16 and of run 12 |
 
 ## What is open
 
