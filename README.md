@@ -100,16 +100,14 @@ layouts.
 
 ## What is open
 
-- Sign-off verdict. No whole `signoff run` has ended. Sign-off of run 16
-  (`runs/run16.rst`) was still going at this commit: its drop, routing,
-  clocks, sdc, constrained and exceptions checks had not reported, and the
-  function checks that follow the RTL (bench, coverage, mutants, design,
-  rtl) were left out of it, as the RTL is that of run 12's whole sign-off.
-  On earlier layouts every check but `clocks`, `sdc`, `constrained`,
-  `exceptions`, `goals` and `record` has reported; the constraint audits of
-  run 12's layout took over three hours a mode on the machine of that time,
-  and their slow step has not been traced. Every miss that has reported
-  stands in `signoff/pending` with its figure. The layout is not signed off.
+- Sign-off verdict: SIGNOFF FAIL on run 16 (`runs/run16.rst`), run with
+  `--only` and without the function checks that follow the RTL (bench,
+  coverage, mutants, design, rtl), as the RTL is that of run 12's whole
+  sign-off. Routing, slack, clocks and electrical fail on the misses below,
+  each with its row in `signoff/pending`. The constraint audits took about
+  64 minutes a mode on this machine. The layout is not signed off.
+- Clock-pin slew: 34 fabric clock pins read up to 103.4 ps at TT against
+  60 ps on run 16.
 - Detailed routing. Run 16's router ran its eleven passes in 2 hours
   14 minutes on eight threads at 47.8 GB and left six markers (74,221 after
   the first pass, 975 after the fourth, then 203, 62, 21, 10, 8, 8, 6), so
@@ -141,13 +139,8 @@ layouts.
   (worst 2.036 ns) and an unbuffered `scan_clk`, both from test inputs that
   the flow holds constant. The ECO stage lifts those constants and buffers
   the pin (run 12: 76 pins left, pin met).
-- Power and drop: sign-off read 19.1% on VDD and 20.0% on VSS on run 12's
-  old grid against 3%. The rebuilt grid (`flow/pdn.tcl`: M5 to M8 stacks, M8
-  and M9 every 10.8 um, M5 straps over the SRAMs) is routed in run 16, whose
-  final report reads 0.90% and 1.05% with the flow's own supply
-  assumptions; sign-off's drop check, with its own sources, had not
-  reported at this commit, so the row in `signoff/pending` still carries run
-  12's figure.
+- Power and drop: met on run 16's new grid (1.39% on VDD, 1.27% on VSS at
+  84.6 mW, against 3%; run 12 on the old grid: 19.1% and 20.0%).
 - Clock tree: run 16's routed core tree reads 66.4 ps of skew, within 80 ps,
   and 380.8 ps of insertion at SS against 350 ps (run 12: 129.8 ps and
   506.8 ps). The earliest flop sees its clock at 314.4 ps, so the root path
