@@ -95,7 +95,7 @@ clock-report-cts: cts
 ECO_SPEF_DIR ?=
 eco: $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_names.tcl
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_names.tcl flow/vt_swap.tcl flow/clock_slew.tcl flow/numeric_budgets.tcl
 	rm -f $(FINAL)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=../base ECO_SPEF_DIR=$(ECO_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run

@@ -19,6 +19,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 source $::env(PROJECT_ROOT)/flow/flow_checks.tcl
+source $::env(PROJECT_ROOT)/flow/vt_swap.tcl
+source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
 
 # Parasitics at each corner
 proc eco_parasitics {} {
@@ -61,6 +63,14 @@ source $::env(MATUTUM_SDC)
 eco_parasitics
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/numeric_budgets.tcl
+# Each port budget's minimum side asks for this much more than the budget. Run 16's port hold read
+# -0.5 ps at the fast corner in this session and -9.6 ps in sign-off, which counts each budget from the
+# routed tree's mean arrival rather than from one register; its output hold in scan shift read -10.9 ps,
+# a mode that this session does not time.
+proc eco_setting {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set ::numeric_budgets::hold_reserve [eco_setting ECO_PORT_HOLD_RESERVE 12]
 source $::env(PROJECT_ROOT)/flow/plain_core_clock.tcl
 source $::env(MATUTUM_SDC)
 set_propagated_clock [all_clocks]
@@ -69,19 +79,20 @@ eco_parasitics
 ::numeric_budgets::annotate_corners [file join $::env(RESULTS_DIR) eco_port_delays.tcl]
 eco_report before
 
-# Snapshot of every instance, to find what the repair changed
+# Snapshot of every instance, to find what the repair changed. A cell counts by its footprint, the
+# master's name without the threshold-voltage flavour, so a swap between flavours touches no wire.
+proc eco_footprint {inst} {
+    return [list [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [eco_footprint $inst]
 }
 
 remove_fillers
 global_route -start_incremental
 
 # Setup repair on the whole block manages about two iterations a minute, so it is bounded; hold repair is not
-proc eco_setting {name default} {
-    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
-}
 # The flow holds the test pins at 0, so their nets count as constants and were never buffered for slew,
 # and buffer_ports left the scan clock's pin wired straight to the clock mux gates. Sign-off judges every
 # mode, so the constants are lifted here and the scan clock gets an input buffer at its pin.
@@ -93,8 +104,13 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [[$scan_clk_term getNet] get
     -location [list [expr {([$scan_clk_box xMin] + [$scan_clk_box xMax]) / 2.0 / $dbu}] \
         [expr {([$scan_clk_box yMin] + [$scan_clk_box yMax]) / 2.0 / $dbu - 2.0}]] \
     -buffer_name scan_clk_input -net_name scan_clk_buffered
+# Sign-off limits clock slew to 60 ps at TT; the slow corner reads about 8% more than TT on these pins
+::clock_slew::repair [eco_setting ECO_CLOCK_SLEW_LIMIT 56] BUFx12_ASAP7_75t_SL 20
 repair_design -verbose
 set_case_analysis 0 [get_ports {test_mode scan_clk}]
+# Setup first by threshold voltage, which moves nothing and changes no wire: the combinational cells of
+# every path under the margin go to their SL twins, round by round, within the SL share's limit of 28%
+::vt_swap::setup slow [eco_setting ECO_SETUP_MARGIN 5] [eco_setting ECO_VT_ROUNDS 6] 5000 [eco_setting ECO_SL_SHARE 24]
 repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 5] -repair_tns [eco_setting ECO_TNS_PERCENT 100] \
     -max_iterations [eco_setting ECO_SETUP_ITERATIONS 200] -verbose
 # Scan shift clocks both trees from scan_clk, and the core tree, behind the clock mux, reaches its flops
@@ -114,6 +130,9 @@ set scan_hold_emulated [expr {![catch {
 if {!$scan_hold_emulated} {
     utl::warn FLW 996 "ECO: the scan shift hold check could not be emulated ($message); fabric to core hold is left as it is."
 }
+# Hold likewise first by threshold voltage: cells of hold-failing paths go to their R twins where setup
+# keeps 30 ps, and buffers repair the rest
+::vt_swap::hold fast slow 30 5000
 repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN 5] -verbose
 if {$scan_hold_emulated} {
     report_checks -path_delay min -from [get_clocks clk_fabric] -to [get_clocks clk_core] -format end -group_path_count 5
@@ -125,7 +144,7 @@ if {$scan_hold_emulated} {
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set now [eco_footprint $inst]
     if {![dict exists $before $name] || [dict get $before $name] ne $now} {
         lappend touched $inst
     }
@@ -179,11 +198,12 @@ utl::info FLW 993 "ECO: [llength $touched] instances added, resized or moved; [d
 global_route -end_incremental
 # The router keeps every net that still has wires: its first three passes route only the nets without,
 # and its later passes repair markers, those left by the routed database too. Each of the first passes
-# still visits the whole block, about 50 minutes and 45 GB on eight threads here, so by default only the
-# first runs (ECO_ROUTE_END_ITERATION counts passes from 0)
+# still visits the whole block (about 50 minutes and 45 GB on eight threads in run 12), and the first of
+# them alone left 1,588 shorts in run 12's GDS, so the router runs to 31 passes as the flow's own route
+# does, and stops earlier once no marker is left (ECO_ROUTE_END_ITERATION counts passes from 0)
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter [eco_setting ECO_ROUTE_END_ITERATION 0]
+    -droute_end_iter [eco_setting ECO_ROUTE_END_ITERATION 30]
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
     filler_placement $::env(FILL_CELLS)
 }

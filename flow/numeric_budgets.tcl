@@ -24,6 +24,8 @@ namespace eval ::numeric_budgets {
     variable arrivals {}
     variable corner_arrivals {}
     variable minimum_sides {}
+    # ps asked of every port budget's minimum side beyond the budget itself; 0 but in the ECO stage
+    variable hold_reserve 0
 
     # {slow_ps earliest_ps latest_ps} of the clock at the reference pin
     proc arrival {clock pin} {
@@ -97,6 +99,10 @@ namespace eval ::numeric_budgets {
                 set offset [expr {$side eq "max" ? $slow : $earliest}]
             } else {
                 set offset [expr {$side eq "max" ? -$slow : -$latest}]
+            }
+            if {$side eq "min"} {
+                variable hold_reserve
+                set offset [expr {$offset - $hold_reserve}]
             }
             set these [lreplace $words $delay_index $delay_index [expr {$delay + $offset}]]
             if {[info exists side_index]} {
