@@ -136,8 +136,12 @@ if {!$scan_hold_emulated} {
 repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN 5] -verbose
 if {$scan_hold_emulated} {
     report_checks -path_delay min -from [get_clocks clk_fabric] -to [get_clocks clk_core] -format end -group_path_count 5
-    unset_path_exceptions -from [get_clocks clk_fabric] -to [get_clocks clk_core] -hold
-    set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+    # Read the constraints again: with the emulation in place the crossings from clk_fabric to clk_core
+    # lost their 1 ns bound for setup (run 17 read -333.3 ps at SS there, a single-cycle check)
+    source $::env(MATUTUM_SDC)
+    set_propagated_clock [all_clocks]
+    utl::info FLW 997 [format "ECO: constraints read again after the scan shift hold repair; setup WNS at slow %.1f ps." \
+        [sta::worst_slack -corner slow -max]]
 }
 
 # Legalize only what the repair added or resized: the other cells stay locked where they are
@@ -188,6 +192,22 @@ if {$spef_dir ne "" && [file exists $spef_dir/open_nets]} {
     close $handle
 }
 utl::info FLW 994 "ECO: $open_nets nets that sign-off's extraction found open are routed again."
+# Route again the nets of pins where the router found no access point once the repair's cells stood
+# beside them (DRT-1231 on request_fifo.fifo.store[804] SE in run 17's third pass, a net it never touched)
+set blocked_pins 0
+foreach pin_name [eco_setting ECO_REROUTE_PINS {{request_fifo.fifo.store[804]$_DFFE_PP_/SE}}] {
+    set separator [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 998 "ECO: no instance for the pin $pin_name."
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+    if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr blocked_pins
+    }
+}
+utl::info FLW 999 "ECO: $blocked_pins nets of pins without access point are routed again."
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
