@@ -30,6 +30,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 15  140k cells 316.7 x 186.3 DRT pass 2, stopped -17.0 GRT  -0.250    8.4 (FF)   0 (global)  17,555 30,046
 16  140k cells 316.7 x 186.3 GDS, 11 DRT passes  -17.0 GRT  -0.250    8.8 (FF)   0 (global)  6      30,013
 16  (sign-off) 316.7 x 186.3 routed, base        -98.0      -29.85    -9.6 (FF)  n/a         6      30,013
+17  140k cells 316.7 x 186.3 ECO of run 16, stop 5.0 (ECO)  0         5.0 (FF)   n/a         4,517  not reached
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -58,6 +59,10 @@ its route was stopped in the third. Run 16 measures the port budgets again at
 global route and bounds the detailed route at eleven passes; its first row is
 the flow's, its second sign-off's timing of the routed layout with no ECO
 stage, whose hold figure is the functional modes' worst (see ``run16.rst``).
+Run 17 is the ECO stage on run 16's routed database; its slack and hold are
+the stage's own at the end of its repair, on run 16's extraction, and its DRC
+count is the router's after its second pass, before the router stopped in
+the third (see ``run17.rst``).
 
 Records:
 
@@ -80,6 +85,7 @@ Records:
 - ``run14.rst``: a shallower core tree, the PLL pins straight to the mux gate, SRAM clock buffers, and port hold exact at each corner in the flow's repair.
 - ``run15.rst``: run 14's flow from a clean checkout, through detailed routing.
 - ``run16.rst``: port budgets measured at global route, eleven detailed-route passes to six markers, the routed layout's sign-off, clock tree and rate change.
+- ``run17.rst``: the ECO stage on run 16 with a threshold-voltage swap for setup and buffers for far clock sinks, and its router's stop on a pin without access point.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main

@@ -1,0 +1,112 @@
+Run 17: the ECO stage on run 16's routed layout
+===============================================
+
+Run 17 is the ECO stage (``make eco``, ``flow/eco.tcl`` of ``638cb56``) on
+run 16's routed database, in the flow variant ``eco`` on eight threads. It
+read sign-off's extraction of run 16 (``ECO_SPEF_DIR`` with links to the
+``SS`` and ``FF`` SPEF of that sign-off run as ``slow.spef`` and
+``fast.spef``). Its first start stopped in the router's third pass. The
+stage was started again with the fix below, and that second start had not
+ended when this record was written.
+
+Threshold-voltage swap for setup
+--------------------------------
+
+The library's L, R and SL cells of one function and size share one layout
+and differ only in their implant layers, so a swap between them moves no
+cell and changes no wire. ``flow/vt_swap.tcl`` takes every combinational
+cell on the worst path to each endpoint under the 5 ps margin at SS to its
+SL twin, round by round, and the stage no longer counts such a swap as a
+touched instance. The clock network, registers, macros and the port buffers
+(dont_touch) stay as they are. On sign-off's parasitics::
+
+    [INFO FLW-0991] ECO before at slow: setup WNS -98.0 ps, TNS -29892.4 ps, hold WNS 1.1 ps.
+    [INFO FLW-0970] Vt swap round 1: 1537 paths under 5 ps at slow, 2131 cells to SL; setup WNS -49.4 ps, TNS -225.0 ps; SL share 10.1%.
+    [INFO FLW-0970] Vt swap round 2: 21 paths under 5 ps at slow, 104 cells to SL; setup WNS -33.4 ps, TNS -150.6 ps; SL share 10.1%.
+    [INFO FLW-0970] Vt swap round 6: 5 paths under 5 ps at slow, 31 cells to SL; setup WNS -19.3 ps, TNS -65.6 ps; SL share 10.2%.
+
+Six rounds swapped 2,362 cells. The five endpoints left are ``batch_table.pick_bank[0]`` to ``[4]``, whose
+paths start at ``bank_state.bank_row_ready`` and run through two buffered
+nets of 44 and 23 loads whose wires alone cost 150 to 190 ps. The stage's
+setup repair then took them to +5.0 ps with 2 buffers, 52 larger cells,
+139 further swaps and 41 pin swaps. A trial of the swap alone in a
+separate session, before the stage ran, read the same figures (-98.0 ps to
+-19.9 ps in 67 s).
+
+============================== ================ ================
+Setup at SS, high-rate mode    Before the stage After the repair
+============================== ================ ================
+Worst slack                    -98.0 ps         +5.0 ps
+Total negative slack           -29.89 ns        0
+Endpoints under 0              1,350            0
+SL share of standard cells     8.6%             10.2%
+============================== ================ ================
+
+These are the stage's own figures on run 16's extraction, before its router
+ran. They are no sign-off figures: the rerouted nets and the new cells get
+their parasitics only from a new extraction.
+
+Clock sink slew
+---------------
+
+Sign-off read 34 clock pins over 60 ps at TT on run 16. The worst of them,
+``request_fifo.fifo.push_stage.stage_data[72]``, sits 130 um from its leaf
+buffer (``clkbuf_leaf_94_ahb_slave.clock``), and the others hang from leaves
+of the read return's operand clock and the ALU's register clock 36 to 97 um
+away. ``flow/clock_slew.tcl`` gives each group of such sinks that reads over
+56 ps at the worst corner, and lies more than 20 um from its driver, a
+``BUFx12`` at the group's centroid::
+
+    [INFO FLW-0975] Clock sinks over 56 ps: 41 on 6 nets, worst 111.7 ps.
+    [INFO FLW-0976] Clock net clknet_leaf_94_ahb_slave.clock: 1 sinks get buffer clock_slew_7 at (44.1, 130.8) um, 130.0 um from the driver.
+    [INFO FLW-0977] Clock sinks after the repair: worst slew 52.8 ps.
+
+Eight buffers were placed. The figure after the repair rests on estimated
+wires for the new nets.
+
+Hold and slew
+-------------
+
+With the test pins' constants lifted, ``repair_design`` put 71 buffers on
+53 nets for slew. Every port budget's minimum side now asks 12 ps more in
+the stage (``ECO_PORT_HOLD_RESERVE``), since the stage read -0.5 ps of port
+hold at FF on run 16 where sign-off read -9.6 ps. With the scan shift hold
+check emulated, hold repair started at -110.9 ps on 489 endpoints
+(synchronizer inputs in the register bridge and the FIFOs) and ended at
++5.0 ps with 3,886 buffers. Once the emulation was in place the stage read
+-333.3 ps of setup at SS, so the crossings from ``clk_fabric`` to ``clk_core``
+had evidently lost their 1 ns bound in the session. The stage now reads the
+constraints again after that repair (``FLW-0997`` reports the slack); the
+repair itself, which keeps to the setup slack it sees, may have placed
+fewer buffers on those paths than it could have.
+
+Routing, and the stop
+---------------------
+
+::
+
+    [INFO FLW-0993] ECO: 4014 instances added, resized or moved; 6783 nets routed again.
+
+==== ========== ========
+Pass Elapsed    Markers
+==== ========== ========
+0    27 min     35,754
+1    26 min     4,517
+2    stopped    (DRT-1231)
+==== ========== ========
+
+Two minutes into the third pass the router stopped::
+
+    [ERROR DRT-1231] Pin request_fifo.fifo.store\[804\]$_DFFE_PP_/SE does not have access point
+
+The pin's net was not among those the stage had routed again. The stage now
+destroys the wires of such pins' nets as well (``ECO_REROUTE_PINS``, this
+pin by default) and was started again at 14:38. The stage from the start to
+the stop took 77 minutes; the router peaked at 47.7 GB with swap in use.
+
+What was not run
+----------------
+
+The stage wrote no database, so nothing of run 17 was extracted, reported by
+the flow or judged by sign-off, and the own checks did not run on it. Whether
+other pins stop the router in later passes is not known.

@@ -29,6 +29,17 @@ pins (103.4 ps against 60 ps), and the routing check fails on the six
 router markers. Verdict: SIGNOFF FAIL. The routed core tree meets the skew
 target (66.4 ps) and misses insertion (380.8 ps against 350 ps).
 
+Run 17 (`runs/run17.rst`) is the ECO stage of `638cb56` on run 16's routed
+database with sign-off's extraction. A swap of 2,362 combinational cells to
+their SL twins, which share the same layout, took setup at SS from -98.0 ps on
+1,350 endpoints to -19.3 ps on 5 by the stage's own count, and its setup
+repair to +5.0 ps, at an SL share of 10.2%. Eight buffers took the far clock
+sinks off their leaves, and 3,886 hold buffers went into the emulated scan
+shift hold. Its router stopped in the third pass on a pin without access
+point (4,517 markers after the second), so run 17 has no layout yet; the
+stage was started again with that pin's net routed afresh. None of run 17's
+figures is judged by sign-off.
+
 Earlier layouts: flow run 11 took the frozen RTL to a first GDS on the old
 grid, and the ECO stage repaired it with sign-off's parasitics (run 12,
 `runs/run12.rst`), whose whole sign-off read a static drop of 19.1% on VDD
@@ -107,7 +118,9 @@ layouts.
   each with its row in `signoff/pending`. The constraint audits took about
   64 minutes a mode on this machine. The layout is not signed off.
 - Clock-pin slew: 34 fabric clock pins read up to 103.4 ps at TT against
-  60 ps on run 16.
+  60 ps on run 16, each 36 to 130 um from its leaf buffer. Run 17 gives
+  those sinks eight buffers of their own (`flow/clock_slew.tcl`), not yet
+  routed or judged.
 - Detailed routing. Run 16's router ran its eleven passes in 2 hours
   14 minutes on eight threads at 47.8 GB and left six markers (74,221 after
   the first pass, 975 after the fourth, then 203, 62, 21, 10, 8, 8, 6), so
@@ -115,13 +128,18 @@ layouts.
   finds one short (VDD to `net32841`) and its DRC deck judges no marker.
   From this commit the bound is 31 passes; no run has used it yet. Runs 11 and 12 had 17,330 and 35,249 markers
   after two passes and one ECO pass.
-- ECO stage. The stage that repairs slew, buffers `scan_clk`, emulates scan
-  shift hold and repairs setup with sign-off's parasitics (`flow/eco.tcl`,
-  run 12) has not run on run 16's layout. From this commit it annotates the
-  port cells' delays afresh on its own parasitics; that change has not run.
-  Its router pass revisits the whole block, which on run 11's layout cost an
-  hour and 45 GB and left 35,249 markers after one pass.
-- Setup: sign-off reads -98.0 ps on 1,350 endpoints at SS in the high-rate
+- ECO stage. On run 16's layout (run 17) the stage swapped threshold
+  voltages for setup, buffered far clock sinks, repaired slew and hold, and
+  routed 6,783 nets again; its router stopped in the third pass with
+  DRT-1231 on `request_fifo.fifo.store[804]` SE, a net it had not touched.
+  The stage now routes such pins' nets afresh (`ECO_REROUTE_PINS`) and reads
+  the constraints again after its scan shift hold repair, since the
+  emulation had taken the 1 ns bound off the fabric-to-core crossings in the
+  session (-333.3 ps read at SS). Each of its first two router passes took
+  about 26 minutes at 47 GB on eight threads.
+- Setup: the ECO stage's threshold-voltage swap and repair read +5.0 ps on
+  run 16's extraction (run 17, not yet routed to the end or judged).
+  Sign-off reads -98.0 ps on 1,350 endpoints at SS in the high-rate
   mode on run 16 (TNS -29.85 ns), worst `bank_state.bank_row_ready[8]` to
   `batch_table.pick_bank[4]`, against -17.0 ps at global route in the flow:
   the same loss from global route to sign-off as run 11's (-2.1 ps to
