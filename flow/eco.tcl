@@ -197,7 +197,12 @@ utl::info FLW 994 "ECO: $open_nets nets that sign-off's extraction found open ar
 set blocked_pins 0
 foreach pin_name [eco_setting ECO_REROUTE_PINS {{request_fifo.fifo.store[804]$_DFFE_PP_/SE}}] {
     set separator [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+    # The database keeps a register's bus brackets escaped, as the router prints them
+    set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
         utl::error FLW 998 "ECO: no instance for the pin $pin_name."
     }
