@@ -5,9 +5,8 @@ Run 17 is the ECO stage (``make eco``, ``flow/eco.tcl`` of ``638cb56``) on
 run 16's routed database, in the flow variant ``eco`` on eight threads. It
 read sign-off's extraction of run 16 (``ECO_SPEF_DIR`` with links to the
 ``SS`` and ``FF`` SPEF of that sign-off run as ``slow.spef`` and
-``fast.spef``). Its first start stopped in the router's third pass. The
-stage was started again with the fix below, and that second start had not
-ended when this record was written.
+``fast.spef``). Its first start stopped in the router's third pass, and
+two later starts with the fixes below did not reach a routed database.
 
 Threshold-voltage swap for setup
 --------------------------------
@@ -101,12 +100,29 @@ Two minutes into the third pass the router stopped::
 
 The pin's net was not among those the stage had routed again. The stage now
 destroys the wires of such pins' nets as well (``ECO_REROUTE_PINS``, this
-pin by default) and was started again at 14:38. The stage from the start to
-the stop took 77 minutes; the router peaked at 47.7 GB with swap in use.
+pin by default). The stage from the start to the stop took 77 minutes; the
+router peaked at 47.7 GB with swap in use.
+
+A second start repeated the first one's repair figure for figure, and read
+the constraints again after the scan shift hold repair::
+
+    [INFO FLW-0997] ECO: constraints read again after the scan shift hold repair; setup WNS at slow 5.0 ps.
+
+so the -333.3 ps had come from the emulation alone. It then stopped on
+``FLW-0998``, since the database keeps the register's bus brackets escaped
+(``store\[804\]``) and the stage looked the name up without them. The
+lookup now tries both forms, and a third start reached its router with the
+pin's net among those routed again::
+
+    [INFO FLW-0999] ECO: 1 nets of pins without access point are routed again.
+    [INFO FLW-0993] ECO: 4014 instances added, resized or moved; 6784 nets routed again.
+
+It was stopped in pin access, since its route would have taken about two
+hours more. Whether other pins stop the router in later passes is still not
+known.
 
 What was not run
 ----------------
 
-The stage wrote no database, so nothing of run 17 was extracted, reported by
-the flow or judged by sign-off, and the own checks did not run on it. Whether
-other pins stop the router in later passes is not known.
+No start wrote a database, so nothing of run 17 was extracted, reported by
+the flow or judged by sign-off, and the own checks did not run on it.

@@ -36,9 +36,10 @@ their SL twins, which share the same layout, took setup at SS from -98.0 ps on
 repair to +5.0 ps, at an SL share of 10.2%. Eight buffers took the far clock
 sinks off their leaves, and 3,886 hold buffers went into the emulated scan
 shift hold. Its router stopped in the third pass on a pin without access
-point (4,517 markers after the second), so run 17 has no layout yet; the
-stage was started again with that pin's net routed afresh. None of run 17's
-figures is judged by sign-off.
+point (4,517 markers after the second), so run 17 has no layout yet. The
+stage now routes that pin's net afresh (`a38988a`), and a start with it
+reached the router and was stopped there. None of run 17's figures is
+judged by sign-off.
 
 Earlier layouts: flow run 11 took the frozen RTL to a first GDS on the old
 grid, and the ECO stage repaired it with sign-off's parasitics (run 12,
@@ -135,8 +136,11 @@ layouts.
   The stage now routes such pins' nets afresh (`ECO_REROUTE_PINS`) and reads
   the constraints again after its scan shift hold repair, since the
   emulation had taken the 1 ns bound off the fabric-to-core crossings in the
-  session (-333.3 ps read at SS). Each of its first two router passes took
-  about 26 minutes at 47 GB on eight threads.
+  session (-333.3 ps read at SS, +5.0 ps once read again). A second start
+  stopped before its router on the pin's escaped name, which the stage now
+  looks up in both forms. Each of the first two router passes took about
+  26 minutes at 47 GB on eight threads, so the stage needs about two hours
+  to its GDS.
 - Setup: the ECO stage's threshold-voltage swap and repair read +5.0 ps on
   run 16's extraction (run 17, not yet routed to the end or judged).
   Sign-off reads -98.0 ps on 1,350 endpoints at SS in the high-rate
