@@ -151,9 +151,11 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
      - Write command at most 9 core cycles after the read burst, also at low
        rate and for the atomic that the drain of a rate change finds in
        flight. That atomic's read must leave before the change is requested
-       and its write after, or the run fails. A chain makes one read and one
-       write, its write leaves at most 9 + 2(N − 1) cycles after the burst,
-       and its responses come at one atomic every two core cycles.
+       and its write after, or the run fails, and the drain check (see Port
+       checks) expects that write five cycles after the burst. A chain makes
+       one read and one write, its write leaves at most 9 + 2(N − 1) cycles
+       after the burst, and its responses come at one atomic every two core
+       cycles.
      - R7, F11
    * - ``refresh``
      - 600 atomics, each to a random bank and row, then no traffic for 28
@@ -283,6 +285,8 @@ These checks run in every run:
   data phase ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 - A register write offered in the first cycle after a reset either gets OKAY
   and takes effect or gets ERROR and changes nothing.
+- Each atomic that a self-refresh entry's drain finds in flight is written at
+  r + 5, as described under Drain write-back below.
 
 The slave's state machine leaves a fabric reset through the two-flop fabric
 reset synchronizer, and only its bus release flop leaves it at the first edge
@@ -294,13 +298,66 @@ cycle of the ERROR response, before an ERROR. The refused byte write of
 ``reset_fabric`` is the case that shows it, because a register access waits
 longer on the register bridge.
 
+Drain write-back
+~~~~~~~~~~~~~~~~
+
+A self-refresh entry's drain holds the write phase, so an atomic that the drain
+finds in flight is written as soon as its result is done, in cycle r + 5 of the
+cycle budget in *Matutum-AMO specification*, section Merge and write-back. The
+bench checks this at every SRE that follows a rate request, which is an AHB
+write to ``CONTROL`` that gets OKAY and asks for the other rate. The drain is
+taken to have begun by the end of that transfer. Self-refresh is entered only
+in a rate change, so these are all the drains that the bench produces.
+
+The check times every atomic that is alone in its entry and whose read burst r
+came no earlier than four cycles before the end of the request. The ports show
+an atomic alone when no other atomic to its sector was accepted before the write
+and still unanswered at the read, or when its sector has had as many writes as
+accepted atomics. Its write command must leave on ``dfi_pcN_col`` in cycle
+r + 5. It may leave later only if every cycle from r + 5 until it leaves is
+held by one of these:
+
+- another write command of the pseudo-channel in that cycle,
+- a column command to the same bank group less than tCCD_L before it,
+- a read command of the pseudo-channel less than tRTW before it, or any later
+  read of the drain, because the write phase starts tRTW after the last read,
+- the merge SRAM, when the cycle of the burst read falls on the result write
+  (r' + 3) of another atomic of the pseudo-channel with read burst r', or
+  within the span from the read burst of an entry of several atomics to two
+  cycles before its write.
+
+The span of an entry stands in for its chained atomics, which have no command
+of their own at the ports. The specification books the burst read when the
+command leaves but does not say in which cycle before the data, so the bench
+accepts any offset from the command between 0 and WL − 1, as long as every
+timed write at one write latency allows the same offset. Where a run shows
+it, the offset is 0 at low rate and 1 at high rate. A write before r + 5 fails
+as well. Each run
+prints, for every drain and pseudo-channel, the writes after the request and
+the delays of the timed atomics. With the default seed these are:
+
+=============== =================================== ======= ==============================
+Run             Drain                               Timed   Cycles after the read burst
+=============== =================================== ======= ==============================
+``latency``     change to low, pseudo-channel 0     1       5
+``latency``     change to high, pseudo-channel 0    1       5
+``rate_change`` change to low, pseudo-channel 1     4       12, 7, 12, 12
+``rate_change`` change to high, pseudo-channel 0    8       12, 12, 12, 5, 12, 12, 12, 27
+``reset_core``  change to high, pseudo-channel 1    3       6, 6, 5
+=============== =================================== ======= ==============================
+
+In ``rate_change`` the late writes wait for the reads still booked when the
+drain began and for the writes of entries done before it, one a cycle. The
+first two writes of ``reset_core`` each wait one cycle for the result write of
+the next atomic at low rate.
+
 Coverage and mutants
 --------------------
 
 ``signoff`` measures both from the twelve runs. On the RTL of commit
 ``f0f0de2`` the runs reach 99.4% of lines and 99.1% of branches, with one
 exclusion (the default of the rate controller's state case, which no input
-reaches). The mutant check catches 29 of 30 mutants drawn over all modules and
+reaches). The mutant check catches 30 of 30 mutants drawn over all modules and
 19 of 20 in control logic. Mutant numbers are those of the sign-off's draw,
 which is taken from the text of each expression and so seldom moves when other
 code changes.
@@ -341,16 +398,15 @@ been traced to the ports, with this outcome:
        pseudo-channel has no hit. A write command can then leave up to two
        cycles later. The lone atomic that ``latency`` catches in the change
        to high rate is written 6 cycles after its read burst instead of 5.
-       With two atomics of one pseudo-channel in flight, each write leaves 7
-       cycles after its read burst at high rate instead of 5.
-     - Survives. The interface bounds the write at 9 cycles in a drain as
-       elsewhere, and every delay that the mutant gives is one that normal
-       operation also gives. Outside a drain the writes of one to four
-       atomics leave 5 to 8 cycles after their read bursts, and the isolated
-       atomic of ``latency`` at low rate is written after 6. The
-       specification's cycle budget of r + 5 is therefore not a rule at the
-       ports, and no document gives the drain a tighter bound than normal
-       operation.
+       The three atomics of pseudo-channel 1 in the drain of the change to
+       high rate in ``reset_core`` are written 8, 7 and 6 cycles after their
+       read bursts instead of 6, 6 and 5.
+     - Caught by the drain check (see Port checks). The specification has a
+       self-refresh entry's drain hold the write phase, so an atomic that it
+       finds in flight is written at r + 5, which normal operation does not
+       promise. In the mutant draw ``latency`` fails with ``pc0 cycle 2811:
+       lone atomic written 6 cycles after its read burst in the drain, not
+       held in cycle 2810``. ``reset_core`` fails on it as well.
    * - 94
      - The ``d1_*`` dispatch registers load in every cycle without a dispatch
        and hold at the dispatch
@@ -409,3 +465,7 @@ Not covered
 - The refresh schedule is checked to the cycle only with no traffic, and the
   offset between the pseudo-channels is allowed one cycle either way of half
   an interval.
+- The drain check times only atomics alone in their entry. Chained atomics do
+  not show at the ports, so an entry of several atomics excuses a late write
+  of another entry over its whole span. Atomics done before the end of the
+  rate request are not timed, because the drain may have begun after them.

@@ -148,6 +148,10 @@ module amo_dfi_model (
   realtime power_time = 0.0;
   realtime core_reset_fall = -1.0;
 
+  // Column commands and SRE since power-on, which clear_log keeps
+  command_t history[$];
+  event self_refresh_entry;
+
   function automatic string kind_name(input int kind);
     case (kind)
       LOG_ACT: return "ACT";
@@ -207,6 +211,9 @@ module amo_dfi_model (
     entry.delay = delay;
     entry.value = value;
     log.push_back(entry);
+    if (kind == LOG_RD || kind == LOG_WR || kind == LOG_SRE) begin
+      history.push_back(entry);
+    end
     if (trace) begin
       $display("[%0t] trace dfi pc%0d cycle %0d %0s bank %0d row %0d column %0d sector %07h delay %0d value %03h", $time, channel,
                cycle, kind_name(kind), bank, row, column, entry.sector, delay, value);
@@ -261,6 +268,7 @@ module amo_dfi_model (
     read_return.delete();
     write_due.delete();
     open_reads.delete();
+    history.delete();
     activates = 0;
     bank_refreshes = 0;
   endfunction
@@ -841,6 +849,7 @@ module amo_dfi_model (
           self_refresh[channel] = 1'b1;
           sre_cycle[channel] = cycle;
           add_log(channel, LOG_SRE, 4'd0, 15'd0, 5'd0, 0, 12'd0);
+          ->self_refresh_entry;
         end
       end
       ROW_REFPB: begin

@@ -96,6 +96,20 @@ module matutum_amo_tb;
   int answered_at_core_reset = 0;
   bit scan_clocked = 1'b0;
 
+  // Arrivals and commands for the drain check
+  logic [24:0] arrival_sector[$];
+  logic [15:0] arrival_tag[$];
+  realtime arrival_time[$];
+  bit drain_pending[2] = '{1'b0, 1'b0};
+  longint drain_request_cycle = 0;
+  longint drain_read_cycle[$];
+  logic [1:0] drain_read_group[$];
+  longint drain_write_cycle[$];
+  longint drain_write_burst[$];
+  logic [1:0] drain_write_group[$];
+  bit drain_write_lone[$];
+  logic [7:0] burst_offsets[int];
+
   assign ahb_hready = ahb_hreadyout;
 
   matutum_amo dut (
@@ -296,6 +310,9 @@ module matutum_amo_tb;
                  accepted_byte_enable, accepted_operand);
       end
       reference.accept(accepted_header, accepted_operand, accepted_byte_enable);
+      arrival_sector.push_back(accepted_header[29:5]);
+      arrival_tag.push_back(accepted_header[63:48]);
+      arrival_time.push_back(accepted_time);
       if (recording) begin
         accept_times.push_back(accepted_time);
       end
@@ -368,6 +385,51 @@ module matutum_amo_tb;
       end else if (dfi.powered && !(dfi.mr2_valid[0] && dfi.mr2_valid[1]) && req_ready && !early_ready) begin
         fail("req_ready high before the DRAM was initialized");
         early_ready = 1'b1;
+      end
+    end
+  end
+
+  // Note each rate request on the AHB port. The drain of its self-refresh entry has begun by the end of the transfer.
+  initial begin
+    bit data_phase;
+    logic [11:0] address;
+    logic write;
+    data_phase = 1'b0;
+    forever begin
+      @(posedge fabric_clk);
+      #0.9;
+      if (!core_rst_n) begin
+        drain_pending = '{1'b0, 1'b0};
+      end
+      if (!fabric_rst_n) begin
+        data_phase = 1'b0;
+      end else begin
+        if (data_phase && ahb_hreadyout) begin
+          data_phase = 1'b0;
+          if (write && address == REG_CONTROL && !ahb_hresp && ahb_hwdata[0] != dfi.rate && !dfi.self_refresh[0] &&
+              !dfi.self_refresh[1] && !drain_pending[0] && !drain_pending[1]) begin
+            drain_pending = '{1'b1, 1'b1};
+            drain_request_cycle = dfi.cycle;
+          end
+        end
+        if (ahb_hsel && ahb_htrans[1] && ahb_hreadyout) begin
+          data_phase = 1'b1;
+          address = ahb_haddr;
+          write = ahb_hwrite;
+        end
+      end
+    end
+  end
+
+  // Check each drain when its SRE leaves
+  initial begin
+    forever begin
+      @(dfi.self_refresh_entry);
+      for (int channel = 0; channel < 2; channel++) begin
+        if (drain_pending[channel] && dfi.sre_cycle[channel] == dfi.cycle) begin
+          drain_pending[channel] = 1'b0;
+          check_drain(channel);
+        end
       end
     end
   end
@@ -1822,6 +1884,162 @@ module matutum_amo_tb;
         fail($sformatf("write of sector %07h left %0d cycles after its read burst during the drain", sector, delay));
       end
     end
+  endtask
+
+  // An entry holds one atomic when no other atomic to its sector was accepted before its write and still unanswered
+  // at its read, or when the sector has had as many writes as accepted atomics, because no entry is empty
+  function automatic bit lone_atomic(input logic [24:0] sector, input realtime read_time, input realtime write_time);
+    int candidates;
+    int accepted;
+    int written;
+    candidates = 0;
+    accepted = 0;
+    written = 0;
+    foreach (arrival_sector[index]) begin
+      if (arrival_sector[index] == sector && arrival_time[index] < write_time) begin
+        accepted++;
+        if (!(answer_times.exists(arrival_tag[index]) && answer_times[arrival_tag[index]] < read_time)) begin
+          candidates++;
+        end
+      end
+    end
+    foreach (dfi.history[index]) begin
+      if (dfi.history[index].kind == dfi.LOG_WR && dfi.history[index].sector == sector &&
+          dfi.history[index].time_ns <= write_time) begin
+        written++;
+      end
+    end
+    return candidates == 1 || written == accepted;
+  endfunction
+
+  // A write due in cycle c may wait for another write in c, a column command to its bank group within tCCD_L, a read
+  // within tRTW, or a merge SRAM access in the cycle of its burst read. The accesses of chained atomics are known only
+  // as the span of their entry.
+  function automatic bit write_held(input int own, input longint c, input int offset, input int read_latency);
+    longint burst;
+    foreach (drain_write_cycle[index]) begin
+      if (index != own) begin
+        if (drain_write_cycle[index] == c) begin
+          return 1'b1;
+        end
+        if (drain_write_group[index] == drain_write_group[own] && drain_write_cycle[index] < c &&
+            drain_write_cycle[index] > c - longint'(dfi.timing.tccd_l)) begin
+          return 1'b1;
+        end
+        if (!drain_write_lone[index] && drain_write_burst[index] <= c + offset &&
+            drain_write_cycle[index] - 2 >= c + offset) begin
+          return 1'b1;
+        end
+      end
+    end
+    foreach (drain_read_cycle[index]) begin
+      burst = drain_read_cycle[index] + longint'(read_latency);
+      if (drain_read_cycle[index] + longint'(dfi.timing.trtw) > c) begin
+        return 1'b1;
+      end
+      if (burst != drain_write_burst[own] && burst + 3 == c + offset) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // First cycle from r + 5 in which nothing held the write, or -1
+  function automatic longint first_free_cycle(input int own, input int offset, input int read_latency);
+    for (longint c = drain_write_burst[own] + 5; c < drain_write_cycle[own]; c++) begin
+      if (!write_held(own, c, offset, read_latency)) begin
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Time the lone atomics that a self-refresh entry's drain finds in flight. The burst read may take any one cycle
+  // before WL, so every write at one WL must allow the same offset from its command.
+  task automatic check_drain(input int channel);
+    int read_latency;
+    int write_latency;
+    longint first;
+    int written;
+    int timed;
+    string delays;
+    logic [7:0] allowed;
+    read_latency = dfi.read_latency[channel];
+    write_latency = dfi.write_latency[channel];
+    if (!burst_offsets.exists(write_latency)) begin
+      burst_offsets[write_latency] = 8'((1 << write_latency) - 1);
+    end
+    first = drain_request_cycle - 256;
+    drain_read_cycle.delete();
+    drain_read_group.delete();
+    drain_write_cycle.delete();
+    drain_write_burst.delete();
+    drain_write_group.delete();
+    drain_write_lone.delete();
+
+    // Collect the channel's column commands from 256 cycles before the request up to the SRE
+    foreach (dfi.history[index]) begin
+      if (dfi.history[index].channel == channel && dfi.history[index].cycle >= first) begin
+        if (dfi.history[index].kind == dfi.LOG_RD) begin
+          drain_read_cycle.push_back(dfi.history[index].cycle);
+          drain_read_group.push_back(dfi.history[index].bank[1:0]);
+        end
+        if (dfi.history[index].kind == dfi.LOG_WR && dfi.history[index].delay >= 0) begin
+          longint burst;
+          bit lone;
+          burst = dfi.history[index].cycle - longint'(dfi.history[index].delay);
+          lone = 1'b0;
+          foreach (dfi.history[other]) begin
+            if (dfi.history[other].kind == dfi.LOG_RD && dfi.history[other].channel == channel &&
+                dfi.history[other].sector == dfi.history[index].sector &&
+                dfi.history[other].cycle == burst - longint'(read_latency)) begin
+              lone = lone_atomic(dfi.history[index].sector, dfi.history[other].time_ns, dfi.history[index].time_ns);
+            end
+          end
+          drain_write_cycle.push_back(dfi.history[index].cycle);
+          drain_write_burst.push_back(burst);
+          drain_write_group.push_back(dfi.history[index].bank[1:0]);
+          drain_write_lone.push_back(lone);
+        end
+      end
+    end
+
+    // Expect each lone atomic done after the request at r + 5
+    written = 0;
+    timed = 0;
+    delays = "";
+    foreach (drain_write_cycle[own]) begin
+      if (drain_write_cycle[own] > drain_request_cycle) begin
+        written++;
+      end
+      if (drain_write_lone[own] && drain_write_burst[own] + 4 > drain_request_cycle) begin
+        timed++;
+        delays = {delays, $sformatf(" %0d", drain_write_cycle[own] - drain_write_burst[own])};
+        if (drain_write_cycle[own] < drain_write_burst[own] + 5) begin
+          fail($sformatf("pc%0d cycle %0d: write in the drain %0d cycles after its read burst, before its result",
+                         channel, drain_write_cycle[own], drain_write_cycle[own] - drain_write_burst[own]));
+          continue;
+        end
+        allowed = '0;
+        for (int offset = 0; offset < write_latency; offset++) begin
+          allowed[offset] = first_free_cycle(own, offset, read_latency) < 0;
+        end
+        if ((allowed & burst_offsets[write_latency]) == '0) begin
+          int offset;
+          offset = 0;
+          while (!burst_offsets[write_latency][offset]) begin
+            offset++;
+          end
+          fail($sformatf("pc%0d cycle %0d: lone atomic written %0d cycles after its read burst in the drain, not held in cycle %0d",
+                         channel, drain_write_cycle[own], drain_write_cycle[own] - drain_write_burst[own],
+                         first_free_cycle(own, offset, read_latency)));
+        end else begin
+          burst_offsets[write_latency] &= allowed;
+        end
+      end
+    end
+    $display("[%0t] %s: drain on pc%0d, %0d writes after the rate request, %0d lone atomics timed (cycles from read burst:%s)",
+             $time, test_name, channel, written, timed, delays == "" ? " none" : delays);
   endtask
 
   // The two fixed latencies
