@@ -153,9 +153,13 @@ foreach inst [$block getInsts] {
         lappend touched $inst
     }
 }
+set touched_names [dict create]
+foreach inst $touched {
+    dict set touched_names [$inst getName] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
-    if {$inst ni $touched && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $touched_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -193,9 +197,9 @@ if {$spef_dir ne "" && [file exists $spef_dir/open_nets]} {
 }
 utl::info FLW 994 "ECO: $open_nets nets that sign-off's extraction found open are routed again."
 # Route again the nets of pins where the router found no access point once the repair's cells stood
-# beside them (DRT-1231 on request_fifo.fifo.store[804] SE in run 17's third pass, a net it never touched)
-set blocked_pins 0
-foreach pin_name [eco_setting ECO_REROUTE_PINS {{request_fifo.fifo.store[804]$_DFFE_PP_/SE}}] {
+# beside them (DRT-1231 in run 17's third pass on request_fifo.fifo.store[804] SE, and in its fourth
+# start on batch_table.next[351] D, nets that the stage had not touched)
+proc eco_pin_net {block pin_name} {
     set separator [string last / $pin_name]
     # The database keeps a register's bus brackets escaped, as the router prints them
     set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
@@ -206,7 +210,11 @@ foreach pin_name [eco_setting ECO_REROUTE_PINS {{request_fifo.fifo.store[804]$_D
     if {$inst eq "NULL"} {
         utl::error FLW 998 "ECO: no instance for the pin $pin_name."
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+    return [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+}
+set blocked_pins 0
+foreach pin_name [eco_setting ECO_REROUTE_PINS {{request_fifo.fifo.store[804]$_DFFE_PP_/SE} {batch_table.next[351]$_DFFE_PP_/D}}] {
+    set net [eco_pin_net $block $pin_name]
     if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
         dict set nets [$net getName] $net
         incr blocked_pins
@@ -221,14 +229,73 @@ dict for {name net} $nets {
 utl::info FLW 993 "ECO: [llength $touched] instances added, resized or moved; [dict size $nets] nets routed again."
 
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_global_route.odb
+
+# Find the standard cells' pins that the router's pin access leaves without an access point, and route
+# their nets again, since the router stops on such a pin in a later pass (DRT-1231) when it rips up a
+# net that still has its wires
+set_thread_count $::env(NUM_CORES)
+pin_access -verbose 0
+set no_access 0
+set new_with_access 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$iterm getPrefAccessPoints]] == 0} {
+            incr no_access
+            if {![dict exists $nets [$net getName]]} {
+                dict set nets [$net getName] $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                utl::info FLW 989 "ECO: no access point on [$inst getName]/[[$iterm getMTerm] getName], its net [$net getName] is routed again."
+            }
+        } elseif {![dict exists $before [$inst getName]]} {
+            incr new_with_access
+        }
+    }
+}
+utl::info FLW 988 "ECO: $no_access standard-cell pins without access point after pin access; $new_with_access pins of new cells with one."
+
 # The router keeps every net that still has wires: its first three passes route only the nets without,
 # and its later passes repair markers, those left by the routed database too. Each of the first passes
 # still visits the whole block (about 50 minutes and 45 GB on eight threads in run 12), and the first of
 # them alone left 1,588 shorts in run 12's GDS, so the router runs to 31 passes as the flow's own route
-# does, and stops earlier once no marker is left (ECO_ROUTE_END_ITERATION counts passes from 0)
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter [eco_setting ECO_ROUTE_END_ITERATION 30]
+# does, and stops earlier once no marker is left (ECO_ROUTE_END_ITERATION counts passes from 0).
+# A pin left without access point stops it (DRT-1231): that pin's net loses its wires and the router
+# starts again, up to ECO_ROUTE_RETRIES times.
+set route_retries [eco_setting ECO_ROUTE_RETRIES 3]
+for {set attempt 0} {1} {incr attempt} {
+    set route_log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
+    utl::teeFileBegin $route_log
+    set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+            -droute_end_iter [eco_setting ECO_ROUTE_END_ITERATION 30]
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+        break
+    }
+    set handle [open $route_log]
+    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$blocked eq "" || $attempt >= $route_retries} {
+        error $message
+    }
+    foreach {line pin_name} $blocked {
+        set net [eco_pin_net $block $pin_name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::warn FLW 987 "ECO: the router stopped on $pin_name; its net [$net getName] is routed again."
+    }
+}
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
     filler_placement $::env(FILL_CELLS)
 }
