@@ -158,13 +158,16 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        cycles.
      - R7, F11
    * - ``refresh``
-     - 600 atomics, each to a random bank and row, then no traffic for 28
-       refresh intervals
+     - 600 atomics, each to a random bank and row, then no traffic for 29
+       refresh intervals, of which the last 28 are checked
      - Every bank opens a row within tRFCpb of a REFPB to another bank of its
-       pseudo-channel. With no traffic, each REFPB to a bank that needed no
-       PRE falls on one schedule of (tREFI − tREFI/8)/16 cycles (170 at high
-       rate), and pseudo-channel 1 runs half an interval after
-       pseudo-channel 0.
+       pseudo-channel. With no traffic, each REFPB to a bank that has stayed
+       closed since its last refresh falls on one schedule of
+       (tREFI − tREFI/8)/16 cycles (170 at high rate), and the PREs fall on
+       another of the same interval. A REFPB after a PRE comes tRP after it.
+       The last PRE and REFPB of each bank are taken from the DFI model when
+       the check starts, because the check can start between the two.
+       Pseudo-channel 1 runs half an interval after pseudo-channel 0.
      - None
 
 The specification's review cases R12 and R13 are checked by the flow's own
@@ -464,7 +467,9 @@ Not covered
   is not run.
 - The refresh schedule is checked to the cycle only with no traffic, and the
   offset between the pseudo-channels is allowed one cycle either way of half
-  an interval.
+  an interval. The specification does not tie the cycle of a refresh's PRE to
+  that of a closed bank's REFPB, so the PREs and the REFPBs of closed banks are
+  each held to a schedule of their own.
 - The drain check times only atomics alone in their entry. Chained atomics do
   not show at the ports, so an entry of several atomics excuses a late write
   of another entry over its whole span. Atomics done before the end of the

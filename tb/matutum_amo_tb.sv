@@ -1721,6 +1721,8 @@ module matutum_amo_tb;
     logic [3:0] refresh_bank[2];
     int overlapping[2][16];
     int fewest;
+    longint precharge_cycle[2][16];
+    longint bank_refresh_cycle[2][16];
     power_on();
     configure();
     timing = reset_timing(1'b0);
@@ -1769,41 +1771,77 @@ module matutum_amo_tb;
     $display("[%0t] %s: every bank took at least %0d ACT while another bank of its pseudo-channel refreshed", $time,
              test_name, fewest);
 
-    // A bank that is already closed is refreshed on the timer, one bank every interval, the two pseudo-channels half
-    // an interval apart
     $display("[%0t] %s: refresh schedule with no traffic", $time, test_name);
+
+    // Begin the log one interval after the traffic, so that no refresh that the traffic delayed is still waiting
+    core_cycles(interval);
     dfi.clear_log();
+
+    // Keep the last PRE and REFPB of each bank, because a refresh may be between the two when the log is cleared
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        precharge_cycle[channel][bank] = dfi.pre_cycle[channel][bank];
+        bank_refresh_cycle[channel][bank] = dfi.refpb_cycle[channel][bank];
+      end
+    end
     core_cycles(28 * interval);
-    check_schedule(interval);
+    check_schedule(timing, interval, precharge_cycle, bank_refresh_cycle);
     check_all(1'b1);
   endtask
 
-  task automatic check_schedule(input int interval);
+  // A REFPB after a PRE follows it by tRP, and every other REFPB and every PRE falls on the timer
+  task automatic check_schedule(input timing_t timing, input int interval, input longint precharge_cycle[2][16],
+                                input longint refresh_cycle[2][16]);
+    longint last_precharge[2][16];
     bit precharged[2][16];
     longint first[2];
+    longint first_precharge[2];
     longint offset;
     int timely[2];
+    int after_precharge[2];
     for (int channel = 0; channel < 2; channel++) begin
       first[channel] = -1;
+      first_precharge[channel] = -1;
       timely[channel] = 0;
+      after_precharge[channel] = 0;
       for (int bank = 0; bank < 16; bank++) begin
-        precharged[channel][bank] = 1'b0;
+        last_precharge[channel][bank] = precharge_cycle[channel][bank];
+        precharged[channel][bank] = precharge_cycle[channel][bank] > refresh_cycle[channel][bank];
       end
     end
     foreach (dfi.log[index]) begin
       int channel;
       int bank;
+      longint cycle;
       channel = dfi.log[index].channel;
       bank = int'(dfi.log[index].bank);
+      cycle = dfi.log[index].cycle;
+
+      // Refresh PRE on its own schedule
       if (dfi.log[index].kind == dfi.LOG_PRE) begin
+        if (first_precharge[channel] < 0) begin
+          first_precharge[channel] = cycle;
+        end else if ((cycle - first_precharge[channel]) % longint'(interval) != 0) begin
+          fail($sformatf("pc%0d PRE of bank %0d at cycle %0d, off the %0d-cycle schedule that began at %0d", channel, bank,
+                         cycle, interval, first_precharge[channel]));
+        end
         precharged[channel][bank] = 1'b1;
+        last_precharge[channel][bank] = cycle;
       end
-      if (dfi.log[index].kind == dfi.LOG_REFPB && !precharged[channel][bank]) begin
+
+      // REFPB tRP after its PRE, or on the timer if the bank was closed since its last refresh
+      if (dfi.log[index].kind == dfi.LOG_REFPB && precharged[channel][bank]) begin
+        if (cycle - last_precharge[channel][bank] != longint'(timing.trp)) begin
+          fail($sformatf("pc%0d REFPB of bank %0d at cycle %0d, %0d cycles after its PRE, not tRP (%0d)", channel, bank, cycle,
+                         cycle - last_precharge[channel][bank], timing.trp));
+        end
+        after_precharge[channel]++;
+      end else if (dfi.log[index].kind == dfi.LOG_REFPB) begin
         if (first[channel] < 0) begin
-          first[channel] = dfi.log[index].cycle;
-        end else if ((dfi.log[index].cycle - first[channel]) % longint'(interval) != 0) begin
+          first[channel] = cycle;
+        end else if ((cycle - first[channel]) % longint'(interval) != 0) begin
           fail($sformatf("pc%0d REFPB of closed bank %0d at cycle %0d, off the %0d-cycle schedule that began at %0d", channel,
-                         bank, dfi.log[index].cycle, interval, first[channel]));
+                         bank, cycle, interval, first[channel]));
         end
         timely[channel]++;
       end
@@ -1819,8 +1857,8 @@ module matutum_amo_tb;
         fail($sformatf("pc1 refreshes %0d cycles after pc0 in each %0d-cycle interval, not half of it", offset, interval));
       end
     end
-    $display("[%0t] %s: %0d and %0d REFPB of closed banks on the %0d-cycle schedule", $time, test_name, timely[0],
-             timely[1], interval);
+    $display("[%0t] %s: %0d and %0d REFPB of closed banks on the %0d-cycle schedule, %0d and %0d tRP after a PRE", $time,
+             test_name, timely[0], timely[1], interval, after_precharge[0], after_precharge[1]);
   endtask
 
   // Find the read and write of one sector in the DFI log
