@@ -269,7 +269,8 @@ utl::info FLW 988 "ECO: $no_access standard-cell pins without access point after
 # them alone left 1,588 shorts in run 12's GDS, so the router runs to 31 passes as the flow's own route
 # does, and stops earlier once no marker is left (ECO_ROUTE_END_ITERATION counts passes from 0).
 # A pin left without access point stops it (DRT-1231): that pin's net loses its wires and the router
-# starts again, up to ECO_ROUTE_RETRIES times.
+# starts again, up to ECO_ROUTE_RETRIES times. Such a restart keeps the first attempt's markers and
+# does not repair them (3,419 in run 17), so its result needs a router session of its own.
 set route_retries [eco_setting ECO_ROUTE_RETRIES 3]
 for {set attempt 0} {1} {incr attempt} {
     set route_log $::env(LOG_DIR)/6_0_eco_route_$attempt.log

@@ -30,7 +30,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 15  140k cells 316.7 x 186.3 DRT pass 2, stopped -17.0 GRT  -0.250    8.4 (FF)   0 (global)  17,555 30,046
 16  140k cells 316.7 x 186.3 GDS, 11 DRT passes  -17.0 GRT  -0.250    8.8 (FF)   0 (global)  6      30,013
 16  (sign-off) 316.7 x 186.3 routed, base        -98.0      -29.85    -9.6 (FF)  n/a         6      30,013
-17  140k cells 316.7 x 186.3 ECO of run 16, stop 5.0 (ECO)  0         5.0 (FF)   n/a         4,517  not reached
+17  140k cells 316.7 x 186.3 ECO of run 16, GDS  -6.8 (ECO) -0.013    2.2 (FF)   n/a         3,419  30,307
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -60,9 +60,10 @@ global route and bounds the detailed route at eleven passes; its first row is
 the flow's, its second sign-off's timing of the routed layout with no ECO
 stage, whose hold figure is the functional modes' worst (see ``run16.rst``).
 Run 17 is the ECO stage on run 16's routed database; its slack and hold are
-the stage's own at the end of its repair, on run 16's extraction, and its DRC
-count is the router's after its second pass, before the router stopped in
-the third (see ``run17.rst``).
+the stage's own after its route, read on run 16's extraction, which does not
+hold the new wires, and its DRC count is the router's at the end of its fifth
+start, whose restart in the same session left 3,419 markers unrepaired (see
+``run17.rst``).
 
 Records:
 
@@ -85,7 +86,7 @@ Records:
 - ``run14.rst``: a shallower core tree, the PLL pins straight to the mux gate, SRAM clock buffers, and port hold exact at each corner in the flow's repair.
 - ``run15.rst``: run 14's flow from a clean checkout, through detailed routing.
 - ``run16.rst``: port budgets measured at global route, eleven detailed-route passes to six markers, the routed layout's sign-off, clock tree and rate change.
-- ``run17.rst``: the ECO stage on run 16 with a threshold-voltage swap for setup and buffers for far clock sinks, and its router's stop on a pin without access point.
+- ``run17.rst``: the ECO stage on run 16 with a threshold-voltage swap for setup and buffers for far clock sinks, its router's stops on pins without access point, and a layout with 3,419 markers after a restart in the same session.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main
@@ -98,6 +99,10 @@ synthesis and are grey.
 (``final_routing``), reduced to 1,200 pixels with 64 colours by ImageMagick
 (``convert final_routing.webp.png -resize 1200x -colors 64 -strip
 routed.png``). The white crosses are the detailed router's remaining markers.
+
+``routed17.png`` shows run 17's layout after the ECO stage in the same way
+(``final_all``, ``-resize 1100x -colors 128``). The white crosses are the
+3,419 markers that the router left.
 
 ``routed16.png`` shows run 16's routed layout as the flow's final report draws
 it (``final_all``), reduced by ImageMagick (``convert final_all.webp.png

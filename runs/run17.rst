@@ -121,8 +121,97 @@ It was stopped in pin access, since its route would have taken about two
 hours more. Whether other pins stop the router in later passes is still not
 known.
 
+Fourth and fifth starts
+-----------------------
+
+The fourth start repeated the repair figure for figure and routed both
+listed nets afresh (6,785 nets). Its router passed the point of the first
+stop and then stopped on another register pin that the stage had not
+touched, 4 minutes 40 seconds into the third pass::
+
+    [INFO DRT-0199]   Number of violations = 35765.
+    [INFO DRT-0199]   Number of violations = 4535.
+    [ERROR DRT-1231] Pin batch_table.next\[351\]$_DFFE_PP_/D does not have access point
+
+Each such stop had cost the whole start, so the stage (``8ed8122``) now
+saves the database after its global route (``6_0_eco_global_route.odb``),
+runs the router's pin access on its own beforehand and routes afresh the
+net of every standard-cell pin that it leaves without a preferred access
+point, and starts the router again, in the same session, on the net of any
+pin that stops it (up to three times, ``ECO_ROUTE_RETRIES``). In the fifth
+start the separate pin access found no such pin::
+
+    [INFO FLW-0988] ECO: 0 standard-cell pins without access point after pin access; 7936 pins of new cells with one.
+
+so the stops do not come from the access points stored in the database.
+The router again stopped in its third pass, on a third untouched pin, and
+started again::
+
+    [INFO DRT-0199]   Number of violations = 35758.
+    [INFO DRT-0199]   Number of violations = 4543.
+    [ERROR DRT-1231] Pin request_fifo.fifo.pop_data\[88\]$_DFFE_PP_/SE does not have access point
+    [WARNING FLW-0987] ECO: the router stopped on request_fifo.fifo.pop_data\[88\]$_DFFE_PP_/SE; its net net34299 is routed again.
+    [INFO DRT-0199]   Number of violations = 39187.
+
+All three stopping pins are scan or data inputs of registers (SE twice, D
+once) on nets that the repair did not change, so the router meets them only
+when its third pass rips up nets around the remaining markers.
+
+The restarted router began with 3,419 markers already counted, which the
+first attempt's wires had left in the session, and ended with exactly
+those::
+
+    [INFO DRT-0199]   Number of violations = 39187.
+    [INFO DRT-0199]   Number of violations = 7975.
+    [INFO DRT-0199]   Number of violations = 3441.
+    [INFO DRT-0199]   Number of violations = 3419.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 09:16:40, elapsed time = 01:22:59, memory = 42772.22 (MB), peak = 47747.20 (MB)
+
+From its seventh pass to its thirty-first, each pass took no time and
+changed nothing, so the router did not work on those markers at all. The
+restart in the same session therefore does not serve: a restart must begin
+in a new session, from the saved global-route database, or a new router
+session must repair the markers of the written database. Neither has run.
+The stage then wrote its database and the flow's final report and GDS ran,
+so run 17 has a layout with 3,419 markers (``eco_route_drc.rpt``):
+
+============================= =======
+Marker                        Count
+============================= =======
+M2 end-of-line keep-out       1,576
+Short                         981
+Metal spacing                 464
+End-of-line spacing           310
+Cut spacing                   76
+Cut short                     12
+============================= =======
+
+By layer, 2,190 lie on M2, 766 on M3 and 271 on M4, and 338 involve VDD or
+VSS (60 of the shorts). ``routed17.png`` shows them as white crosses,
+densest in the band through the core's middle and in the column at its
+centre. The start from the stage's first command to its GDS took 3 hours
+29 minutes.
+
+On sign-off's extraction of run 16, which does not hold the new wires, the
+stage read after the route::
+
+    [INFO FLW-0991] ECO after at slow: setup WNS -6.8 ps, TNS -13.0 ps, hold WNS 18.3 ps.
+    [INFO FLW-0991] ECO after at fast: setup WNS 130.3 ps, TNS 0.0 ps, hold WNS 2.2 ps.
+    [INFO FLW-0992] ECO after: 120 slew and 0 capacitance misses.
+
+======================== ============== ==================
+At the stage's own count Run 16         Run 17 after route
+======================== ============== ==================
+Setup WNS, SS            -98.0 ps       -6.8 ps
+Setup TNS, SS            -29.89 ns      -13.0 ps
+Hold WNS, FF             -8.4 ps        +2.2 ps
+Slew misses              271            120
+======================== ============== ==================
+
 What was not run
 ----------------
 
-No start wrote a database, so nothing of run 17 was extracted, reported by
-the flow or judged by sign-off, and the own checks did not run on it.
+Sign-off of run 17's layout (``signoff run -D variant=eco``) started after
+its GDS was written; its figures are not part of this record. The own
+checks ran beside it. The markers have not been repaired.

@@ -29,23 +29,31 @@ pins (103.4 ps against 60 ps), and the routing check fails on the six
 router markers. Verdict: SIGNOFF FAIL. The routed core tree meets the skew
 target (66.4 ps) and misses insertion (380.8 ps against 350 ps).
 
-Run 17 (`runs/run17.rst`) is the ECO stage of `638cb56` on run 16's routed
-database with sign-off's extraction. A swap of 2,362 combinational cells to
-their SL twins, which share the same layout, took setup at SS from -98.0 ps on
-1,350 endpoints to -19.3 ps on 5 by the stage's own count, and its setup
-repair to +5.0 ps, at an SL share of 10.2%. Eight buffers took the far clock
-sinks off their leaves, and 3,886 hold buffers went into the emulated scan
-shift hold. Its router stopped in the third pass on a pin without access
-point (4,517 markers after the second), so run 17 has no layout yet. The
-stage now routes that pin's net afresh (`a38988a`), and a start with it
-reached the router and was stopped there. None of run 17's figures is
-judged by sign-off.
+Run 17 (`runs/run17.rst`) is the ECO stage on run 16's routed database
+with sign-off's extraction, in its fifth start with the stage of `8ed8122`.
+A swap of 2,362 combinational cells to their SL twins, which share the same
+layout, and the setup repair took setup at SS from -98.0 ps on 1,350
+endpoints to +5.0 ps by the stage's own count, at an SL share of 10.2%.
+Eight buffers took the far clock sinks off their leaves, and 3,886 hold
+buffers went into the emulated scan shift hold. The router stopped three
+times in its third pass on register pins without access point
+(DRT-1231), on nets the repair had not touched. The stage now restarts it,
+but the restart in the same session left the 3,419 markers that it began
+with unrepaired (981 shorts among them), so run 17's layout is not clean.
+On run 16's extraction, which does not hold the new wires, the stage read
+-6.8 ps of setup at SS, +2.2 ps of hold at FF and 120 slew misses after its
+route. Sign-off of run 17's layout had not finished at this commit.
 
 Earlier layouts: flow run 11 took the frozen RTL to a first GDS on the old
 grid, and the ECO stage repaired it with sign-off's parasitics (run 12,
 `runs/run12.rst`), whose whole sign-off read a static drop of 19.1% on VDD
 and 20.0% on VSS, which led to the new grid. Runs 13 to 15 built the new
 grid and tree up to global route.
+
+![Layout after the ECO stage, run 17](runs/routed17.png)
+
+Run 17, the ECO stage on run 16's layout, as drawn by its final report: the
+white crosses are the 3,419 markers that its router left.
 
 ![Routed layout, flow run 16](runs/routed16.png)
 
@@ -131,18 +139,23 @@ layouts.
   after two passes and one ECO pass.
 - ECO stage. On run 16's layout (run 17) the stage swapped threshold
   voltages for setup, buffered far clock sinks, repaired slew and hold, and
-  routed 6,783 nets again; its router stopped in the third pass with
-  DRT-1231 on `request_fifo.fifo.store[804]` SE, a net it had not touched.
-  The stage now routes such pins' nets afresh (`ECO_REROUTE_PINS`) and reads
-  the constraints again after its scan shift hold repair, since the
+  routed 6,785 nets again. Its router stopped in the third pass with
+  DRT-1231 on `request_fifo.fifo.store[804]` SE, then on
+  `batch_table.next[351]` D, then on `request_fifo.fifo.pop_data[88]` SE,
+  nets it had not touched; pin access run on its own beforehand found no
+  standard-cell pin without an access point. The stage routes the listed
+  pins' nets afresh (`ECO_REROUTE_PINS`), saves its database after global
+  route, and restarts the router on a stopping pin, but a restart in the
+  same session leaves the markers of the first attempt unrepaired (3,419 in
+  run 17). The next step is a router session of its own on the written
+  database, or a restart from the saved global-route database. The stage
+  reads the constraints again after its scan shift hold repair, since the
   emulation had taken the 1 ns bound off the fabric-to-core crossings in the
-  session (-333.3 ps read at SS, +5.0 ps once read again). A second start
-  stopped before its router on the pin's escaped name, which the stage now
-  looks up in both forms. Each of the first two router passes took about
-  26 minutes at 47 GB on eight threads, so the stage needs about two hours
-  to its GDS.
+  session (-333.3 ps read at SS, +5.0 ps once read again). The fifth start
+  took 3 hours 29 minutes to its GDS on eight threads at up to 47.7 GB.
 - Setup: the ECO stage's threshold-voltage swap and repair read +5.0 ps on
-  run 16's extraction (run 17, not yet routed to the end or judged).
+  run 16's extraction, and -6.8 ps after its route on that same extraction
+  (run 17, not yet judged by sign-off).
   Sign-off reads -98.0 ps on 1,350 endpoints at SS in the high-rate
   mode on run 16 (TNS -29.85 ns), worst `bank_state.bank_row_ready[8]` to
   `batch_table.pick_bank[4]`, against -17.0 ps at global route in the flow:
