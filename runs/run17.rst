@@ -209,9 +209,53 @@ Hold WNS, FF             -8.4 ps        +2.2 ps
 Slew misses              271            120
 ======================== ============== ==================
 
+Sign-off, first items
+---------------------
+
+``signoff run -D variant=eco -j 9 --out build/signoff/run17 --only ...``
+with the same items as run 16's sign-off started on the layout. At this
+record it had finished these items (the tool's lines, shortened)::
+
+    PASS  drc          3 of 3 items passed, 1216 s
+    FAIL  lvs          7 of 8 items passed, 614 s
+            fail pending/shorts: nothing fails under the pending row matutum_amo:lvs:shorts: remove the row
+    FAIL  slack        56 of 68 items passed, 1262 s
+            fail setup/high_rate/SS: -0.042822 ns (at least 0), rate_control.state[3]$_DFF_P_/QN to batch_table.pick_bank[1]$_DFFE_PP_/D; 11 of 47126 endpoints miss, by 0.1914 ns in all
+            fail hold/high_rate/FF: -0.042117 ns (at least 0), req_operand[8] to request_fifo.fifo.push_stage.stage_data[72]$_DFF_P_/D; 97 of 47105 endpoints miss, by 0.4825 ns in all
+            fail hold/scan_shift/FF: -0.039759 ns (at least 0), register_bridge.fabric_recovered$_SDFFE_PN0P_/QN to register_bridge.abort_seen$_SDFF_PN0_/D; 489 of 47112 endpoints miss, by 5.174 ns in all
+    FAIL  electrical   10 of 20 items passed, 1258 s
+            fail slew/high_rate/SS: 20 pins over; worst _145392_/A 0.3821 ns (at most 0.32)
+
+Size, structure, placement, grid, equivalence, crossings, gatesim, macros,
+parasitics, corners and power passed. The DRC deck and the LVS trace find
+nothing in the GDS, so the router's 3,419 markers, whatever they are, break
+none of the deck's rules and short no nets. The scan clock's buffer, the
+removal checks in scan shift and ``pass_out[184]``'s output setup are met,
+and their pending rows were taken out.
+
+========================== ================== ===========================
+Sign-off item              Run 16             Run 17
+========================== ================== ===========================
+Setup, high-rate, SS       -98.0 ps, 1,350    -42.8 ps, 11
+Hold, functional, FF       -9.6 ps, 184       -42.1 ps, 97
+Hold, scan shift, FF       -80.5 ps, 763      -39.8 ps, 489
+Removal, scan shift, SS    -99.3 ps, 6        met
+Output hold, scan shift    -10.9 ps, 23       -16.0 ps, 59
+Slew pins at SS            271                20
+LVS short                  1                  0
+========================== ================== ===========================
+
+Functional hold got worse at the one register the clock-slew buffer moved,
+``request_fifo.fifo.push_stage.stage_data[72]``, whose clock now arrives
+later behind ``clock_slew_7`` while its input port budget counts from the
+tree's mean arrival. The stage's own hold repair read +2.2 ps there on run
+16's extraction, which does not hold the buffer's new wires. The setup
+endpoints left are ``batch_table.pick_bank``, as before the stage.
+
 What was not run
 ----------------
 
-Sign-off of run 17's layout (``signoff run -D variant=eco``) started after
-its GDS was written; its figures are not part of this record. The own
-checks ran beside it. The markers have not been repaired.
+The sign-off items routing, clocks, sdc, constrained, exceptions and ir had
+not finished when this record was written and the run was stopped at the
+end of the working session, so run 17 has no verdict. The own checks ran
+beside it and were stopped with it.

@@ -42,7 +42,11 @@ but the restart in the same session left the 3,419 markers that it began
 with unrepaired (981 shorts among them), so run 17's layout is not clean.
 On run 16's extraction, which does not hold the new wires, the stage read
 -6.8 ps of setup at SS, +2.2 ps of hold at FF and 120 slew misses after its
-route. Sign-off of run 17's layout had not finished at this commit.
+route. Sign-off of run 17's layout, stopped before its last items
+(routing, clocks, sdc, constrained, exceptions, ir), passed DRC and found no
+short in LVS, and read -42.8 ps of setup at SS on 11 endpoints, functional
+hold -42.1 ps at FF on 97 endpoints (the register behind a clock-slew
+buffer), scan shift hold -39.8 ps at FF and 20 slew pins; it has no verdict.
 
 Earlier layouts: flow run 11 took the frozen RTL to a first GDS on the old
 grid, and the ECO stage repaired it with sign-off's parasitics (run 12,
@@ -100,8 +104,8 @@ layouts.
 
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 16: -98.0 ps on 1,350 endpoints (TNS -29.85 ns) in sign-off, -17.0 ps at global route in the flow; `pass_out[184]` misses its output budget by 21.9 ps. Earlier: -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; -78.8 ps on 378 (TNS -9.5 ns) after the ECO stage (sign-off of run 12); +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
-| Hold, every mode and corner | >= 0 | run 16 (no ECO stage): functional modes -9.6 ps on 184 endpoints at FF, nearly all input-port registers; scan shift -102.6 ps (SS, 286 endpoints), removal -99.3 ps on 6 reset pins, output hold -10.9 ps on 23 `ahb_hrdata` ports (FF). Run 11: +1.6 ps (FF) and +24.8 ps (SS); scan shift -101.5 ps (SS, 201 endpoints), -75.8 ps (FF, 321), removal -103.3 ps on 6 reset pins. After the ECO stage: functional modes met, scan shift -13 ps (TT, 2 endpoints) and -27 ps (FF, 6), removal met | sign-off of run 16, of run 11 and of run 12 |
+| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 17 (ECO stage): -42.8 ps on 11 endpoints (TNS -0.19 ns) in sign-off. Run 16: -98.0 ps on 1,350 endpoints (TNS -29.85 ns) in sign-off, -17.0 ps at global route in the flow; `pass_out[184]` misses its output budget by 21.9 ps. Earlier: -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; -78.8 ps on 378 (TNS -9.5 ns) after the ECO stage (sign-off of run 12); +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
+| Hold, every mode and corner | >= 0 | run 17 (ECO stage): functional modes -42.1 ps on 97 endpoints at FF, scan shift -39.8 ps (FF, 489), removal met, output hold -16.0 ps (FF, 59). Run 16 (no ECO stage): functional modes -9.6 ps on 184 endpoints at FF, nearly all input-port registers; scan shift -102.6 ps (SS, 286 endpoints), removal -99.3 ps on 6 reset pins, output hold -10.9 ps on 23 `ahb_hrdata` ports (FF). Run 11: +1.6 ps (FF) and +24.8 ps (SS); scan shift -101.5 ps (SS, 201 endpoints), -75.8 ps (FF, 321), removal -103.3 ps on 6 reset pins. After the ECO stage: functional modes met, scan shift -13 ps (TT, 2 endpoints) and -27 ps (FF, 6), removal met | sign-off of run 17 (partial), of run 16, of run 11 and of run 12 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
 | Testbench runs | all pass | bench 18 of 18 on the RTL; gatesim 24 of 24 on the synthesized and the routed netlist | sign-off of run 11; gatesim 24 of 24 also on run 16's routed netlist |
