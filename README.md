@@ -11,7 +11,7 @@ core) and `scan_shift`.
 
 The design is **not signed off**. The RTL is frozen at commit `f0f0de2`
 (die 318.87 x 188.46 um, core 316.71 x 186.30 um; see `runs/rtl_freeze.rst`).
-Run 16 (`runs/run16.rst`) is the newest layout: `make finish` from an empty
+Run 16 (`runs/run16.rst`) is the newest flow layout: `make finish` from an empty
 build folder with the flow of `e0935b4`, with the rebuilt power grid (M5 to
 M8 stacks, an M8 and M9 mesh every 10.8 um) and the shallower clock tree of
 run 14, port budgets measured again at global route, and a detailed route of
