@@ -43,7 +43,7 @@ old-value SRAM until the response FIFO takes it back to the fabric clock.
 =========================== ====== ===========================================================
 Unit                        Clock  Function
 =========================== ====== ===========================================================
-``amo_request_fifo``        both   Four-entry asynchronous FIFO, Gray pointers, staging register at the port
+``amo_request_fifo``        both   Asynchronous FIFO of five atomics (four-entry store, core-side output register), Gray pointers, staging register at the port
 ``amo_response_fifo``       both   Four-entry asynchronous FIFO, Gray pointers, two output registers
 ``amo_ahb_slave``           fabric AHB-Lite slave, wait states on ``ahb_hreadyout``
 ``amo_register_bridge``     both   Request and acknowledge handshake into the core clock
@@ -185,6 +185,18 @@ asserted asynchronously and released through ``amo_reset_sync`` in its domain.
 Flops use synchronous resets wherever scan is needed. Power-on means both
 resets asserted at the same time.
 
+The clock mux's flops and the power-on reset synchronizer take power-on from an
+OR of the two pins, on their asynchronous set and reset. At SS the kit's
+DFFASRHQNx1 needs a low pulse of 22 to 63 ps on those pins for edges up to
+40 ps, longer on set than on reset. A shorter pulse at low rate can therefore
+turn the high side's enable on and leave the low side's on as well, which puts
+both PLL clocks on the core tree, and any longer one is a power-on. The
+functional constraints bound each reset pin's path at 1 ns, so a gap of up to
+1 ns between the two pins can still make a pulse at the OR, and an overlap can
+lose up to 1 ns there. The least overlap at power-on and the least gap between
+the release of one reset and the assertion of the other, 10 ns each in
+*Matutum-AMO interface*, Resets, cover both figures with a wide margin.
+
 One flop departs from this on purpose: the AHB slave's bus release is a single
 flop, set by ``fabric_rst_n`` and cleared at the first ``clk_fabric`` edge after
 it ends, so that an access in the first cycle after a fabric reset is held with
@@ -230,7 +242,8 @@ registered on the core side before the fabric side's synchronizer takes it.
      - Dropped.
    * - Registers
      - Kept.
-     - Reset. A register access in flight ends with ERROR.
+     - Reset, except ``CONTROL.RATE``, which is kept. A register access in
+       flight ends with ERROR.
      - Reset.
    * - DRAM state
      - Unaffected. Refresh continues.
@@ -238,16 +251,22 @@ registered on the core side before the fabric side's synchronizer takes it.
        already started are kept. Refresh stops until the release sequence.
      - High rate, DRAM not initialized.
 
-On release of a core reset alone, the controller first completes a rate change
-that had started. It then exits self-refresh if the DRAM is in it. Otherwise it
-waits tXS of the current rate, which covers every DRAM timing that the reset
-may have cut short (tRFC, tRAS, tWR, tRP and tMRD), precharges all banks and
-refreshes each pseudo-channel once, because the refresh interval was lost. In
-both cases it then writes mode register 2 in both pseudo-channels with the RL
-and WL of the current timing set, which the reset has returned to their reset
-values, waits tMRD and raises ``STATUS.READY``. Refresh stops for as long as the
-core is in reset, so you keep a core reset well under tREFI while the DRAM
-holds data.
+A core reset alone holds the power-on sequence where it is, and the sequence
+continues after the release. It holds a rate change that has reached its
+self-refresh entry (its PREA sent and tRP passed) in the same way.
+``STATUS.READY`` then stays 1 and ``req_ready`` rises a few cycles after the
+release, while the change runs to its end. Issue resumes when it ends, with no
+PREA or REFAB, because the change ends with its own self-refresh exit, mode
+register write and tMRD. On every other release the controller waits tXS of the
+current rate, which covers every DRAM timing that the reset may have cut short
+(tRFC, tRAS, tWR, tRP and tMRD), precharges all banks and refreshes each
+pseudo-channel once, because the refresh interval was lost. It then writes mode
+register 2 in both pseudo-channels with the RL and WL of the current timing
+set, which the reset has returned to their reset values, waits tMRD and raises
+``STATUS.READY``. A rate change that the reset caught before its self-refresh
+entry then starts again, because ``CONTROL.RATE`` keeps its value. Refresh
+stops for as long as the core is in reset, so you keep a core reset well under
+tREFI while the DRAM holds data.
 
 After power-on, the controller follows the sequence on the interface page.
 
@@ -513,8 +532,9 @@ sixteenth of seven eighths of tREFI, which is 170 cycles at high rate and 128
 at low rate with the reset values. Every bank is therefore refreshed once in
 each tREFI, with one eighth of tREFI left over for a REFPB that has to wait.
 A refresh that is still waiting when the next one is asked for is owed and is
-sent as soon as it can be, so the schedule never drifts. The schedules of the
-two pseudo-channels are half an interval apart.
+sent as soon as it can be, so the schedule never drifts. Pseudo-channel 1's
+schedule runs half an interval plus one cycle after pseudo-channel 0's (86 of
+170 cycles at high rate, 65 of 128 at low rate).
 
 When bank b is due, it takes no new hit from the column pick and no ACT from
 the row arbiter. Four cycles later, once the picks already made are counted
@@ -550,7 +570,10 @@ tRREFD    7      5
 
 REFAB is sent only in the release sequence of a core reset, where it refreshes
 every bank at once after the PREA. After power-on, a self-refresh exit or that
-REFAB, the per-bank schedule restarts at bank 0 with a full interval.
+REFAB, the per-bank schedule restarts at bank 0, counted from the end of that
+sequence (tRP after the PREA at power-on, tMRD after the last MRS otherwise).
+Pseudo-channel 0 asks for its first REFPB a full interval later, and
+pseudo-channel 1 half an interval plus one cycle later.
 
 Self-refresh entry stops issue, drains the in-flight table, precharges all
 banks and sends SRE with CKE low on both pseudo-channels. Exit raises CKE and
@@ -849,11 +872,13 @@ FIFO has a staging register at the port, which takes ``req_header``,
 ``req_operand`` and ``req_byte_enable`` in every cycle with no enable, and a
 valid flop behind one AND gate of ``req_valid`` and ``req_ready``. The staged
 word is written into the store in the next cycle, and ``req_ready`` counts it,
-so the FIFO still holds four atomics in all. The response FIFO shows its word
-from one of two output registers through a 2:1 multiplexer whose select is a
-flop. Each register is refilled from the store only while it is empty, and the
-store entry stays occupied until its word is taken, so ``rsp_ready`` moves the
-select, two full flags and the read pointer and never the 274 data enables.
+so the staging register adds no entry. The FIFO holds five atomics in all, four
+in its store and one in the core-side output register. The response FIFO shows
+its word from one of two output registers through a 2:1 multiplexer whose
+select is a flop. Each register is refilled from the store only while it is
+empty, and the store entry stays occupied until its word is taken, so
+``rsp_ready`` moves the select, two full flags and the read pointer and never
+the 274 data enables.
 
 The pass-through flops sit 127 um from each of their pins, and a buffered M6
 wire of that length takes well under the 400 ps or so that is left
