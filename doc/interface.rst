@@ -104,10 +104,11 @@ Port                  Dir  Width Description
 
 A transfer starts with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high.
 Every register access crosses into the core domain and back, so each transfer
-has wait states (typically 6 to 10 fabric cycles). Only aligned word accesses
-to mapped addresses are accepted. Any other size, an unaligned address, an
-unmapped address, or any transfer while the core domain is in reset gets an
-ERROR response and changes nothing.
+has wait states. Away from resets and rate changes there are 11 to 14 at high
+rate and up to 17 at low rate. Only aligned word accesses to mapped addresses
+are accepted. Any other size, an unaligned address, an unmapped address, or any
+transfer while the core domain is in reset gets an ERROR response and changes
+nothing.
 
 PHY, DFI (core clock)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -179,8 +180,9 @@ Port            Dir  Width Description
 ``pass_out``    out   288  ``pass_in`` delayed by exactly one ``fabric_clk`` cycle
 =============== ==== ===== =====================================================
 
-The pass-through has no reset and no enable. It is not affected by either
-reset or by ``test_mode`` outside scan shift.
+The pass-through has no reset and no enable, and neither reset affects it. It
+runs on ``fabric_clk`` while ``test_mode`` is 0 and on ``scan_clk`` while
+``test_mode`` is 1.
 
 Address map
 -----------
@@ -247,7 +249,7 @@ full batch table (64 open batches)             An atomic that joins an open batc
 full in-flight table (32 sectors)              Issue waits. Queued atomics keep their order per sector.
 response link stalled                          Responses wait in the response FIFO and the old-value memory (64 sectors), then issue waits. No response is lost or reordered.
 AHB access during a rate change                Accepted, with more wait states while the core clock switches.
-AHB access while the core is in reset          ERROR response, nothing changes. A transfer already waiting on the core when the reset is asserted also ends with ERROR.
+AHB access while the core is in reset          ERROR response, nothing changes. A transfer already waiting on the core when the reset is asserted also ends with ERROR. A ``CONTROL`` write that the reset ends with ERROR may have taken effect, so read ``CONTROL`` after the release.
 link transfer while either domain is in reset  Not possible. ``req_ready`` and ``rsp_valid`` are low.
 ============================================== ==========================================================================
 
@@ -258,7 +260,10 @@ requests should differ.
 Each atomic is written back in a write burst to the row its read used. A
 sector's write may merge the results of several atomics to it that were in
 flight together, so the DRAM may see one read and one write for many atomics.
-``dfi_pcN_wrdata_mask`` masks the bytes that no merged atomic enabled.
+``dfi_pcN_wrdata_mask`` masks the bytes that no merged atomic enabled. Only
+bytes that the operation can change count as enabled, so a compare-and-swap
+enables only its enabled bytes in the selected half, and opcodes 10 to 15 enable
+no byte.
 
 Latency
 -------
@@ -281,16 +286,23 @@ Resets
 ------
 
 Both resets assert asynchronously and release synchronously in their own
-domain. Power-on means both resets asserted together.
+domain. Power-on means both resets asserted together, and they must then be low
+together for at least 10 ns. At least 10 ns must also pass between the release
+of one reset and the assertion of the other when a domain is reset alone. The
+block takes power-on from an OR of the two pins, so a shorter overlap, or one
+left by skew when a controller ends one reset and starts the other in the same
+step, can reset the core clock mux only in part, with both PLL clocks on the
+core tree, or make an unplanned power-on (high rate, CKE low, DRAM contents
+lost). *Matutum-AMO specification*, section Resets, derives the figure.
 
 ================================ ==============================================================================================
 Event                            What you see
 ================================ ==============================================================================================
 ``fabric_rst_n`` asserted        ``req_ready``, ``rsp_valid`` and ``ahb_hresp`` low and ``ahb_hreadyout`` high at once. Both asynchronous FIFOs are emptied, so requests still in the request FIFO are dropped without a response and responses in the response FIFO are lost. Atomics already taken by the core continue. Their responses wait in the old-value memory, and issue stops when it is full. They leave once the fabric side is out of reset.
 ``core_rst_n`` asserted          ``req_ready`` and ``rsp_valid`` low at once. Queued and in-flight atomics are dropped, and both FIFOs are emptied. AHB transfers get ERROR. The current rate, the mux select, ``dfi_frequency``, the DRAM power state and a rate change already started are kept. DFI outputs go idle (no command).
-``core_rst_n`` released          The controller completes a rate change already started and exits self-refresh if the DRAM is in it. Otherwise it waits tXS, precharges all banks (PREA) and sends REFAB to each pseudo-channel. It then writes mode register 2 with the current rate's latencies, waits tMRD, and accepts traffic.
+``core_rst_n`` released          A rate change that has reached its self-refresh entry (PREA sent and tRP passed) goes on where the reset held it. ``STATUS.READY`` stays 1 and ``req_ready`` rises a few cycles after the release, and issue resumes at the end of the change, with no PREA or REFAB, because the change ends with its own self-refresh exit. Otherwise, and outside the power-on sequence, the controller waits tXS, precharges all banks (PREA) and sends REFAB to each pseudo-channel. It then writes mode register 2 with the current rate's latencies, waits tMRD, raises ``STATUS.READY`` and accepts traffic. A rate change that the reset caught earlier then starts again.
 both asserted (power-on)         Everything resets. High rate is selected.
-after power-on                   The controller waits for ``dfi_init_complete``, raises CKE, waits tXS, writes mode register 2 in both pseudo-channels, waits tMRD and precharges all banks. ``STATUS.READY`` then rises and ``req_ready`` may rise.
+after power-on                   The controller waits for ``dfi_init_complete``, raises CKE, waits tXS, writes mode register 2 in both pseudo-channels, waits tMRD and precharges all banks. ``STATUS.READY`` then rises and ``req_ready`` may rise. A core reset alone during this sequence does not restart it, and the sequence continues after the release.
 ================================ ==============================================================================================
 
 No port accepts a transfer while the logic behind it is in reset, and a
@@ -319,7 +331,9 @@ The core clock must never have a pulse shorter than 625 ps at the mux output
 gate, and the mux switch in step 5 must complete within 12 cycles of the slower
 PLL clock, counted from the change of the mux select to the first rising edge
 of the new clock at that gate. The specification, section "Core clock mux",
-gives how both are measured. Intake continues into the queue throughout.
+gives how both are measured. Intake continues into the queue throughout. A rate
+written to ``CONTROL`` before ``STATUS.READY`` rises is acted on when the
+power-on sequence ends.
 
 Registers
 ---------
@@ -331,12 +345,12 @@ writes. Times are in core cycles of the rate that the set belongs to.
 Offset    Name             Type Description
 ========= ================ ==== =====================================================
 0x000     ID               RO   0x414D4F01
-0x004     CONTROL          RW   Bit 0 RATE: 0 high rate, 1 low rate. Bit 1 HOLD: 1 stops issue
+0x004     CONTROL          RW   Bit 0 RATE: 0 high rate, 1 low rate, reset 0 only at power-on and kept over a core reset alone. Bit 1 HOLD: 1 stops issue, reset 0
 0x008     STATUS           RO   Bit 0 current rate. Bit 1 BUSY, a rate change is in progress. Bit 2 IDLE, no atomic queued or in flight. Bit 3 READY, traffic allowed. Bit 4 pseudo-channel 0 in self-refresh. Bit 5 pseudo-channel 1 in self-refresh
 0x00C     LEVEL            RO   Bits 8:0 queued atomics. Bits 21:16 in-flight sectors
 0x010     AGE_LIMIT        RW   Bits 9:0, core cycles a row may serve hits while another row of its bank waits. Reset 128
-0x014     WRITE_GROUP      RW   Bits 4:0, writes gathered per pseudo-channel under load. Reset 14. 0 acts as 1
-0x018     COMPLETED        RO   Atomics completed since reset, wraps
+0x014     WRITE_GROUP      RW   Bits 4:0, writes gathered per pseudo-channel under load. Reset 12, program 14 before traffic. 0 acts as 1
+0x018     COMPLETED        RO   Atomics applied since reset, answered or not, wraps
 0x01C     ACTIVATES        RO   ACT commands since reset, wraps
 0x020     SWITCH           RW   Bits 7:0 STABLE, core cycles of the new clock before ``dfi_init_start`` falls. Reset 16
 0x040     TIMING0_HIGH     RW   see timing sets
