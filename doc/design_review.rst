@@ -174,8 +174,8 @@ by ``make model``.
        Each pair of phases then runs one cycle long, which costs an odd slot
        in about every 25.
      - medium
-     - You program ``WRITE_GROUP`` to 14, which also covers one bank-group
-       conflict in a group. A reset value of 14 is proposed for the interface.
+     - ``WRITE_GROUP`` resets to 12, and you program it to 14 before traffic,
+       which also covers one bank-group conflict in a group.
      - ``workload``
    * - F2
      - REFAB shuts a pseudo-channel for about 325 cycles every tREFI at high
