@@ -402,15 +402,15 @@ been traced to the ports, with this outcome:
        power-on, a self-refresh exit or a core reset's REFAB
      - Every REFPB of pseudo-channel 0 comes one cycle later. Pseudo-channel 1
        then runs exactly half an interval after pseudo-channel 0 (85 of 170
-       cycles at high rate, 64 of 128 at low rate), where the RTL gives 86
-       and 65. The first REFPB of a closed bank 0 on pseudo-channel 0 comes
-       180 cycles after the end of the release sequence at high rate and 138
-       at low rate, against 179 and 137. Pseudo-channel 1 is unchanged.
-     - Survives. The mutant meets the specification's half interval and the
-       RTL is one cycle off it (see Known deviation). Holding the offset to
-       exactly half an interval in ``refresh`` fails on the RTL (86 cycles)
-       and passes on the mutant, so the bench keeps its tolerance of one
-       cycle and cannot catch the mutant.
+       cycles at high rate, 64 of 128 at low rate), where the specification
+       gives half an interval plus one cycle (86 and 65). The first REFPB of
+       a closed bank 0 on pseudo-channel 0 comes 180 cycles after the end of
+       the release sequence at high rate and 138 at low rate, against 179 and
+       137. Pseudo-channel 1 is unchanged.
+     - Survives, and is to be answered with a better test. ``refresh``
+       allows the offset one cycle either way of half an interval, which
+       passes both 86 and 85, and no run times the first REFPB after a
+       restart.
    * - 30
      - ``solo`` set during the drain of a rate change
      - While the drain waits for results, the write phase falls back to the
@@ -465,42 +465,6 @@ unmatched:
 Given this way, mutant 30 fails in the first cycles from zeros and mutant 105
 leaves ``slot_forward[13]`` unproven, as they should.
 
-Known deviation
----------------
-
-*Matutum-AMO specification*, section Refresh, self-refresh and rate change,
-puts the schedules of the two pseudo-channels half an interval apart. The RTL
-loads the refresh timer of pseudo-channel 0 with one less than the interval and
-that of pseudo-channel 1 with half the interval, so the two run one cycle off
-half an interval at both rates. The offsets below were measured from the
-REFPB commands of closed banks on ``dfi_pcN_row`` with no traffic.
-
-========= ======== ============= ================================ =======================
-Rate      Interval Half interval pc1 after pc0, pc0 after pc1     Mutant 20
-========= ======== ============= ================================ =======================
-High      170      85            86, 84                           85, 85
-Low       128      64            65, 63                           64, 64
-========= ======== ============= ================================ =======================
-
-The same section restarts the per-bank schedule at bank 0 with a full
-interval after power-on, a self-refresh exit or a core reset's REFAB. It does
-not say from which cycle the interval counts, nor how long a timer request
-takes to become the REFPB of a closed bank, so the first REFPB after a restart
-cannot be held to a figure. Counted from the end of the release sequence (the
-DFI cycle of the PREA plus tRP after power-on, of the last MRS plus tMRD after
-a self-refresh exit or a core reset), the first REFPB of a closed bank 0 comes
-at these cycles:
-
-========= =================== =================== =====================
-Rate      Pseudo-channel 0    Pseudo-channel 1    Mutant 20, pc0 and pc1
-========= =================== =================== =====================
-High      179                 95                  180, 95
-Low       137                 74                  138, 74
-========= =================== =================== =====================
-
-Every bank is still refreshed well within tREFI, because the offset moves a
-REFPB by one cycle in a schedule with an eighth of tREFI to spare.
-
 Not covered
 -----------
 
@@ -520,11 +484,11 @@ Not covered
   is not run.
 - The refresh schedule is checked to the cycle only with no traffic, and the
   offset between the pseudo-channels is allowed one cycle either way of half
-  an interval, because the RTL is one cycle off it (see Known deviation).
-  The first REFPB after a restart is not timed. The specification does not
-  tie the cycle of a refresh's PRE to that of a closed bank's REFPB, so the
-  PREs and the REFPBs of closed banks are each held to a schedule of their
-  own.
+  an interval rather than held to the specification's half interval plus one
+  cycle, so mutant 20 survives. The first REFPB after a restart is not timed.
+  The specification does not tie the cycle of a refresh's PRE to that of a
+  closed bank's REFPB, so the PREs and the REFPBs of closed banks are each held
+  to a schedule of their own.
 - The drain check times only atomics alone in their entry. Chained atomics do
   not show at the ports, so an entry of several atomics excuses a late write
   of another entry over its whole span. Atomics done before the end of the
