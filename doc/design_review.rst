@@ -96,7 +96,9 @@ by ``make model``.
        reset in a rate change leaves both pseudo-channels in self-refresh.
      - high
      - Mux select, rate, DRAM power state and ``dfi_frequency`` reset only at
-       power-on. The release sequence exits self-refresh and precharges.
+       power-on. A change past its self-refresh entry runs to its own
+       self-refresh exit, and an earlier one starts again after the release
+       sequence.
      - ``reset_core``
    * - R11
      - ``fabric_rst_n`` falls 300 ps before an edge with ``req_ready`` high,
@@ -158,7 +160,8 @@ by ``make model``.
        resumes with the core at 800 MHz.
      - high
      - The sequencer and ``dfi_init_start`` reset only at power-on, so the
-       change completes before traffic.
+       change completes, or starts again after the release sequence, before
+       traffic.
      - ``reset_core`` during a rate change
    * - S5
      - Self-refresh keeps the DRAM's mode registers, so after a rate change the

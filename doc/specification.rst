@@ -591,9 +591,10 @@ writes mode register 2 with the new rate's RL and WL in both pseudo-channels
 and waits tMRD before issue resumes.
 
 The rate-change sequencer, ``dfi_init_start``, ``dfi_frequency``, the mux select
-and the DRAM power state are reset only at power-on. A change that had started
-when the core was reset is therefore completed before traffic resumes, and the
-PHY and the core never end at different rates.
+and the DRAM power state are reset only at power-on. A change that a core reset
+catches after its self-refresh entry runs to its end, and one caught earlier
+starts again after the release sequence, so the PHY and the core never end at
+different rates.
 
 Mode register 2 is written only after power-on, in a rate change and after a
 core reset. A write to RL or WL of the current rate's timing set changes the

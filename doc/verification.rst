@@ -194,7 +194,7 @@ the specification allows:
 - After a fabric reset an outstanding atomic may be answered, and must then be
   correct, or lost. A sector may hold the result of any prefix of its atomics
   that includes every answered one. At most ten atomics may go unanswered for
-  one reset, which covers the two four-entry FIFOs and their port registers.
+  one reset, which covers the two FIFOs and their port registers.
 - The first atomic that reaches such a sector after the reset settles it. Its
   old value must be one of the allowed prefix results, and the sector is
   followed exactly from there on.
