@@ -328,8 +328,9 @@ closable, within tRRD, tFAW, tRC and tRP, independently of the column pick. An
 open row is closed when:
 
 - no hit on it remains and another row of the bank waits,
-- it has served hits for more than ``AGE_LIMIT`` cycles while another row of
-  the bank waits (from then on it takes no new hit), or
+- it has served hits for more than ``AGE_LIMIT`` cycles, counted from its
+  first hit, while another row of the bank waits (from then on it takes no new
+  hit), or
 - its bank is due for a per-bank refresh, or a self-refresh entry needs all
   banks closed.
 

@@ -65,6 +65,7 @@ module amo_bank_state (
     logic [BANKS-1:0][6:0]  precharge_wait;
     logic [BANKS-1:0][5:0]  pins;
     logic [BANKS-1:0][9:0]  age;
+    logic [BANKS-1:0]       served;
     logic [BANKS-1:0]       expired;
 
     logic [6:0] write_recovery;
@@ -89,6 +90,7 @@ module amo_bank_state (
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             open <= '0;
+            served <= '0;
             for (int b = 0; b < BANKS; b++) begin
                 activate_wait[b] <= '0;
                 column_wait[b] <= '0;
@@ -136,10 +138,20 @@ module amo_bank_state (
                 // Read-modify-writes that hold the row open
                 pins[b] <= pins[b] + {5'd0, pin_take && pin_take_bank == b[4:0]} - {5'd0, pin_drop && pin_drop_bank == b[4:0]} - {5'd0, bank_write[b]};
 
-                // Age of a row serving hits while another row waits
+                // First hit of the row
+                if (bank_activate[b]) begin
+                    served[b] <= 1'b0;
+                end else if (pin_take && pin_take_bank == b[4:0]) begin
+                    served[b] <= 1'b1;
+                end
+
+                // Age of a row serving hits while another row waits. Count
+                // from the first hit, because the pick takes one only about
+                // tRCD after the ACT and a short limit would otherwise close
+                // every row before it serves any.
                 if (bank_activate[b]) begin
                     age[b] <= '0;
-                end else if (issue_enable && open[b] && bank_has_hit[b] && bank_waiting[b] && age[b] != 10'h3ff) begin
+                end else if (issue_enable && open[b] && served[b] && bank_has_hit[b] && bank_waiting[b] && age[b] != 10'h3ff) begin
                     age[b] <= age[b] + 10'd1;
                 end
             end
@@ -168,7 +180,7 @@ module amo_bank_state (
 
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
-            expired[b] = bank_waiting[b] && age[b] >= age_limit;
+            expired[b] = bank_waiting[b] && served[b] && age[b] >= age_limit;
             bank_idle[b] = !open[b] && activate_wait[b] == '0;
             bank_closable[b] = open[b] && pins[b] == '0 && precharge_wait[b] == '0;
             activate_ready[b] = bank_idle[b] && !refresh_hold[b];

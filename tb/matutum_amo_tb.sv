@@ -640,6 +640,8 @@ module matutum_amo_tb;
     $display("[%0t] %s: power-on", $time, test_name);
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
+    answered_at_core_reset = reference.answered;
+    core_period = high_period;
     #40.0;
     @(posedge fabric_clk);
     #0.3;
@@ -1106,6 +1108,7 @@ module matutum_amo_tb;
     check_all(1'b1);
     check_idle_bank();
     check_all(1'b1);
+    check_short_age_limits();
   endtask
 
   // A row in an idle bank opens at once under CONTROL.HOLD, behind 27 rows of the other pseudo-channel and a hit held
@@ -1147,6 +1150,94 @@ module matutum_amo_tb;
       $display("[%0t] %s: the row of the idle bank opened %0d cycles after its atomic was taken", $time, test_name,
                act_cycle - accept_cycle);
     end
+  endtask
+
+  // Two rows of one bank queued under CONTROL.HOLD, so that each waits on the other from the start. However small
+  // AGE_LIMIT is, every opening must serve a read, unless a refresh closes it, and all eight atomics are answered.
+  task automatic check_short_age_limit(input int age_limit, input logic [14:0] row);
+    localparam logic [3:0] BANK = 4'd3;
+    int openings;
+    int reads;
+    int empty;
+    int open_reads;
+    bit open;
+    bit empty_close;
+    int missing;
+    write_register(REG_AGE_LIMIT, 32'(age_limit));
+    hold_issue(1'b1);
+    for (int index = 0; index < 8; index++) begin
+      send_random(sector_index(1'b0, BANK, row + 15'(index / 4), 5'(index % 4)), 0);
+    end
+    wait_accepted(accepted_count + requests.pending(), 10000.0);
+    wait_queued(8);
+    fabric_cycles(100);
+    dfi.clear_log();
+    hold_issue(1'b0);
+    wait_responses(4000.0);
+    missing = reference.answerable_count();
+
+    // Count the openings of the bank that a PRE closed with no read
+    openings = 0;
+    reads = 0;
+    empty = 0;
+    open_reads = 0;
+    open = 1'b0;
+    empty_close = 1'b0;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].channel == 0 && (dfi.log[index].bank == BANK || dfi.log[index].kind == dfi.LOG_PREA)) begin
+        case (dfi.log[index].kind)
+          dfi.LOG_ACT: begin
+            empty += int'(empty_close);
+            empty_close = 1'b0;
+            open = 1'b1;
+            open_reads = 0;
+            openings++;
+          end
+          dfi.LOG_RD: begin
+            open_reads++;
+            reads++;
+          end
+          dfi.LOG_PRE, dfi.LOG_PREA: begin
+            if (open) begin
+              empty_close = open_reads == 0;
+              open = 1'b0;
+            end
+          end
+          dfi.LOG_REFPB: empty_close = 1'b0;
+          default: begin
+          end
+        endcase
+      end
+    end
+    empty += int'(empty_close);
+    if (missing > 0 || empty > 0) begin
+      fail($sformatf("AGE_LIMIT %0d at %0s rate: %0d of 8 atomics unanswered, %0d of %0d openings of bank %0d closed with no read",
+                     age_limit, dfi.rate ? "low" : "high", missing, empty, openings, BANK));
+
+      // Restore the reset limit, which frees a bank that the short one left alternating
+      write_register(REG_AGE_LIMIT, 32'd128);
+      wait_responses(20000.0);
+    end else begin
+      $display("[%0t] %s: AGE_LIMIT %0d at %0s rate, 8 atomics answered, %0d reads over %0d openings", $time, test_name,
+               age_limit, dfi.rate ? "low" : "high", reads, openings);
+    end
+  endtask
+
+  // Sweep AGE_LIMIT through the values around tRCD at each rate
+  task automatic check_short_age_limits();
+    power_on();
+    configure();
+    $display("[%0t] %s: short age limits at high rate", $time, test_name);
+    for (int limit = 0; limit <= 12; limit++) begin
+      check_short_age_limit(limit, 15'h5000 + 15'(2 * limit));
+    end
+    change_rate(1'b1);
+    $display("[%0t] %s: short age limits at low rate", $time, test_name);
+    for (int limit = 0; limit <= 8; limit++) begin
+      check_short_age_limit(limit, 15'h5100 + 15'(2 * limit));
+    end
+    write_register(REG_AGE_LIMIT, 32'd128);
+    check_all(1'b1);
   endtask
 
   // Registers after reset, their fields and the error responses
@@ -2180,17 +2271,18 @@ module matutum_amo_tb;
     check_all(1'b1);
   endtask
 
-  // Watchdog
+  // Run selection
+  event start;
+
+  // Watchdog, longer for the run that sweeps settings
   initial begin
     realtime limit;
-    limit = 40000.0;
+    @(start);
+    limit = (test_name == "row_conflict") ? 150000.0 : 40000.0;
     #(limit);
     fail($sformatf("watchdog expired at %0.0f ns", limit));
     finish();
   end
-
-  // Run selection
-  event start;
 
   initial begin
     $timeformat(-9, 2, " ns", 0);
