@@ -126,10 +126,10 @@ module amo_bank_state (
                     column_wait[b] <= column_wait[b] - 6'd1;
                 end
 
-                // Row active time and write recovery
+                // Row active time and write recovery, whichever ends later
                 if (bank_activate[b]) begin
                     precharge_wait[b] <= {1'b0, tras} - 7'd1;
-                end else if (bank_write[b]) begin
+                end else if (bank_write[b] && precharge_wait[b] < write_recovery) begin
                     precharge_wait[b] <= write_recovery - 7'd1;
                 end else if (precharge_wait[b] != '0) begin
                     precharge_wait[b] <= precharge_wait[b] - 7'd1;

@@ -1109,6 +1109,7 @@ module matutum_amo_tb;
     check_idle_bank();
     check_all(1'b1);
     check_short_age_limits();
+    check_long_tras();
   endtask
 
   // A row in an idle bank opens at once under CONTROL.HOLD, behind 27 rows of the other pseudo-channel and a hit held
@@ -1238,6 +1239,118 @@ module matutum_amo_tb;
     end
     write_register(REG_AGE_LIMIT, 32'd128);
     check_all(1'b1);
+  endtask
+
+  // Every PRE, and every PREA of an open bank, in the DFI log comes tRAS or more after the bank's ACT. A PRE that a
+  // REFPB of its bank follows is a refresh PRE, and at least one must be among them.
+  task automatic check_row_active_time(input int tras);
+    longint opened[2][16];
+    bit open[2][16];
+    bit refresh_pending[2][16];
+    int checked;
+    int refresh_closes;
+    int early;
+    longint shortest;
+    checked = 0;
+    refresh_closes = 0;
+    early = 0;
+    shortest = 1000000;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        open[channel][bank] = 1'b0;
+        refresh_pending[channel][bank] = 1'b0;
+      end
+    end
+    foreach (dfi.log[index]) begin
+      int channel;
+      int bank;
+      longint cycle;
+      channel = dfi.log[index].channel;
+      bank = int'(dfi.log[index].bank);
+      cycle = dfi.log[index].cycle;
+      case (dfi.log[index].kind)
+        dfi.LOG_ACT: begin
+          open[channel][bank] = 1'b1;
+          opened[channel][bank] = cycle;
+          refresh_pending[channel][bank] = 1'b0;
+        end
+        dfi.LOG_PRE, dfi.LOG_PREA: begin
+          for (int other = 0; other < 16; other++) begin
+            if (open[channel][other] && (other == bank || dfi.log[index].kind == dfi.LOG_PREA)) begin
+              checked++;
+              if (cycle - opened[channel][other] < shortest) begin
+                shortest = cycle - opened[channel][other];
+              end
+              if (cycle - opened[channel][other] < longint'(tras)) begin
+                early++;
+                if (early <= 8) begin
+                  fail($sformatf("pc%0d cycle %0d: PRE to bank %0d %0d cycles after its ACT, tRAS is %0d", channel, cycle, other,
+                                 cycle - opened[channel][other], tras));
+                end
+              end
+              open[channel][other] = 1'b0;
+              refresh_pending[channel][other] = dfi.log[index].kind == dfi.LOG_PRE;
+            end
+          end
+        end
+        dfi.LOG_REFPB: begin
+          refresh_closes += int'(refresh_pending[channel][bank]);
+          refresh_pending[channel][bank] = 1'b0;
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (early > 8) begin
+      fail($sformatf("%0d precharges came before tRAS", early));
+    end
+    if (checked == 0 || refresh_closes == 0) begin
+      fail($sformatf("only %0d precharges of open banks, %0d of them for refresh, so tRAS was not checked", checked,
+                     refresh_closes));
+    end
+    $display("[%0t] %s: %0d precharges of open banks checked, %0d for refresh, shortest %0d cycles after ACT (tRAS %0d)",
+             $time, test_name, checked, refresh_closes, shortest, tras);
+  endtask
+
+  // A long tRAS at low rate, with row changes and writes early in each row's life in four banks
+  task automatic check_long_tras();
+    localparam int TRAS = 52;
+    localparam int TRC = 61;
+    localparam int COUNT = 4000;
+    localparam logic [31:0] AGE_LIMITS[2] = '{32'd128, 32'd16};
+    logic [31:0] timing0;
+    int start;
+    power_on();
+    configure();
+
+    // Program the low-rate set at high rate, then tell the DFI model after the change
+    $display("[%0t] %s: tRAS %0d and tRC %0d at low rate", $time, test_name, TRAS, TRC);
+    timing0 = timing_register(1'b1, 0);
+    timing0[17:12] = 6'(TRAS);
+    timing0[23:18] = 6'(TRC);
+    write_register(REG_TIMING_LOW, timing0);
+    change_rate(1'b1);
+    dfi.timing.tras = TRAS;
+    dfi.timing.trc = TRC;
+
+    // Three rows in each of two banks of each pseudo-channel, at full intake. The second half runs with a short age
+    // limit, so that more rows close soon after their first writes.
+    dfi.clear_log();
+    foreach (AGE_LIMITS[half]) begin
+      $display("[%0t] %s: %0d atomics over three rows in each of four banks, AGE_LIMIT %0d", $time, test_name, COUNT / 2,
+               AGE_LIMITS[half]);
+      write_register(REG_AGE_LIMIT, AGE_LIMITS[half]);
+      start = accepted_count;
+      for (int number = 0; number < COUNT / 2; number++) begin
+        int pick;
+        pick = $urandom_range(3);
+        send_random(sector_index(1'(pick / 2), pick % 2 == 0 ? 4'd2 : 4'd9, 15'h0A00 + 15'($urandom_range(2)), 5'($urandom)),
+                    0);
+      end
+      wait_accepted(start + COUNT / 2, 60000.0);
+    end
+    check_all(1'b1);
+    check_row_active_time(TRAS);
   endtask
 
   // Registers after reset, their fields and the error responses
