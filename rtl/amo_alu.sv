@@ -275,8 +275,12 @@ module amo_alu #(
         end
     end
 
-    // Jobs come at most every second cycle, and each leaves LATENCY cycles later
+    // Jobs come at most every second cycle, and each leaves LATENCY cycles
+    // later. A reset in any cycle of a job drops it, and a short one can fall
+    // inside the job, so reset_n is checked in each of those cycles (LATENCY
+    // is 2 or 3, which the three samples cover).
     no_back_to_back_jobs : assert property (@(posedge clock) disable iff (!reset_n) !(in_valid && $past(in_valid)));
-    fixed_latency : assert property (@(posedge clock) disable iff (!reset_n) out_valid == $past(in_valid, LATENCY));
+    fixed_latency : assert property (@(posedge clock) disable iff (!reset_n)
+        out_valid == ($past(in_valid, LATENCY) && $past(reset_n, LATENCY) && $past(reset_n, LATENCY - 1) && $past(reset_n)));
 
 endmodule

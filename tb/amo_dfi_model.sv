@@ -298,8 +298,13 @@ module amo_dfi_model (
     end
   end
 
+  // A core reset that holds no PLL edge still resets the core at the next one, because the reset synchronizer is
+  // cleared at once
+  bit reset_caught = 1'b0;
+
   always @(negedge core_rst_n) begin
     core_reset_fall = $realtime;
+    reset_caught = 1'b1;
   end
 
   // Drop what a core reset cuts off, from the first cycle that starts in reset
@@ -336,14 +341,16 @@ module amo_dfi_model (
   always @(posedge phy_clk_high) begin
     high_edge = $realtime;
     if (!rate) begin
-      reset_at_edge = !core_rst_n;
+      reset_at_edge = !core_rst_n || reset_caught;
+      reset_caught = 1'b0;
     end
   end
 
   always @(posedge phy_clk_low) begin
     low_edge = $realtime;
     if (rate) begin
-      reset_at_edge = !core_rst_n;
+      reset_at_edge = !core_rst_n || reset_caught;
+      reset_caught = 1'b0;
     end
   end
 

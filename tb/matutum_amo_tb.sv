@@ -1753,6 +1753,70 @@ module matutum_amo_tb;
     if (dfi.frequency_changes != changes + 1 || dfi.rate != 1'b1) begin
       fail("another rate change followed the core reset");
     end
+    check_short_core_pulses();
+  endtask
+
+  // An offset from a core edge that lies within 10 ps of one
+  function automatic bit near_core_edge(input realtime offset);
+    realtime phase;
+    phase = offset - core_period * $floor(offset / core_period);
+    return phase < 0.01 || phase > core_period - 0.01;
+  endfunction
+
+  // Core resets of 50 ps to 2 ns at random points of the core cycle, under random traffic at high rate. Each must reset
+  // the core, registers included, as a long one does. No pulse starts between the link monitors' sample and the fabric
+  // edge that completes a transfer, so that no transfer is seen by one side only.
+  task automatic check_short_core_pulses();
+    localparam int PULSES = 30;
+    int edgeless;
+    power_on();
+    configure();
+    $display("[%0t] %s: %0d short core resets under traffic", $time, test_name, PULSES);
+    responses.ready_percent = 80;
+    send_traffic(100, 15'h7000, 4, 0);
+    edgeless = 0;
+    for (int pulse = 0; pulse < PULSES; pulse++) begin
+      realtime delay;
+      realtime width;
+      realtime phase;
+      int edges;
+
+      // Let the block take traffic again, and mark the registers
+      wait_accepted(accepted_count + 40, 20000.0);
+      expect_register(REG_AGE_LIMIT, 32'd128, 32'hFFFF_FFFF);
+      write_register(REG_AGE_LIMIT, 32'd100);
+      core_cycles($urandom_range(40));
+
+      // Keep both ends of the pulse 10 ps from a core edge, because a reset edge on a clock edge is a race here and a
+      // recovery or removal violation in silicon
+      @(posedge fabric_clk);
+      do begin
+        delay = 0.1 + 0.75 * real'($urandom_range(1000)) / 1000.0;
+        width = 0.05 + 1.95 * real'($urandom_range(1000)) / 1000.0;
+        phase = $realtime + delay - dfi.high_edge;
+      end while (near_core_edge(phase) || near_core_edge(phase + width));
+
+      // Pulse core_rst_n
+      #(delay);
+      phase -= core_period * $floor(phase / core_period);
+      edges = int'($floor((phase + width) / core_period));
+      edgeless += int'(edges == 0);
+      core_rst_n = 1'b0;
+      answered_at_core_reset = reference.answered;
+      reference.reset_seen(1'b1);
+      requests.flush();
+      #(width);
+      core_rst_n = 1'b1;
+      $display("[%0t] %s: pulse %0d of %0.3f ns, %0.3f ns into the core cycle, over %0d core edges", $time, test_name,
+               pulse, width, phase, edges);
+
+      // Send fresh rows, because every sector touched so far is undefined until it is resolved
+      send_traffic(100, 15'h7000 + 15'(4 * (pulse + 1)), 4, 0);
+    end
+    wait_accepted(accepted_count + 40, 20000.0);
+    expect_register(REG_AGE_LIMIT, 32'd128, 32'hFFFF_FFFF);
+    $display("[%0t] %s: %0d of %0d pulses held no core edge", $time, test_name, edgeless, PULSES);
+    check_all(1'b1);
   endtask
 
   // Only what sat in the two FIFOs and their port registers may be lost
@@ -2387,11 +2451,11 @@ module matutum_amo_tb;
   // Run selection
   event start;
 
-  // Watchdog, longer for the run that sweeps settings
+  // Watchdog, longer for the runs that sweep settings or repeat resets
   initial begin
     realtime limit;
     @(start);
-    limit = (test_name == "row_conflict") ? 150000.0 : 40000.0;
+    limit = (test_name inside {"row_conflict", "reset_core"}) ? 150000.0 : 40000.0;
     #(limit);
     fail($sformatf("watchdog expired at %0.0f ns", limit));
     finish();
