@@ -640,6 +640,8 @@ module matutum_amo_tb;
     $display("[%0t] %s: power-on", $time, test_name);
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
+    answered_at_core_reset = reference.answered;
+    core_period = high_period;
     #40.0;
     @(posedge fabric_clk);
     #0.3;
@@ -1106,6 +1108,8 @@ module matutum_amo_tb;
     check_all(1'b1);
     check_idle_bank();
     check_all(1'b1);
+    check_short_age_limits();
+    check_long_tras();
   endtask
 
   // A row in an idle bank opens at once under CONTROL.HOLD, behind 27 rows of the other pseudo-channel and a hit held
@@ -1147,6 +1151,206 @@ module matutum_amo_tb;
       $display("[%0t] %s: the row of the idle bank opened %0d cycles after its atomic was taken", $time, test_name,
                act_cycle - accept_cycle);
     end
+  endtask
+
+  // Two rows of one bank queued under CONTROL.HOLD, so that each waits on the other from the start. However small
+  // AGE_LIMIT is, every opening must serve a read, unless a refresh closes it, and all eight atomics are answered.
+  task automatic check_short_age_limit(input int age_limit, input logic [14:0] row);
+    localparam logic [3:0] BANK = 4'd3;
+    int openings;
+    int reads;
+    int empty;
+    int open_reads;
+    bit open;
+    bit empty_close;
+    int missing;
+    write_register(REG_AGE_LIMIT, 32'(age_limit));
+    hold_issue(1'b1);
+    for (int index = 0; index < 8; index++) begin
+      send_random(sector_index(1'b0, BANK, row + 15'(index / 4), 5'(index % 4)), 0);
+    end
+    wait_accepted(accepted_count + requests.pending(), 10000.0);
+    wait_queued(8);
+    fabric_cycles(100);
+    dfi.clear_log();
+    hold_issue(1'b0);
+    wait_responses(4000.0);
+    missing = reference.answerable_count();
+
+    // Count the openings of the bank that a PRE closed with no read
+    openings = 0;
+    reads = 0;
+    empty = 0;
+    open_reads = 0;
+    open = 1'b0;
+    empty_close = 1'b0;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].channel == 0 && (dfi.log[index].bank == BANK || dfi.log[index].kind == dfi.LOG_PREA)) begin
+        case (dfi.log[index].kind)
+          dfi.LOG_ACT: begin
+            empty += int'(empty_close);
+            empty_close = 1'b0;
+            open = 1'b1;
+            open_reads = 0;
+            openings++;
+          end
+          dfi.LOG_RD: begin
+            open_reads++;
+            reads++;
+          end
+          dfi.LOG_PRE, dfi.LOG_PREA: begin
+            if (open) begin
+              empty_close = open_reads == 0;
+              open = 1'b0;
+            end
+          end
+          dfi.LOG_REFPB: empty_close = 1'b0;
+          default: begin
+          end
+        endcase
+      end
+    end
+    empty += int'(empty_close);
+    if (missing > 0 || empty > 0) begin
+      fail($sformatf("AGE_LIMIT %0d at %0s rate: %0d of 8 atomics unanswered, %0d of %0d openings of bank %0d closed with no read",
+                     age_limit, dfi.rate ? "low" : "high", missing, empty, openings, BANK));
+
+      // Restore the reset limit, which frees a bank that the short one left alternating
+      write_register(REG_AGE_LIMIT, 32'd128);
+      wait_responses(20000.0);
+    end else begin
+      $display("[%0t] %s: AGE_LIMIT %0d at %0s rate, 8 atomics answered, %0d reads over %0d openings", $time, test_name,
+               age_limit, dfi.rate ? "low" : "high", reads, openings);
+    end
+  endtask
+
+  // Sweep AGE_LIMIT through the values around tRCD at each rate
+  task automatic check_short_age_limits();
+    power_on();
+    configure();
+    $display("[%0t] %s: short age limits at high rate", $time, test_name);
+    for (int limit = 0; limit <= 12; limit++) begin
+      check_short_age_limit(limit, 15'h5000 + 15'(2 * limit));
+    end
+    change_rate(1'b1);
+    $display("[%0t] %s: short age limits at low rate", $time, test_name);
+    for (int limit = 0; limit <= 8; limit++) begin
+      check_short_age_limit(limit, 15'h5100 + 15'(2 * limit));
+    end
+    write_register(REG_AGE_LIMIT, 32'd128);
+    check_all(1'b1);
+  endtask
+
+  // Every PRE, and every PREA of an open bank, in the DFI log comes tRAS or more after the bank's ACT. A PRE that a
+  // REFPB of its bank follows is a refresh PRE, and at least one must be among them.
+  task automatic check_row_active_time(input int tras);
+    longint opened[2][16];
+    bit open[2][16];
+    bit refresh_pending[2][16];
+    int checked;
+    int refresh_closes;
+    int early;
+    longint shortest;
+    checked = 0;
+    refresh_closes = 0;
+    early = 0;
+    shortest = 1000000;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        open[channel][bank] = 1'b0;
+        refresh_pending[channel][bank] = 1'b0;
+      end
+    end
+    foreach (dfi.log[index]) begin
+      int channel;
+      int bank;
+      longint cycle;
+      channel = dfi.log[index].channel;
+      bank = int'(dfi.log[index].bank);
+      cycle = dfi.log[index].cycle;
+      case (dfi.log[index].kind)
+        dfi.LOG_ACT: begin
+          open[channel][bank] = 1'b1;
+          opened[channel][bank] = cycle;
+          refresh_pending[channel][bank] = 1'b0;
+        end
+        dfi.LOG_PRE, dfi.LOG_PREA: begin
+          for (int other = 0; other < 16; other++) begin
+            if (open[channel][other] && (other == bank || dfi.log[index].kind == dfi.LOG_PREA)) begin
+              checked++;
+              if (cycle - opened[channel][other] < shortest) begin
+                shortest = cycle - opened[channel][other];
+              end
+              if (cycle - opened[channel][other] < longint'(tras)) begin
+                early++;
+                if (early <= 8) begin
+                  fail($sformatf("pc%0d cycle %0d: PRE to bank %0d %0d cycles after its ACT, tRAS is %0d", channel, cycle, other,
+                                 cycle - opened[channel][other], tras));
+                end
+              end
+              open[channel][other] = 1'b0;
+              refresh_pending[channel][other] = dfi.log[index].kind == dfi.LOG_PRE;
+            end
+          end
+        end
+        dfi.LOG_REFPB: begin
+          refresh_closes += int'(refresh_pending[channel][bank]);
+          refresh_pending[channel][bank] = 1'b0;
+        end
+        default: begin
+        end
+      endcase
+    end
+    if (early > 8) begin
+      fail($sformatf("%0d precharges came before tRAS", early));
+    end
+    if (checked == 0 || refresh_closes == 0) begin
+      fail($sformatf("only %0d precharges of open banks, %0d of them for refresh, so tRAS was not checked", checked,
+                     refresh_closes));
+    end
+    $display("[%0t] %s: %0d precharges of open banks checked, %0d for refresh, shortest %0d cycles after ACT (tRAS %0d)",
+             $time, test_name, checked, refresh_closes, shortest, tras);
+  endtask
+
+  // A long tRAS at low rate, with row changes and writes early in each row's life in four banks
+  task automatic check_long_tras();
+    localparam int TRAS = 52;
+    localparam int TRC = 61;
+    localparam int COUNT = 4000;
+    localparam logic [31:0] AGE_LIMITS[2] = '{32'd128, 32'd16};
+    logic [31:0] timing0;
+    int start;
+    power_on();
+    configure();
+
+    // Program the low-rate set at high rate, then tell the DFI model after the change
+    $display("[%0t] %s: tRAS %0d and tRC %0d at low rate", $time, test_name, TRAS, TRC);
+    timing0 = timing_register(1'b1, 0);
+    timing0[17:12] = 6'(TRAS);
+    timing0[23:18] = 6'(TRC);
+    write_register(REG_TIMING_LOW, timing0);
+    change_rate(1'b1);
+    dfi.timing.tras = TRAS;
+    dfi.timing.trc = TRC;
+
+    // Three rows in each of two banks of each pseudo-channel, at full intake. The second half runs with a short age
+    // limit, so that more rows close soon after their first writes.
+    dfi.clear_log();
+    foreach (AGE_LIMITS[half]) begin
+      $display("[%0t] %s: %0d atomics over three rows in each of four banks, AGE_LIMIT %0d", $time, test_name, COUNT / 2,
+               AGE_LIMITS[half]);
+      write_register(REG_AGE_LIMIT, AGE_LIMITS[half]);
+      start = accepted_count;
+      for (int number = 0; number < COUNT / 2; number++) begin
+        int pick;
+        pick = $urandom_range(3);
+        send_random(sector_index(1'(pick / 2), pick % 2 == 0 ? 4'd2 : 4'd9, 15'h0A00 + 15'($urandom_range(2)), 5'($urandom)),
+                    0);
+      end
+      wait_accepted(start + COUNT / 2, 60000.0);
+    end
+    check_all(1'b1);
+    check_row_active_time(TRAS);
   endtask
 
   // Registers after reset, their fields and the error responses
@@ -1549,6 +1753,70 @@ module matutum_amo_tb;
     if (dfi.frequency_changes != changes + 1 || dfi.rate != 1'b1) begin
       fail("another rate change followed the core reset");
     end
+    check_short_core_pulses();
+  endtask
+
+  // An offset from a core edge that lies within 10 ps of one
+  function automatic bit near_core_edge(input realtime offset);
+    realtime phase;
+    phase = offset - core_period * $floor(offset / core_period);
+    return phase < 0.01 || phase > core_period - 0.01;
+  endfunction
+
+  // Core resets of 50 ps to 2 ns at random points of the core cycle, under random traffic at high rate. Each must reset
+  // the core, registers included, as a long one does. No pulse starts between the link monitors' sample and the fabric
+  // edge that completes a transfer, so that no transfer is seen by one side only.
+  task automatic check_short_core_pulses();
+    localparam int PULSES = 30;
+    int edgeless;
+    power_on();
+    configure();
+    $display("[%0t] %s: %0d short core resets under traffic", $time, test_name, PULSES);
+    responses.ready_percent = 80;
+    send_traffic(100, 15'h7000, 4, 0);
+    edgeless = 0;
+    for (int pulse = 0; pulse < PULSES; pulse++) begin
+      realtime delay;
+      realtime width;
+      realtime phase;
+      int edges;
+
+      // Let the block take traffic again, and mark the registers
+      wait_accepted(accepted_count + 40, 20000.0);
+      expect_register(REG_AGE_LIMIT, 32'd128, 32'hFFFF_FFFF);
+      write_register(REG_AGE_LIMIT, 32'd100);
+      core_cycles($urandom_range(40));
+
+      // Keep both ends of the pulse 10 ps from a core edge, because a reset edge on a clock edge is a race here and a
+      // recovery or removal violation in silicon
+      @(posedge fabric_clk);
+      do begin
+        delay = 0.1 + 0.75 * real'($urandom_range(1000)) / 1000.0;
+        width = 0.05 + 1.95 * real'($urandom_range(1000)) / 1000.0;
+        phase = $realtime + delay - dfi.high_edge;
+      end while (near_core_edge(phase) || near_core_edge(phase + width));
+
+      // Pulse core_rst_n
+      #(delay);
+      phase -= core_period * $floor(phase / core_period);
+      edges = int'($floor((phase + width) / core_period));
+      edgeless += int'(edges == 0);
+      core_rst_n = 1'b0;
+      answered_at_core_reset = reference.answered;
+      reference.reset_seen(1'b1);
+      requests.flush();
+      #(width);
+      core_rst_n = 1'b1;
+      $display("[%0t] %s: pulse %0d of %0.3f ns, %0.3f ns into the core cycle, over %0d core edges", $time, test_name,
+               pulse, width, phase, edges);
+
+      // Send fresh rows, because every sector touched so far is undefined until it is resolved
+      send_traffic(100, 15'h7000 + 15'(4 * (pulse + 1)), 4, 0);
+    end
+    wait_accepted(accepted_count + 40, 20000.0);
+    expect_register(REG_AGE_LIMIT, 32'd128, 32'hFFFF_FFFF);
+    $display("[%0t] %s: %0d of %0d pulses held no core edge", $time, test_name, edgeless, PULSES);
+    check_all(1'b1);
   endtask
 
   // Only what sat in the two FIFOs and their port registers may be lost
@@ -2180,17 +2448,18 @@ module matutum_amo_tb;
     check_all(1'b1);
   endtask
 
-  // Watchdog
+  // Run selection
+  event start;
+
+  // Watchdog, longer for the runs that sweep settings or repeat resets
   initial begin
     realtime limit;
-    limit = 40000.0;
+    @(start);
+    limit = (test_name inside {"row_conflict", "reset_core"}) ? 150000.0 : 40000.0;
     #(limit);
     fail($sformatf("watchdog expired at %0.0f ns", limit));
     finish();
   end
-
-  // Run selection
-  event start;
 
   initial begin
     $timeformat(-9, 2, " ns", 0);
