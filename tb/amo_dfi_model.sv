@@ -88,6 +88,9 @@ module amo_dfi_model (
   bit powered = 1'b0;
   logic rate = 1'b0;
   timing_t timing;
+
+  // Timing set that the registers hold for each rate
+  timing_t programmed[2];
   phy_state_t phy_state = PHY_OFF;
   int phy_count = 0;
   logic target = 1'b0;
@@ -224,7 +227,9 @@ module amo_dfi_model (
   function automatic void power_up();
     powered = 1'b1;
     rate = 1'b0;
-    timing = reset_timing(1'b0);
+    programmed[0] = reset_timing(1'b0);
+    programmed[1] = reset_timing(1'b1);
+    timing = programmed[0];
     phy_state = PHY_INIT;
     phy_count = POWER_ON_DELAY;
     previous_start = 1'b0;
@@ -309,6 +314,11 @@ module amo_dfi_model (
     end
     open_reads.delete();
     activates = 0;
+
+    // The timing registers return to their reset values
+    programmed[0] = reset_timing(1'b0);
+    programmed[1] = reset_timing(1'b1);
+    timing = programmed[rate];
     for (int channel = 0; channel < 2; channel++) begin
       precharge_needed[channel] = !self_refresh[channel];
       mode_needed[channel] = 1'b1;
@@ -527,7 +537,7 @@ module amo_dfi_model (
           dfi_init_complete = 1'b0;
           complete_fall_time = $realtime;
           rate = target;
-          timing = reset_timing(target);
+          timing = programmed[target];
           phy_state = PHY_SWITCHED;
           $display("[%0t] dfi: dfi_init_complete dropped, PHY now at %0s rate", $time, rate ? "low" : "high");
         end
@@ -742,7 +752,7 @@ module amo_dfi_model (
           mr2_rate[channel] = rate;
           mode_needed[channel] = 1'b0;
           if (read_latency[channel] != timing.rl || write_latency[channel] != timing.wl) begin
-            channel_fail(channel, $sformatf("MRS to mode register 2 sets RL %0d and WL %0d, the %0s rate needs %0d and %0d",
+            channel_fail(channel, $sformatf("MRS to mode register 2 sets RL %0d and WL %0d, the %0s-rate set holds %0d and %0d",
                                             read_latency[channel], write_latency[channel], rate ? "low" : "high",
                                             timing.rl, timing.wl));
           end
