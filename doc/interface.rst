@@ -369,10 +369,15 @@ TIMING0      27:24  TRRD      ACT to ACT, other bank                2      2
 TIMING0      31:28  TCCD_L    column to column, same bank group     2      2
 TIMING1      5:0    TFAW      window of four ACT                    13     10
 TIMING1      9:6    TWTR      end of write burst to RD              3      3
-TIMING1      13:10  TRTW      RD to WR command                      8      7
+TIMING1      13:10  TRTW      RD to WR command, at least            8      7
+                              RL − WL + 1. A smaller value written
+                              is raised to RL − WL + 1
 TIMING1      19:14  TWR       end of write burst to PRE             13     10
-TIMING1      25:20  RL        read latency                          10     8
-TIMING1      30:26  WL        write latency                         4      3
+TIMING1      25:20  RL        read latency, at most WL + 14. A      10     8
+                              larger value written is lowered to
+                              WL + 14
+TIMING1      30:26  WL        write latency, 3 to 10. A value       4      3
+                              written outside takes the nearer end
 TIMING2      15:0   TREFI     refresh interval of each bank         3120   2340
 TIMING2      24:16  TRFC      REFAB to any command                  280    210
 TIMING3      9:0    TXS       self-refresh exit to any command      288    216

@@ -59,6 +59,42 @@ module amo_registers (
         endcase
     endfunction
 
+    // Hold TIMING1 writes to latencies that the scheduler serves. WL must fit
+    // its eight-stage burst line (3 to 10). tRTW is raised to RL - WL + 1 so
+    // that no write burst meets a read burst, which bounds RL - WL by the
+    // largest tRTW. Both limits come from RL - WL to keep the logic shallow.
+    localparam logic [4:0] WL_MIN = 5'd3;
+    localparam logic [4:0] WL_MAX = 5'd10;
+    localparam logic [6:0] SPACING_MAX = 7'd14;
+
+    function automatic logic [31:0] served_timing1(input logic [31:0] value);
+        logic [4:0] wl;
+        logic [6:0] spacing;
+        logic       wide;
+        logic       raise;
+        served_timing1 = value;
+
+        // Clamp WL
+        wl = value[30:26];
+        if (wl < WL_MIN) begin
+            wl = WL_MIN;
+        end else if (wl > WL_MAX) begin
+            wl = WL_MAX;
+        end
+        served_timing1[30:26] = wl;
+
+        // Lower RL to WL + 14 and raise tRTW to RL - WL + 1
+        spacing = {1'b0, value[25:20]} - {2'd0, wl};
+        wide = $signed(spacing) > $signed(SPACING_MAX);
+        raise = $signed({3'd0, value[13:10]}) <= $signed(spacing) && value[13:10] != 4'd15;
+        if (wide) begin
+            served_timing1[25:20] = {1'b0, wl} + SPACING_MAX[5:0];
+        end
+        if (raise) begin
+            served_timing1[13:10] = wide ? 4'd15 : spacing[3:0] + 4'd1;
+        end
+    endfunction
+
     logic [3:0][31:0] timing_high;
     logic [3:0][31:0] timing_low;
     logic [31:0]      completed_count;
@@ -76,6 +112,11 @@ module amo_registers (
     assign timing_set = word[3];
     assign timing_index = word[1:0];
     assign mapped = register_address[1:0] == 2'd0 && (word <= 10'd8 || is_timing);
+
+    // Value that a timing write stores
+    logic [31:0] timing_value;
+
+    assign timing_value = (timing_index == 2'd1) ? served_timing1(register_write_data & timing_mask(2'd1)) : register_write_data & timing_mask(timing_index);
 
     // One access per request, then wait for the request to drop
     logic served;
@@ -164,10 +205,10 @@ module amo_registers (
                     if (is_timing) begin
                         for (int t = 0; t < 4; t++) begin
                             if (timing_index == t[1:0] && !timing_set) begin
-                                timing_high[t] <= register_write_data & timing_mask(timing_index);
+                                timing_high[t] <= timing_value;
                             end
                             if (timing_index == t[1:0] && timing_set) begin
-                                timing_low[t] <= register_write_data & timing_mask(timing_index);
+                                timing_low[t] <= timing_value;
                             end
                         end
                     end

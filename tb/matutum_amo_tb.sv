@@ -502,6 +502,28 @@ module matutum_amo_tb;
     end
   endtask
 
+  // Value that a register holds after a write. TIMING1 takes the nearest latencies that the controller serves: WL 3 to
+  // 10, RL up to WL + 14, and tRTW at least RL - WL + 1.
+  function automatic logic [31:0] held_value(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] held;
+    int wl;
+    int rl;
+    int trtw;
+    held = value & register_mask(address);
+    if (address == REG_TIMING_HIGH + 12'h4 || address == REG_TIMING_LOW + 12'h4) begin
+      wl = int'(held[30:26]);
+      rl = int'(held[25:20]);
+      trtw = int'(held[13:10]);
+      wl = wl < 3 ? 3 : (wl > 10 ? 10 : wl);
+      rl = rl > wl + 14 ? wl + 14 : rl;
+      trtw = trtw < rl - wl + 1 ? rl - wl + 1 : trtw;
+      held[30:26] = 5'(wl);
+      held[25:20] = 6'(rl);
+      held[13:10] = 4'(trtw);
+    end
+    return held;
+  endfunction
+
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, output bit busy_seen);
     logic [31:0] status;
     int polls;
@@ -1181,7 +1203,7 @@ module matutum_amo_tb;
       read_register(mapped[index], original);
       foreach (patterns[number]) begin
         write_register(mapped[index], patterns[number]);
-        expect_register(mapped[index], patterns[number] & register_mask(mapped[index]), 32'hFFFF_FFFF);
+        expect_register(mapped[index], held_value(mapped[index], patterns[number]), 32'hFFFF_FFFF);
       end
       write_register(mapped[index], original);
       expect_register(mapped[index], original, 32'hFFFF_FFFF);
@@ -1375,7 +1397,8 @@ module matutum_amo_tb;
     // High-rate timing set, not in use at low rate
     for (int number = 0; number < 4; number++) begin
       write_register(REG_TIMING_HIGH + 12'(4 * number), 32'hFFFF_FFFF);
-      expect_register(REG_TIMING_HIGH + 12'(4 * number), register_mask(REG_TIMING_HIGH + 12'(4 * number)), 32'hFFFF_FFFF);
+      expect_register(REG_TIMING_HIGH + 12'(4 * number), held_value(REG_TIMING_HIGH + 12'(4 * number), 32'hFFFF_FFFF),
+                      32'hFFFF_FFFF);
       write_register(REG_TIMING_HIGH + 12'(4 * number), timing_register(1'b0, number));
       expect_register(REG_TIMING_HIGH + 12'(4 * number), timing_register(1'b0, number), 32'hFFFF_FFFF);
     end
