@@ -524,6 +524,44 @@ module matutum_amo_tb;
     return held;
   endfunction
 
+  // Write a timing register and hold the DFI model to the value that it reads back
+  task automatic program_timing(input logic rate, input int number, input logic [31:0] value, output logic [31:0] held);
+    logic [11:0] address;
+    address = (rate ? REG_TIMING_LOW : REG_TIMING_HIGH) + 12'(4 * number);
+    write_register(address, value);
+    read_register(address, held);
+    case (number)
+      0: begin
+        dfi.programmed[rate].trcd = int'(held[5:0]);
+        dfi.programmed[rate].trp = int'(held[11:6]);
+        dfi.programmed[rate].tras = int'(held[17:12]);
+        dfi.programmed[rate].trc = int'(held[23:18]);
+        dfi.programmed[rate].trrd = int'(held[27:24]);
+        dfi.programmed[rate].tccd_l = int'(held[31:28]);
+      end
+      1: begin
+        dfi.programmed[rate].tfaw = int'(held[5:0]);
+        dfi.programmed[rate].twtr = int'(held[9:6]);
+        dfi.programmed[rate].trtw = int'(held[13:10]);
+        dfi.programmed[rate].twr = int'(held[19:14]);
+        dfi.programmed[rate].rl = int'(held[25:20]);
+        dfi.programmed[rate].wl = int'(held[30:26]);
+      end
+      2: begin
+        dfi.programmed[rate].trefi = int'(held[15:0]);
+        dfi.programmed[rate].trfc = int'(held[24:16]);
+      end
+      default: begin
+        dfi.programmed[rate].txs = int'(held[9:0]);
+        dfi.programmed[rate].tmrd = int'(held[15:10]);
+        dfi.programmed[rate].tcksre = int'(held[21:16]);
+      end
+    endcase
+    if (rate == dfi.rate) begin
+      dfi.timing = dfi.programmed[rate];
+    end
+  endtask
+
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, output bit busy_seen);
     logic [31:0] status;
     int polls;
@@ -2201,6 +2239,77 @@ module matutum_amo_tb;
     $display("[%0t] %s: sector %07h written %0d cycles after its read burst at low rate", $time, test_name, sector, delay);
     write_back_in_drain(sector_index(1'b0, 4'd6, 15'd2220, 5'd12), 1'b0);
     check_all(1'b1);
+    run_latency_ranges();
+  endtask
+
+  // Bring one TIMING1 setting into force through the other rate and use it
+  task automatic use_latencies(input logic rate, input int wl, input int rl, input int trtw, input logic [14:0] row);
+    logic [31:0] value;
+    logic [31:0] held;
+    logic [31:0] expected;
+    int read_count;
+    int write_count;
+    int delay;
+    realtime read_time;
+    realtime write_time;
+    value = timing_register(rate, 1);
+    value[30:26] = 5'(wl);
+    value[25:20] = 6'(rl);
+    value[13:10] = 4'(trtw);
+    expected = held_value(rate ? REG_TIMING_LOW + 12'h4 : REG_TIMING_HIGH + 12'h4, value);
+
+    // Write and read back
+    program_timing(rate, 1, value, held);
+    $display("[%0t] %s: TIMING1_%0s written with WL %0d, RL %0d, tRTW %0d, holds WL %0d, RL %0d, tRTW %0d", $time, test_name,
+             rate ? "LOW" : "HIGH", wl, rl, trtw, held[30:26], held[25:20], held[13:10]);
+    if (held !== expected) begin
+      fail($sformatf("TIMING1_%0s reads %08h after a write of %08h, expected %08h", rate ? "LOW" : "HIGH", held, value,
+                     expected));
+    end
+
+    // Change rate, so that mode register 2 takes the set
+    change_rate(rate);
+    for (int channel = 0; channel < 2; channel++) begin
+      if (dfi.write_latency[channel] != int'(held[30:26]) || dfi.read_latency[channel] != int'(held[25:20])) begin
+        fail($sformatf("pc%0d runs with WL %0d and RL %0d, TIMING1 holds %0d and %0d", channel, dfi.write_latency[channel],
+                       dfi.read_latency[channel], held[30:26], held[25:20]));
+      end
+    end
+
+    // Isolated atomics to new sectors, each read once and written once
+    for (int round = 0; round < 4; round++) begin
+      logic [24:0] sector;
+      sector = sector_index(1'(round), 4'(round * 5 + 2), row, 5'(round * 7 + 1));
+      dfi.clear_log();
+      send_random(sector, 0);
+      wait_responses(20000.0);
+      wait_idle();
+      find_write_back(sector, read_count, write_count, delay, read_time, write_time);
+      if (read_count != 1 || write_count != 1) begin
+        fail($sformatf("sector %07h read %0d and written %0d times at WL %0d and RL %0d", sector, read_count, write_count,
+                       held[30:26], held[25:20]));
+      end
+    end
+
+    // Full intake over two rows of every bank, so that reads and writes turn the bus around
+    $display("[%0t] %s: traffic at WL %0d and RL %0d", $time, test_name, held[30:26], held[25:20]);
+    send_traffic(300, row + 15'd1, 2, 0);
+    check_all(1'b1);
+  endtask
+
+  // Latencies outside the served ranges, after a fresh power-on
+  task automatic run_latency_ranges();
+    $display("[%0t] %s: latencies outside the served ranges", $time, test_name);
+    answered_at_core_reset = reference.answered;
+    power_on();
+    core_period = high_period;
+    configure();
+    use_latencies(1'b1, 12, 8, 7, 15'd2300);
+    use_latencies(1'b0, 1, 10, 8, 15'd2310);
+    use_latencies(1'b1, 4, 63, 8, 15'd2320);
+    use_latencies(1'b0, 0, 61, 2, 15'd2330);
+    use_latencies(1'b1, 8, 30, 9, 15'd2340);
+    use_latencies(1'b0, 4, 16, 3, 15'd2350);
   endtask
 
   // Watchdog
