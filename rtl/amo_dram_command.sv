@@ -42,6 +42,7 @@ module amo_dram_command (
     input  logic [11:0] mode_value,
 
     output logic        refresh_pending,
+    output logic        refresh_late,
     output logic [15:0] refresh_hold,
     output logic        refresh,
     output logic [3:0]  refresh_bank,
@@ -170,6 +171,16 @@ module amo_dram_command (
                     end
                 end
             endcase
+        end
+    end
+
+    // A refresh is late once it has waited half an interval or the next
+    // one is owed. Issue then flushes the writes that keep its row open.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            refresh_late <= 1'b0;
+        end else begin
+            refresh_late <= refresh_pending && (refresh_owed > 3'd1 || refresh_timer < {1'b0, refresh_interval[11:1]});
         end
     end
 

@@ -19,6 +19,10 @@ module amo_scheduler #(
     input  logic       drain_all,
     input  logic       old_value_space,
 
+    // Per-bank refresh waiting too long
+    input  logic [1:0]      refresh_late,
+    input  logic [1:0][3:0] refresh_bank,
+
     // Column pick
     output logic        pick_launch,
     output logic        pick_hold,
@@ -515,6 +519,53 @@ module amo_scheduler #(
         end
     end
 
+    // Flush a channel's completed writes once they have waited WAIT_LIMIT
+    // cycles without a break, or once a late refresh waits on one of them.
+    // A flush ends the read phase whatever the other channel does, and its
+    // write phase sends every completed write, because issue may have
+    // stopped for old-value credits or run on chained hits alone.
+    localparam logic [6:0] WAIT_LIMIT = 7'd64;
+
+    logic [1:0][6:0] write_wait;
+    logic [1:0]      refresh_write;
+    logic [1:0]      flush;
+    logic [1:0]      write_end;
+
+    // Find completed writes to the bank being refreshed
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            refresh_write[p] = 1'b0;
+            for (int f = 0; f < 32; f++) begin
+                if (write_ready[p][f] && entry_bank[f] == refresh_bank[p]) begin
+                    refresh_write[p] = 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            write_wait <= '0;
+            flush <= '0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                // Time completed writes without a break
+                if (write_ready[p] == '0) begin
+                    write_wait[p] <= '0;
+                end else if (write_wait[p] != WAIT_LIMIT) begin
+                    write_wait[p] <= write_wait[p] + 7'd1;
+                end
+
+                // Hold a flush until its write phase ends
+                if (write_end[p]) begin
+                    flush[p] <= 1'b0;
+                end else if (write_wait[p] == WAIT_LIMIT || (refresh_late[p] && refresh_write[p])) begin
+                    flush[p] <= 1'b1;
+                end
+            end
+        end
+    end
+
     // A group ends after WRITE_GROUP writes while the other channel reads.
     // With the other channel unable to read, a channel writes all that is
     // ready instead, to make its next read phase long.
@@ -524,7 +575,7 @@ module amo_scheduler #(
     always_comb begin
         for (int p = 0; p < 2; p++) begin
             solo[p] = !force_write[p] && !pick_demand[1 - p];
-            group_done[p] = !force_write[p] && pick_demand[1 - p] && written[p] >= group_size;
+            group_done[p] = !force_write[p] && !flush[p] && pick_demand[1 - p] && written[p] >= group_size;
         end
     end
 
@@ -569,6 +620,7 @@ module amo_scheduler #(
             write_bank[p] = entry_bank[write_pick[p]];
             write_column[p] = entry_column[write_pick[p]];
             write_group_of[p] = entry_group[write_pick[p]];
+            write_end[p] = phase[p] == PHASE_WRITE && (group_done[p] || write_ready[p] == '0 && !write_go[p] && (!channel_busy[p] || solo[p]));
         end
     end
 
@@ -604,7 +656,7 @@ module amo_scheduler #(
             for (int p = 0; p < 2; p++) begin
                 case (phase[p])
                     PHASE_READ: begin
-                        if (channel_busy[p] && (reader != p[0] || !pick_demand[p] || force_write[p])) begin
+                        if (channel_busy[p] && (reader != p[0] || !pick_demand[p] || force_write[p] || flush[p])) begin
                             phase[p] <= PHASE_DRAIN;
                         end
                     end
@@ -618,7 +670,7 @@ module amo_scheduler #(
                         if (write_go[p]) begin
                             written[p] <= written[p] + 5'd1;
                         end
-                        if (group_done[p] || write_ready[p] == '0 && !write_go[p] && (!channel_busy[p] || solo[p])) begin
+                        if (write_end[p]) begin
                             phase[p] <= PHASE_READ;
                         end
                     end

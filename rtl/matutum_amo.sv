@@ -371,6 +371,7 @@ module matutum_amo #(
     logic        refresh_enable;
     logic        traffic_idle;
     logic [1:0]  refresh_pending;
+    logic [1:0]  refresh_late;
     logic [1:0]  channel_quiet;
     logic [1:0]  dfi_cke;
     logic        sequencer_precharge;
@@ -788,6 +789,8 @@ module matutum_amo #(
         .issue_enable(issue_enable && !hold),
         .drain_all(drain_all),
         .old_value_space(old_value_space),
+        .refresh_late(refresh_late),
+        .refresh_bank(refresh_bank),
         .pick_launch(pick_launch),
         .pick_hold(pick_hold),
         .channel_allowed(channel_allowed),
@@ -896,6 +899,7 @@ module matutum_amo #(
         .mode_request(sequencer_mode),
         .mode_value(mode_value),
         .refresh_pending(refresh_pending[0]),
+        .refresh_late(refresh_late[0]),
         .refresh_hold(refresh_hold[15:0]),
         .refresh(refresh[0]),
         .refresh_bank(refresh_bank[0]),
@@ -945,6 +949,7 @@ module matutum_amo #(
         .mode_request(sequencer_mode),
         .mode_value(mode_value),
         .refresh_pending(refresh_pending[1]),
+        .refresh_late(refresh_late[1]),
         .refresh_hold(refresh_hold[31:16]),
         .refresh(refresh[1]),
         .refresh_bank(refresh_bank[1]),
