@@ -465,9 +465,17 @@ known in advance from the booked ALU slots. The write mask covers the bytes
 that no member enabled.
 
 Under load, writes leave in read and write phases. One pseudo-channel reads
-while the other writes. A read phase ends after ``WRITE_GROUP`` reads, when its
-pseudo-channel has no hit to offer, when a self-refresh entry drains the
-block, or when the in-flight table is full. The write phase starts tRTW after
+while the other writes. A read phase ends after ``WRITE_GROUP`` reads if the
+other pseudo-channel has a hit to offer, when its own pseudo-channel has no hit
+to offer, when a self-refresh entry drains the block, or when the in-flight
+table is full. It also ends, whatever the other pseudo-channel does, once
+completed writes of its pseudo-channel have waited 64 cycles without a break,
+or once a late refresh waits on one of them (see Refresh). Its next read phase
+then starts only after every completed write has left, so writes never wait on
+a stream of chained hits or on issue that has stopped for old-value credits.
+With the timing registers at their reset values, a sector's write command
+leaves at most 192 core cycles after the ALU slot of its last atomic. The
+write phase starts tRTW after
 the last read command and sends up to ``WRITE_GROUP`` completed entries, one a
 cycle, ordered so that two writes to one bank group are not adjacent wherever
 the group allows it. The next read command of that pseudo-channel comes no earlier
@@ -519,8 +527,12 @@ two pseudo-channels are half an interval apart.
 When bank b is due, it takes no new hit from the column pick and no ACT from
 the row arbiter. Four cycles later, once the picks already made are counted
 in the bank, the controller closes the open row with PRE as soon as rule H2
-and tRAS allow. It then sends REFPB with b in the bank field when all of the
-following hold:
+and tRAS allow. A refresh is late once it has waited half an interval, or once
+the next one is owed. While a late refresh waits on a completed write to its
+bank, that pseudo-channel ends its read phase and sends its completed writes
+(see Merge and write-back), so the PRE waits no longer than the reads already
+booked, those writes and tWR. The controller then sends REFPB with b in the bank
+field when all of the following hold:
 
 - the bank is closed and tRP (and tRC after its last ACT) has passed,
 - at least tRREFD has passed since the last REFPB of the pseudo-channel,
