@@ -6,6 +6,9 @@ module matutum_amo_tb;
   localparam realtime LOW_PERIOD = 1.667;
   localparam realtime FABRIC_PERIOD = 1.0;
 
+  // The specification's longest wait from the ALU slot of a sector's last atomic to its write command
+  localparam int WRITE_DELAY_LIMIT = 192;
+
   // Clocks and resets
   realtime high_period = 1.25;
   realtime core_period = 1.25;
@@ -645,6 +648,7 @@ module matutum_amo_tb;
     #0.3;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
+    answered_at_core_reset = reference.answered;
     fabric_cycles(2);
     wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 4000, busy_seen);
     $display("[%0t] %s: ready", $time, test_name);
@@ -1631,6 +1635,57 @@ module matutum_amo_tb;
     release_reset(1'b0, 32'd111, 3'b000);
     check_all(1'b0);
     check_test_clock();
+
+    // A fabric reset that outlasts the old-value memory
+    run_long_fabric_reset();
+  endtask
+
+  // Finished writes leave and every bank is refreshed while a long fabric reset stops issue on old-value credits
+  task automatic run_long_fabric_reset();
+    timing_t timing;
+    int worst;
+    int written;
+    int dropped;
+    longint start;
+    longint gap;
+    longint precharge_cycle[2][16];
+    longint refresh_cycle[2][16];
+    logic [24:0] rows[4];
+    logic [24:0] sectors[$];
+    power_on();
+    configure();
+    timing = reset_timing(1'b0);
+    $display("[%0t] %s: fabric reset for two tREFI with 100 atomics queued for one pseudo-channel", $time, test_name);
+
+    // Queue 25 sectors of one row in four banks of pseudo-channel 0
+    rows[0] = sector_index(1'b0, 4'd4, 15'd310, 5'd0);
+    rows[1] = sector_index(1'b0, 4'd12, 15'd311, 5'd0);
+    rows[2] = sector_index(1'b0, 4'd5, 15'd312, 5'd0);
+    rows[3] = sector_index(1'b0, 4'd13, 15'd313, 5'd0);
+    hold_issue(1'b1);
+    for (int column = 0; column < 25; column++) begin
+      foreach (rows[index]) begin
+        sectors.push_back(rows[index] | 25'(column));
+        send_random(rows[index] | 25'(column), 0);
+      end
+    end
+    wait_accepted(accepted_count + requests.pending(), 10000.0);
+    wait_queued(100);
+
+    // Release issue and hold the fabric side in reset for two tREFI
+    dropped = reference.dropped;
+    start = dfi.cycle;
+    hold_issue(1'b0);
+    assert_reset(1'b0, 15'h5000, 0);
+    restart_log(precharge_cycle, refresh_cycle);
+    core_cycles(2 * timing.trefi);
+    check_write_delays(sectors, start, WRITE_DELAY_LIMIT, worst, written);
+    worst_refresh_gap(refresh_cycle, gap);
+    $display("[%0t] %s: %0d writes at most %0d cycles after their read bursts, no bank more than %0d cycles without REFPB",
+             $time, test_name, written, worst, gap);
+    release_reset(1'b0, 32'd77, 3'b010);
+    check_all(1'b0);
+    check_losses(dropped);
   endtask
 
   // Full queue, batch table, in-flight table and old-value memory
@@ -1787,6 +1842,11 @@ module matutum_amo_tb;
     core_cycles(28 * interval);
     check_schedule(timing, interval, precharge_cycle, bank_refresh_cycle);
     check_all(1'b1);
+
+    // Read phases that cannot end, and refresh at twice the rate
+    run_stalled_link();
+    run_hot_counter();
+    run_double_refresh();
   endtask
 
   // A REFPB after a PRE follows it by tRP, and every other REFPB and every PRE falls on the timer
@@ -1859,6 +1919,294 @@ module matutum_amo_tb;
     end
     $display("[%0t] %s: %0d and %0d REFPB of closed banks on the %0d-cycle schedule, %0d and %0d tRP after a PRE", $time,
              test_name, timely[0], timely[1], interval, after_precharge[0], after_precharge[1]);
+  endtask
+
+  // Every listed sector read after a cycle is written back within a limit from its read burst
+  task automatic check_write_delays(input logic [24:0] sectors[$], input longint since, input int limit, output int worst,
+                                    output int written);
+    int delay[logic [24:0]];
+    worst = -1;
+    written = 0;
+    foreach (dfi.history[index]) begin
+      if (dfi.history[index].cycle > since && dfi.history[index].sector inside {sectors}) begin
+        if (dfi.history[index].kind == dfi.LOG_RD) begin
+          delay[dfi.history[index].sector] = -1;
+        end else if (dfi.history[index].kind == dfi.LOG_WR) begin
+          delay[dfi.history[index].sector] = dfi.history[index].delay;
+        end
+      end
+    end
+    foreach (delay[sector]) begin
+      if (delay[sector] < 0) begin
+        fail($sformatf("sector %07h read but not written back", sector));
+      end else if (delay[sector] > limit) begin
+        fail($sformatf("sector %07h written %0d cycles after its read burst, more than %0d", sector, delay[sector], limit));
+      end else begin
+        written++;
+      end
+      if (delay[sector] > worst) begin
+        worst = delay[sector];
+      end
+    end
+  endtask
+
+  // Longest time any bank went without REFPB over the log, counted from its last REFPB before the log or from the end
+  // of tXS after the last self-refresh exit
+  task automatic worst_refresh_gap(input longint refresh_cycle[2][16], output longint worst);
+    longint last[2][16];
+    worst = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        last[channel][bank] = refresh_cycle[channel][bank];
+        if (last[channel][bank] < dfi.exit_cycle[channel] + longint'(dfi.timing.txs)) begin
+          last[channel][bank] = dfi.exit_cycle[channel] + longint'(dfi.timing.txs);
+        end
+      end
+    end
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
+        int channel;
+        int bank;
+        channel = dfi.log[index].channel;
+        bank = int'(dfi.log[index].bank);
+        if (dfi.log[index].cycle - last[channel][bank] > worst) begin
+          worst = dfi.log[index].cycle - last[channel][bank];
+        end
+        last[channel][bank] = dfi.log[index].cycle;
+      end
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if (dfi.cycle - last[channel][bank] > worst) begin
+          worst = dfi.cycle - last[channel][bank];
+        end
+      end
+    end
+  endtask
+
+  // REFPB lateness over a log that begins with a schedule restart at bank 0 and ends with idle intervals. The n-th REFPB
+  // of a pseudo-channel belongs to the n-th timer request, so its lateness is its offset from n intervals, counted from
+  // the most punctual REFPB of the log.
+  task automatic worst_refresh_lateness(input int interval, output longint worst, output int channel_seen,
+                                        output int bank_seen);
+    longint offset[$];
+    int channel_of[$];
+    int bank_of[$];
+    longint count[2];
+    longint earliest[2];
+    count = '{-1, -1};
+    earliest = '{64'h7FFF_FFFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF_FFFF};
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
+        int channel;
+        channel = dfi.log[index].channel;
+        if (count[channel] < 0) begin
+          count[channel] = longint'(dfi.log[index].bank);
+        end else begin
+          count[channel]++;
+        end
+        if (count[channel] % 16 != longint'(dfi.log[index].bank)) begin
+          fail($sformatf("pc%0d REFPB of bank %0d at cycle %0d out of bank order", channel, dfi.log[index].bank,
+                         dfi.log[index].cycle));
+        end
+        offset.push_back(dfi.log[index].cycle - count[channel] * longint'(interval));
+        channel_of.push_back(channel);
+        bank_of.push_back(int'(dfi.log[index].bank));
+        if (offset[$] < earliest[channel]) begin
+          earliest[channel] = offset[$];
+        end
+      end
+    end
+    worst = 0;
+    channel_seen = 0;
+    bank_seen = 0;
+    foreach (offset[index]) begin
+      if (offset[index] - earliest[channel_of[index]] > worst) begin
+        worst = offset[index] - earliest[channel_of[index]];
+        channel_seen = channel_of[index];
+        bank_seen = bank_of[index];
+      end
+    end
+  endtask
+
+  // Keep the last PRE and REFPB of every bank, then start the log
+  task automatic restart_log(output longint precharge_cycle[2][16], output longint refresh_cycle[2][16]);
+    dfi.clear_log();
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        precharge_cycle[channel][bank] = dfi.pre_cycle[channel][bank];
+        refresh_cycle[channel][bank] = dfi.refpb_cycle[channel][bank];
+      end
+    end
+  endtask
+
+  // Finished writes leave and refresh keeps its schedule while issue waits for the stalled response link
+  task automatic run_stalled_link();
+    timing_t timing;
+    int interval;
+    int group;
+    int reads;
+    int worst;
+    int written;
+    longint start;
+    longint gap;
+    longint precharge_cycle[2][16];
+    longint refresh_cycle[2][16];
+    logic [24:0] rows[4];
+    logic [24:0] sectors[$];
+    power_on();
+    group = $urandom_range(14, 6);
+    write_register(REG_WRITE_GROUP, 32'(group));
+    timing = reset_timing(1'b0);
+    interval = (timing.trefi - timing.trefi / 8) / 16;
+    $display("[%0t] %s: response link stalled, WRITE_GROUP %0d", $time, test_name, group);
+
+    // Open one row in two banks of each pseudo-channel
+    rows[0] = sector_index(1'b0, 4'd4, 15'd300, 5'd0);
+    rows[1] = sector_index(1'b0, 4'd12, 15'd301, 5'd0);
+    rows[2] = sector_index(1'b1, 4'd4, 15'd302, 5'd0);
+    rows[3] = sector_index(1'b1, 4'd12, 15'd303, 5'd0);
+    foreach (rows[index]) begin
+      send_random(rows[index], 0);
+    end
+    wait_responses(20000.0);
+
+    // Stall the link and send 25 other sectors of each row back to back
+    responses.ready_percent = 0;
+    start = dfi.cycle;
+    for (int column = 1; column <= 25; column++) begin
+      foreach (rows[index]) begin
+        sectors.push_back(rows[index] | 25'(column));
+        send_random(rows[index] | 25'(column), 0);
+      end
+    end
+    wait_accepted(accepted_count + requests.pending(), 10000.0);
+
+    // Hold the stall for two tREFI, and log the second
+    core_cycles(timing.trefi);
+    restart_log(precharge_cycle, refresh_cycle);
+    core_cycles(timing.trefi);
+    reads = 0;
+    foreach (dfi.history[index]) begin
+      reads += int'(dfi.history[index].kind == dfi.LOG_RD && dfi.history[index].cycle > start);
+    end
+    $display("[%0t] %s: %0d reads with the link stalled, %0d not written back", $time, test_name, reads,
+             dfi.pending_reads());
+    check_write_delays(sectors, start, WRITE_DELAY_LIMIT, worst, written);
+    worst_refresh_gap(refresh_cycle, gap);
+    $display("[%0t] %s: %0d writes at most %0d cycles after their read bursts, no bank more than %0d cycles without REFPB",
+             $time, test_name, written, worst, gap);
+    check_schedule(timing, interval, precharge_cycle, refresh_cycle);
+    responses.ready_percent = 100;
+    check_all(1'b1);
+  endtask
+
+  // Writes of one bank leave while a stream to one sector of another bank of its pseudo-channel keeps the reads going
+  task automatic run_hot_counter();
+    timing_t timing;
+    int worst;
+    int written;
+    int count;
+    longint start;
+    longint gap;
+    longint precharge_cycle[2][16];
+    longint refresh_cycle[2][16];
+    logic [24:0] sectors[$];
+    logic [24:0] hot;
+    logic [3:0] bank;
+    int last;
+    power_on();
+    configure();
+    timing = reset_timing(1'b0);
+    count = 3 * timing.trefi / 2;
+
+    // Bank A is refreshed two turns from now and bank B half a round later
+    last = 0;
+    for (int index = 1; index < 16; index++) begin
+      if (dfi.refpb_cycle[0][index] > dfi.refpb_cycle[0][last]) begin
+        last = index;
+      end
+    end
+    if (dfi.refpb_cycle[0][last] < 0) begin
+      last = 15;
+    end
+    bank = 4'(last + 2);
+    hot = sector_index(1'b0, bank + 4'd8, 15'd401, 5'd9);
+    $display("[%0t] %s: four sectors of bank %0d, then %0d atomics to one sector of bank %0d", $time, test_name, bank, count,
+             bank + 4'd8);
+
+    // Four sectors of bank A, then the hot sector of bank B at full intake
+    start = dfi.cycle;
+    restart_log(precharge_cycle, refresh_cycle);
+    for (int column = 0; column < 4; column++) begin
+      sectors.push_back(sector_index(1'b0, bank, 15'd400, 5'(column)));
+      send_random(sectors[column], 0);
+    end
+    for (int number = 0; number < count; number++) begin
+      send_random(hot, 0);
+    end
+    wait_accepted(accepted_count + requests.pending(), 3.0 * real'(count) * core_period + 1000.0);
+    check_write_delays(sectors, start, WRITE_DELAY_LIMIT, worst, written);
+    worst_refresh_gap(refresh_cycle, gap);
+    $display("[%0t] %s: %0d writes at most %0d cycles after their read bursts, no bank more than %0d cycles without REFPB",
+             $time, test_name, written, worst, gap);
+    check_all(1'b1);
+  endtask
+
+  // Full intake over one row in each of the 32 banks at low rate, with tREFI halved
+  task automatic run_double_refresh();
+    localparam int COUNT = 12000;
+    timing_t timing;
+    int interval;
+    int channel;
+    int bank;
+    longint gap;
+    longint late;
+    longint precharge_cycle[2][16];
+    longint refresh_cycle[2][16];
+    logic [14:0] rows[32];
+    logic [31:0] timing2;
+    power_on();
+    configure();
+    timing = reset_timing(1'b1);
+    timing.trefi = timing.trefi / 2;
+    interval = (timing.trefi - timing.trefi / 8) / 16;
+    timing2 = timing_register(1'b1, 2);
+    write_register(REG_TIMING_LOW + 12'h8, {timing2[31:16], 16'(timing.trefi)});
+
+    // Log from the schedule's restart at the self-refresh exit
+    change_rate(1'b1);
+    dfi.timing.trefi = timing.trefi;
+    restart_log(precharge_cycle, refresh_cycle);
+    $display("[%0t] %s: %0d atomics over one row of each bank, tREFI %0d", $time, test_name, COUNT, timing.trefi);
+
+    // Random sectors of one fixed row in each bank
+    foreach (rows[index]) begin
+      rows[index] = 15'($urandom);
+    end
+    for (int number = 0; number < COUNT; number++) begin
+      int pick;
+      pick = $urandom_range(31);
+      send_random(sector_index(pick[4], pick[3:0], rows[pick], 5'($urandom)), 0);
+    end
+    wait_accepted(accepted_count + requests.pending(), 3.0 * real'(COUNT) * core_period + 1000.0);
+    check_all(1'b1);
+
+    // Every REFPB within the slack of its timer, judged against the punctual ones after the traffic
+    core_cycles(4 * interval);
+    worst_refresh_gap(refresh_cycle, gap);
+    worst_refresh_lateness(interval, late, channel, bank);
+    $display("[%0t] %s: no bank went more than %0d cycles without REFPB, the latest REFPB (pc%0d bank %0d) %0d cycles late",
+             $time, test_name, gap, channel, bank, late);
+    if (late > longint'(timing.trefi - 16 * interval)) begin
+      fail($sformatf("pc%0d REFPB of bank %0d came %0d cycles after its turn, more than the %0d cycles of tREFI left over",
+                     channel, bank, late, timing.trefi - 16 * interval));
+    end
+
+    // Refresh falls on its timer with no traffic
+    restart_log(precharge_cycle, refresh_cycle);
+    core_cycles(28 * interval);
+    check_schedule(timing, interval, precharge_cycle, refresh_cycle);
   endtask
 
   // Find the read and write of one sector in the DFI log
@@ -2183,7 +2531,7 @@ module matutum_amo_tb;
   // Watchdog
   initial begin
     realtime limit;
-    limit = 40000.0;
+    limit = $test$plusargs("test=refresh") ? 160000.0 : 40000.0;
     #(limit);
     fail($sformatf("watchdog expired at %0.0f ns", limit));
     finish();
