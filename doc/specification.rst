@@ -254,9 +254,13 @@ After power-on, the controller follows the sequence on the interface page.
 These rules hold in every case:
 
 - Each asynchronous FIFO resets as a unit. A reset is carried into the other
-  domain as a level through ``amo_sync``. That side blocks its pushes or pops
-  first and acknowledges, and only then are both pointers cleared. A reset
-  never reaches the other domain's live pointer flops asynchronously.
+  domain as a level through ``amo_sync``, and that side stops its pushes or
+  pops three or four of its own clock edges later, so the core can still take
+  up to two atomics after ``fabric_rst_n`` asserts. That side then
+  acknowledges, and only then are both pointers cleared. The register bridge
+  carries each reset over in the same way, and no flop of the other domain
+  sees a reset asynchronously. The core's level also reaches ``req_ready`` and
+  ``rsp_valid`` directly, so that a core reset closes them at once.
 - ``req_ready``, ``rsp_valid`` and ``ahb_hreadyout`` are forced to their idle
   value by the asynchronously asserted local reset, after the port register,
   so no transfer is taken in the cycle in which a reset arrives.

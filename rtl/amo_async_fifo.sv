@@ -4,7 +4,10 @@ module amo_async_fifo #(
     parameter int WIDTH = 8,
     parameter int DEPTH = 4,
     parameter bit PUSH_STAGE = 1'b0,
-    parameter bit POP_PAIR = 1'b0
+    parameter bit POP_PAIR = 1'b0,
+    // The staged push and the paired pop face the block's link ports
+    parameter bit PUSH_AT_PORT = PUSH_STAGE,
+    parameter bit POP_AT_PORT = POP_PAIR
 ) (
     input  logic             push_clock,
     input  logic             push_reset_n,
@@ -25,9 +28,10 @@ module amo_async_fifo #(
 
     // A reset on either side empties the FIFO by a handshake, so that no
     // pointer moves or clears while the other side can act on it. Busy crosses
-    // as a reset and closes the other port at once. The other side clears its
-    // own pointer and acknowledges. The side in reset clears its pointer only on
-    // an acknowledge that it has seen rise, which the flag makes it wait for.
+    // as a level through a synchronizer, and the other side then closes its
+    // port, clears its own pointer and acknowledges. The side in reset clears
+    // its pointer only on an acknowledge that it has seen rise, which the flag
+    // makes it wait for.
     typedef enum logic [2:0] {
         REQUEST_RUN      = 3'b000,
         REQUEST_ANNOUNCE = 3'b110,
@@ -60,6 +64,7 @@ module amo_async_fifo #(
     logic                     push_clear;
     logic                     push_copy_reset_n;
     logic                     push_ready_register;
+    logic                     push_ready_inside;
     logic                     push_fire;
     logic                     store_write;
     logic [WIDTH-1:0]         store_data;
@@ -85,6 +90,7 @@ module amo_async_fifo #(
     logic                     pop_clear;
     logic                     pop_copy_reset_n;
     logic                     pop_valid_register;
+    logic                     pop_valid_inside;
     logic                     store_read;
     logic [POINTER_WIDTH-1:0] read_pointer;
     logic [POINTER_WIDTH-1:0] read_pointer_next;
@@ -107,24 +113,29 @@ module amo_async_fifo #(
         .reset_out_n (pop_local_reset_n)
     );
 
-    // Carry busy across as a reset, asserted at once and released in step.
-    // The local reset covers the cycle before the state register enters
-    // ANNOUNCE, so busy has no gap after a short reset pulse.
+    // Carry busy across as a level. The local reset covers the cycle before
+    // the state register enters ANNOUNCE, so busy has no gap after a short
+    // reset pulse and cannot glitch. These synchronizers have no reset, so
+    // that each side sees the other's true level as soon as its own reset ends.
     assign push_busy_n = push_local_reset_n && !push_request[2];
     assign pop_busy_n = pop_local_reset_n && !pop_request[2];
 
-    amo_reset_sync push_busy_sync (
-        .clock       (pop_clock),
-        .reset_in_n  (push_busy_n),
-        .test_mode   (test_mode),
-        .reset_out_n (push_busy_at_pop_n)
+    amo_sync #(
+        .WIDTH (1)
+    ) push_busy_sync (
+        .clock    (pop_clock),
+        .reset_n  (1'b1),
+        .data_in  (push_busy_n),
+        .data_out (push_busy_at_pop_n)
     );
 
-    amo_reset_sync pop_busy_sync (
-        .clock       (push_clock),
-        .reset_in_n  (pop_busy_n),
-        .test_mode   (test_mode),
-        .reset_out_n (pop_busy_at_push_n)
+    amo_sync #(
+        .WIDTH (1)
+    ) pop_busy_sync (
+        .clock    (push_clock),
+        .reset_n  (1'b1),
+        .data_in  (pop_busy_n),
+        .data_out (pop_busy_at_push_n)
     );
 
     // Carry flag and acknowledge across. These synchronizers have no reset,
@@ -248,7 +259,8 @@ module amo_async_fifo #(
     end
 
     // Push side: write pointer and ready
-    assign push_fire = push_valid && push_ready;
+    assign push_ready_inside = push_ready_register && push_local_reset_n;
+    assign push_fire = push_valid && push_ready_inside;
 
     if (PUSH_STAGE) begin : push_stage
         // Stage every word at the port and write it into the store a cycle
@@ -417,7 +429,7 @@ module amo_async_fifo #(
 
         assign fill_slot = slot_full[shown] ? !shown : shown;
         assign fill = pop_run && (fill_pointer != write_pointer_at_pop) && !(&slot_full);
-        assign pop_take = pop_valid && pop_ready;
+        assign pop_take = pop_valid_inside && pop_ready;
         assign store_read = pop_take;
 
         always_comb begin
@@ -475,8 +487,13 @@ module amo_async_fifo #(
         read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end
 
-    // Close both ports at once when either reset is asserted
-    assign push_ready = push_ready_register && push_local_reset_n && pop_busy_at_push_n;
-    assign pop_valid = pop_valid_register && pop_local_reset_n && push_busy_at_pop_n;
+    assign pop_valid_inside = pop_valid_register && pop_local_reset_n;
+
+    // Close a link port at once when either reset is asserted. The other
+    // side's busy level reaches the port alone, and this side's flops take it
+    // only through its synchronizer. Until then they may still move words that
+    // the port no longer shows, and the handshake clears those anyway.
+    assign push_ready = push_ready_inside && (!PUSH_AT_PORT || pop_busy_n);
+    assign pop_valid = pop_valid_inside && (!POP_AT_PORT || push_busy_n);
 
 endmodule

@@ -81,31 +81,38 @@ module amo_register_bridge (
         .reset_out_n (core_local_reset_n)
     );
 
-    // Carry each reset across as a reset, asserted at once and released once
-    // its half has recovered. Each level is a single flop ANDed with the local
-    // reset, so it cannot glitch.
+    // Carry each reset across as a level, set by the local reset and cleared
+    // once its half has recovered. Each level is a single flop ANDed with the
+    // local reset, so it cannot glitch. Like the handshake synchronizers below,
+    // these have no reset.
     assign fabric_settled_n = fabric_local_reset_n && fabric_recovered;
     assign core_settled_n = core_local_reset_n && core_recovered;
 
-    amo_reset_sync abort_sync (
-        .clock       (core_clock),
-        .reset_in_n  (fabric_settled_n),
-        .test_mode   (test_mode),
-        .reset_out_n (abort_at_core_n)
+    amo_sync #(
+        .WIDTH (1)
+    ) abort_sync (
+        .clock    (core_clock),
+        .reset_n  (1'b1),
+        .data_in  (fabric_settled_n),
+        .data_out (abort_at_core_n)
     );
 
-    amo_reset_sync core_settled_sync (
-        .clock       (fabric_clock),
-        .reset_in_n  (core_settled_n),
-        .test_mode   (test_mode),
-        .reset_out_n (core_settled_at_fabric_n)
+    amo_sync #(
+        .WIDTH (1)
+    ) core_settled_sync (
+        .clock    (fabric_clock),
+        .reset_n  (1'b1),
+        .data_in  (core_settled_n),
+        .data_out (core_settled_at_fabric_n)
     );
 
-    amo_reset_sync core_in_reset_sync (
-        .clock       (fabric_clock),
-        .reset_in_n  (core_reset_n),
-        .test_mode   (test_mode),
-        .reset_out_n (core_reset_at_fabric_n)
+    amo_sync #(
+        .WIDTH (1)
+    ) core_in_reset_sync (
+        .clock    (fabric_clock),
+        .reset_n  (1'b1),
+        .data_in  (core_reset_n),
+        .data_out (core_reset_at_fabric_n)
     );
 
     assign core_in_reset = !core_reset_at_fabric_n;
