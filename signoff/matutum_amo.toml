@@ -106,6 +106,13 @@ reason = "the column opcodes are 0 to 3, so bit 2 is zero; bits 31 to 19 are zer
 # Clock-domain crossings and asynchronous inputs, after the crossings section of the
 # specification. The core clock is clk_high or clk_low by mode; the fabric clock runs apart.
 
+# The link ports close at once on a core reset. This entry comes first, so that the synchronizer entries judge only flops.
+[[crossing]]
+scheme = "other"
+from = ["core_reset_sync.stage", "request_fifo.fifo.pop_request", "response_fifo.fifo.push_request"]
+to = ["req_ready", "rsp_valid"]
+reason = "the core side's busy level of each FIFO, its local reset ANDed with one state flop, gates req_ready and rsp_valid after their port registers, so that no link transfer is taken once a core reset asserts; it reaches those two ports and no flop of the fabric side, which takes the level only through its synchronizer"
+
 # Single-bit levels and handshakes, each from a register into a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
@@ -113,8 +120,16 @@ from = ["register_bridge.abort_seen", "register_bridge.core_acknowledge", "regis
     "request_fifo.fifo.pop_request", "request_fifo.fifo.pop_respond", "request_fifo.fifo.push_request",
     "request_fifo.fifo.push_respond", "response_fifo.fifo.pop_request", "response_fifo.fifo.pop_respond",
     "response_fifo.fifo.push_request", "response_fifo.fifo.push_respond", "request_fifo.fifo.pop_open_register",
-    "response_fifo.fifo.pop_open_register"]
-reason = "handshake levels of the register bridge and of the FIFOs' reset handshakes, and the pop side's open level, each a register whose one bit a two-flop synchronizer takes"
+    "response_fifo.fifo.pop_open_register", "register_bridge.core_recovered", "register_bridge.fabric_recovered",
+    "core_reset_sync.stage", "fabric_reset_sync.stage"]
+reason = "handshake levels of the register bridge and of the FIFOs' reset handshakes, the pop side's open level, and the busy level of each FIFO side and the settled level of each bridge half, which is the local reset ANDed with one state flop, each taken by a two-flop synchronizer of the other domain"
+
+# The core reset pin as a level into the fabric half of the register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["register_bridge.core_in_reset_sync.stage"]
+reason = "the bridge's fabric half answers AHB transfers with ERROR while the core reset pin is low, and takes the pin through a two-flop synchronizer"
 
 # FIFO pointers, whose synchronizers the FIFO's own reset handshake clears
 [[crossing]]
@@ -122,7 +137,8 @@ scheme = "synchroniser"
 from = ["request_fifo.fifo.write_gray", "request_fifo.fifo.read_gray", "response_fifo.fifo.write_gray",
     "response_fifo.fifo.read_gray"]
 gated_by = ["request_fifo.fifo.push_request", "request_fifo.fifo.pop_request", "response_fifo.fifo.push_request",
-    "response_fifo.fifo.pop_request"]
+    "response_fifo.fifo.pop_request", "request_fifo.fifo.push_respond", "request_fifo.fifo.pop_respond",
+    "response_fifo.fifo.push_respond", "response_fifo.fifo.pop_respond"]
 reason = "Gray-coded FIFO pointers, of which one bit changes at a time, each bit into its own two-flop synchronizer; the FIFO's reset handshake clears the copies when either side resets"
 
 # FIFO words and the register bridge's held request and result
@@ -143,10 +159,10 @@ reason = "a single flop, set by the fabric reset, releases the AHB bus at the fi
 # Resets: each reset pin asserts asynchronously and releases through a synchronizer of the domain
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n", "core_reset_sync.stage", "fabric_reset_sync.stage",
-    "register_bridge.core_recovered", "register_bridge.fabric_recovered", "request_fifo.fifo.pop_request",
-    "request_fifo.fifo.push_request", "response_fifo.fifo.pop_request", "response_fifo.fifo.push_request"]
-reason = "reset pins and the local resets of the bridge and the FIFOs reach the other domain only at reset synchronizers, which assert at once and release after two flops of their own clock"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["core_reset_sync.stage", "power_on_reset_sync.stage", "fabric_reset_sync.stage", "register_bridge.core_reset_sync.stage",
+    "register_bridge.fabric_reset_sync.stage", "clock_mux.*"]
+reason = "the reset pins clear asynchronously only the reset synchronizers of their own domain, which release after two flops of its clock, the power-on synchronizer, which takes both pins, and the clock mux's flops, which only power-on resets; the FIFOs and the bridge carry a reset into the other domain only as a level through a synchronizer"
 
 # Glitch-free clock mux. Its output gate comes first, so that the synchronizer entries below judge only flops.
 [[crossing]]
