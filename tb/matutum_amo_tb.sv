@@ -2241,8 +2241,9 @@ module matutum_amo_tb;
       fail($sformatf("only %0d and %0d REFPB of closed banks with no traffic", timely[0], timely[1]));
     end else begin
       offset = (first[1] - first[0] + longint'(interval) * 64) % longint'(interval);
-      if (offset < longint'(interval / 2 - 1) || offset > longint'(interval / 2 + 1)) begin
-        fail($sformatf("pc1 refreshes %0d cycles after pc0 in each %0d-cycle interval, not half of it", offset, interval));
+      if (offset != longint'(interval / 2 + 1)) begin
+        fail($sformatf("pc1 refreshes %0d cycles after pc0 in each %0d-cycle interval, not half of it plus one", offset,
+                       interval));
       end
     end
     $display("[%0t] %s: %0d and %0d REFPB of closed banks on the %0d-cycle schedule, %0d and %0d tRP after a PRE", $time,
