@@ -249,7 +249,7 @@ full batch table (64 open batches)             An atomic that joins an open batc
 full in-flight table (32 sectors)              Issue waits. Queued atomics keep their order per sector.
 response link stalled                          Responses wait in the response FIFO and the old-value memory (64 sectors), then issue waits. No response is lost or reordered.
 AHB access during a rate change                Accepted, with more wait states while the core clock switches.
-AHB access while the core is in reset          ERROR response, nothing changes. A transfer already waiting on the core when the reset is asserted also ends with ERROR. A ``CONTROL`` write that the reset ends with ERROR may have taken effect, so read ``CONTROL`` after the release.
+AHB access while the core is in reset          ERROR response, nothing changes. A transfer already waiting on the core when the reset is asserted also ends with ERROR, unless the core had answered it just before, in which case it can end with OKAY up to three fabric cycles after ``core_rst_n`` falls. A ``CONTROL`` write that the reset ends with ERROR may have taken effect, so read ``CONTROL`` after the release.
 link transfer while either domain is in reset  Not possible. ``req_ready`` and ``rsp_valid`` are low.
 ============================================== ==========================================================================
 
@@ -298,7 +298,7 @@ lost). *Matutum-AMO specification*, section Resets, derives the figure.
 ================================ ==============================================================================================
 Event                            What you see
 ================================ ==============================================================================================
-``fabric_rst_n`` asserted        ``req_ready``, ``rsp_valid`` and ``ahb_hresp`` low and ``ahb_hreadyout`` high at once. Both asynchronous FIFOs are emptied, so requests still in the request FIFO are dropped without a response and responses in the response FIFO are lost. Atomics already taken by the core continue. Their responses wait in the old-value memory, and issue stops when it is full. They leave once the fabric side is out of reset.
+``fabric_rst_n`` asserted        ``req_ready``, ``rsp_valid`` and ``ahb_hresp`` low and ``ahb_hreadyout`` high at once. Both asynchronous FIFOs are emptied, so requests still in the request FIFO are dropped without a response and responses in the response FIFO are lost. The core sees the reset through a synchronizer, so it can still take up to two atomics from the request FIFO after the assertion. Atomics taken by the core continue. Their responses wait in the old-value memory, and issue stops when it is full. They leave once the fabric side is out of reset.
 ``core_rst_n`` asserted          ``req_ready`` and ``rsp_valid`` low at once. Queued and in-flight atomics are dropped, and both FIFOs are emptied. AHB transfers get ERROR. The current rate, the mux select, ``dfi_frequency``, the DRAM power state and a rate change already started are kept. DFI outputs go idle (no command).
 ``core_rst_n`` released          A rate change that has reached its self-refresh entry (PREA sent and tRP passed) goes on where the reset held it. ``STATUS.READY`` stays 1 and ``req_ready`` rises a few cycles after the release, and issue resumes at the end of the change, with no PREA or REFAB, because the change ends with its own self-refresh exit. Otherwise, and outside the power-on sequence, the controller waits tXS, precharges all banks (PREA) and sends REFAB to each pseudo-channel. It then writes mode register 2 with the current rate's latencies, waits tMRD, raises ``STATUS.READY`` and accepts traffic. A rate change that the reset caught earlier then starts again.
 both asserted (power-on)         Everything resets. High rate is selected.
