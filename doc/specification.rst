@@ -925,14 +925,16 @@ Run              Covers
 ``workload_low`` Reference workload at low rate
 ``hot_sector``   Chaining, forwarding and held entries on one sector
 ``hot_row``      One batch issuing every two cycles
-``row_conflict`` Rows kept open for their writes, age limit
+``row_conflict`` Rows kept open for their writes, age limit down to 0, long tRAS
 ``alu_ops``      Every operation and status bit, every register
 ``rate_change``  Both directions, DFI handshake order, new latencies
-``reset_core``   Core reset in traffic, at low rate and during a rate change
-``reset_fabric`` Fabric reset in traffic
+``reset_core``   Core reset in traffic, at low rate, in a rate change, short pulses
+``reset_fabric`` Fabric reset in traffic, and held for two tREFI
 ``full``         Full queue, batch table, in-flight table and old-value SRAM
-``latency``      The forward and the 9-cycle write-back
-``refresh``      Per-bank refresh schedule, other banks working during REFPB
+``latency``      The forward, the 9-cycle write-back, latencies out of range
+``refresh``      Per-bank refresh schedule, other banks working during REFPB, and
+                 write-back and refresh with a stalled link, a hot sector or tREFI
+                 halved
 ================ ==================================================================
 
 The per-sector ordering rules are model-checked in Murphi before their RTL, by

@@ -29,17 +29,20 @@ and ``scan_clk`` 10 ns, with ``test_mode`` and ``scan_enable`` at 0. Add
 
 A run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every
 failed check prints a line with ``BENCH ERROR``, and a run stops early after 40
-of them (``+error_limit=N`` changes that). A watchdog fails any run that is still going after 40 us of simulated
-time.
+of them (``+error_limit=N`` changes that). A watchdog fails a run that is still
+going after 40 us of simulated time, or after 150 us for ``row_conflict`` and
+``reset_core`` and 160 us for ``refresh``.
 
 Runs
 ----
 
 Every run starts with power-on (both resets asserted together for 40 ns) and
-waits for ``STATUS.READY``. Except where a run tests the reset values, it then
-programs ``WRITE_GROUP`` to 14 as the specification asks. It ends by waiting
-for every response and for ``STATUS.IDLE``, and then compares the DRAM with the
-reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
+waits for ``STATUS.READY``. Except where a run tests the reset values or
+gives another value, it then programs ``WRITE_GROUP`` to 14 as the
+specification asks. It ends by waiting for every response and for
+``STATUS.IDLE``, and then compares the DRAM with the reference image and reads
+``LEVEL``, ``COMPLETED`` and ``ACTIVATES``. Several runs go on to further
+checks, each of which starts again from power-on and ends in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +86,22 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        times with different gaps. Then ``AGE_LIMIT`` at 40 and 96 atomics on
        row 300 queued ahead of one on row 301 of the same bank. Then, under
        ``CONTROL.HOLD``, 27 rows of pseudo-channel 1, a hit on the open row of
-       bank 4 and a row of the idle bank 5, held for 200 cycles.
+       bank 4 and a row of the idle bank 5, held for 200 cycles. Then four
+       atomics to each of two rows of bank 3, queued under ``CONTROL.HOLD``,
+       for every ``AGE_LIMIT`` from 0 to 12 at high rate and from 0 to 8 at
+       low rate. Then, at low rate with tRAS 52 and tRC 61, 2,000 atomics at
+       full intake over three rows in each of four banks (banks 2 and 9 of
+       both pseudo-channels), and 2,000 more with ``AGE_LIMIT`` at 16.
      - Every write goes to the row its read used (DFI model). After a lone
        hit the row closes no more than 16 cycles after tWR allows it. Row 300
        takes no read later than 48 cycles after its first while row 301
        waits, and row 301 opens before row 300 is done. The row of bank 5
        opens within tRFCpb + tRP + 16 cycles of its acceptance, without
-       waiting for the release.
+       waiting for the release. At every short age limit all eight atomics
+       are answered and every opening of bank 3 serves a read, unless a
+       refresh closes it. With the long tRAS, every PRE and every PREA of an
+       open bank comes tRAS or more after its ACT, and at least one of them
+       is a refresh PRE.
      - R3, R5
    * - ``alu_ops``
      - Every register, then all 16 opcodes under eight byte-enable patterns,
@@ -98,14 +110,17 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        enabled alone, matching and failing, then random operations
      - Reset values, writable fields, ERROR for every other size, unaligned
        and unmapped addresses with nothing changed, writes to read-only
-       registers without effect. Old values and status bits.
+       registers without effect. A ``TIMING1`` write reads back with WL, RL
+       and tRTW held to their served ranges. Old values and status bits.
      - None
    * - ``rate_change``
      - A change to low rate and one back, each with 300 atomics on one row of
        every bank offered and the response link stalled. Chained atomics at low rate. A field test of the
        high-rate timing set while the low rate runs.
      - Handshake order, MRS of the new latencies, data at the new RL and WL,
-       requests taken while the PHY changes frequency, old values
+       requests taken while the PHY changes frequency, old values. An
+       all-ones write to each high-rate timing register reads back as the
+       value held.
      - R7, R9, S5
    * - ``reset_core``
      - At low rate, a core reset alone in mid-traffic. Then a core reset just
@@ -113,25 +128,35 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        ``dfi_init_complete`` has fallen in a change to low rate. Each reset
        asserts 300 ps before a fabric edge with the request FIFO full, and a
        register write and a request are offered in the first cycle after
-       release.
+       release. Then, at high rate under random traffic, 30 ``core_rst_n``
+       pulses of 50 ps to 2 ns at random points of the core cycle. Both ends
+       of a pulse are kept 10 ps from a core edge, because a reset edge on a
+       clock edge is a race in simulation.
      - The rate is kept and a started change completes (DFI model clock
        check), no response for a dropped atomic, PREA, a refresh and MRS
        before the first ACT, write bursts still WL after their command, ERROR
        for register accesses during the first reset, a register read caught
        in flight by the second reset ends (with ERROR if it ends after the
-       reset), DRAM contents
+       reset), DRAM contents. Every short pulse, also one that holds no core
+       edge, resets the core and its registers as a long reset does, and the
+       ALU's ``fixed_latency`` assertion holds. Responses, DRAM contents and
+       counters are checked after the last pulse.
      - R8, R10, R11, F3, F4, S3 (protocol only), S4
    * - ``reset_fabric``
      - A fabric reset alone in mid-traffic, then one with the response link
        stalled, each timed and followed up as in ``reset_core``. Then a fabric
        reset of the idle block, with a byte write in the first cycle after
-       the release. At the end, both resets and ``test_mode`` for four
-       ``scan_clk`` cycles.
+       the release. Then both resets and ``test_mode`` for four ``scan_clk``
+       cycles. At the end, 100 atomics to 25 sectors of one row in each of
+       four banks of pseudo-channel 0, queued under ``CONTROL.HOLD``, with
+       issue released as a fabric reset asserts that is held for two tREFI.
      - Ports idle at once, at most ten atomics unanswered per reset, every
        other atomic answered once and correctly, DRAM contents. The transfer
        in the first cycle after each release gets no response before the
        third fabric edge after the release (see below). In test mode
-       ``pass_out`` takes ``pass_in`` only on ``scan_clk`` edges.
+       ``pass_out`` takes ``pass_in`` only on ``scan_clk`` edges. During the
+       long fabric reset every sector read is written back within the bound
+       that ``refresh`` checks.
      - R8, R11, F5, S3 (protocol only)
    * - ``full``
      - Under ``CONTROL.HOLD``, 64 open batches and a 65th row. Then 300
@@ -147,7 +172,12 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        queued under ``CONTROL.HOLD``. Then a change to low rate and one back,
        each requested in the AHB transfer after the one that releases a lone
        atomic on pseudo-channel 0, and an isolated atomic at low rate between
-       them.
+       them. Then six ``TIMING1`` settings outside the served ranges, each
+       written to the set of the rate not in use and brought into force by a
+       rate change: WL 12, WL 1, RL 63, WL 0 with RL 61 and tRTW 2, RL 30
+       with WL 8, and tRTW 3 with RL 16 and WL 4. Each is followed by four
+       isolated atomics to new sectors and 300 atomics at full intake over
+       two rows of every bank.
      - Write command at most 9 core cycles after the read burst, also at low
        rate and for the atomic that the drain of a rate change finds in
        flight. That atomic's read must leave before the change is requested
@@ -155,11 +185,22 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        checks) expects that write five cycles after the burst. A chain makes
        one read and one write, its write leaves at most 9 + 2(N − 1) cycles
        after the burst, and its responses come at one atomic every two core
-       cycles.
+       cycles. Each ``TIMING1`` setting reads back as the value held (see
+       *Matutum-AMO interface*, Registers), mode register 2 of both
+       pseudo-channels takes that value in the change, each isolated atomic
+       makes exactly one RD and one WR, and the traffic passes the DFI model,
+       the reference model and the memory check.
      - R7, F11
    * - ``refresh``
      - 600 atomics, each to a random bank and row, then no traffic for 29
-       refresh intervals, of which the last 28 are checked
+       refresh intervals, of which the last 28 are checked. Then three
+       workloads. In the first, 100 atomics to 25 sectors of an open row in
+       each of banks 4 and 12 of both pseudo-channels, with the response link held
+       stalled for two tREFI and ``WRITE_GROUP`` at random from 6 to 14. In
+       the second, four atomics to one bank, then one sector of the bank
+       eight away in its pseudo-channel at full intake for three tREFI (4,680 atomics). In the
+       third, at low rate with tREFI 1,170, 12,000 atomics at full intake to
+       random sectors of one row in each of the 32 banks.
      - Every bank opens a row within tRFCpb of a REFPB to another bank of its
        pseudo-channel. With no traffic, each REFPB to a bank that has stayed
        closed since its last refresh falls on one schedule of
@@ -167,8 +208,13 @@ reference image and reads ``LEVEL``, ``COMPLETED`` and ``ACTIVATES``.
        another of the same interval. A REFPB after a PRE comes tRP after it.
        The last PRE and REFPB of each bank are taken from the DFI model when
        the check starts, because the check can start between the two.
-       Pseudo-channel 1 runs within one cycle of half an interval after
-       pseudo-channel 0.
+       Pseudo-channel 1 runs exactly half an interval plus one cycle after
+       pseudo-channel 0 (86 of 170 cycles). In the first two workloads every
+       sector read is written back within 192 cycles of its read burst (the
+       specification's bound), and the second tREFI of the stall is held to
+       the same schedule. In the third, every REFPB comes in bank order and at most tREFI − 16
+       intervals (146 cycles) after its turn, and 28 idle intervals of 64
+       cycles follow, held to the schedule with an offset of 33 cycles.
      - None
 
 The specification's review cases R12 and R13 are checked by the flow's own
@@ -212,10 +258,12 @@ a burst is noise. Every DFI output must change on an edge of that clock only,
 which shows a core clock that did not follow the PHY. During a frequency change
 either PLL clock is allowed.
 
-Timings are checked in core cycles with the reset values of the timing set of
-the current rate, except where a run programs a timing and sets it in the model
-as well. The end of a write burst is the end of the cycle WL after its
-command.
+Timings are checked in core cycles against the timing set of the current rate
+as the registers hold it. The model keeps the set of each rate, returns both to
+their reset values at power-on and at a core reset, and takes the new rate's
+set at a frequency change. The bench passes every timing that it programs to
+the model as well. The end of a write burst is the end of the cycle WL after
+its command.
 
 ============================ =====================================================================
 Rule                         Check
@@ -231,9 +279,9 @@ Write to the read row        Every WR matches an earlier RD of the same sector i
                              open, and every read is written back by the end of the run
 Data                         Read burst exactly RL after RD, write data exactly WL after WR and
                              never without one, no read and write burst in one cycle
-Mode register 2              RL and WL come only from MRS to mode register 2 and must be those of
-                             the current rate. No RD or WR before the first MRS, after a frequency
-                             change or after a core reset until it is rewritten.
+Mode register 2              RL and WL come only from MRS to mode register 2 and must be those that
+                             the current rate's set holds. No RD or WR before the first MRS, after a
+                             frequency change or after a core reset until it is rewritten.
 REFPB                        Bank closed, tRP after its PRE and tRC after its ACT, tRRD after any
                              ACT and tRREFD after the last REFPB of the pseudo-channel. No command
                              to that bank for tRFCpb after it, and no ACT to another bank for
@@ -241,8 +289,9 @@ REFPB                        Bank closed, tRP after its PRE and tRC after its AC
 REFAB                        All banks closed, tRP passed and no bank within tRFCpb of its REFPB.
                              Nothing for tRFC after it.
 Refresh interval             Every bank is refreshed, by REFPB or REFAB, within tREFI of its last
-                             refresh (3,120 cycles at high rate, 2,340 at low rate), counted from
-                             tXS after self-refresh exit. There is no postponement credit.
+                             refresh (3,120 cycles at high rate and 2,340 at low rate with the
+                             reset values), counted from tXS after self-refresh exit. There is no
+                             postponement credit.
 Self-refresh                 SRE with CKE falling in the same cycle, all banks closed, tRP passed.
                              No command while CKE is low, and nothing for tXS after CKE rises.
 MRS                          All banks closed, nothing for tMRD after it
@@ -251,7 +300,8 @@ Core reset                   No command and no CKE change in a cycle that starts
                              the first ACT after the reset, PREA and MRS to mode register 2, and
                              before the first ACT to a bank, a refresh of that bank. Refresh stops
                              in reset, so a bank's refresh interval that spans a reset may end as
-                             late as tXS + tREFI/8 after the release.
+                             late as tXS + tREFI/8 after the release. A core reset that holds no
+                             edge of the PLL clock counts as a reset at the next edge.
 ============================ =====================================================================
 
 tRFCpb and tRREFD are the fixed values of *Matutum-AMO specification*, section
@@ -336,9 +386,9 @@ command leaves but does not say in which cycle before the data, so the bench
 accepts any offset from the command between 0 and WL − 1, as long as every
 timed write at one write latency allows the same offset. Where a run shows
 it, the offset is 0 at low rate and 1 at high rate. A write before r + 5 fails
-as well. Each run
-prints, for every drain and pseudo-channel, the writes after the request and
-the delays of the timed atomics. With the default seed these are:
+as well. Each run prints, for every drain and pseudo-channel, the writes after
+the request and the delays of the timed atomics. With the default seed, the
+drains that time an atomic are:
 
 =============== =================================== ======= ==============================
 Run             Drain                               Timed   Cycles after the read burst
@@ -358,12 +408,13 @@ the next atomic at low rate.
 Coverage and mutants
 --------------------
 
-``signoff`` measures both from the twelve runs. On the RTL of commit
+``signoff`` measures both from the twelve runs. On the RTL and bench of commit
 ``f0f0de2`` the runs reach 99.4% of lines and 99.1% of branches, with one
 exclusion (the default of the rate controller's state case, which no input
-reaches). The mutant check catches 29 of 30 mutants drawn over all modules and
-19 of 20 in control logic, which meets the bars of 26 and 14. Mutant 20
-survives in the draw over all modules and mutant 94 in control logic. Mutant
+reaches). On that bench the mutant check catches 29 of 30 mutants drawn over
+all modules and 19 of 20 in control logic, which meets the bars of 26 and 14,
+with mutant 20 surviving in the draw over all modules and mutant 94 in control
+logic. The mutants check has not yet been run on the present bench. Mutant
 numbers are those of the sign-off's draw, which is taken from the text of each
 expression and so seldom moves when other code changes.
 
@@ -407,10 +458,11 @@ been traced to the ports, with this outcome:
        a closed bank 0 on pseudo-channel 0 comes 180 cycles after the end of
        the release sequence at high rate and 138 at low rate, against 179 and
        137. Pseudo-channel 1 is unchanged.
-     - Survives, and is to be answered with a better test. ``refresh``
-       allows the offset one cycle either way of half an interval, which
-       passes both 86 and 85, and no run times the first REFPB after a
-       restart.
+     - ``refresh`` holds the offset to exactly half an interval plus
+       one cycle (86 of 170 at high rate, 33 of 64 with tREFI halved at low
+       rate), so the mutant's exact half should fail it. The mutants check
+       has not yet been run on this bench, so the mutant is not yet shown
+       caught. No run times the first REFPB after a restart.
    * - 30
      - ``solo`` set during the drain of a rate change
      - While the drain waits for results, the write phase falls back to the
@@ -468,24 +520,58 @@ leaves ``slot_forward[13]`` unproven, as they should.
 Not covered
 -----------
 
-- The reset race of review case S3 needs delays between a reset synchronizer
-  and the pointer flops. A zero-delay simulation clears them on one edge, so
-  the bench checks only the protocol (no replay, no phantom entry) and the
-  crossing check of sign-off covers the rest.
+- Each reset reaches the other clock domain only as a level through a
+  two-flop ``amo_sync`` synchronizer, and only ``req_ready`` and ``rsp_valid``
+  take the other side's busy level directly, so that they close at once. A
+  race at these crossings (review case S3) needs real delays, which a
+  zero-delay simulation does not have. The bench therefore checks only the
+  protocol (no replay, no phantom entry), and the crossings rest on the
+  crossings check of sign-off, which lists the direct path to ``req_ready``
+  and ``rsp_valid`` with its reason.
+- The interface lets a register transfer that the core answered just before
+  a core reset end with OKAY up to three fabric cycles after ``core_rst_n``
+  falls. The register read that ``reset_core`` sends across a core reset is
+  failed on any OKAY that ends after the reset, which is stricter than the
+  interface.
 - The bench does not override ``LANES``, so the four-lane ALU (F9) is not run.
+  The drain check assumes the eight-lane cycle budget, so ``reset_core``
+  fails at four lanes.
 - No run changes RL or WL of the current rate (F10).
+- The floor of tRTW at RL − WL + 1 only keeps a write burst out of the cycle
+  of a read burst. Any further turnaround that the DRAM needs must be
+  programmed, and the bench does not check it. The 300 atomics after the
+  RL 30 and tRTW 3 settings of ``latency`` bring a read and a write burst
+  together only at some seeds when a setting is not held, so the read-back of
+  those settings is the check that holds at every seed.
 - The long-run intake rate with refresh (F2) is not measured beyond the
-  reference workload.
+  reference workload. Over 12,000 atomics at full intake, measured outside the
+  bench over eight seeds, intake averages 2.015 cycles per atomic, above the
+  target of 2.0. The reference workload meets 2.0 only because the 256-entry
+  queue absorbs the slots lost over its 3,000 atomics.
+- The specification's 192-cycle write bound holds only with the timing
+  registers at their reset values, and the bench checks it only there. It
+  grows with tCCD_L (``hot_sector``, with tCCD_L 15, sees a write 158 cycles
+  after its read burst).
+- At tREFI 1,170 no bound on a late REFPB is proven, because a late refresh
+  can wait behind up to 31 completed writes of one bank group. The worst
+  lateness measured is 102 of the 146 cycles of slack.
+- The tREFI-halved workload of ``refresh`` catches a REFPB held behind writes
+  only at some seeds. On RTL without the flush for a late refresh it fails at
+  three of eight seeds, the default seed among them.
+- The long fabric reset of ``reset_fabric`` queues its atomics for
+  pseudo-channel 0 only.
+- A rate change's drain with the response link stalled has no check of its
+  own.
+- The count of owed refreshes saturates at seven without any report, and no
+  run checks that case.
 - Scan shift is not exercised, and ``scan_out`` is not checked. Test mode is
   raised only under reset, to check the fabric tree's test select.
-- The DFI model checks against the reset values of the timing sets, apart
-  from tCCD_L during the chained pairs of ``hot_sector``. No run programs tRRD
-  above tRREFD, so the case where tRRD sets the spacing of an ACT after a REFPB
-  is not run.
-- The refresh schedule is checked to the cycle only with no traffic, and the
-  offset between the pseudo-channels is allowed one cycle either way of half
-  an interval rather than held to the specification's half interval plus one
-  cycle, so mutant 20 survives. The first REFPB after a restart is not timed.
+- Runs keep the reset timings except tCCD_L in ``hot_sector``, tRAS and tRC
+  in ``row_conflict``, tREFI in ``refresh`` and WL, RL and tRTW in
+  ``latency``. No run programs tRRD above tRREFD, so the case where tRRD sets
+  the spacing of an ACT after a REFPB is not run.
+- The refresh schedule is checked to the cycle only while no atomic is
+  issued. The first REFPB after a restart is not timed.
   The specification does not tie the cycle of a refresh's PRE to that of a
   closed bank's REFPB, so the PREs and the REFPBs of closed banks are each held
   to a schedule of their own.
