@@ -136,8 +136,8 @@ checks, each of which starts again from power-on and ends in the same way.
        check), no response for a dropped atomic, PREA, a refresh and MRS
        before the first ACT, write bursts still WL after their command, ERROR
        for register accesses during the first reset, a register read caught
-       in flight by the second reset ends (with ERROR if it ends after the
-       reset), DRAM contents. Every short pulse, also one that holds no core
+       in flight by the second reset ends (with ERROR if it ends more than
+       three fabric cycles after the reset), DRAM contents. Every short pulse, also one that holds no core
        edge, resets the core and its registers as a long reset does, and the
        ALU's ``fixed_latency`` assertion holds. Responses, DRAM contents and
        counters are checked after the last pulse.
@@ -528,11 +528,6 @@ Not covered
   protocol (no replay, no phantom entry), and the crossings rest on the
   crossings check of sign-off, which lists the direct path to ``req_ready``
   and ``rsp_valid`` with its reason.
-- The interface lets a register transfer that the core answered just before
-  a core reset end with OKAY up to three fabric cycles after ``core_rst_n``
-  falls. The register read that ``reset_core`` sends across a core reset is
-  failed on any OKAY that ends after the reset, which is stricter than the
-  interface.
 - The bench does not override ``LANES``, so the four-lane ALU (F9) is not run.
   The drain check assumes the eight-lane cycle budget, so ``reset_core``
   fails at four lanes.
