@@ -89,15 +89,17 @@ sim-scan: place
 clock-report-cts: cts
 	CLOCK_DB=$(RESULTS)/4_cts.odb CLOCK_REPORT=build/views/clock_tree_cts.rpt openroad -threads 2 -no_splash -exit scripts/report_clock_tree.tcl
 
-# ECO stage on the routed database: the last timing and electrical misses, repaired with sign-off's
-# parasitics where ECO_SPEF_DIR holds them, the touched nets routed again, then the stock final
-# report and GDS in the flow variant eco
+# ECO stage on the routed database: the last setup and hold misses, repaired with sign-off's parasitics
+# where ECO_SPEF_DIR holds them, by threshold-voltage swaps that change no wire (with ECO_WIRE_NEUTRAL=0
+# also by new and resized cells, whose nets are routed again), then the stock final report and GDS in
+# the flow variant eco
 ECO_SPEF_DIR ?=
+ECO_WIRE_NEUTRAL ?= 1
 eco: $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_names.tcl flow/vt_swap.tcl flow/clock_slew.tcl flow/numeric_budgets.tcl
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/eco.tcl flow/eco_names.tcl flow/vt_swap.tcl flow/clock_slew.tcl flow/closure.tcl flow/numeric_budgets.tcl
 	rm -f $(FINAL)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=../base ECO_SPEF_DIR=$(ECO_SPEF_DIR) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE=../base ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_WIRE_NEUTRAL=$(ECO_WIRE_NEUTRAL) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(FINAL)/6_1_fill.odb
 	NAMES_DB=$(FINAL)/6_1_fill.odb openroad -no_splash -exit flow/eco_names.tcl

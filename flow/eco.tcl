@@ -1,6 +1,9 @@
 # ECO stage on the routed database: repair the last timing and electrical misses, route again
 # the nets that the repair touched, and repair the router's remaining markers.
 #
+# With ECO_WIRE_NEUTRAL set to 1, the default, the stage only swaps threshold-voltage flavours, which
+# changes no wire, and writes the database without routing; with 0 it also adds and resizes cells.
+#
 # Reads ECO_SOURCE/6_final.odb and .sdc (relative to the stage's results folder) and, where
 # ECO_SPEF_DIR holds slow.spef and fast.spef from sign-off's extraction, those parasitics;
 # otherwise it extracts its own. Writes 6_1_fill.odb and 6_1_fill.sdc of its own flow variant,
@@ -21,6 +24,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 source $::env(PROJECT_ROOT)/flow/flow_checks.tcl
 source $::env(PROJECT_ROOT)/flow/vt_swap.tcl
 source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
+source $::env(PROJECT_ROOT)/flow/closure.tcl
 
 # Parasitics at each corner
 proc eco_parasitics {} {
@@ -68,7 +72,7 @@ source $::env(PROJECT_ROOT)/flow/numeric_budgets.tcl
 # routed tree's mean arrival rather than from one register; its output hold in scan shift read -10.9 ps,
 # a mode that this session does not time.
 proc eco_setting {name default} {
-    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+    return [::closure::setting $name $default]
 }
 set ::numeric_budgets::hold_reserve [eco_setting ECO_PORT_HOLD_RESERVE 12]
 source $::env(PROJECT_ROOT)/flow/plain_core_clock.tcl
@@ -89,60 +93,30 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [eco_footprint $inst]
 }
 
+# Setup first by threshold voltage, which moves nothing and changes no wire: the combinational cells of
+# every path under the margin go to their SL twins, round by round, within the SL share's limit of 28%
+set wire_neutral [eco_setting ECO_WIRE_NEUTRAL 1]
+if {$wire_neutral} {
+    ::vt_swap::setup slow [eco_setting ECO_SETUP_MARGIN 5] [eco_setting ECO_VT_ROUNDS 6] 5000 [eco_setting ECO_SL_SHARE 24]
+    ::vt_swap::hold fast slow 30 5000
+    eco_report after
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    return
+}
+
 remove_fillers
 global_route -start_incremental
 
-# Setup repair on the whole block manages about two iterations a minute, so it is bounded; hold repair is not
-# The flow holds the test pins at 0, so their nets count as constants and were never buffered for slew,
-# and buffer_ports left the scan clock's pin wired straight to the clock mux gates. Sign-off judges every
-# mode, so the constants are lifted here and the scan clock gets an input buffer at its pin.
-unset_case_analysis [get_ports {test_mode scan_clk}]
-set scan_clk_term [$block findBTerm scan_clk]
-set scan_clk_box [[lindex [$scan_clk_term getBPins] 0] getBBox]
-set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [[$scan_clk_term getNet] getName] \
-    -location [list [expr {([$scan_clk_box xMin] + [$scan_clk_box xMax]) / 2.0 / $dbu}] \
-        [expr {([$scan_clk_box yMin] + [$scan_clk_box yMax]) / 2.0 / $dbu - 2.0}]] \
-    -buffer_name scan_clk_input -net_name scan_clk_buffered
 # Sign-off limits clock slew to 60 ps at TT; the slow corner reads about 8% more than TT on these pins
-::clock_slew::repair [eco_setting ECO_CLOCK_SLEW_LIMIT 56] BUFx12_ASAP7_75t_SL 20
-repair_design -verbose
-set_case_analysis 0 [get_ports {test_mode scan_clk}]
-# Setup first by threshold voltage, which moves nothing and changes no wire: the combinational cells of
-# every path under the margin go to their SL twins, round by round, within the SL share's limit of 28%
+::closure::electrical [eco_setting ECO_CLOCK_SLEW_LIMIT 56]
 ::vt_swap::setup slow [eco_setting ECO_SETUP_MARGIN 5] [eco_setting ECO_VT_ROUNDS 6] 5000 [eco_setting ECO_SL_SHARE 24]
+# Setup repair on the whole block manages about two iterations a minute, so it is bounded; hold repair is not
 repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 5] -repair_tns [eco_setting ECO_TNS_PERCENT 100] \
     -max_iterations [eco_setting ECO_SETUP_ITERATIONS 200] -verbose
-# Scan shift clocks both trees from scan_clk, and the core tree, behind the clock mux, reaches its flops
-# later than the fabric tree (the clock tree report of run 11: 109 ps on average at the slow corner, 66 ps
-# at the fast one). Paths from fabric flops into core flops, crossings whose hold check the functional
-# modes drop, then miss hold in scan shift, which this session does not time. For repair they get the
-# same-edge hold check between clk_fabric and clk_core back, shifted by a minimum delay. In this session
-# clk_core is a plain clock on the mux output (plain_core_clock.tcl), so its latency leaves out the path
-# from the clock pin through the mux gate, about 85 ps from scan_clk at the slow corner, while the fabric
-# clock's latency keeps its pin and select gate as in scan shift; the minimum delay puts those 85 ps back.
-# At the fast corner, where the mux path is shorter, the check asks about 30 ps more than scan shift.
-# Run 12 used -35 ps here, from a count that left the plain clock out, and asked about 120 ps too little.
-set scan_hold_emulated [expr {![catch {
-    unset_path_exceptions -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-    set_min_delay [eco_setting ECO_SCAN_HOLD_OFFSET 85] -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-} message]}]
-if {!$scan_hold_emulated} {
-    utl::warn FLW 996 "ECO: the scan shift hold check could not be emulated ($message); fabric to core hold is left as it is."
-}
-# Hold likewise first by threshold voltage: cells of hold-failing paths go to their R twins where setup
-# keeps 30 ps, and buffers repair the rest
-::vt_swap::hold fast slow 30 5000
-repair_timing -hold -hold_margin [eco_setting ECO_HOLD_MARGIN 5] -verbose
-if {$scan_hold_emulated} {
-    report_checks -path_delay min -from [get_clocks clk_fabric] -to [get_clocks clk_core] -format end -group_path_count 5
-    # Read the constraints again: with the emulation in place the crossings from clk_fabric to clk_core
-    # lost their 1 ns bound for setup (run 17 read -333.3 ps at SS there, a single-cycle check)
-    source $::env(MATUTUM_SDC)
-    set_propagated_clock [all_clocks]
-    utl::info FLW 997 [format "ECO: constraints read again after the scan shift hold repair; setup WNS at slow %.1f ps." \
-        [sta::worst_slack -corner slow -max]]
-}
+# Run 12 used -35 ps as the scan shift offset, from a count that left the plain clock out, and asked
+# about 120 ps too little
+::closure::hold [eco_setting ECO_SCAN_HOLD_OFFSET 85] [eco_setting ECO_HOLD_MARGIN 5]
 
 # Legalize only what the repair added or resized: the other cells stay locked where they are
 set touched {}

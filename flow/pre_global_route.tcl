@@ -13,12 +13,33 @@
 # annotations are not applied first: the new ones add a corner's difference to the arc delay that the
 # timer reports, which would then already hold the old difference.
 
+#
+# The closure repairs of the ECO stage run here too, ahead of detailed routing, so that their cells are
+# routed with the rest. In run 17 the same repairs on the routed database left 3,419 router markers.
+# Slew in every mode and the far clock sinks are repaired before global routing, on placement parasitics,
+# since a buffer inserted between global_route -start_incremental and -end_incremental around the
+# resizer's own incremental routing left the estimator inconsistent (EST-0104). After global routing
+# come setup by threshold voltage, the stock repair, and hold with the scan shift check emulated.
+
+source $::env(PROJECT_ROOT)/flow/vt_swap.tcl
+source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
+source $::env(PROJECT_ROOT)/flow/closure.tcl
+
+# Repair slew in every mode and the far clock sinks
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+::closure::electrical [::closure::setting GRT_CLOCK_SLEW_LIMIT 56]
+detailed_placement
+check_placement
+
 if {[info commands ::matutum_stock_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::matutum_stock_repair_timing_helper
     proc ::repair_timing_helper {args} {
         set ::clock_tree_built 1
         source $::env(PROJECT_ROOT)/flow/numeric_budgets.tcl
         source $::env(PROJECT_ROOT)/flow/plain_core_clock.tcl
+        # Sign-off's routed port hold read up to 18 ps below global route's in run 16
+        set ::numeric_budgets::hold_reserve [::closure::setting GRT_PORT_HOLD_RESERVE 12]
         source $::env(MATUTUM_SDC)
         set_propagated_clock [all_clocks]
         # A load set after the parasitics is timed wrongly until they are estimated again
@@ -28,6 +49,16 @@ if {[info commands ::matutum_stock_repair_timing_helper] eq ""} {
             utl::info FLW 981 [format "Port budgets on global-route parasitics at %s: setup WNS %.1f ps, hold WNS %.1f ps." \
                 $corner [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
         }
+
+        # Swap setup paths to SL first. Sign-off read run 16's routed setup 81 ps below global route's, so
+        # the swap keeps a margin that the ECO stage's swap on the routed extraction then uses up.
+        ::vt_swap::setup slow [::closure::setting GRT_VT_SETUP_MARGIN 25] 6 5000 [::closure::setting GRT_SL_SHARE 20]
+        # Estimate again after the swap, or the repair stops on EST-0104 (inconsistent parasitics state)
+        estimate_parasitics -global_routing
         uplevel 1 [list ::matutum_stock_repair_timing_helper {*}$args]
+
+        # Repair hold in scan shift; the stock stage legalizes and routes the new buffers after this
+        ::closure::hold [::closure::setting GRT_SCAN_HOLD_OFFSET 85] [::closure::setting GRT_HOLD_MARGIN 10] \
+            {estimate_parasitics -global_routing}
     }
 }

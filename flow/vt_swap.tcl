@@ -31,6 +31,12 @@ proc ::vt_swap::twin {master_name flavour} {
     return $name
 }
 
+# Swap by odb rather than replace_cell: the resizer's command marks the nets' estimated parasitics
+# invalid, and its next repair then stops on EST-0104, while a twin keeps every wire and pin shape
+proc ::vt_swap::swap {inst master_name} {
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+}
+
 # Combinational standard cells on the data part of a path, as pairs of an odb instance and its output pin
 proc ::vt_swap::path_cells {path_end} {
     set block [ord::get_db_block]
@@ -93,7 +99,7 @@ proc ::vt_swap::setup {corner margin_ps rounds max_paths max_share} {
         dict for {name inst} $chosen {
             set target [twin [[$inst getMaster] getName] SL]
             if {$target ne ""} {
-                replace_cell $name $target
+                swap $inst $target
                 incr count
             }
         }
@@ -128,7 +134,7 @@ proc ::vt_swap::hold {corner setup_corner setup_reserve_ps max_paths} {
             continue
         }
         if {[get_property $pin slack_max] > $setup_reserve_ps} {
-            replace_cell $name $target
+            swap $inst $target
             incr count
         }
     }
