@@ -171,8 +171,8 @@ if {$spef_dir ne "" && [file exists $spef_dir/open_nets]} {
 }
 utl::info FLW 994 "ECO: $open_nets nets that sign-off's extraction found open are routed again."
 # Route again the nets of pins where the router found no access point once the repair's cells stood
-# beside them (DRT-1231 in run 17's third pass on request_fifo.fifo.store[804] SE, and in its fourth
-# start on batch_table.next[351] D, nets that the stage had not touched)
+# beside them, listed in ECO_REROUTE_PINS (run 17 listed request_fifo.fifo.store[804]$_DFFE_PP_/SE and
+# batch_table.next[351]$_DFFE_PP_/D, nets of run 16's layout that the stage had not touched)
 proc eco_pin_net {block pin_name} {
     set separator [string last / $pin_name]
     # The database keeps a register's bus brackets escaped, as the router prints them
@@ -187,7 +187,7 @@ proc eco_pin_net {block pin_name} {
     return [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
 }
 set blocked_pins 0
-foreach pin_name [eco_setting ECO_REROUTE_PINS {{request_fifo.fifo.store[804]$_DFFE_PP_/SE} {batch_table.next[351]$_DFFE_PP_/D}}] {
+foreach pin_name [eco_setting ECO_REROUTE_PINS {}] {
     set net [eco_pin_net $block $pin_name]
     if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
         dict set nets [$net getName] $net
