@@ -131,7 +131,10 @@ checks, each of which starts again from power-on and ends in the same way.
        release. Then, at high rate under random traffic, 30 ``core_rst_n``
        pulses of 50 ps to 2 ns at random points of the core cycle. Both ends
        of a pulse are kept 10 ps from a core edge, because a reset edge on a
-       clock edge is a race in simulation.
+       clock edge is a race in simulation. Then, after a fresh power-on at
+       high rate, eight core resets at random points of the fabric cycle,
+       each 2 to 6 wait states into a register read and each followed by a
+       release with a register write in the first cycle.
      - The rate is kept and a started change completes (DFI model clock
        check), no response for a dropped atomic, PREA, a refresh and MRS
        before the first ACT, write bursts still WL after their command, ERROR
@@ -140,7 +143,10 @@ checks, each of which starts again from power-on and ends in the same way.
        three fabric cycles after the reset), DRAM contents. Every short pulse, also one that holds no core
        edge, resets the core and its registers as a long reset does, and the
        ALU's ``fixed_latency`` assertion holds. Responses, DRAM contents and
-       counters are checked after the last pulse.
+       counters are checked after the last pulse. Each of the last eight
+       reads ends with ERROR, because the core cannot have answered it that
+       early, and ``ahb_hresp`` rises no sooner than the fourth fabric edge
+       after the reset (see below).
      - R8, R10, R11, F3, F4, S3 (protocol only), S4
    * - ``reset_fabric``
      - A fabric reset alone in mid-traffic, then one with the response link
@@ -352,6 +358,12 @@ cycle of the ERROR response, before an ERROR. The refused byte write of
 ``reset_fabric`` is the case that shows it, because a register access waits
 longer on the register bridge.
 
+A register transfer that is waiting on the core when ``core_rst_n`` asserts
+can only learn of the reset through the register bridge's two-flop
+synchronizer of the fabric clock, after which the bridge's decision and the
+slave's response are each registered once, so ``ahb_hresp`` cannot rise before
+the fourth fabric edge after the assertion.
+
 Drain write-back
 ~~~~~~~~~~~~~~~~
 
@@ -485,6 +497,20 @@ been traced to the ports, with this outcome:
      - None. The even cycle before each dispatch loads the same job record,
        which no booking can change in between.
      - Proved equivalent by ``scripts/prove_mutants.sh``.
+   * - 97
+     - ``register_bridge.core_settled_sync`` takes its output from its first
+       stage, so the fabric half sees the core half's settled level one
+       fabric edge after it changes instead of two
+     - A register transfer waiting on the core when ``core_rst_n`` asserts
+       gets its ERROR one fabric cycle sooner, with ``ahb_hresp`` rising at
+       the third fabric edge after the assertion. After a release, a
+       transfer that reaches the bridge before the core half has settled is
+       passed to the core one fabric cycle sooner, which its wait states need
+       not show, because they vary by a cycle with the phase of the core
+       clock.
+     - Caught by the eight resets during a register read at the end of
+       ``reset_core``, each of which fails with ``ERROR for a register read
+       waiting on the core started at fabric edge 3 after the core reset``.
    * - 105
      - ``slot_forward`` forced for the slot 27 cycles ahead
      - A chained atomic whose predecessor runs more than 27 cycles ahead takes

@@ -1820,6 +1820,7 @@ module matutum_amo_tb;
       fail("another rate change followed the core reset");
     end
     check_short_core_pulses();
+    check_error_after_core_reset();
   endtask
 
   // An offset from a core edge that lies within 10 ps of one
@@ -1882,6 +1883,75 @@ module matutum_amo_tb;
     wait_accepted(accepted_count + 40, 20000.0);
     expect_register(REG_AGE_LIMIT, 32'd128, 32'hFFFF_FFFF);
     $display("[%0t] %s: %0d of %0d pulses held no core edge", $time, test_name, edgeless, PULSES);
+    check_all(1'b1);
+  endtask
+
+  // Core resets at random points of the fabric cycle, each catching a register read that waits on the core. The bridge
+  // sees the reset through its two-flop synchronizer of the fabric clock, and its decision and the slave's response are
+  // each registered after it, so ahb_hresp must not rise before the fourth fabric edge after the fall.
+  task automatic check_error_after_core_reset();
+    localparam int TRIALS = 8;
+    bit busy_seen;
+    power_on();
+    configure();
+    $display("[%0t] %s: %0d core resets during a register read", $time, test_name, TRIALS);
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      logic [31:0] data;
+      logic error;
+      int waits;
+      int edges;
+      realtime delay;
+      realtime phase;
+
+      // Start from an idle bridge, so that the read is passed to the core by its second wait state
+      fabric_cycles(16);
+      waits = $urandom_range(2, 6);
+      fork
+        ahb.transfer(REG_ID, 1'b0, 3'b010, 32'd0, data, error);
+        begin
+          // Let the read wait on the core, well short of any answer
+          wait (ahb.data_phase);
+          repeat (waits) begin
+            @(posedge fabric_clk);
+          end
+
+          // Assert the reset at least 50 ps from a fabric edge and 10 ps from a core edge
+          do begin
+            delay = 0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0;
+            phase = $realtime + delay - dfi.high_edge;
+          end while (near_core_edge(phase));
+          #(delay);
+          if (!ahb.data_phase || ahb_hreadyout) begin
+            fail($sformatf("register read no longer waiting after %0d wait states", waits));
+          end
+          core_rst_n = 1'b0;
+          answered_at_core_reset = reference.answered;
+          reference.reset_seen(1'b1);
+
+          // Count the fabric edges up to the first ERROR cycle
+          edges = 0;
+          do begin
+            @(posedge fabric_clk);
+            edges++;
+            #0.9;
+          end while (!ahb_hresp && edges < 40);
+          if (edges < 4) begin
+            fail($sformatf("ERROR for a register read waiting on the core started at fabric edge %0d after the core reset",
+                           edges));
+          end
+        end
+      join
+      if (!error) begin
+        fail("register read waiting on the core at a core reset got OKAY");
+      end
+      $display("[%0t] %s: reset %0d, %0.3f ns after a fabric edge, %0d wait states into a read, ERROR driven from fabric edge %0d",
+               $time, test_name, trial, delay, waits, edges);
+
+      // Restart the core
+      #20.0;
+      release_reset(1'b1, 32'(60 + trial), 3'b010);
+      wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 4000, busy_seen);
+    end
     check_all(1'b1);
   endtask
 
