@@ -38,7 +38,7 @@ proc ::closure::electrical {clock_slew_limit} {
 # from the clock pin through the mux gate, about 85 ps from scan_clk at the slow corner, while the fabric
 # clock's latency keeps its pin and select gate as in scan shift; the minimum delay puts those 85 ps back.
 # At the fast corner, where the mux path is shorter, the check asks about 30 ps more than scan shift.
-proc ::closure::hold {offset_ps margin_ps {parasitics {}}} {
+proc ::closure::hold {offset_ps margin_ps {swap 1}} {
     set emulated [expr {![catch {
         unset_path_exceptions -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
         set_min_delay $offset_ps -from [get_clocks clk_fabric] -to [get_clocks clk_core]
@@ -48,9 +48,9 @@ proc ::closure::hold {offset_ps margin_ps {parasitics {}}} {
     }
 
     # Swap hold-failing cells to R where setup keeps 30 ps, then buffer the rest
-    ::vt_swap::hold fast slow 30 5000
-    # Estimated parasitics must be estimated again after the swap, or repair stops on EST-0104
-    eval $parasitics
+    if {$swap} {
+        ::vt_swap::hold fast slow 30 5000
+    }
     repair_timing -hold -hold_margin $margin_ps -verbose
 
     if {$emulated} {

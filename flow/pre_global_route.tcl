@@ -50,15 +50,15 @@ if {[info commands ::matutum_stock_repair_timing_helper] eq ""} {
                 $corner [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
         }
 
-        # Swap setup paths to SL first. Sign-off read run 16's routed setup 81 ps below global route's, so
-        # the swap keeps a margin that the ECO stage's swap on the routed extraction then uses up.
-        ::vt_swap::setup slow [::closure::setting GRT_VT_SETUP_MARGIN 25] 6 5000 [::closure::setting GRT_SL_SHARE 20]
-        # Estimate again after the swap, or the repair stops on EST-0104 (inconsistent parasitics state)
-        estimate_parasitics -global_routing
         uplevel 1 [list ::matutum_stock_repair_timing_helper {*}$args]
 
         # Repair hold in scan shift; the stock stage legalizes and routes the new buffers after this
-        ::closure::hold [::closure::setting GRT_SCAN_HOLD_OFFSET 85] [::closure::setting GRT_HOLD_MARGIN 10] \
-            {estimate_parasitics -global_routing}
+        ::closure::hold [::closure::setting GRT_SCAN_HOLD_OFFSET 85] [::closure::setting GRT_HOLD_MARGIN 10] 0
+
+        # Swap the setup paths left to SL, last: after a flavour swap on global-route parasitics, the
+        # next repair in the session stops on EST-0104 (inconsistent parasitics state). Sign-off read run
+        # 16's routed setup 81 ps below global route's, so the swap keeps a margin that the ECO stage's
+        # swap on the routed extraction then uses up.
+        ::vt_swap::setup slow [::closure::setting GRT_VT_SETUP_MARGIN 25] 6 5000 [::closure::setting GRT_SL_SHARE 20]
     }
 }
