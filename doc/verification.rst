@@ -420,13 +420,13 @@ the next atomic at low rate.
 Coverage and mutants
 --------------------
 
-``signoff`` measures both from the twelve runs. On the RTL and bench of commit
-``f0f0de2`` the runs reach 99.4% of lines and 99.1% of branches, with one
-exclusion (the default of the rate controller's state case, which no input
-reaches). On that bench the mutant check catches 29 of 30 mutants drawn over
+``signoff`` measures both from the twelve runs. On the RTL of commit
+``59a708a`` every coverage item passes, with one exclusion (the default of
+the rate controller's state case, which no input reaches). On that RTL with
+the bench of ``6d87329`` the mutant check catches 30 of 30 mutants drawn over
 all modules and 19 of 20 in control logic, which meets the bars of 26 and 14,
-with mutant 20 surviving in the draw over all modules and mutant 94 in control
-logic. The mutants check has not yet been run on the present bench. Mutant
+with mutant 94 surviving in control logic and proved equivalent at every port
+(``scripts/prove_mutants.sh``). Mutant
 numbers are those of the sign-off's draw, which is taken from the text of each
 expression and so seldom moves when other code changes.
 
@@ -472,9 +472,8 @@ been traced to the ports, with this outcome:
        137. Pseudo-channel 1 is unchanged.
      - ``refresh`` holds the offset to exactly half an interval plus
        one cycle (86 of 170 at high rate, 33 of 64 with tREFI halved at low
-       rate), so the mutant's exact half should fail it. The mutants check
-       has not yet been run on this bench, so the mutant is not yet shown
-       caught. No run times the first REFPB after a restart.
+       rate), so the mutant's exact half fails it. Caught by ``refresh``. No run
+       times the first REFPB after a restart.
    * - 30
      - ``solo`` set during the drain of a rate change
      - While the drain waits for results, the write phase falls back to the
