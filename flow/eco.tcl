@@ -27,7 +27,8 @@ source $::env(PROJECT_ROOT)/flow/clock_slew.tcl
 source $::env(PROJECT_ROOT)/flow/closure.tcl
 
 # Parasitics at each corner
-proc eco_parasitics {} {
+# With extract 0 a swap of flavours, which moves no wire, only reads the last extraction again
+proc eco_parasitics {{extract 1}} {
     set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
     if {$spef_dir ne "" && [file exists $spef_dir/slow.spef] && [file exists $spef_dir/fast.spef]} {
         foreach corner {slow fast} {
@@ -41,8 +42,10 @@ proc eco_parasitics {} {
         }
         # The timer takes extracted parasitics only through a SPEF: left in the database they annotate
         # nothing, and the ECO's first report read 73 ps of setup slack where sign-off read -81 ps
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $::env(RESULTS_DIR)/eco_own.spef
+        if {$extract || ![file exists $::env(RESULTS_DIR)/eco_own.spef]} {
+            extract_parasitics -ext_model_file $::env(RCX_RULES)
+            write_spef $::env(RESULTS_DIR)/eco_own.spef
+        }
         foreach corner {slow fast} {
             read_spef -corner $corner $::env(RESULTS_DIR)/eco_own.spef
         }
@@ -97,8 +100,9 @@ foreach inst [$block getInsts] {
 # every path under the margin go to their SL twins, round by round, within the SL share's limit of 28%
 set wire_neutral [eco_setting ECO_WIRE_NEUTRAL 1]
 if {$wire_neutral} {
-    ::vt_swap::setup slow [eco_setting ECO_SETUP_MARGIN 5] [eco_setting ECO_VT_ROUNDS 6] 5000 [eco_setting ECO_SL_SHARE 24]
-    ::vt_swap::hold fast slow 30 5000
+    ::vt_swap::setup slow [eco_setting ECO_SETUP_MARGIN 5] [eco_setting ECO_VT_ROUNDS 6] 5000 [eco_setting ECO_SL_SHARE 24] \
+        {eco_parasitics 0}
+    ::vt_swap::hold fast slow 30 5000 {eco_parasitics 0}
     eco_report after
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

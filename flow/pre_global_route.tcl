@@ -59,6 +59,7 @@ if {[info commands ::matutum_stock_repair_timing_helper] eq ""} {
         # next repair in the session stops on EST-0104 (inconsistent parasitics state). Sign-off read run
         # 16's routed setup 81 ps below global route's, so the swap keeps a margin that the ECO stage's
         # swap on the routed extraction then uses up.
-        ::vt_swap::setup slow [::closure::setting GRT_VT_SETUP_MARGIN 25] 6 5000 [::closure::setting GRT_SL_SHARE 20]
+        ::vt_swap::setup slow [::closure::setting GRT_VT_SETUP_MARGIN 25] 6 5000 [::closure::setting GRT_SL_SHARE 20] \
+            {estimate_parasitics -global_routing}
     }
 }

@@ -81,7 +81,9 @@ proc ::vt_swap::slvt_share {} {
 
 # Times are in the library's unit, ps. Swap the cells of every path under margin_ps at the corner to SL, for up to `rounds` rounds, while the
 # SL share stays under max_share percent. Returns the number of cells swapped.
-proc ::vt_swap::setup {corner margin_ps rounds max_paths max_share} {
+# A swap can leave the swapped cells' nets without parasitics in the timer, which then reads them
+# optimistically, so the command in refresh, where given, annotates them again after each round.
+proc ::vt_swap::setup {corner margin_ps rounds max_paths max_share {refresh {}}} {
     set swapped 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -corner $corner -slack_max $margin_ps \
@@ -103,6 +105,7 @@ proc ::vt_swap::setup {corner margin_ps rounds max_paths max_share} {
                 incr count
             }
         }
+        uplevel #0 $refresh
         set share [slvt_share]
         utl::info FLW 970 [format "Vt swap round %d: %d paths under %.0f ps at %s, %d cells to SL; setup WNS %.1f ps, TNS %.1f ps; SL share %.1f%%." \
             $round [llength $ends] $margin_ps $corner $count [sta::worst_slack -corner $corner -max] \
@@ -117,7 +120,7 @@ proc ::vt_swap::setup {corner margin_ps rounds max_paths max_share} {
 
 # Swap SL or L cells of hold-failing paths at the corner to R where the cell's own worst setup slack at
 # setup_corner exceeds setup_reserve_ps. Returns the number of cells swapped.
-proc ::vt_swap::hold {corner setup_corner setup_reserve_ps max_paths} {
+proc ::vt_swap::hold {corner setup_corner setup_reserve_ps max_paths {refresh {}}} {
     set ends [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
         -group_path_count $max_paths -endpoint_path_count 1 -sort_by_slack]
     set chosen [dict create]
@@ -138,6 +141,7 @@ proc ::vt_swap::hold {corner setup_corner setup_reserve_ps max_paths} {
             incr count
         }
     }
+    uplevel #0 $refresh
     utl::info FLW 971 [format "Vt swap for hold: %d paths under 0 ps at %s, %d cells to R; hold WNS %.1f ps, setup WNS at %s %.1f ps." \
         [llength $ends] $corner $count [sta::worst_slack -corner $corner -min] $setup_corner \
         [sta::worst_slack -corner $setup_corner -max]]
