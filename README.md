@@ -9,25 +9,55 @@ one flat level, `matutum_amo`, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C), with
 three modes on one layout: `high_rate` (800 MHz core), `low_rate` (600 MHz
 core) and `scan_shift`.
 
-The design is **not signed off**. The RTL is frozen at commit `f0f0de2`
-(die 318.87 x 188.46 um, core 316.71 x 186.30 um; see `runs/rtl_freeze.rst`).
-Run 16 (`runs/run16.rst`) is the newest flow layout: `make finish` from an empty
-build folder with the flow of `e0935b4`, with the rebuilt power grid (M5 to
-M8 stacks, an M8 and M9 mesh every 10.8 um) and the shallower clock tree of
-run 14, port budgets measured again at global route, and a detailed route of
-eleven passes that left six router markers. The whole flow took 3 hours
-19 minutes. Sign-off of its routed layout, with no ECO stage, passes size,
-structure, placement, grid, equivalence, crossings, gatesim, power, macros,
-parasitics and corners, and the DRC deck judges no marker; it fails on one
-short in LVS, on setup in the high-rate mode at SS (-98.0 ps on 1,350
-endpoints), on small hold misses at input ports (up to 9.6 ps at FF), on
-scan shift hold and removal, on 271 slew pins and the unbuffered scan clock
-pin, all listed in `signoff/pending`. It meets the static drop on the new
-grid (1.39% on VDD, 1.27% on VSS) and passes sdc, constrained and
-exceptions for the first time; clock-pin slew at TT misses on 34 fabric
-pins (103.4 ps against 60 ps), and the routing check fails on the six
-router markers. Verdict: SIGNOFF FAIL. The routed core tree meets the skew
-target (66.4 ps) and misses insertion (380.8 ps against 350 ps).
+The design is **not signed off**. The RTL frozen at commit `f0f0de2` (die
+318.87 x 188.46 um, core 316.71 x 186.30 um; see `runs/rtl_freeze.rst`) has
+since taken six mends, each in a commit of its own, and the RTL of `59a708a`
+holds all of them:
+
+- a row's age counts from its first hit, so an age limit below tRCD no longer
+  closes every row before it serves a hit (`0b7a1ce`);
+- a PRE waits for the longer of tRAS and write recovery (`7ec6029`);
+- the ALU's latency assertion skips jobs that a short core reset cut off
+  (`62228c1`);
+- TIMING1 holds only write and read latencies that the scheduler serves (WL 3
+  to 10, RL up to WL + 14, tRTW at least RL - WL + 1), so no value it accepts
+  loses a write or skips a read (`e82ca28`);
+- a pseudo-channel ends its read phase once its completed writes have waited
+  64 cycles or a late refresh waits on one of them, so that a stalled response
+  link, a hot counter or twice the refresh rate no longer hold writes back
+  without bound or let the refresh schedule drift (`6187917`);
+- each FIFO and the register bridge carry a reset into the other clock domain
+  only as a level through a two-flop synchronizer, and sign-off's crossing
+  check now judges those paths instead of waiving them (`6bf10e9`, `bbef5a7`).
+
+The bench gained a check for each, which fails on the RTL of `f0f0de2`
+(`doc/verification.rst`). Runs 16 and 17 below are layouts of the RTL of
+`f0f0de2`; the layout of the mended RTL is run 18, whose state is given in
+`runs/run18.rst`. Since run 18 the flow runs the ECO stage's closure repairs
+(slew in every mode, far clock sinks, the scan clock's input buffer, setup by
+threshold-voltage swap and hold with the scan shift check emulated) before
+detailed routing, so that their cells are routed with the rest, and the ECO
+stage on the routed database by default only swaps threshold-voltage
+flavours, which changes no wire. The ECO stage as run 17 ran it, with its
+reroute and the two pins it routed afresh, is the stage of `8ed8122`.
+
+Run 16 (`runs/run16.rst`) is the newest flow layout of the RTL of `f0f0de2`:
+`make finish` from an empty build folder with the flow of `e0935b4`, with the
+rebuilt power grid (M5 to M8 stacks, an M8 and M9 mesh every 10.8 um) and the
+shallower clock tree of run 14, port budgets measured again at global route,
+and a detailed route of eleven passes that left six router markers. The whole
+flow took 3 hours 19 minutes. Sign-off of its routed layout, with no ECO
+stage, passes size, structure, placement, grid, equivalence, crossings,
+gatesim, power, macros, parasitics and corners, and the DRC deck judges no
+marker; it fails on one short in LVS, on setup in the high-rate mode at SS
+(-98.0 ps on 1,350 endpoints), on small hold misses at input ports (up to
+9.6 ps at FF), on scan shift hold and removal, on 271 slew pins and the
+unbuffered scan clock pin, all listed in `signoff/pending`. It meets the
+static drop on the new grid (1.39% on VDD, 1.27% on VSS) and passes sdc,
+constrained and exceptions; clock-pin slew at TT misses on 34 fabric pins
+(103.4 ps against 60 ps), and the routing check fails on the six router
+markers. Verdict: SIGNOFF FAIL. The routed core tree meets the skew target
+(66.4 ps) and misses insertion (380.8 ps against 350 ps).
 
 Run 17 (`runs/run17.rst`) is the ECO stage on run 16's routed database
 with sign-off's extraction, in its fifth start with the stage of `8ed8122`.
@@ -106,12 +136,12 @@ layouts.
 | --- | --- | --- | --- |
 | Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 17 (ECO stage): -42.8 ps on 11 endpoints (TNS -0.19 ns) in sign-off. Run 16: -98.0 ps on 1,350 endpoints (TNS -29.85 ns) in sign-off, -17.0 ps at global route in the flow; `pass_out[184]` misses its output budget by 21.9 ps. Earlier: -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; -78.8 ps on 378 (TNS -9.5 ns) after the ECO stage (sign-off of run 12); +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
 | Hold, every mode and corner | >= 0 | run 17 (ECO stage): functional modes -42.1 ps on 97 endpoints at FF, scan shift -39.8 ps (FF, 489), removal met, output hold -16.0 ps (FF, 59). Run 16 (no ECO stage): functional modes -9.6 ps on 184 endpoints at FF, nearly all input-port registers; scan shift -102.6 ps (SS, 286 endpoints), removal -99.3 ps on 6 reset pins, output hold -10.9 ps on 23 `ahb_hrdata` ports (FF). Run 11: +1.6 ps (FF) and +24.8 ps (SS); scan shift -101.5 ps (SS, 201 endpoints), -75.8 ps (FF, 321), removal -103.3 ps on 6 reset pins. After the ECO stage: functional modes met, scan shift -13 ps (TT, 2 endpoints) and -27 ps (FF, 6), removal met | sign-off of run 17 (partial), of run 16, of run 11 and of run 12 |
-| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
-| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `f0f0de2` |
-| Testbench runs | all pass | bench 18 of 18 on the RTL; gatesim 24 of 24 on the synthesized and the routed netlist | sign-off of run 11; gatesim 24 of 24 also on run 16's routed netlist |
-| Coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage`, commit `35a2ffd`; coverage 4 of 4 items in the sign-off of run 11 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20; mutant 20 survives (see What is open), mutant 94 proved equivalent | `signoff --only mutants` on the bench of `33197bd` (29 caught, 1 proved equivalent, 1 set aside); `scripts/prove_mutants.sh` |
-| Crossings, structure, equivalence | pass | crossings 12 of 12 items, structure 7 of 7, equiv 6 of 6 on run 16's routed netlist; rtl 6 of 6 on run 11's | sign-off of run 16 and of run 11 |
+| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over the reference workload of 3,000 atomics; about 2.015 averaged over 12,000 atomics at eight seeds, outside the bench (see What is open) | `signoff --only bench`, RTL of `59a708a` |
+| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `59a708a` |
+| Testbench runs | all pass | bench 18 of 18 on the RTL of `59a708a` with the bench of `a6ab4b9`; gatesim 24 of 24 on run 16's routed netlist (RTL of `f0f0de2`) | `signoff --only design,bench`; sign-off of run 16 |
+| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 879 points excluded with its reason) | `signoff --only coverage`, RTL of `59a708a`, bench of `d08400d` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port | `signoff --only mutants`, RTL of `59a708a` with the bench of `6d87329` (2 more proved equivalent by the tool, 1 set aside); `scripts/prove_mutants.sh` |
+| Crossings, structure, equivalence | pass | crossings 12 of 12 items, structure 7 of 7, equiv 6 of 6 on run 16's routed netlist (RTL of `f0f0de2`, whose reset crossings the configuration then waived); on the synthesized netlist of `59a708a`, which has no scan chains yet, crossings passes 14 of 14 items in the two functional modes with the narrowed reset entries, which fail on `f0f0de2`'s netlist (26 unlisted crossings); the scan shift mode fails there, since before scan insertion test mode lets the reset pins reach every flop (on a layout with scan chains that mode only shifts) | sign-off of run 16; `signoff --only crossings` on `1_synth.odb` |
 | Size | about 48,000 placed instances | 140,436 cells (22,972 registers) after synthesis, 166,608 instances at detailed routing | run 8 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
 | Utilization (routed) | 52% | 50.9% (cells and taps 21,131 um2, macros 8,882 um2, core 59,003 um2; run 11: 52.8%) | run 16, `scripts/check_floorplan.tcl` |
@@ -204,10 +234,27 @@ layouts.
   pessimistic. The check is kept against a plain 625 ps and fails. Since the
   half period is 625 ps, any difference between the path's rise and fall
   delays puts one of the two pulses under it.
-- Mutant 20 survives and is to be answered with a better test. It moves
-  pseudo-channel 1's refresh offset from the specification's half interval
-  plus one cycle (86 of 170 cycles at high rate) to exactly half (85), and the
-  `refresh` run allows the offset one cycle either way of half an interval.
+- Sustained intake: over 12,000 atomics, outside the bench, intake averages
+  about 2.015 core cycles per atomic at eight seeds (2.020 on the RTL of
+  `f0f0de2`), above the 2.0 of the requirement. The reference workload of
+  3,000 atomics reads 2.000 because the 256-entry queue absorbs the lost
+  slots. Not mended.
+- Write-back and refresh bounds: the specification's bound of 192 core
+  cycles from an atomic's ALU slot to its write command holds with the
+  timing registers at their reset values and grows with tCCD_L. With tREFI
+  halved (1,170 cycles) no bound on a late REFPB is proved, since it can wait
+  behind up to 31 completed writes of one bank group (worst seen 102 of the
+  146 cycles of slack). The owed-refresh count saturates at seven and nothing
+  reports it.
+- Bench limits: the tREFI-halved workload fails on the RTL of `f0f0de2` at
+  three of eight seeds only (at the bench's seed among them), the long
+  fabric reset loads one pseudo-channel only, a rate change's drain with the
+  response link stalled has no check, the tRTW floor of RL - WL + 1 only
+  keeps a write burst out of a read burst's cycle, and the drain check of
+  `reset_core` assumes eight ALU lanes, so it fails at four.
+- Reset crossings: sign-off's crossings check takes the path from each
+  FIFO's core-side busy level to `req_ready` and `rsp_valid` on its written
+  reason (scheme other), without tracing it.
 - The scan clock is held at 0 in the flow's constraints (a clean build stopped
   in the floorplan's endpoint check on it when free); its net is about 100 um
   with two sinks.
