@@ -31,6 +31,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 16  140k cells 316.7 x 186.3 GDS, 11 DRT passes  -17.0 GRT  -0.250    8.8 (FF)   0 (global)  6      30,013
 16  (sign-off) 316.7 x 186.3 routed, base        -98.0      -29.85    -9.6 (FF)  n/a         6      30,013
 17  140k cells 316.7 x 186.3 ECO of run 16, GDS  -6.8 (ECO) -0.013    2.2 (FF)   n/a         3,419  30,307
+18  143k cells 316.7 x 186.3 global route        -0.3       -0.0003   3.9 (FF)   0 (global)  n/a    30,554
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -63,7 +64,11 @@ Run 17 is the ECO stage on run 16's routed database; its slack and hold are
 the stage's own after its route, read on run 16's extraction, which does not
 hold the new wires, and its DRC count is the router's at the end of its fifth
 start, whose restart in the same session left 3,419 markers unrepaired (see
-``run17.rst``).
+``run17.rst``). Run 18 is the RTL of ``59a708a``, with the six mends since
+the freeze, from an empty build folder with the closure repairs made before
+detailed routing; its figures are the flow's at global route, and its
+detailed route was still running when this row was written (see
+``run18.rst``).
 
 Records:
 
@@ -87,6 +92,7 @@ Records:
 - ``run15.rst``: run 14's flow from a clean checkout, through detailed routing.
 - ``run16.rst``: port budgets measured at global route, eleven detailed-route passes to six markers, the routed layout's sign-off, clock tree and rate change.
 - ``run17.rst``: the ECO stage on run 16 with a threshold-voltage swap for setup and buffers for far clock sinks, its router's stops on pins without access point, and a layout with 3,419 markers after a restart in the same session.
+- ``run18.rst``: the mended RTL from an empty build folder, with the closure repairs before detailed routing, and the global-route stage's stops on EST-0104 after a threshold-voltage swap.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main

@@ -48,3 +48,49 @@ endpoints under 0, so the timer reads a swapped cell's nets optimistically
 until they are annotated again.
 The swap now comes last in the stage, after the stock repair and the hold
 repair, and the parasitics are estimated again after each of its rounds.
+
+Global route
+------------
+
+The third start ran the stage to its end in 1 hour 29 minutes on eight
+threads. Before global routing, with the test pins' constants lifted, the
+repair found 80 clock sinks over 56 ps on five nets (worst 163.7 ps) and
+gave them buffers, and three nets needed slew buffers::
+
+    [INFO FLW-0975] Clock sinks over 56 ps: 80 on 5 nets, worst 163.7 ps.
+    [INFO FLW-0977] Clock sinks after the repair: worst slew 54.2 ps.
+
+On global-route parasitics the port budgets read::
+
+    [INFO FLW-0981] Port budgets on global-route parasitics at slow: setup WNS -89.3 ps, hold WNS -10.6 ps.
+    [INFO FLW-0981] Port budgets on global-route parasitics at fast: setup WNS 140.2 ps, hold WNS -29.0 ps.
+
+The stock repair worked on 224 of 2,249 endpoints under 0 and ended at
+-9.2 ps, and its hold repair put in 1,961 buffers. With the scan shift check
+emulated, 404 endpoints missed hold by up to 91.7 ps; 223 buffers took all
+but one of them into the margin, and the last, a first synchronizer stage in
+the register bridge, stayed at -45.6 ps::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    register_bridge.abort_sync.stage[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  289.84  244.20  -45.64 (VIOLATED)
+
+The emulation asks about 30 ps more than scan shift at the fast corner, so
+sign-off's figure there will be smaller. The swap then took 2,091 cells to
+SL in six rounds, and after the stage's legalization and last incremental
+route::
+
+    [INFO FLW-0980] Routed globally at slow: setup WNS -0.3 ps, TNS -0.3 ps, hold WNS 23.6 ps.
+    [INFO FLW-0980] Routed globally at fast: setup WNS 140.2 ps, TNS 0.0 ps, hold WNS 3.9 ps.
+
+========================== ============= =============
+At global route            Run 16        Run 18
+========================== ============= =============
+Setup WNS at SS            -17.0 ps      -0.3 ps
+Setup TNS at SS            -0.250 ns     -0.0003 ns
+Hold WNS at FF             +8.8 ps       +3.9 ps
+Overflow                   0             0
+Standard cells and macros  30,013 um2    30,554 um2
+SL share                   8.6% (routed) 9.6%
+========================== ============= =============
+
+Run 16's flow made no scan shift hold repair before detailed routing.
