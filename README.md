@@ -169,7 +169,7 @@ layouts.
   the first pass, 975 after the fourth, then 203, 62, 21, 10, 8, 8, 6), so
   the bound stopped a route that was still converging; sign-off's LVS trace
   finds one short (VDD to `net32841`) and its DRC deck judges no marker.
-  From this commit the bound is 31 passes; no run has used it yet. Runs 11 and 12 had 17,330 and 35,249 markers
+  The bound is now 31 passes; run 18 is the first to route with it. Runs 11 and 12 had 17,330 and 35,249 markers
   after two passes and one ECO pass.
 - ECO stage. On run 16's layout (run 17) the stage swapped threshold
   voltages for setup, buffered far clock sinks, repaired slew and hold, and
@@ -181,8 +181,9 @@ layouts.
   pins' nets afresh (`ECO_REROUTE_PINS`), saves its database after global
   route, and restarts the router on a stopping pin, but a restart in the
   same session leaves the markers of the first attempt unrepaired (3,419 in
-  run 17). The next step is a router session of its own on the written
-  database, or a restart from the saved global-route database. The stage
+  run 17). Since run 18 these repairs are made before detailed routing,
+  and the stage by default only swaps threshold-voltage flavours, which needs
+  no routing; run 17's layout is not repaired further. The stage
   reads the constraints again after its scan shift hold repair, since the
   emulation had taken the 1 ns bound off the fabric-to-core crossings in the
   session (-333.3 ps read at SS, +5.0 ps once read again). The fifth start
