@@ -94,3 +94,18 @@ SL share                   8.6% (routed) 9.6%
 ========================== ============= =============
 
 Run 16's flow made no scan shift hold repair before detailed routing.
+
+Crossings after the tree
+------------------------
+
+Sign-off's crossings check, run alone on the database after the clock tree
+(``4_cts.odb``, which holds the scan chains), passes with the narrowed
+entries of the reset crossings::
+
+    PASS  crossings    14 of 14 items passed, 83 s
+            note: listed with a reason, and not verified: other/core_reset_sync.stage, other/fabric_rst_n, other/clock_mux.enable_high_flop
+
+The same entries fail on the synthesized netlist of ``f0f0de2``, with 26
+crossings that no entry lists, among them ``core_reset_sync.stage[1]``
+(``clk_high``) to ``response_fifo.fifo.push_busy_sync.stage[1]``
+(``clk_fabric``).

@@ -141,7 +141,7 @@ layouts.
 | Testbench runs | all pass | bench 18 of 18 on the RTL of `59a708a` with the bench of `a6ab4b9`; gatesim 24 of 24 on run 16's routed netlist (RTL of `f0f0de2`) | `signoff --only design,bench`; sign-off of run 16 |
 | Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 879 points excluded with its reason) | `signoff --only coverage`, RTL of `59a708a`, bench of `d08400d` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port | `signoff --only mutants`, RTL of `59a708a` with the bench of `6d87329` (2 more proved equivalent by the tool, 1 set aside); `scripts/prove_mutants.sh` |
-| Crossings, structure, equivalence | pass | crossings 12 of 12 items, structure 7 of 7, equiv 6 of 6 on run 16's routed netlist (RTL of `f0f0de2`, whose reset crossings the configuration then waived); on the synthesized netlist of `59a708a`, which has no scan chains yet, crossings passes 14 of 14 items in the two functional modes with the narrowed reset entries, which fail on `f0f0de2`'s netlist (26 unlisted crossings); the scan shift mode fails there, since before scan insertion test mode lets the reset pins reach every flop (on a layout with scan chains that mode only shifts) | sign-off of run 16; `signoff --only crossings` on `1_synth.odb` |
+| Crossings, structure, equivalence | pass | crossings 14 of 14 items on run 18's database after the clock tree (RTL of `59a708a`, with its scan chains), with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7 and equiv 6 of 6 on run 16's routed netlist (RTL of `f0f0de2`) | `signoff --only crossings` on run 18's `4_cts.odb`; sign-off of run 16 |
 | Size | about 48,000 placed instances | 140,436 cells (22,972 registers) after synthesis, 166,608 instances at detailed routing | run 8 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
 | Utilization (routed) | 52% | 50.9% (cells and taps 21,131 um2, macros 8,882 um2, core 59,003 um2; run 11: 52.8%) | run 16, `scripts/check_floorplan.tcl` |
