@@ -31,7 +31,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 16  140k cells 316.7 x 186.3 GDS, 11 DRT passes  -17.0 GRT  -0.250    8.8 (FF)   0 (global)  6      30,013
 16  (sign-off) 316.7 x 186.3 routed, base        -98.0      -29.85    -9.6 (FF)  n/a         6      30,013
 17  140k cells 316.7 x 186.3 ECO of run 16, GDS  -6.8 (ECO) -0.013    2.2 (FF)   n/a         3,419  30,307
-18  143k cells 316.7 x 186.3 global route        -0.3       -0.0003   3.9 (FF)   0 (global)  n/a    30,554
+18  143k cells 316.7 x 186.3 DRT pass 3, stopped -0.3 GRT   -0.0003   3.9 (FF)   0 (global)  13,790 30,554
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -67,8 +67,8 @@ start, whose restart in the same session left 3,419 markers unrepaired (see
 ``run17.rst``). Run 18 is the RTL of ``59a708a``, with the six mends since
 the freeze, from an empty build folder with the closure repairs made before
 detailed routing; its figures are the flow's at global route, and its
-detailed route was still running when this row was written (see
-``run18.rst``).
+DRC count is the router's after its third pass, and its route was stopped
+in the fourth (see ``run18.rst``).
 
 Records:
 

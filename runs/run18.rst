@@ -109,3 +109,28 @@ The same entries fail on the synthesized netlist of ``f0f0de2``, with 26
 crossings that no entry lists, among them ``core_reset_sync.stage[1]``
 (``clk_high``) to ``response_fifo.fifo.push_busy_sync.stage[1]``
 (``clk_fabric``).
+
+Detailed route, stopped
+-----------------------
+
+The router started from the global-route database at 07:22 and ran on
+eight threads at up to 46.8 GB with swap in use. Its first passes matched
+run 16's::
+
+    [INFO DRT-0199]   Number of violations = 73860.
+    [INFO DRT-0199]   Number of violations = 16413.
+    [INFO DRT-0199]   Number of violations = 13790.
+
+==== ================ ================
+Pass Run 16 markers   Run 18 markers
+==== ================ ================
+0    74,221           73,860
+1    17,698           16,413
+2    14,141           13,790
+==== ================ ================
+
+The run was stopped in the fourth pass at the end of the working session,
+so run 18 has no routed database, GDS or sign-off yet. Restarting it needs
+only ``make finish``, from the saved ``5_1_grt.odb``. Not run on run 18:
+the ECO stage, the views, the own checks, gatesim, equivalence and every
+sign-off item but crossings.

@@ -32,8 +32,12 @@ holds all of them:
 
 The bench gained a check for each, which fails on the RTL of `f0f0de2`
 (`doc/verification.rst`). Runs 16 and 17 below are layouts of the RTL of
-`f0f0de2`; the layout of the mended RTL is run 18, whose state is given in
-`runs/run18.rst`. Since run 18 the flow runs the ECO stage's closure repairs
+`f0f0de2`. The layout of the mended RTL is run 18 (`runs/run18.rst`), which
+read -0.3 ps of setup at SS and +3.9 ps of hold at FF at global route, with
+no overflow; its detailed route was stopped in the fourth pass (13,790
+markers after the third, against 14,141 in run 16), so the mended RTL has no
+routed layout, GDS or sign-off yet, and the figures in the table below that
+name runs 16 and 17 are of the RTL of `f0f0de2`. Since run 18 the flow runs the ECO stage's closure repairs
 (slew in every mode, far clock sinks, the scan clock's input buffer, setup by
 threshold-voltage swap and hold with the scan shift check emulated) before
 detailed routing, so that their cells are routed with the rest, and the ECO
