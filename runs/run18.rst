@@ -129,7 +129,7 @@ Pass Run 16 markers   Run 18 markers
 2    14,141           13,790
 ==== ================ ================
 
-The run was stopped in the fourth pass at the end of the working session,
+The run was stopped in the fourth pass,
 so run 18 has no routed database, GDS or sign-off yet. Restarting it needs
 only ``make finish``, from the saved ``5_1_grt.odb``. Not run on run 18:
 the ECO stage, the views, the own checks, gatesim, equivalence and every
