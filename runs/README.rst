@@ -32,6 +32,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 16  (sign-off) 316.7 x 186.3 routed, base        -98.0      -29.85    -9.6 (FF)  n/a         6      30,013
 17  140k cells 316.7 x 186.3 ECO of run 16, GDS  -6.8 (ECO) -0.013    2.2 (FF)   n/a         3,419  30,307
 18  143k cells 316.7 x 186.3 DRT pass 3, stopped -0.3 GRT   -0.0003   3.9 (FF)   0 (global)  13,790 30,554
+19  143k cells 316.7 x 186.3 GDS, 7 DRT passes   1.8 GRT    0         3.9 (FF)   0 (global)  0      30,554
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -68,7 +69,10 @@ start, whose restart in the same session left 3,419 markers unrepaired (see
 the freeze, from an empty build folder with the closure repairs made before
 detailed routing; its figures are the flow's at global route, and its
 DRC count is the router's after its third pass, and its route was stopped
-in the fourth (see ``run18.rst``).
+in the fourth (see ``run18.rst``). Run 19 is the same RTL with the flow of
+``c1d3638`` from an empty build folder to GDS; its figures are the flow's at
+global route, and its DRC count is the router's after its seventh and last
+pass (see ``run19.rst``).
 
 Records:
 
@@ -93,6 +97,7 @@ Records:
 - ``run16.rst``: port budgets measured at global route, eleven detailed-route passes to six markers, the routed layout's sign-off, clock tree and rate change.
 - ``run17.rst``: the ECO stage on run 16 with a threshold-voltage swap for setup and buffers for far clock sinks, its router's stops on pins without access point, and a layout with 3,419 markers after a restart in the same session.
 - ``run18.rst``: the mended RTL from an empty build folder, with the closure repairs before detailed routing, and the global-route stage's stops on EST-0104 after a threshold-voltage swap.
+- ``run19.rst``: the mended RTL from an empty build folder to GDS, seven detailed-route passes to no marker, and the routed layout's sign-off.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main
@@ -114,3 +119,7 @@ routed.png``). The white crosses are the detailed router's remaining markers.
 it (``final_all``), reduced by ImageMagick (``convert final_all.webp.png
 -resize 1100x -colors 128 PNG8:routed16.png``). The white crosses are the
 router's six remaining markers.
+
+``routed19.png`` shows run 19's routed layout in the same way (``final_all``,
+``-resize 1100x -colors 128 PNG8:routed19.png``); its router left no marker.
+
