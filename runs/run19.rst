@@ -89,3 +89,110 @@ function checks shared the machine.
 
    Run 19 after detailed routing, as drawn by the flow's final report; the
    router left no marker to draw.
+
+Sign-off of the routed layout
+-----------------------------
+
+``signoff run signoff/matutum_amo.toml -D variant=base -j 12 --out
+build/signoff/run19``, the whole run with the configuration of ``0213cb4``,
+judged this layout, the flow's own ``6_final`` with no ECO stage, from
+14:39. In the tool's own words, as far as it had reported when this section
+was written (each slack and electrical line gives the worst of its kind; the
+notes on pending rows are cut)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  placement    4 of 4 items passed, 85 s
+    PASS  bench        18 of 18 items passed, 117 s
+    PASS  design       14 of 14 items passed, 118 s
+    PASS  grid         7 of 7 items passed, 121 s
+    PASS  equiv        6 of 6 items passed, 172 s
+    PASS  coverage     4 of 4 items passed, 174 s
+    PASS  crossings    14 of 14 items passed, 291 s
+    PASS  lvs          7 of 7 items passed, 884 s
+    PASS  gatesim      24 of 24 items passed, 1013 s
+    PASS  power        6 of 6 items passed, 1108 s
+    PASS  mutants      2 of 2 items passed, 1123 s
+    PASS  drc          3 of 3 items passed, 1333 s
+            note: the deck ran on 122 of the die's 608 windows; --seed draws others
+    PASS  macros       19 of 19 items passed, 1345 s
+    PASS  parasitics   3 of 3 items passed, 1394 s
+    OPEN  electrical   10 of 19 items passed, 1395 s
+            fail slew/high_rate/SS: 273 pins over; worst _148122_/A 0.4635 ns (at most 0.32), pass_through.pass_out[257]$_DFF_P_/SI 0.4544 ns (at most 0.32)
+            fail slew/high_rate/TT: 35 pins over; worst place36342/A 0.3445 ns (at most 0.32), _197039_/A1 0.3402 ns (at most 0.32)
+            fail slew/high_rate/FF: 59 pins over; worst _197039_/A1 0.3477 ns (at most 0.32), _195626_/A1 0.3475 ns (at most 0.32)
+    FAIL  slack        52 of 63 items passed, 1408 s
+            fail output_setup/high_rate/SS: -0.053177 ns (at least 0), pass_through.pass_out[129]$_DFF_P_/QN to pass_out[129]; 1 of 1274 endpoints miss, by 0.05318 ns in all
+            fail setup/high_rate/SS: -0.069215 ns (at least 0), rate_control.state[3]$_DFF_P_/QN to batch_table.pick_bank[2]$_DFFE_PP_/D; 476 of 47241 endpoints miss, by 7.786 ns in all
+            fail hold/high_rate/FF: -0.006616 ns (at least 0), read_return.alu_operand[59]$_DFF_P_/QN to alu.job_operand[59]$_DFFE_PP_/D; 3 of 47219 endpoints miss, by 0.007647 ns in all
+            fail hold/scan_shift/SS: -0.014283 ns (at least 0), scan_in[8] to batch_table.key[961]$_DFFE_PP_/SI; 1 of 47232 endpoints miss, by 0.01428 ns in all
+            fail hold/scan_shift/TT: -0.017734 ns (at least 0), scan_in[8] to batch_table.key[961]$_DFFE_PP_/SI; 59 of 47232 endpoints miss, by 0.06596 ns in all
+            fail hold/scan_shift/FF: -0.019196 ns (at least 0), register_bridge.fabric_request$_SDFFE_PN0P_/QN to register_bridge.request_sync.stage[1]$_DFF_P_/D; 284 of 47232 endpoints miss, by 1.153 ns in all
+            fail output_hold/scan_shift/SS: -0.007708 ns (at least 0), ahb_slave.ahb_hrdata[19]$_DFFE_PP_/QN to ahb_hrdata[19]; 10 of 1274 endpoints miss, by 0.0282 ns in all
+            fail output_hold/scan_shift/TT: -0.015049 ns (at least 0), ahb_slave.ahb_hrdata[19]$_DFFE_PP_/QN to ahb_hrdata[19]; 34 of 1274 endpoints miss, by 0.2458 ns in all
+            fail output_hold/scan_shift/FF: -0.021711 ns (at least 0), ahb_slave.ahb_hrdata[19]$_DFFE_PP_/QN to ahb_hrdata[19]; 189 of 1274 endpoints miss, by 1.257 ns in all
+    PASS  corners      14 of 14 items passed, 1410 s
+
+The low-rate mode repeats the high-rate mode's slew, output setup and hold
+lines; its setup at SS is met. Against run 16's sign-off of the RTL of
+``f0f0de2`` with no ECO stage:
+
+=============================== ============================ ============================
+Sign-off item                   Run 16                       Run 19
+=============================== ============================ ============================
+Setup at SS, high-rate          -98.0 ps, 1,350 endpoints    -69.2 ps, 476 endpoints
+Setup TNS at SS, high-rate      -29.85 ns                    -7.79 ns
+Output setup at SS              ``pass_out[184]`` -21.9 ps   ``pass_out[129]`` -53.2 ps
+Hold at FF, functional modes    -9.6 ps, 184 endpoints       -6.6 ps, 3 endpoints
+Hold in scan shift (SS/TT/FF)   -102.6 ps at SS              -14.3 / -17.7 / -19.2 ps
+Removal in scan shift           -99.3 ps on 6 reset pins     met
+Output hold in scan shift (FF)  -10.9 ps, 23 ports           -21.7 ps, 189 ports
+Slew pins over at SS            271, worst 2.036 ns          273, worst 463.5 ps
+``scan_clk`` port buffer        missing                      met
+LVS                             1 short                      7 of 7
+=============================== ============================ ============================
+
+Setup at SS reads -69.2 ps against +1.8 ps at global route in the flow,
+the same kind of loss from global route to sign-off's extraction as in runs
+11 (-2.1 to -81.2 ps) and 16 (-17.0 to -98.0 ps). The scan shift hold misses
+are the fabric-to-core crossings and the scan inputs of core chains, and
+the worst at FF ends on the synchronizer's first stage that the flow's
+emulated repair left (above). Most of the slew misses at SS are the
+pass-through flops' outputs and the scan inputs beside them, which drive the
+nets from the fence at the die centre towards the ``pass_out`` ports; the
+flow repaired slew before global routing on placement parasitics.
+
+Own checks on the routed database
+---------------------------------
+
+The own checks ran on ``6_final.odb`` with the flow's SPEF, by the commands of
+``make own-checks`` with the base variant's database:
+
+- ``scripts/check_floorplan.tcl``: all checks pass; 51.8% routed
+  utilization (cells and taps 21,672 um2, macros 8,882 um2), 16 chains of
+  1,416 to 1,442 flops, none ending on a synchronizer, 23,009 of 23,022 flops
+  scanned.
+- ``scripts/check_vt.tcl``: SLVT 9.6% of 156,573 standard cells, pass.
+- ``scripts/reset_x_sim.sh`` and ``scripts/scan_shift_sim.sh``: pass (16
+  chains shift their pattern with the traced length and inversion).
+- ``scripts/report_clock_tree.tcl`` fails on every domain::
+
+    Domain          Mode       Cnr   Flops Gates SRAM  Miss  Ins min Ins avg Ins max     Skew  NoSRAM   Cells Levels
+    core_high_rate  high_rate  slow  20181     6    8     0    317.5   372.6   405.5     88.0    88.0     874     10
+    fabric          high_rate  slow   2835     0    0     0    210.4   223.8   323.2    112.9   112.9     122      7
+    core_high_rate  high_rate  fast  20181     6    8     0    192.2   233.0   259.9     67.8    67.8     874     10
+    fabric          high_rate  fast   2835     0    0     0    132.8   144.0   223.9     91.1    91.1     122      7
+    core_low_rate   low_rate   slow  20181     6    8     0    309.8   364.9   397.8     88.0    88.0     874     10
+    scan_core       scan_shift slow  20181     6    8     0    323.0   378.1   411.0     88.0    88.0     875     12
+    scan_fabric     scan_shift slow   2835     0    0     0    234.1   247.6   347.0    112.9   112.9     122      8
+
+  The core tree's insertion rose from run 16's 380.8 ps to 405.5 ps and its
+  skew from 66.4 ps to 88.0 ps, over the 80 ps target; the fabric tree's skew
+  rose from 47.7 ps to 112.9 ps. The latest fabric sink,
+  ``request_fifo.fifo.store[787]``, hangs on ``clock_slew_143039``, one of
+  the clock-slew buffers that the flow now adds before global routing, which
+  take far sinks off their leaves at the cost of one more stage; the
+  earliest, ``request_fifo.fifo.push_stage.stage_data[74]``, is on a leaf
+  buffer of the tree.

@@ -31,84 +31,56 @@ holds all of them:
   check now judges those paths instead of waiving them (`6bf10e9`, `bbef5a7`).
 
 The bench gained a check for each, which fails on the RTL of `f0f0de2`
-(`doc/verification.rst`). Runs 16 and 17 below are layouts of the RTL of
-`f0f0de2`. The layout of the mended RTL is run 18 (`runs/run18.rst`), which
-read -0.3 ps of setup at SS and +3.9 ps of hold at FF at global route, with
-no overflow; its detailed route was stopped in the fourth pass (13,790
-markers after the third, against 14,141 in run 16), so the mended RTL has no
-routed layout, GDS or sign-off yet, and the figures in the table below that
-name runs 16 and 17 are of the RTL of `f0f0de2`. Since run 18 the flow runs the ECO stage's closure repairs
-(slew in every mode, far clock sinks, the scan clock's input buffer, setup by
-threshold-voltage swap and hold with the scan shift check emulated) before
-detailed routing, so that their cells are routed with the rest, and the ECO
-stage on the routed database by default only swaps threshold-voltage
-flavours, which changes no wire. The ECO stage as run 17 ran it, with its
-reroute and the two pins it routed afresh, is the stage of `8ed8122`.
+(`doc/verification.rst`).
 
-Run 16 (`runs/run16.rst`) is the newest flow layout of the RTL of `f0f0de2`:
-`make finish` from an empty build folder with the flow of `e0935b4`, with the
-rebuilt power grid (M5 to M8 stacks, an M8 and M9 mesh every 10.8 um) and the
-shallower clock tree of run 14, port budgets measured again at global route,
-and a detailed route of eleven passes that left six router markers. The whole
-flow took 3 hours 19 minutes. Sign-off of its routed layout, with no ECO
-stage, passes size, structure, placement, grid, equivalence, crossings,
-gatesim, power, macros, parasitics and corners, and the DRC deck judges no
-marker; it fails on one short in LVS, on setup in the high-rate mode at SS
-(-98.0 ps on 1,350 endpoints), on small hold misses at input ports (up to
-9.6 ps at FF), on scan shift hold and removal, on 271 slew pins and the
-unbuffered scan clock pin, all listed in `signoff/pending`. It meets the
-static drop on the new grid (1.39% on VDD, 1.27% on VSS) and passes sdc,
-constrained and exceptions; clock-pin slew at TT misses on 34 fabric pins
-(103.4 ps against 60 ps), and the routing check fails on the six router
-markers. Verdict: SIGNOFF FAIL. The routed core tree meets the skew target
-(66.4 ps) and misses insertion (380.8 ps against 350 ps).
+The layout of the mended RTL is run 19 (`runs/run19.rst`): `make finish`
+from an empty build folder at `e1eca7a`, with the flow of `c1d3638`, on eight threads. The flow makes its closure repairs (slew in
+every mode with the test pins' constants lifted, far clock sinks, the scan
+clock's input buffer, hold with the scan shift check emulated, and setup by
+threshold-voltage swap) before detailed routing, so that their cells are
+routed with the rest. It read +1.8 ps of setup at SS and +3.9 ps of hold at
+FF at global route with no overflow, and its detailed route reached no
+marker in seven passes (2 hours 21 minutes). The ECO stage on the routed
+database by default only swaps threshold-voltage flavours, which changes no
+wire; it has not yet been judged on run 19. The ECO stage as run 17 ran it,
+with its reroute and the two pins it routed afresh, is the stage of
+`8ed8122`, kept in the tree and outside the build.
 
-Run 17 (`runs/run17.rst`) is the ECO stage on run 16's routed database
-with sign-off's extraction, in its fifth start with the stage of `8ed8122`.
-A swap of 2,362 combinational cells to their SL twins, which share the same
-layout, and the setup repair took setup at SS from -98.0 ps on 1,350
-endpoints to +5.0 ps by the stage's own count, at an SL share of 10.2%.
-Eight buffers took the far clock sinks off their leaves, and 3,886 hold
-buffers went into the emulated scan shift hold. The router stopped three
-times in its third pass on register pins without access point
-(DRT-1231), on nets the repair had not touched. The stage now restarts it,
-but the restart in the same session left the 3,419 markers that it began
-with unrepaired (981 shorts among them), so run 17's layout is not clean.
-On run 16's extraction, which does not hold the new wires, the stage read
--6.8 ps of setup at SS, +2.2 ps of hold at FF and 120 slew misses after its
-route. Sign-off of run 17's layout, stopped before its last items
-(routing, clocks, sdc, constrained, exceptions, ir), passed DRC and found no
-short in LVS, and read -42.8 ps of setup at SS on 11 endpoints, functional
-hold -42.1 ps at FF on 97 endpoints (the register behind a clock-slew
-buffer), scan shift hold -39.8 ps at FF and 20 slew pins; it has no verdict.
+The whole sign-off of run 19's routed layout with no ECO stage
+(`signoff run -D variant=base`) passes lock, size, structure, placement,
+bench, design, grid, equivalence, coverage, crossings, LVS (7 of 7, no
+short), gatesim, power, mutants, DRC, macros, parasitics and corners. Its
+slack item fails: setup at SS in the high-rate mode reads -69.2 ps on 476
+endpoints (TNS -7.79 ns), `pass_out[129]` misses its output budget by
+53.2 ps, three functional hold endpoints miss by up to 6.6 ps at FF, and
+scan shift misses hold by up to 19.2 ps and output hold by up to 21.7 ps at
+FF. Electrical is open on slew (273 pins at SS, worst 463.5 ps). The items
+that it had not reported at this commit (routing, ir, clocks, sdc,
+constrained, exceptions, rtl, goals, faults, levels, record) and its verdict
+are in `runs/run19.rst` once it ends. Every miss has its row in
+`signoff/pending`. The layout is not signed off.
 
-Earlier layouts: flow run 11 took the frozen RTL to a first GDS on the old
-grid, and the ECO stage repaired it with sign-off's parasitics (run 12,
-`runs/run12.rst`), whose whole sign-off read a static drop of 19.1% on VDD
-and 20.0% on VSS, which led to the new grid. Runs 13 to 15 built the new
-grid and tree up to global route.
+Runs 16 and 17 (`runs/run16.rst`, `runs/run17.rst`) are the layouts of
+the RTL of `f0f0de2`: run 16 the flow to GDS with six router markers, whose
+sign-off failed on one short, setup (-98.0 ps at SS on 1,350 endpoints),
+hold, slew and clock slew, and run 17 the ECO stage of `8ed8122` on it,
+which left 3,419 router markers. Flow run 11 took the frozen RTL to a first
+GDS on the old grid, and the ECO stage repaired it with sign-off's
+parasitics (run 12, `runs/run12.rst`), whose whole sign-off read a static
+drop of 19.1% on VDD and 20.0% on VSS, which led to the new grid. Runs 13
+to 15 built the new grid and tree up to global route, and run 18 was the
+mended RTL's first route, stopped in its fourth pass.
 
-![Layout after the ECO stage, run 17](runs/routed17.png)
+![Routed layout, flow run 19](runs/routed19.png)
 
-Run 17, the ECO stage on run 16's layout, as drawn by its final report: the
-white crosses are the 3,419 markers that its router left.
+Flow run 19 after detailed routing, as drawn by the flow's final report; the
+router left no marker.
 
 ![Routed layout, flow run 16](runs/routed16.png)
 
-Flow run 16 after detailed routing, as drawn by the flow's final report:
-the router's six remaining markers are the white crosses at the left and
-at the centre.
-
-![Routed layout, flow run 11](runs/routed.png)
-
-Flow run 11 after detailed routing, as drawn by the flow's final report: the
-white crosses are the router's remaining markers.
-
-![Routed layout after the ECO stage, run 12](runs/routed_eco.png)
-
-Run 12, the ECO stage on run 11's routed layout, as drawn by its final
-report: its one router pass around 3,993 new hold buffers left 35,249 markers,
-crowded in the core's middle band.
+Flow run 16 (RTL of `f0f0de2`) after detailed routing, as drawn by the
+flow's final report: the router's six remaining markers are the white
+crosses at the left and at the centre.
 
 ![Detailed placement, flow run 6](runs/placed.png)
 
@@ -131,105 +103,77 @@ flow of `e0935b4` from an empty build folder to GDS (`runs/run16.rst`); "sign-of
 of run 16" is `signoff run -D variant=base --only ...` of its routed layout
 with the configuration of `e0935b4`, with no ECO stage. Run 8 is the
 same RTL with the flow of `cd4364c` from its clock tree on (`runs/run8.rst`).
+Run 19 is the RTL of `59a708a` with the flow of `c1d3638` from an empty build folder to GDS
+(`runs/run19.rst`); "sign-off of run 19" is the whole `signoff run -D
+variant=base` of its routed layout with the configuration of `0213cb4`, with
+no ECO stage.
 Flow slack is the flow's own, with both corners loaded and the implementation
 constraints; before routing it uses estimated parasitics. The own checks ran
-on run 16's routed database; rows that name run 11 or 12 are from those
-layouts.
+on run 19's routed database with the flow's SPEF; rows that name runs 11,
+12 or 16 are from those layouts, of the RTL of `f0f0de2`.
 
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 17 (ECO stage): -42.8 ps on 11 endpoints (TNS -0.19 ns) in sign-off. Run 16: -98.0 ps on 1,350 endpoints (TNS -29.85 ns) in sign-off, -17.0 ps at global route in the flow; `pass_out[184]` misses its output budget by 21.9 ps. Earlier: -81.2 ps on 1,294 endpoints (TNS -26.5 ns) after routing in sign-off; -78.8 ps on 378 (TNS -9.5 ns) after the ECO stage (sign-off of run 12); +3.7 ps after the tree and -2.1 ps at global route in the flow; `low_rate` +12.4 ps | sign-off of run 11, `runs/run11.rst` |
-| Hold, every mode and corner | >= 0 | run 17 (ECO stage): functional modes -42.1 ps on 97 endpoints at FF, scan shift -39.8 ps (FF, 489), removal met, output hold -16.0 ps (FF, 59). Run 16 (no ECO stage): functional modes -9.6 ps on 184 endpoints at FF, nearly all input-port registers; scan shift -102.6 ps (SS, 286 endpoints), removal -99.3 ps on 6 reset pins, output hold -10.9 ps on 23 `ahb_hrdata` ports (FF). Run 11: +1.6 ps (FF) and +24.8 ps (SS); scan shift -101.5 ps (SS, 201 endpoints), -75.8 ps (FF, 321), removal -103.3 ps on 6 reset pins. After the ECO stage: functional modes met, scan shift -13 ps (TT, 2 endpoints) and -27 ps (FF, 6), removal met | sign-off of run 17 (partial), of run 16, of run 11 and of run 12 |
+| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 19: -69.2 ps on 476 endpoints (TNS -7.79 ns) in sign-off, worst `rate_control.state[3]` to `batch_table.pick_bank[2]`, against +1.8 ps at global route in the flow; `low_rate` met; `pass_out[129]` misses its output budget by 53.2 ps in both modes. Run 16 (RTL of `f0f0de2`): -98.0 ps on 1,350 endpoints (TNS -29.85 ns); run 17, its ECO stage: -42.8 ps on 11 endpoints | sign-off of run 19, of run 16 and of run 17 (partial) |
+| Hold, every mode and corner | >= 0 | run 19: functional modes -6.6 ps on 3 endpoints at FF; scan shift -14.3 ps (SS, 1 endpoint), -17.7 ps (TT, 59), -19.2 ps (FF, 284), worst `register_bridge.fabric_request` to `request_sync.stage[1]`; output hold in scan shift -7.7 ps (SS, 10 ports), -15.0 ps (TT, 34), -21.7 ps (FF, 189), all `ahb_hrdata`; removal met. Run 16: functional -9.6 ps on 184 endpoints at FF, scan shift -102.6 ps (SS), removal -99.3 ps | sign-off of run 19 and of run 16 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over the reference workload of 3,000 atomics; about 2.015 averaged over 12,000 atomics at eight seeds, outside the bench (see What is open) | `signoff --only bench`, RTL of `59a708a` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `59a708a` |
-| Testbench runs | all pass | bench 18 of 18 on the RTL of `59a708a` with the bench of `a6ab4b9`; gatesim 24 of 24 on run 16's routed netlist (RTL of `f0f0de2`) | `signoff --only design,bench`; sign-off of run 16 |
-| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 879 points excluded with its reason) | `signoff --only coverage`, RTL of `59a708a`, bench of `d08400d` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port | `signoff --only mutants`, RTL of `59a708a` with the bench of `6d87329` (2 more proved equivalent by the tool, 1 set aside); `scripts/prove_mutants.sh` |
-| Crossings, structure, equivalence | pass | crossings 14 of 14 items on run 18's database after the clock tree (RTL of `59a708a`, with its scan chains), with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7 and equiv 6 of 6 on run 16's routed netlist (RTL of `f0f0de2`) | `signoff --only crossings` on run 18's `4_cts.odb`; sign-off of run 16 |
-| Size | about 48,000 placed instances | 140,436 cells (22,972 registers) after synthesis, 166,608 instances at detailed routing | run 8 |
+| Testbench runs | all pass | bench 18 of 18 on the RTL of `59a708a` with the bench of `a6ab4b9`; gatesim 24 of 24 on run 19's synthesized and routed netlists | sign-off of run 19 |
+| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 879 points excluded with its reason) | sign-off of run 19 (RTL of `59a708a`, bench of `d08400d`) |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port | sign-off of run 19 (RTL of `59a708a`, bench of `6d87329`; 2 more proved equivalent by the tool, 18 set aside by its rule and redrawn); `scripts/prove_mutants.sh` |
+| Crossings, structure, equivalence | pass | crossings 14 of 14 items with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7; equiv 6 of 6; LVS 7 of 7 (no short); DRC 3 of 3 on 122 of 608 windows | sign-off of run 19 |
+| Size | about 48,000 placed instances | 142,906 cells (26,932 um2) after synthesis; 162,101 placed instances after routing, fill left out (23,022 registers, 26,641 repair buffers, 999 clock buffers and inverters) | run 19 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
-| Utilization (routed) | 52% | 50.9% (cells and taps 21,131 um2, macros 8,882 um2, core 59,003 um2; run 11: 52.8%) | run 16, `scripts/check_floorplan.tcl` |
-| Scan | 16 chains, core and fabric apart | 14 core chains and 2 fabric chains of 1,412 to 1,438 flops, 22,945 scan flops; shift simulation passes through every chain on the routed netlist | run 16, `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.sh` |
-| Four-state reset | no control output unknown after reset | passes on the routed netlist (15 control outputs) | run 16, `scripts/reset_x_sim.sh` |
-| Skew, insertion per domain | 80 ps, 350 ps | run 16: core 66.4 ps of skew, met, and 380.8 ps of insertion at SS in the high-rate mode (379.4 ps low-rate, 384.7 ps scan shift), missed; fabric 47.7 ps and 280.9 ps, met. Run 12: fabric 67.4 ps and 288.2 ps (SS); core 129.8 ps and 506.8 ps (SS) in the high-rate mode, 499.8 ps in the low-rate mode, 460.3 ps in scan shift: missed, the SRAM clock pins arriving last (85.1 ps of skew over the flops alone); run 11: 129.4 ps and 513.0 ps | run 16 (and run 12) with the flow's SPEF, `scripts/report_clock_tree.tcl` |
-| SLVT share | at most 28% | 8.6% of 149,677 standard cells (run 11: 9.4%) | run 16, `scripts/check_vt.tcl` |
+| Utilization (routed) | 52% | 51.8% (cells and taps 21,672 um2, macros 8,882 um2, core 59,003 um2) | run 19, `scripts/check_floorplan.tcl` |
+| Scan | 16 chains, core and fabric apart | 16 chains of 1,416 to 1,442 flops, one clock domain each, none ending on a synchronizer; 23,009 of 23,022 flops scanned; shift simulation passes through every chain on the routed netlist | run 19, `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.sh` |
+| Four-state reset | no control output unknown after reset | passes on the routed netlist | run 19, `scripts/reset_x_sim.sh` |
+| Skew, insertion per domain | 80 ps, 350 ps | run 19: core 88.0 ps of skew and 405.5 ps of insertion at SS in the high-rate mode (397.8 ps low-rate, 411.0 ps scan shift), both missed; fabric 112.9 ps of skew, missed, and 323.2 ps of insertion, met, with its latest sinks behind the flow's clock-slew buffers. Run 16: core 66.4 ps and 380.8 ps, fabric 47.7 ps and 280.9 ps | run 19 and run 16 with the flow's SPEF, `scripts/report_clock_tree.tcl` |
+| SLVT share | at most 28% | 9.6% of 156,573 standard cells | run 19, `scripts/check_vt.tcl` |
 | Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 3.4 to 4.8 cycles in both directions at four phases; no runt, but the mux path's own distortion (85 ps rising, 90 ps falling from the PLL pin) gives 620 ps low pulses at the mux gate in steady state, under 625 ps (run 12: 609 ps) | run 16's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
 | Static IR drop | at most 3% per rail | run 12: 19.1% (VDD) and 20.0% (VSS) at 98.3 mW, worst at `sram_row_link`: missed. Run 16, on the rebuilt grid: 1.39% (VDD) and 1.27% (VSS) at 84.6 mW, worst at `sram_byte_enable`: met | sign-off of run 16 and of run 12 |
 
 ## What is open
 
-- Sign-off verdict: SIGNOFF FAIL on run 16 (`runs/run16.rst`), run with
-  `--only` and without the function checks that follow the RTL (bench,
-  coverage, mutants, design, rtl), as the RTL is that of run 12's whole
-  sign-off. Routing, slack, clocks and electrical fail on the misses below,
-  each with its row in `signoff/pending`. The constraint audits took about
-  64 minutes a mode on this machine. The layout is not signed off.
-- Clock-pin slew: 34 fabric clock pins read up to 103.4 ps at TT against
-  60 ps on run 16, each 36 to 130 um from its leaf buffer. Run 17 gives
-  those sinks eight buffers of their own (`flow/clock_slew.tcl`), not yet
-  routed or judged.
-- Detailed routing. Run 16's router ran its eleven passes in 2 hours
-  14 minutes on eight threads at 47.8 GB and left six markers (74,221 after
-  the first pass, 975 after the fourth, then 203, 62, 21, 10, 8, 8, 6), so
-  the bound stopped a route that was still converging; sign-off's LVS trace
-  finds one short (VDD to `net32841`) and its DRC deck judges no marker.
-  The bound is now 31 passes; run 18 is the first to route with it. Runs 11 and 12 had 17,330 and 35,249 markers
-  after two passes and one ECO pass.
-- ECO stage. On run 16's layout (run 17) the stage swapped threshold
-  voltages for setup, buffered far clock sinks, repaired slew and hold, and
-  routed 6,785 nets again. Its router stopped in the third pass with
-  DRT-1231 on `request_fifo.fifo.store[804]` SE, then on
-  `batch_table.next[351]` D, then on `request_fifo.fifo.pop_data[88]` SE,
-  nets it had not touched; pin access run on its own beforehand found no
-  standard-cell pin without an access point. The stage routes the listed
-  pins' nets afresh (`ECO_REROUTE_PINS`), saves its database after global
-  route, and restarts the router on a stopping pin, but a restart in the
-  same session leaves the markers of the first attempt unrepaired (3,419 in
-  run 17). Since run 18 these repairs are made before detailed routing,
-  and the stage by default only swaps threshold-voltage flavours, which needs
-  no routing; run 17's layout is not repaired further. The stage
-  reads the constraints again after its scan shift hold repair, since the
-  emulation had taken the 1 ns bound off the fabric-to-core crossings in the
-  session (-333.3 ps read at SS, +5.0 ps once read again). The fifth start
-  took 3 hours 29 minutes to its GDS on eight threads at up to 47.7 GB.
-- Setup: the ECO stage's threshold-voltage swap and repair read +5.0 ps on
-  run 16's extraction, and -6.8 ps after its route on that same extraction
-  (run 17, not yet judged by sign-off).
-  Sign-off reads -98.0 ps on 1,350 endpoints at SS in the high-rate
-  mode on run 16 (TNS -29.85 ns), worst `bank_state.bank_row_ready[8]` to
-  `batch_table.pick_bank[4]`, against -17.0 ps at global route in the flow:
-  the same loss from global route to sign-off as run 11's (-2.1 ps to
-  -81.2 ps). The low-rate mode meets setup. `pass_out[184]` misses its
-  output budget by 21.9 ps.
-- Hold: in the functional modes 184 endpoints at FF miss by up to 9.6 ps on
-  run 16, nearly all input-port registers, whose budgets sign-off counts from
-  the routed tree's mean arrival. In scan shift every fabric-to-core path
-  misses hold (-102.6 ps at SS), six synchronizer reset pins miss removal
-  (-99.3 ps) and 23 `ahb_hrdata` outputs miss output hold (-10.9 ps at FF),
-  since both trees hang from `scan_clk` there and the core tree, behind the
-  clock mux, arrives later. The flow never times scan shift; the ECO stage
-  emulates it (run 12: -27 ps left at FF, removal met).
-- Slew and the scan clock pin: 271 pins over the slew limit at SS on run 16
-  (worst 2.036 ns) and an unbuffered `scan_clk`, both from test inputs that
-  the flow holds constant. The ECO stage lifts those constants and buffers
-  the pin (run 12: 76 pins left, pin met).
-- Power and drop: met on run 16's new grid (1.39% on VDD, 1.27% on VSS at
-  84.6 mW, against 3%; run 12 on the old grid: 19.1% and 20.0%).
-- Clock tree: run 16's routed core tree reads 66.4 ps of skew, within 80 ps,
-  and 380.8 ps of insertion at SS against 350 ps (run 12: 129.8 ps and
-  506.8 ps). The earliest flop sees its clock at 314.4 ps, so the root path
-  and the tree's first levels hold most of the insertion.
+- Sign-off verdict: the whole sign-off of run 19 (`runs/run19.rst`) had not
+  ended at this commit; the slack item fails and the electrical item is open
+  on the misses below, each with its row in `signoff/pending`. The layout is
+  not signed off.
+- Setup: -69.2 ps on 476 endpoints at SS in the high-rate mode (TNS
+  -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`,
+  against +1.8 ps at global route in the flow: the loss from global route to
+  sign-off's extraction that runs 11 (-2.1 to -81.2 ps) and 16 (-17.0 to
+  -98.0 ps) showed too. The low-rate mode meets setup. `pass_out[129]`
+  misses its output budget by 53.2 ps in both modes. The ECO stage's
+  threshold-voltage swap on sign-off's extraction, which took run 16 from
+  -98.0 ps to -42.8 ps in sign-off (run 17), has not been judged on run 19.
+- Hold: in the functional modes three endpoints miss by up to 6.6 ps at FF.
+  In scan shift, where both trees hang from `scan_clk` and the core tree
+  arrives later, fabric-to-core paths and scan inputs of core chains miss by
+  up to 19.2 ps at FF (284 endpoints), and 189 `ahb_hrdata` outputs miss
+  output hold by up to 21.7 ps. The worst ends on a synchronizer's first
+  stage (`register_bridge.request_sync`): the flow's emulated hold repair
+  stayed at -46.8 ps there from its iteration 530 to its end (740), while a
+  session on the global-route database with placement parasitics reads 670
+  to 715 ps of setup slack on those paths at SS, so setup is unlikely to
+  have stopped it; why it stopped is not known. Removal in scan shift is met.
+- Slew: 273 pins over the 320 ps limit at SS in every mode (worst
+  463.5 ps), 35 at TT and 59 at FF. Most are the pass-through flops' outputs
+  and the scan inputs beside them, on the nets from the fence at the die
+  centre towards the `pass_out` ports. The flow repairs slew before global
+  routing on placement parasitics. The `scan_clk` port buffer is met.
+- Clock tree: run 19's routed core tree reads 405.5 ps of insertion at SS
+  against 350 ps and 88.0 ps of skew against 80 ps; the fabric tree 112.9 ps
+  of skew, its latest sinks behind the clock-slew buffers that the flow adds
+  before global routing to keep clock-pin slew under the limit (run 16 had
+  34 clock pins over 60 ps at TT without them, and 66.4 ps and 47.7 ps of
+  skew).
 - Port budgets in the flow: after the tree, the flow repairs against numeric
   budgets (`flow/numeric_budgets.tcl`) and a plain core clock
   (`flow/plain_core_clock.tcl`), since reference pins and the generated clock
   with both corners loaded made repair many times slower. One number serves
   both corners, exact at one of them, and the minimum delay of the cell next
   to each port is annotated at the other corner with the difference of the
-  two arrivals. The numbers follow the parasitics of each stage: run 16
-  measures them again at global route, where the tree arrives about 10 ps
-  later than on placement estimates, which took the stage's hold repair from
-  1,831 endpoints to 1,408. Sign-off times the ports with their reference
-  pins.
+  two arrivals. Sign-off times the ports with their reference pins.
 - Rate-change pulse width: on run 16's routed netlist the mux makes no runt
   pulse in either direction and each change takes 3.4 to 4.8 cycles, but the
   path from the PLL pin to the mux output rises 85 ps and falls 90 ps after
@@ -265,10 +209,9 @@ layouts.
   with two sinks.
 - Size: the netlist is about three times the planned size; `LANES` moves it by
   about 2,000 cells only (`runs/lane_count.rst`).
-- CI took about 55 minutes in a local run on an earlier machine (four flow
-  threads, beside a detailed route), and the last recorded CI run 35 minutes,
-  against the aim of 20 minutes. Synthesis and global placement set most of
-  it (5 and 11 minutes on eight threads in run 16).
+- CI: the last recorded CI run took 1,729 s (29 minutes), against the aim
+  of 20 minutes. Synthesis and global placement set most of it (6 and 12
+  minutes on eight threads in run 19).
 
 ## Repository
 
@@ -297,7 +240,7 @@ Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, rumur (for
 | `make ci` | Test command: bench and coverage through `signoff`, the flow through global placement, mutants, the mutant proofs and the early sign-off, and the floorplan and scan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages, results in `build/flow` |
 | `make do-STEP` | One flow step without its prerequisites, to restart from a changed stage |
-| `make eco` | ECO stage on the routed database: repair with extracted parasitics, reroute the touched nets, final database and GDS in the flow variant `eco` |
+| `make eco` | ECO stage on the routed database: threshold-voltage swap for setup on extracted parasitics (sign-off's, with `ECO_SPEF_DIR` holding `slow.spef` and `fast.spef`), which changes no wire; with `ECO_WIRE_NEUTRAL=0` also repair and reroute of the touched nets; final database and GDS in the flow variant `eco` |
 | `make prove-mutants` | Equivalence proofs of the surviving mutants that no port shows |
 | `make sim-reset`, `make sim-scan` | Four-state reset simulation on the synthesized netlist, scan shift through every chain on the placed netlist |
 | `make views` | Hand-off views from the routed database: LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode (GDS comes from the flow) |
