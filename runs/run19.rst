@@ -94,7 +94,7 @@ Sign-off of the routed layout
 -----------------------------
 
 ``signoff run signoff/matutum_amo.toml -D variant=base -j 12 --out
-build/signoff/run19``, the whole run with the configuration of ``0213cb4``,
+build/signoff/run19``, the whole run with the configuration of ``e1eca7a``,
 judged this layout, the flow's own ``6_final`` with no ECO stage, from
 14:39. In the tool's own words, as far as it had reported when this section
 was written (each slack and electrical line gives the worst of its kind; the
@@ -196,3 +196,34 @@ The own checks ran on ``6_final.odb`` with the flow's SPEF, by the commands of
   take far sinks off their leaves at the cost of one more stage; the
   earliest, ``request_fifo.fifo.push_stage.stage_data[74]``, is on a leaf
   buffer of the tree.
+
+ECO stage on the routed database
+--------------------------------
+
+``make eco ECO_SPEF_DIR=...`` with sign-off's extraction of run 19 (its
+``SS.spef`` and ``FF.spef`` as ``slow.spef`` and ``fast.spef``) ran the
+stage in its default, wire-neutral form. Its first start wrote the swapped
+database and then stopped::
+
+    Error: eco.tcl, 110 invoked "return" outside of a proc.
+
+since ORFS runs the stage as the session's script, so the wire-neutral
+branch had never reached its GDS. The stage now ends both branches in the
+same place, and the second start ran through to the GDS. Its timer, with
+both corners loaded and sign-off's parasitics, read sign-off's figures
+before the swap::
+
+    [INFO FLW-0991] ECO before at slow: setup WNS -69.2 ps, TNS -7871.0 ps, hold WNS 14.3 ps.
+    [INFO FLW-0991] ECO before at fast: setup WNS 121.8 ps, TNS 0.0 ps, hold WNS -6.6 ps.
+    [INFO FLW-0992] ECO before: 280 slew and 0 capacitance misses.
+    [INFO FLW-0970] Vt swap round 1: 648 paths under 5 ps at slow, 663 cells to SL; setup WNS -51.0 ps, TNS -202.3 ps; SL share 10.1%.
+    [INFO FLW-0970] Vt swap round 6: 5 paths under 5 ps at slow, 28 cells to SL; setup WNS -39.0 ps, TNS -102.4 ps; SL share 10.2%.
+    [INFO FLW-0971] Vt swap for hold: 3 paths under 0 ps at fast, 0 cells to R; hold WNS -6.6 ps, setup WNS at slow -39.0 ps.
+    [INFO FLW-0991] ECO after at slow: setup WNS -39.0 ps, TNS -102.4 ps, hold WNS 14.3 ps.
+
+Both starts gave the same figures. The swap took 845 cells to SL in six
+rounds; after the first, each round found five to fifteen paths under its
+margin and gained 0.6 to 3.6 ps, so the last 39 ps need sizing or
+buffering, which moves wires. The three functional hold endpoints at FF had
+no cell that could go to R within the setup margin, and the slew misses are
+untouched, since the stage changes no wire.
