@@ -33,6 +33,8 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 17  140k cells 316.7 x 186.3 ECO of run 16, GDS  -6.8 (ECO) -0.013    2.2 (FF)   n/a         3,419  30,307
 18  143k cells 316.7 x 186.3 DRT pass 3, stopped -0.3 GRT   -0.0003   3.9 (FF)   0 (global)  13,790 30,554
 19  143k cells 316.7 x 186.3 GDS, 7 DRT passes   1.8 GRT    0         3.9 (FF)   0 (global)  0      30,554
+19  (sign-off) 316.7 x 186.3 routed, base        -69.2      -7.79     -6.6 (FF)  n/a         0      30,554
+19  (ECO)      316.7 x 186.3 Vt swap, GDS        -39.0 ECO  -0.102    -6.6 (FF)  n/a         0      30,554
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -72,7 +74,10 @@ DRC count is the router's after its third pass, and its route was stopped
 in the fourth (see ``run18.rst``). Run 19 is the same RTL with the flow of
 ``c1d3638`` from an empty build folder to GDS; its figures are the flow's at
 global route, and its DRC count is the router's after its seventh and last
-pass (see ``run19.rst``).
+pass; its second row is sign-off's timing of the routed layout with no ECO
+stage, whose hold figure is the functional modes' worst, and its third the
+wire-neutral ECO stage's own count on sign-off's extraction (see
+``run19.rst``).
 
 Records:
 

@@ -42,7 +42,9 @@ routed with the rest. It read +1.8 ps of setup at SS and +3.9 ps of hold at
 FF at global route with no overflow, and its detailed route reached no
 marker in seven passes (2 hours 21 minutes). The ECO stage on the routed
 database by default only swaps threshold-voltage flavours, which changes no
-wire; it has not yet been judged on run 19. The ECO stage as run 17 ran it,
+wire: on run 19 with sign-off's extraction it took 845 cells to SL and setup
+at SS from -69.2 ps to -39.0 ps by its own count, whose figures before the
+swap equal sign-off's. The ECO stage as run 17 ran it,
 with its reroute and the two pins it routed afresh, is the stage of
 `8ed8122`, kept in the tree and outside the build.
 
@@ -54,9 +56,13 @@ slack item fails: setup at SS in the high-rate mode reads -69.2 ps on 476
 endpoints (TNS -7.79 ns), `pass_out[129]` misses its output budget by
 53.2 ps, three functional hold endpoints miss by up to 6.6 ps at FF, and
 scan shift misses hold by up to 19.2 ps and output hold by up to 21.7 ps at
-FF. Electrical is open on slew (273 pins at SS, worst 463.5 ps). The items
-that it had not reported at this commit (routing, ir, clocks, sdc,
-constrained, exceptions, rtl, goals, faults, levels, record) and its verdict
+FF. Electrical is open on slew (273 pins at SS, worst 463.5 ps). The clocks
+item fails on port skew: 18 of 1,286 port registers on `clk_fabric` arrive
+up to 66.4 ps from the ports' mean at SS, against 50 ps, behind the
+clock-slew buffers that now keep every clock pin within its slew limit. It
+passes sdc (32 of 32), exceptions (3 of 3) and rtl (6 of 6). The items
+that it had not reported at this commit (routing, ir, constrained, goals,
+faults, levels, record) and its verdict
 are in `runs/run19.rst` once it ends. Every miss has its row in
 `signoff/pending`. The layout is not signed off.
 
@@ -105,7 +111,7 @@ with the configuration of `e0935b4`, with no ECO stage. Run 8 is the
 same RTL with the flow of `cd4364c` from its clock tree on (`runs/run8.rst`).
 Run 19 is the RTL of `59a708a` with the flow of `c1d3638` from an empty build folder to GDS
 (`runs/run19.rst`); "sign-off of run 19" is the whole `signoff run -D
-variant=base` of its routed layout with the configuration of `0213cb4`, with
+variant=base` of its routed layout with the configuration of `e1eca7a`, with
 no ECO stage.
 Flow slack is the flow's own, with both corners loaded and the implementation
 constraints; before routing it uses estimated parasitics. The own checks ran
@@ -144,8 +150,9 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   sign-off's extraction that runs 11 (-2.1 to -81.2 ps) and 16 (-17.0 to
   -98.0 ps) showed too. The low-rate mode meets setup. `pass_out[129]`
   misses its output budget by 53.2 ps in both modes. The ECO stage's
-  threshold-voltage swap on sign-off's extraction, which took run 16 from
-  -98.0 ps to -42.8 ps in sign-off (run 17), has not been judged on run 19.
+  threshold-voltage swap on sign-off's extraction reads -39.0 ps (TNS
+  -0.10 ns) by its own count after six rounds, the later rounds gaining
+  under 4 ps each; the rest needs sizing or buffering, which moves wires.
 - Hold: in the functional modes three endpoints miss by up to 6.6 ps at FF.
   In scan shift, where both trees hang from `scan_clk` and the core tree
   arrives later, fabric-to-core paths and scan inputs of core chains miss by
@@ -161,6 +168,10 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   and the scan inputs beside them, on the nets from the fence at the die
   centre towards the `pass_out` ports. The flow repairs slew before global
   routing on placement parasitics. The `scan_clk` port buffer is met.
+- Clock port skew: 18 of 1,286 port registers on `clk_fabric` arrive up to
+  66.4 ps from the ports' mean at SS (55.4 ps at TT), against 50 ps, worst
+  `pass_through.pass_out[241]`, which hangs on a clock-slew buffer. Clock-pin
+  slew now meets its limit in every mode.
 - Clock tree: run 19's routed core tree reads 405.5 ps of insertion at SS
   against 350 ps and 88.0 ps of skew against 80 ps; the fabric tree 112.9 ps
   of skew, its latest sinks behind the clock-slew buffers that the flow adds
