@@ -135,7 +135,7 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 | Four-state reset | no control output unknown after reset | passes on the routed netlist | run 19, `scripts/reset_x_sim.sh` |
 | Skew, insertion per domain | 80 ps, 350 ps | run 19: core 88.0 ps of skew and 405.5 ps of insertion at SS in the high-rate mode (397.8 ps low-rate, 411.0 ps scan shift), both missed; fabric 112.9 ps of skew, missed, and 323.2 ps of insertion, met, with its latest sinks behind the flow's clock-slew buffers. Run 16: core 66.4 ps and 380.8 ps, fabric 47.7 ps and 280.9 ps | run 19 and run 16 with the flow's SPEF, `scripts/report_clock_tree.tcl` |
 | SLVT share | at most 28% | 9.6% of 156,573 standard cells | run 19, `scripts/check_vt.tcl` |
-| Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 3.4 to 4.8 cycles in both directions at four phases; no runt, but the mux path's own distortion (85 ps rising, 90 ps falling from the PLL pin) gives 620 ps low pulses at the mux gate in steady state, under 625 ps (run 12: 609 ps) | run 16's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
+| Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 4.2 to 4.8 cycles in both directions at four phases; no runt, but the mux path's own distortion (100 ps rising, 101 ps falling from the PLL pin) gives 624 ps low pulses at the mux gate in steady state, under 625 ps (run 16: 620 ps) | run 19's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
 | Static IR drop | at most 3% per rail | run 12: 19.1% (VDD) and 20.0% (VSS) at 98.3 mW, worst at `sram_row_link`: missed. Run 16, on the rebuilt grid: 1.39% (VDD) and 1.27% (VSS) at 84.6 mW, worst at `sram_byte_enable`: met | sign-off of run 16 and of run 12 |
 
 ## What is open
@@ -185,11 +185,11 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   both corners, exact at one of them, and the minimum delay of the cell next
   to each port is annotated at the other corner with the difference of the
   two arrivals. Sign-off times the ports with their reference pins.
-- Rate-change pulse width: on run 16's routed netlist the mux makes no runt
-  pulse in either direction and each change takes 3.4 to 4.8 cycles, but the
-  path from the PLL pin to the mux output rises 85 ps and falls 90 ps after
-  the pin, so the high-rate clock's low pulses read 620 ps there in steady
-  state, against the 625 ps of the requirement (run 12: 609 ps). Icarus
+- Rate-change pulse width: on run 19's routed netlist the mux makes no runt
+  pulse in either direction and each change takes 4.2 to 4.8 cycles, but the
+  path from the PLL pin to the mux output rises 100 ps and falls 101 ps after
+  the pin, so the high-rate clock's low pulses read 624 ps there in steady
+  state, against the 625 ps of the requirement (run 16: 620 ps). Icarus
   takes the worst of each gate's conditional arcs, so the figure is
   pessimistic. The check is kept against a plain 625 ps and fails. Since the
   half period is 625 ps, any difference between the path's rise and fall
