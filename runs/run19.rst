@@ -241,3 +241,57 @@ Changes take 6.97 to 8.07 ns (4.2 to 4.8 cycles of 600 MHz) over the four
 phases, with no runt; the steady-state low pulse is 624 ps (run 16: 620 ps),
 so the plain 625 ps check still fails, and its row stays in
 ``signoff/pending``.
+
+End of the sign-off run
+-----------------------
+
+The whole run ended after about 1 hour 32 minutes, with the items below
+and its verdict (notes cut)::
+
+    PASS  rtl          6 of 6 items passed, 2725 s
+    PASS  ir           2 of 2 items passed, 4617 s
+    PASS  constrained  26 of 26 items passed, 4697 s
+    FAIL  clocks       17 of 22 items passed, 4698 s
+            fail port_skew/high_rate/SS/clk_fabric: 0.066379 ns (at most 0.05), pass_through.pass_out[241]$_DFF_P_/CLK at 0.2752, mean 0.2088; 18 of 1286 port registers over
+            fail port_skew/high_rate/TT/clk_fabric: 0.055405 ns (at most 0.05), pass_through.pass_out[241]$_DFF_P_/CLK at 0.2157, mean 0.1603; 18 of 1286 port registers over
+            fail pending/slew/*: nothing fails under the pending row matutum_amo:clocks:slew/*: remove the row
+    PASS  exceptions   3 of 3 items passed, 4698 s
+    PASS  sdc          32 of 32 items passed, 4701 s
+    FAIL  routing      6 of 8 items passed, 5494 s
+            fail pending/rules/*: nothing fails under the pending row matutum_amo:routing:rules/*: remove the row
+            fail pending/shorts: nothing fails under the pending row matutum_amo:routing:shorts: remove the row
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for matutum_amo: run once with --record, and commit it
+    SIGNOFF FAIL matutum_amo (not signed off): 24 passed; failed: routing, slack, clocks, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routing item finds the layout clean: it fails only on the pending rows
+of run 16's short and rule markers, which nothing fails under any more, so
+those rows and the clock-slew row are removed. The static drop on the grid
+is 1.39% on VDD and 1.27% on VSS, against 3%. The record item has no row to
+compare with, since no run has yet been made with ``--record``. The clocks
+item fails on the port skew of the 18 fabric port registers behind
+clock-slew buffers (one more row in ``signoff/pending``).
+
+Slack and electrical of the ECO stage's layout
+----------------------------------------------
+
+``signoff run signoff/matutum_amo.toml -j 4 --out build/signoff/eco19 --only
+slack,electrical`` judged the ECO stage's layout (the configuration's
+default variant ``eco``) on its own extraction, in 13 minutes::
+
+    OPEN  electrical   10 of 19 items passed, 780 s
+            fail slew/high_rate/SS: 273 pins over; worst _148122_/A 0.4635 ns (at most 0.32), pass_through.pass_out[257]$_DFF_P_/SI 0.4544 ns (at most 0.32)
+    FAIL  slack        54 of 65 items passed, 782 s
+            fail pending/output_setup/high_rate/SS: nothing fails under the pending row matutum_amo:slack:output_setup/high_rate/SS: remove the row
+            fail setup/high_rate/SS: -0.039015 ns (at least 0), rate_control.state[3]$_DFF_P_/QN to batch_table.pick_bank[2]$_DFFE_PP_/D; 5 of 47241 endpoints miss, by 0.1024 ns in all
+            fail hold/high_rate/FF: -0.006616 ns (at least 0), read_return.alu_operand[59]$_DFF_P_/QN to alu.job_operand[59]$_DFFE_PP_/D; 3 of 47219 endpoints miss, by 0.007647 ns in all
+            fail hold/scan_shift/FF: -0.019196 ns (at least 0), register_bridge.fabric_request$_SDFFE_PN0P_/QN to register_bridge.request_sync.stage[1]$_DFF_P_/D; 284 of 47232 endpoints miss, by 1.153 ns in all
+            fail output_hold/scan_shift/FF: -0.021711 ns (at least 0), ahb_slave.ahb_hrdata[19]$_DFFE_PP_/QN to ahb_hrdata[19]; 189 of 1274 endpoints miss, by 1.257 ns in all
+
+Sign-off reads the stage's own -39.0 ps, now on 5 endpoints (TNS
+-0.10 ns), and ``pass_out[129]`` meets its output budget, so the output
+setup rows are removed; hold, output hold and slew are as before the
+stage, which changes no wire. The other items were not run on this layout.

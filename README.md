@@ -49,22 +49,24 @@ with its reroute and the two pins it routed afresh, is the stage of
 `8ed8122`, kept in the tree and outside the build.
 
 The whole sign-off of run 19's routed layout with no ECO stage
-(`signoff run -D variant=base`) passes lock, size, structure, placement,
-bench, design, grid, equivalence, coverage, crossings, LVS (7 of 7, no
-short), gatesim, power, mutants, DRC, macros, parasitics and corners. Its
-slack item fails: setup at SS in the high-rate mode reads -69.2 ps on 476
-endpoints (TNS -7.79 ns), `pass_out[129]` misses its output budget by
+(`signoff run -D variant=base`, 1 hour 32 minutes on twelve cores) ends
+**SIGNOFF FAIL**: 24 items pass, among them lock, size, structure,
+placement, bench, design, grid, equivalence, rtl, coverage, crossings, LVS
+(7 of 7, no short), gatesim, power, mutants, DRC, macros, parasitics,
+corners, ir (1.39% on VDD, 1.27% on VSS), constrained, exceptions, sdc and
+goals. It fails on slack: setup at SS in the high-rate mode reads -69.2 ps
+on 476 endpoints (TNS -7.79 ns), `pass_out[129]` misses its output budget by
 53.2 ps, three functional hold endpoints miss by up to 6.6 ps at FF, and
 scan shift misses hold by up to 19.2 ps and output hold by up to 21.7 ps at
-FF. Electrical is open on slew (273 pins at SS, worst 463.5 ps). The clocks
-item fails on port skew: 18 of 1,286 port registers on `clk_fabric` arrive
-up to 66.4 ps from the ports' mean at SS, against 50 ps, behind the
-clock-slew buffers that now keep every clock pin within its slew limit. It
-passes sdc (32 of 32), exceptions (3 of 3) and rtl (6 of 6). The items
-that it had not reported at this commit (routing, ir, constrained, goals,
-faults, levels, record) and its verdict
-are in `runs/run19.rst` once it ends. Every miss has its row in
-`signoff/pending`. The layout is not signed off.
+FF. Clocks fail on the port skew of 18 fabric port registers (66.4 ps
+against 50 ps), behind the clock-slew buffers that now keep every clock pin
+within its slew limit. Electrical is open on slew (273 pins at SS, worst
+463.5 ps). Routing finds the layout clean and failed only on the pending
+rows of run 16's markers, now removed; record has no earlier `--record` run
+to compare with. Sign-off of the ECO stage's layout, slack and electrical
+only, reads -39.0 ps of setup on 5 endpoints, meets the output budget of
+`pass_out[129]`, and leaves hold and slew as they were. Every miss has its
+row in `signoff/pending`. The layout is not signed off.
 
 Runs 16 and 17 (`runs/run16.rst`, `runs/run17.rst`) are the layouts of
 the RTL of `f0f0de2`: run 16 the flow to GDS with six router markers, whose
@@ -120,7 +122,7 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 
 | Target | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 19: -69.2 ps on 476 endpoints (TNS -7.79 ns) in sign-off, worst `rate_control.state[3]` to `batch_table.pick_bank[2]`, against +1.8 ps at global route in the flow; `low_rate` met; `pass_out[129]` misses its output budget by 53.2 ps in both modes. Run 16 (RTL of `f0f0de2`): -98.0 ps on 1,350 endpoints (TNS -29.85 ns); run 17, its ECO stage: -42.8 ps on 11 endpoints | sign-off of run 19, of run 16 and of run 17 (partial) |
+| Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 19 after the wire-neutral ECO stage: -39.0 ps on 5 endpoints (TNS -0.10 ns), `pass_out[129]` met. Run 19 without it: -69.2 ps on 476 endpoints (TNS -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`, against +1.8 ps at global route in the flow, and `pass_out[129]` 53.2 ps over its output budget; `low_rate` met. Run 16 (RTL of `f0f0de2`): -98.0 ps on 1,350 endpoints | sign-off of run 19 (whole, and `--only slack,electrical` after the ECO stage) and of run 16 |
 | Hold, every mode and corner | >= 0 | run 19: functional modes -6.6 ps on 3 endpoints at FF; scan shift -14.3 ps (SS, 1 endpoint), -17.7 ps (TT, 59), -19.2 ps (FF, 284), worst `register_bridge.fabric_request` to `request_sync.stage[1]`; output hold in scan shift -7.7 ps (SS, 10 ports), -15.0 ps (TT, 34), -21.7 ps (FF, 189), all `ahb_hrdata`; removal met. Run 16: functional -9.6 ps on 184 endpoints at FF, scan shift -102.6 ps (SS), removal -99.3 ps | sign-off of run 19 and of run 16 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over the reference workload of 3,000 atomics; about 2.015 averaged over 12,000 atomics at eight seeds, outside the bench (see What is open) | `signoff --only bench`, RTL of `59a708a` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 | `signoff --only bench`, RTL of `59a708a` |
@@ -136,14 +138,16 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 | Skew, insertion per domain | 80 ps, 350 ps | run 19: core 88.0 ps of skew and 405.5 ps of insertion at SS in the high-rate mode (397.8 ps low-rate, 411.0 ps scan shift), both missed; fabric 112.9 ps of skew, missed, and 323.2 ps of insertion, met, with its latest sinks behind the flow's clock-slew buffers. Run 16: core 66.4 ps and 380.8 ps, fabric 47.7 ps and 280.9 ps | run 19 and run 16 with the flow's SPEF, `scripts/report_clock_tree.tcl` |
 | SLVT share | at most 28% | 9.6% of 156,573 standard cells | run 19, `scripts/check_vt.tcl` |
 | Rate change, netlist simulation | no core-clock pulse under 625 ps, change within 12 cycles of 600 MHz | changes take 4.2 to 4.8 cycles in both directions at four phases; no runt, but the mux path's own distortion (100 ps rising, 101 ps falling from the PLL pin) gives 624 ps low pulses at the mux gate in steady state, under 625 ps (run 16: 620 ps) | run 19's routed netlist with slow-corner SDF on the mux cells, `scripts/rate_change_sim.sh` |
-| Static IR drop | at most 3% per rail | run 12: 19.1% (VDD) and 20.0% (VSS) at 98.3 mW, worst at `sram_row_link`: missed. Run 16, on the rebuilt grid: 1.39% (VDD) and 1.27% (VSS) at 84.6 mW, worst at `sram_byte_enable`: met | sign-off of run 16 and of run 12 |
+| Static IR drop | at most 3% per rail | run 19: 1.39% (VDD) and 1.27% (VSS) at 84.9 mW: met. Run 12 on the old grid: 19.1% and 20.0% | sign-off of run 19 and of run 12 |
 
 ## What is open
 
-- Sign-off verdict: the whole sign-off of run 19 (`runs/run19.rst`) had not
-  ended at this commit; the slack item fails and the electrical item is open
-  on the misses below, each with its row in `signoff/pending`. The layout is
-  not signed off.
+- Sign-off verdict: SIGNOFF FAIL on run 19 (`runs/run19.rst`), the whole
+  run on the routed layout with no ECO stage; slack, clocks and record fail
+  and electrical is open, each miss with its row in `signoff/pending`. The
+  record item needs a whole run with `--record`, which has not been made.
+  The ECO stage's layout, which `make signoff` judges, has had slack and
+  electrical only. The layout is not signed off.
 - Setup: -69.2 ps on 476 endpoints at SS in the high-rate mode (TNS
   -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`,
   against +1.8 ps at global route in the flow: the loss from global route to
@@ -151,8 +155,9 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   -98.0 ps) showed too. The low-rate mode meets setup. `pass_out[129]`
   misses its output budget by 53.2 ps in both modes. The ECO stage's
   threshold-voltage swap on sign-off's extraction reads -39.0 ps (TNS
-  -0.10 ns) by its own count after six rounds, the later rounds gaining
-  under 4 ps each; the rest needs sizing or buffering, which moves wires.
+  -0.10 ns) after six rounds, by its own count and in sign-off (5
+  endpoints), and meets `pass_out[129]`'s budget; the later rounds gain
+  under 4 ps each, so the rest needs sizing or buffering, which moves wires.
 - Hold: in the functional modes three endpoints miss by up to 6.6 ps at FF.
   In scan shift, where both trees hang from `scan_clk` and the core tree
   arrives later, fabric-to-core paths and scan inputs of core chains miss by
