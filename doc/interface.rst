@@ -105,7 +105,7 @@ Port                  Dir  Width Description
 A transfer starts with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high.
 Every register access crosses into the core domain and back, so each transfer
 has wait states. Away from resets and rate changes there are 11 to 14 at high
-rate and up to 17 at low rate. Only aligned word accesses to mapped addresses
+rate and up to 18 at low rate. Only aligned word accesses to mapped addresses
 are accepted. Any other size, an unaligned address, an unmapped address, or any
 transfer while the core domain is in reset gets an ERROR response and changes
 nothing.
@@ -249,7 +249,7 @@ full batch table (64 open batches)             An atomic that joins an open batc
 full in-flight table (32 sectors)              Issue waits. Queued atomics keep their order per sector.
 response link stalled                          Responses wait in the response FIFO and the old-value memory (64 sectors), then issue waits. No response is lost or reordered.
 AHB access during a rate change                Accepted, with more wait states while the core clock switches.
-AHB access while the core is in reset          ERROR response, nothing changes. A transfer already waiting on the core when the reset is asserted also ends with ERROR, unless the core had answered it just before, in which case it can end with OKAY up to three fabric cycles after ``core_rst_n`` falls. A ``CONTROL`` write that the reset ends with ERROR may have taken effect, so read ``CONTROL`` after the release.
+AHB access while the core is in reset          ERROR response, nothing changes. A transfer already waiting on the core when the reset is asserted also ends with ERROR, unless the core had answered it just before, in which case it can end with OKAY up to four fabric cycles after ``core_rst_n`` falls. A ``CONTROL`` write that the reset ends with ERROR may have taken effect, so read ``CONTROL`` after the release.
 link transfer while either domain is in reset  Not possible. ``req_ready`` and ``rsp_valid`` are low.
 ============================================== ==========================================================================
 

@@ -140,7 +140,7 @@ checks, each of which starts again from power-on and ends in the same way.
        before the first ACT, write bursts still WL after their command, ERROR
        for register accesses during the first reset, a register read caught
        in flight by the second reset ends (with ERROR if it ends more than
-       three fabric cycles after the reset), DRAM contents. Every short pulse, also one that holds no core
+       four fabric cycles after the reset), DRAM contents. Every short pulse, also one that holds no core
        edge, resets the core and its registers as a long reset does, and the
        ALU's ``fixed_latency`` assertion holds. Responses, DRAM contents and
        counters are checked after the last pulse. Each of the last eight

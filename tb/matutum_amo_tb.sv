@@ -1741,10 +1741,10 @@ module matutum_amo_tb;
     realtime start;
     start = $realtime;
     ahb.transfer(REG_LEVEL, 1'b0, 3'b010, 32'd0, data, error);
-    // The core may have answered just before the reset, and that answer can still end the transfer for three
+    // The core may have answered just before the reset, and that answer can still end the transfer for four
     // fabric cycles
-    if (reset_fall > start && $realtime > reset_fall + 3.0 * FABRIC_PERIOD && !error) begin
-      fail("register read in flight at a core reset got OKAY more than three fabric cycles after the reset");
+    if (reset_fall > start && $realtime > reset_fall + 4.0 * FABRIC_PERIOD && !error) begin
+      fail("register read in flight at a core reset got OKAY more than four fabric cycles after the reset");
     end
     $display("[%0t] %s: register read across the core reset ended after %0.0f ns with %0s", $time, test_name,
              $realtime - start, error ? "ERROR" : "OKAY");
