@@ -56,10 +56,10 @@ if {[info commands ::matutum_stock_repair_timing_helper] eq ""} {
         ::closure::hold [::closure::setting GRT_SCAN_HOLD_OFFSET 85] [::closure::setting GRT_HOLD_MARGIN 10] 0
 
         # Swap the setup paths left to SL, last: after a flavour swap on global-route parasitics, the
-        # next repair in the session stops on EST-0104 (inconsistent parasitics state). Sign-off read run
-        # 16's routed setup 81 ps below global route's, so the swap keeps a margin that the ECO stage's
-        # swap on the routed extraction then uses up.
-        ::vt_swap::setup slow [::closure::setting GRT_VT_SETUP_MARGIN 25] 6 5000 [::closure::setting GRT_SL_SHARE 20] \
+        # next repair in the session stops on EST-0104 (inconsistent parasitics state). Sign-off read
+        # routed setup 81 ps below global route's in run 16 and 71 ps below in run 19, so the swap keeps a
+        # margin of that size.
+        ::vt_swap::setup slow [::closure::setting GRT_VT_SETUP_MARGIN 75] 6 5000 [::closure::setting GRT_SL_SHARE 20] \
             {estimate_parasitics -global_routing}
     }
 }
