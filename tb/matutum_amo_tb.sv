@@ -1821,6 +1821,7 @@ module matutum_amo_tb;
     end
     check_short_core_pulses();
     check_error_after_core_reset();
+    check_core_pulses_in_writes();
   endtask
 
   // An offset from a core edge that lies within 10 ps of one
@@ -1953,6 +1954,90 @@ module matutum_amo_tb;
       wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 4000, busy_seen);
     end
     check_all(1'b1);
+  endtask
+
+  // An offset from a fabric edge that lies within 10 ps of one
+  function automatic bit near_fabric_edge(input realtime offset);
+    realtime phase;
+    phase = offset - FABRIC_PERIOD * $floor(offset / FABRIC_PERIOD);
+    return phase < 0.01 || phase > FABRIC_PERIOD - 0.01;
+  endfunction
+
+  // Pulse core_rst_n early in a register write, at an offset from the write's address-phase edge. The write must end
+  // with ERROR and leave the register at its reset value, also when the pulse holds no fabric edge.
+  task automatic pulse_in_write(input logic [11:0] address, input logic [31:0] value, input logic [31:0] reset_value,
+                                input realtime offset, input realtime width);
+    logic [31:0] unused;
+    logic [31:0] data;
+    logic error;
+    realtime address_edge;
+    realtime start;
+    int edges;
+
+    // Start the write on an idle bus, so that its address phase ends at the next fabric edge
+    fabric_cycles(16);
+    address_edge = fabric_edge + FABRIC_PERIOD;
+    fork
+      ahb.transfer(address, 1'b1, 3'b010, value, unused, error);
+      begin
+        // Move the pulse by 20 ps steps until both ends are 10 ps clear of every clock edge and of the port
+        // checks' sample 100 ps before each fabric edge
+        start = address_edge + offset;
+        while (near_fabric_edge(start - address_edge) || near_fabric_edge(start + width - address_edge) ||
+               near_fabric_edge(start + 0.1 - address_edge) || near_fabric_edge(start + width + 0.1 - address_edge) ||
+               near_core_edge(start - dfi.high_edge) || near_core_edge(start + width - dfi.high_edge)) begin
+          start += 0.02;
+        end
+        offset = start - address_edge;
+        #(start - $realtime);
+        core_rst_n = 1'b0;
+        answered_at_core_reset = reference.answered;
+        reference.reset_seen(1'b1);
+        #(width);
+        core_rst_n = 1'b1;
+      end
+      begin
+        wait (ahb.data_phase);
+        if (fabric_edge != address_edge) begin
+          fail($sformatf("address phase of the write to %03h ended at %0.3f ns, not at %0.3f ns", address, fabric_edge,
+                         address_edge));
+        end
+      end
+    join
+    edges = int'($floor(offset + width)) - int'($floor(offset));
+
+    // Read the register once the core has settled
+    fabric_cycles(16);
+    read_register(address, data);
+    $display("[%0t] %s: write of %0h to %03h, core reset at %0.3f ns from its address-phase edge for %0.3f ns over %0d fabric edges, %0s, reads %0h",
+             $time, test_name, value, address, offset, width, edges, error ? "ERROR" : "OKAY", data);
+    if (!error) begin
+      fail($sformatf("write to %03h got OKAY though a core reset of %0.3f ns came at %0.3f ns from its address-phase edge", address,
+                     width, offset));
+    end
+    if (data !== reset_value) begin
+      fail($sformatf("register %03h reads %0h after a core reset during its write, expected its reset value %0h", address,
+                     data, reset_value));
+    end
+  endtask
+
+  // Core resets early in register writes, swept over three fabric cycles in widths that hold no, one and two fabric
+  // edges. The fabric half of the bridge must learn of each one, so no write is executed and each ends with ERROR.
+  task automatic check_core_pulses_in_writes();
+    realtime widths[3] = '{0.158, 0.62, 1.37};
+    bit busy_seen;
+    $display("[%0t] %s: core resets during register writes", $time, test_name);
+    pulse_in_write(REG_AGE_LIMIT, 32'h2FB, 32'd128, 0.1, 0.92);
+    pulse_in_write(REG_AGE_LIMIT, 32'h2FB, 32'd128, 1.1, 0.92);
+    pulse_in_write(REG_WRITE_GROUP, 32'd27, 32'd12, 0.6, 0.158);
+    pulse_in_write(REG_WRITE_GROUP, 32'd27, 32'd12, 1.6, 0.158);
+    for (int step = 0; step < 21; step++) begin
+      for (int index = 0; index < 3; index++) begin
+        pulse_in_write(step[0] ? REG_WRITE_GROUP : REG_AGE_LIMIT, step[0] ? 32'd27 : 32'h2FB, step[0] ? 32'd12 : 32'd128,
+                       -0.85 + 0.21 * real'(step), widths[index]);
+      end
+    end
+    wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 4000, busy_seen);
   endtask
 
   // Only what sat in the two FIFOs and their port registers may be lost
