@@ -32,7 +32,7 @@ set_false_path -hold -from [get_clocks {clk_core clk_high}] -to [get_clocks clk_
 set_false_path -hold -from [get_clocks clk_low] -to [get_clocks {clk_core clk_high}]
 
 # Ports on the core clock; scan ends are idle in functional modes and get half a period.
-# Resets reach the reset synchronizers, the clock mux and one level synchronizer, and get one fabric period.
+# Resets reach only the reset synchronizers and the clock mux, and get one fabric period.
 set core_clock clk_core
 set fabric_clock clk_fabric
 set reset_bound 1000

@@ -26,8 +26,11 @@ module amo_register_bridge (
     // After a fabric reset the fabric half aborts and waits until the core half
     // is idle and has seen the abort, so that the acknowledge of an access
     // started before the reset never completes a new one. A core reset ends any
-    // transfer with an error, and the core half then waits for the request to
-    // fall before it takes another.
+    // transfer with an error. The fabric half can still raise a request in the
+    // cycles before it sees that reset, so after it the core half sets its tag
+    // to differ from the echo that it sees, and takes no request until the
+    // fabric half has echoed the new tag. The fabric half echoes only with its
+    // request down, after it has seen the core unsettled.
     typedef enum logic [2:0] {
         FABRIC_ABORT   = 3'd0,
         FABRIC_DRAIN   = 3'd1,
@@ -36,11 +39,12 @@ module amo_register_bridge (
         FABRIC_RELEASE = 3'd4
     } fabric_state_t;
 
-    typedef enum logic [1:0] {
-        CORE_RESET       = 2'd0,
-        CORE_IDLE        = 2'd1,
-        CORE_ACCESS      = 2'd2,
-        CORE_ACKNOWLEDGE = 2'd3
+    typedef enum logic [2:0] {
+        CORE_RESET       = 3'd0,
+        CORE_IDLE        = 3'd1,
+        CORE_ACCESS      = 3'd2,
+        CORE_ACKNOWLEDGE = 3'd3,
+        CORE_TAG         = 3'd4
     } core_state_t;
 
     logic          fabric_local_reset_n;
@@ -51,7 +55,12 @@ module amo_register_bridge (
     logic          core_settled_n;
     logic          abort_at_core_n;
     logic          core_settled_at_fabric_n;
+    logic          core_reset_caught_n;
     logic          core_reset_at_fabric_n;
+    logic          reset_tag;
+    logic          reset_tag_at_fabric;
+    logic          reset_tag_echo;
+    logic          reset_tag_echo_at_core;
     logic          request_at_core;
     logic          acknowledge_at_fabric;
     logic          fabric_recovered;
@@ -106,12 +115,27 @@ module amo_register_bridge (
         .data_out (core_settled_at_fabric_n)
     );
 
+    // Catch every core reset in a one-flop reset synchronizer of the fabric
+    // clock. Its output stays low up to the first fabric edge after the pin
+    // rises, where the level synchronizer behind it takes the low, so even a
+    // pulse that holds no fabric edge is seen. Only that synchronizer's first
+    // stage sees the asynchronous assertion. The catch stays in the path in
+    // test mode, so that the two form one chain in every mode.
+    amo_reset_sync #(
+        .STAGES (1)
+    ) core_reset_catch (
+        .clock       (fabric_clock),
+        .reset_in_n  (core_reset_n),
+        .test_mode   (1'b0),
+        .reset_out_n (core_reset_caught_n)
+    );
+
     amo_sync #(
         .WIDTH (1)
     ) core_in_reset_sync (
         .clock    (fabric_clock),
         .reset_n  (1'b1),
-        .data_in  (core_reset_n),
+        .data_in  (core_reset_caught_n),
         .data_out (core_reset_at_fabric_n)
     );
 
@@ -121,21 +145,21 @@ module amo_register_bridge (
     // so that each half sees the other's true level as soon as its own reset
     // ends.
     amo_sync #(
-        .WIDTH (1)
+        .WIDTH (2)
     ) request_sync (
         .clock    (core_clock),
         .reset_n  (1'b1),
-        .data_in  (fabric_request),
-        .data_out (request_at_core)
+        .data_in  ({fabric_request, reset_tag_echo}),
+        .data_out ({request_at_core, reset_tag_echo_at_core})
     );
 
     amo_sync #(
-        .WIDTH (2)
+        .WIDTH (3)
     ) acknowledge_sync (
         .clock    (fabric_clock),
         .reset_n  (1'b1),
-        .data_in  ({core_acknowledge, abort_seen}),
-        .data_out ({acknowledge_at_fabric, abort_seen_at_fabric})
+        .data_in  ({core_acknowledge, abort_seen, reset_tag}),
+        .data_out ({acknowledge_at_fabric, abort_seen_at_fabric, reset_tag_at_fabric})
     );
 
     // Fabric half
@@ -184,6 +208,15 @@ module amo_register_bridge (
         end
     end
 
+    // Echo the core half's tag once the request is down and the core is seen
+    // unsettled. The echo has no reset of its own, so that it changes only an
+    // edge after the request has fallen, in a fabric reset as well.
+    always_ff @(posedge fabric_clock) begin
+        if (!fabric_request && !core_settled_at_fabric_n) begin
+            reset_tag_echo <= reset_tag_at_fabric;
+        end
+    end
+
     // Hold the transfer while it crosses, and take the result once acknowledged
     always_ff @(posedge fabric_clock) begin
         if (fabric_state == FABRIC_IDLE && request_valid && !core_in_reset && core_settled_at_fabric_n && !acknowledge_at_fabric) begin
@@ -209,11 +242,16 @@ module amo_register_bridge (
             core_acknowledge <= 1'b0;
             register_valid <= 1'b0;
             abort_seen <= 1'b0;
+            reset_tag <= 1'b0;
         end else begin
             abort_seen <= !abort_at_core_n && (core_state == CORE_IDLE);
             case (core_state)
                 CORE_RESET: begin
-                    if (!request_at_core) begin
+                    core_state <= CORE_TAG;
+                    reset_tag <= !reset_tag_echo_at_core;
+                end
+                CORE_TAG: begin
+                    if (reset_tag_echo_at_core == reset_tag) begin
                         core_state <= CORE_IDLE;
                         core_recovered <= 1'b1;
                     end

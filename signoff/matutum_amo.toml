@@ -121,15 +121,8 @@ from = ["register_bridge.abort_seen", "register_bridge.core_acknowledge", "regis
     "request_fifo.fifo.push_respond", "response_fifo.fifo.pop_request", "response_fifo.fifo.pop_respond",
     "response_fifo.fifo.push_request", "response_fifo.fifo.push_respond", "request_fifo.fifo.pop_open_register",
     "response_fifo.fifo.pop_open_register", "register_bridge.core_recovered", "register_bridge.fabric_recovered",
-    "core_reset_sync.stage", "fabric_reset_sync.stage"]
-reason = "handshake levels of the register bridge and of the FIFOs' reset handshakes, the pop side's open level, and the busy level of each FIFO side and the settled level of each bridge half, which is the local reset ANDed with one state flop, each taken by a two-flop synchronizer of the other domain"
-
-# The core reset pin as a level into the fabric half of the register bridge
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n"]
-to = ["register_bridge.core_in_reset_sync.stage"]
-reason = "the bridge's fabric half answers AHB transfers with ERROR while the core reset pin is low, and takes the pin through a two-flop synchronizer"
+    "register_bridge.reset_tag", "register_bridge.reset_tag_echo", "core_reset_sync.stage", "fabric_reset_sync.stage"]
+reason = "handshake levels of the register bridge and of the FIFOs' reset handshakes, the bridge's reset tag and its echo, the pop side's open level, and the busy level of each FIFO side and the settled level of each bridge half, which is the local reset ANDed with one state flop, each taken by a two-flop synchronizer of the other domain"
 
 # FIFO pointers, whose synchronizers the FIFO's own reset handshake clears
 [[crossing]]
@@ -161,8 +154,8 @@ reason = "a single flop, set by the fabric reset, releases the AHB bus at the fi
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 to = ["core_reset_sync.stage", "power_on_reset_sync.stage", "fabric_reset_sync.stage", "register_bridge.core_reset_sync.stage",
-    "register_bridge.fabric_reset_sync.stage", "clock_mux.*"]
-reason = "the reset pins clear asynchronously only the reset synchronizers of their own domain, which release after two flops of its clock, the power-on synchronizer, which takes both pins, and the clock mux's flops, which only power-on resets; the FIFOs and the bridge carry a reset into the other domain only as a level through a synchronizer"
+    "register_bridge.fabric_reset_sync.stage", "register_bridge.core_reset_catch.stage", "clock_mux.*"]
+reason = "the reset pins clear asynchronously only the reset synchronizers of their own domain, which release after two flops of its clock, the power-on synchronizer, which takes both pins, the clock mux's flops, which only power-on resets, and the register bridge's catch of the core reset, a one-flop reset synchronizer of the fabric clock that feeds only the two-flop synchronizer core_in_reset_sync, in test mode too, so that the fabric half sees every core reset however short; the FIFOs and the bridge otherwise carry a reset into the other domain only as a level through a synchronizer"
 
 # Glitch-free clock mux. Its output gate comes first, so that the synchronizer entries below judge only flops.
 [[crossing]]
