@@ -298,7 +298,7 @@ lost). *Matutum-AMO specification*, section Resets, derives the figure.
 ================================ ==============================================================================================
 Event                            What you see
 ================================ ==============================================================================================
-``fabric_rst_n`` asserted        ``req_ready``, ``rsp_valid`` and ``ahb_hresp`` low and ``ahb_hreadyout`` high at once. Both asynchronous FIFOs are emptied, so requests still in the request FIFO are dropped without a response and responses in the response FIFO are lost. The core sees the reset through a synchronizer, so it can still take up to two atomics from the request FIFO after the assertion. Atomics taken by the core continue. Their responses wait in the old-value memory, and issue stops when it is full. They leave once the fabric side is out of reset.
+``fabric_rst_n`` asserted        ``req_ready``, ``rsp_valid`` and ``ahb_hresp`` low and ``ahb_hreadyout`` high at once. Both asynchronous FIFOs are emptied, so requests still in the request FIFO are dropped without a response and responses in the response FIFO are lost. The core sees the reset through a synchronizer, so it can still take up to two atomics from the request FIFO after the assertion. Atomics taken by the core continue. Their responses wait in the old-value memory, and issue stops when it is full. They leave once the fabric side is out of reset. A register write whose transfer the reset ends may still take effect.
 ``core_rst_n`` asserted          ``req_ready`` and ``rsp_valid`` low at once. Queued and in-flight atomics are dropped, and both FIFOs are emptied. AHB transfers get ERROR. The current rate, the mux select, ``dfi_frequency``, the DRAM power state and a rate change already started are kept. DFI outputs go idle (no command).
 ``core_rst_n`` released          A rate change that has reached its self-refresh entry (PREA sent and tRP passed) goes on where the reset held it. ``STATUS.READY`` stays 1 and ``req_ready`` rises a few cycles after the release, and issue resumes at the end of the change, with no PREA or REFAB, because the change ends with its own self-refresh exit. Otherwise, and outside the power-on sequence, the controller waits tXS, precharges all banks (PREA) and sends REFAB to each pseudo-channel. It then writes mode register 2 with the current rate's latencies, waits tMRD, raises ``STATUS.READY`` and accepts traffic. A rate change that the reset caught earlier then starts again.
 both asserted (power-on)         Everything resets. High rate is selected.
@@ -306,7 +306,9 @@ after power-on                   The controller waits for ``dfi_init_complete``,
 ================================ ==============================================================================================
 
 No port accepts a transfer while the logic behind it is in reset, and a
-transfer may be offered in the first cycle after a reset ends. Atomics dropped
+transfer may be offered in the first cycle after a reset ends. A reset pulse of
+any width acts as a long one, also when it holds no edge of the domain's clock
+or of the other clock. Atomics dropped
 by a core reset may have been applied to DRAM or not, and get no response.
 A sector with an atomic in flight at a core reset is left undefined, because
 its write burst may have been cut off.

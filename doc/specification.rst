@@ -276,16 +276,32 @@ These rules hold in every case:
   domain as a level through ``amo_sync``, and that side stops its pushes or
   pops three or four of its own clock edges later, so the core can still take
   up to two atomics after ``fabric_rst_n`` asserts. That side then
-  acknowledges, and only then are both pointers cleared. The register bridge
-  carries each reset over in the same way, and no flop of the other domain
-  sees a reset asynchronously. The core's level also reaches ``req_ready`` and
-  ``rsp_valid`` directly, so that a core reset closes them at once.
+  acknowledges, and only then are both pointers cleared. A side's busy level
+  stays up until that acknowledge, so a reset pulse of any width is carried
+  over. The register bridge carries the settled level of each half over in the
+  same way. Apart from the bridge's catch of ``core_rst_n`` below, no flop of
+  the other domain sees a reset asynchronously. The core's level also reaches
+  ``req_ready`` and ``rsp_valid`` directly, so that a core reset closes them at
+  once.
 - ``req_ready``, ``rsp_valid`` and ``ahb_hreadyout`` are forced to their idle
   value by the asynchronously asserted local reset, after the port register,
   so no transfer is taken in the cycle in which a reset arrives.
 - The register bridge starts a request only when both of its halves are idle,
   and an acknowledge left over from before either reset never completes a new
   access.
+- The fabric half of the register bridge learns of every core reset from a
+  one-flop reset synchronizer of the fabric clock, which ``core_rst_n`` clears.
+  It stays low until the first fabric edge after the pin rises, where the
+  two-flop synchronizer behind it takes the low, so a pulse that holds no
+  fabric edge is seen too. Nothing else takes the catch's output, and it stays
+  in the path in test mode. The fabric half then ends any waiting transfer
+  with ERROR.
+- The fabric half can raise a request in the cycles before it sees a core
+  reset, and withdraws it when it does. After each core reset the core half
+  therefore sets a one-bit tag to the complement of the echo that it sees, and
+  serves no request until the fabric half has echoed the new tag. The fabric
+  half echoes only with its request down and the core half seen unsettled, so
+  a request that the fabric half has ended never reaches a register.
 - No port accepts a transfer while the logic behind it is in reset. A transfer
   may be offered in the first cycle after a reset ends, and it is accepted once
   ``req_ready`` rises.

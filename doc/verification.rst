@@ -135,6 +135,14 @@ checks, each of which starts again from power-on and ends in the same way.
        high rate, eight core resets at random points of the fabric cycle,
        each 2 to 6 wait states into a register read and each followed by a
        release with a register write in the first cycle.
+       At the end, 67 core resets early in word writes of ``AGE_LIMIT`` and
+       ``WRITE_GROUP`` on an idle block. Pulses of 920 ps start 0.1 and
+       1.1 ns after the write's address-phase edge, and pulses of 158 ps
+       0.6 and 1.6 ns after it. Then pulses of 158 ps, 620 ps and 1.37 ns
+       start at 21 points from 0.85 ns before that edge to 3.35 ns after it,
+       so that they hold none, one or two fabric edges. Both ends are kept
+       10 ps from every clock edge and from the port checks' sample 100 ps
+       before each fabric edge.
      - The rate is kept and a started change completes (DFI model clock
        check), no response for a dropped atomic, PREA, a refresh and MRS
        before the first ACT, write bursts still WL after their command, ERROR
@@ -147,6 +155,8 @@ checks, each of which starts again from power-on and ends in the same way.
        reads ends with ERROR, because the core cannot have answered it that
        early, and ``ahb_hresp`` rises no sooner than the fourth fabric edge
        after the reset (see below).
+       Each write caught by one of the last 67 pulses ends with ERROR, and
+       the register then reads its reset value (128 and 12).
      - R8, R10, R11, F3, F4, S3 (protocol only), S4
    * - ``reset_fabric``
      - A fabric reset alone in mid-traffic, then one with the response link
@@ -359,10 +369,10 @@ cycle of the ERROR response, before an ERROR. The refused byte write of
 longer on the register bridge.
 
 A register transfer that is waiting on the core when ``core_rst_n`` asserts
-can only learn of the reset through the register bridge's two-flop
-synchronizer of the fabric clock, after which the bridge's decision and the
-slave's response are each registered once, so ``ahb_hresp`` cannot rise before
-the fourth fabric edge after the assertion.
+can only learn of the reset through the register bridge's catch of the core
+reset and the two-flop synchronizer of the fabric clock behind it, after which
+the bridge's decision and the slave's response are each registered once, so
+``ahb_hresp`` cannot rise before the fourth fabric edge after the assertion.
 
 Drain write-back
 ~~~~~~~~~~~~~~~~
