@@ -2247,6 +2247,7 @@ module matutum_amo_tb;
     run_stalled_link();
     run_hot_counter();
     run_double_refresh();
+    run_group_refreshes();
   endtask
 
   // A REFPB after a PRE follows it by tRP, and every other REFPB and every PRE falls on the timer
@@ -2608,6 +2609,114 @@ module matutum_amo_tb;
     restart_log(precharge_cycle, refresh_cycle);
     core_cycles(28 * interval);
     check_schedule(timing, interval, precharge_cycle, refresh_cycle);
+  endtask
+
+  // Late refreshes with tREFI halved and every completed write in bank group 3, at tCCD_L 4 and then at each other
+  // value from 2 to the largest that TIMING0 holds, or at the one that +tccd_l= names. tCCD_L 4 gets 8,000 atomics and
+  // 2 and 3 get 3,000. Above 4 the bank group serves an atomic in about tCCD_L cycles, so 2,000 atomics already span
+  // over ten tREFI.
+  task automatic run_group_refreshes();
+    logic [31:0] largest;
+    int tccd_l;
+    if ($value$plusargs("tccd_l=%d", tccd_l)) begin
+      run_group_refresh(tccd_l, 8000);
+    end else begin
+      write_register(REG_TIMING_LOW, 32'hF000_0000 | timing_register(1'b1, 0));
+      read_register(REG_TIMING_LOW, largest);
+      $display("[%0t] %s: TIMING0 holds tCCD_L up to %0d", $time, test_name, largest[31:28]);
+      run_group_refresh(4, 8000);
+      for (int value = 2; value <= int'(largest[31:28]); value++) begin
+        if (value != 4) begin
+          run_group_refresh(value, (value > 4) ? 2000 : 3000);
+        end
+      end
+    end
+  endtask
+
+  // Full intake over one row in the four banks of bank group 3 at low rate, tREFI halved. Every bank's longest time
+  // without REFPB is measured over the whole run and held to tREFI.
+  task automatic run_group_refresh(input int tccd_l, input int count);
+    localparam logic [14:0] ROW = 15'h5900;
+    timing_t timing;
+    int interval;
+    int misses;
+    longint gap;
+    longint worst;
+    longint last[2][16];
+    longint longest[2][16];
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [3:0] bank;
+    power_on();
+    configure();
+    timing = reset_timing(1'b1);
+
+    // Halve tREFI and set tCCD_L in the low-rate set
+    value = timing_register(1'b1, 2);
+    value[15:0] = 16'(timing.trefi / 2);
+    program_timing(1'b1, 2, value, held);
+    timing.trefi = int'(held[15:0]);
+    value = timing_register(1'b1, 0);
+    value[31:28] = 4'(tccd_l);
+    program_timing(1'b1, 0, value, held);
+    timing.tccd_l = int'(held[31:28]);
+    interval = (timing.trefi - timing.trefi / 8) / 16;
+
+    // Log from the schedule's restart at the self-refresh exit
+    change_rate(1'b1);
+    dfi.clear_log();
+    $display("[%0t] %s: %0d atomics over row %04h of banks 3, 7, 11 and 15, tREFI %0d, tCCD_L %0d", $time, test_name,
+             count, ROW, timing.trefi, timing.tccd_l);
+    for (int number = 0; number < count; number++) begin
+      bank = {2'($urandom_range(3)), 2'd3};
+      send_random(sector_index(1'($urandom), bank, ROW, 5'($urandom)), 0);
+    end
+    wait_accepted(accepted_count + requests.pending(), real'(3 + timing.tccd_l) * real'(count) * core_period + 1000.0);
+    check_all(1'b1);
+    core_cycles(4 * interval);
+
+    // Longest gap of each bank, from the end of tXS to each REFPB and on to the end of the log
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int index = 0; index < 16; index++) begin
+        last[channel][index] = dfi.exit_cycle[channel] + longint'(dfi.timing.txs);
+        longest[channel][index] = 0;
+      end
+    end
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
+        int channel;
+        int refreshed;
+        channel = dfi.log[index].channel;
+        refreshed = int'(dfi.log[index].bank);
+        gap = dfi.log[index].cycle - last[channel][refreshed];
+        if (gap > longest[channel][refreshed]) begin
+          longest[channel][refreshed] = gap;
+        end
+        last[channel][refreshed] = dfi.log[index].cycle;
+      end
+    end
+
+    // Hold every bank to tREFI
+    misses = 0;
+    worst = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int index = 0; index < 16; index++) begin
+        gap = dfi.cycle - last[channel][index];
+        if (gap > longest[channel][index]) begin
+          longest[channel][index] = gap;
+        end
+        if (longest[channel][index] > worst) begin
+          worst = longest[channel][index];
+        end
+        if (longest[channel][index] > longint'(timing.trefi)) begin
+          misses++;
+          fail($sformatf("pc%0d bank %0d went %0d cycles without REFPB at tCCD_L %0d, tREFI is %0d", channel, index,
+                         longest[channel][index], timing.tccd_l, timing.trefi));
+        end
+      end
+    end
+    $display("[%0t] %s: tCCD_L %0d, longest time without REFPB %0d cycles (tREFI %0d), %0d banks over", $time, test_name,
+             timing.tccd_l, worst, timing.trefi, misses);
   endtask
 
   // Find the read and write of one sector in the DFI log
@@ -3007,7 +3116,7 @@ module matutum_amo_tb;
   initial begin
     realtime limit;
     @(start);
-    limit = (test_name inside {"row_conflict", "reset_core"}) ? 150000.0 : (test_name == "refresh") ? 160000.0 : 40000.0;
+    limit = (test_name inside {"row_conflict", "reset_core"}) ? 150000.0 : (test_name == "refresh") ? 300000.0 : 40000.0;
     #(limit);
     fail($sformatf("watchdog expired at %0.0f ns", limit));
     finish();
