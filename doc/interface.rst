@@ -380,7 +380,9 @@ TIMING0      11:6   TRP       PRE to ACT, same bank                 12     9
 TIMING0      17:12  TRAS      ACT to PRE, same bank                 27     20
 TIMING0      23:18  TRC       ACT to ACT, same bank                 39     29
 TIMING0      27:24  TRRD      ACT to ACT, other bank                2      2
-TIMING0      31:28  TCCD_L    column to column, same bank group     2      2
+TIMING0      31:28  TCCD_L    column to column, same bank group,    2      2
+                              at most 4. A larger value written
+                              is lowered to 4
 TIMING1      5:0    TFAW      window of four ACT                    13     10
 TIMING1      9:6    TWTR      end of write burst to RD              3      3
 TIMING1      13:10  TRTW      RD to WR command, at least            8      7

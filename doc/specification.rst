@@ -549,14 +549,16 @@ sent as soon as it can be, so the schedule never drifts. Pseudo-channel 1's
 schedule runs half an interval plus one cycle after pseudo-channel 0's (86 of
 170 cycles at high rate, 65 of 128 at low rate).
 
-When bank b is due, it takes no new hit from the column pick and no ACT from
-the row arbiter. Four cycles later, once the picks already made are counted
-in the bank, the controller closes the open row with PRE as soon as rule H2
-and tRAS allow. A refresh is late once it has waited half an interval, or once
-the next one is owed. While a late refresh waits on a completed write to its
-bank, that pseudo-channel ends its read phase and sends its completed writes
-(see Merge and write-back), so the PRE waits no longer than the reads already
-booked, those writes and tWR. The controller then sends REFPB with b in the bank
+The bank next in line for refresh takes a new hit only while fewer than four
+of its sectors are in flight. When bank b is due, it takes no new hit from the
+column pick and no ACT from the row arbiter. Four cycles later, once the picks
+already made are counted in the bank, the controller closes the open row with
+PRE as soon as rule H2 and tRAS allow. If the row is still held at that point,
+the refresh is late. That pseudo-channel then takes no new pick until the row
+can be closed, and once a write to bank b is complete it ends its read phase and
+sends its completed writes (see Merge and write-back). Bank b's writes go
+first, and writes of the other bank groups only fill the gaps that tCCD_L
+leaves between them. The controller then sends REFPB with b in the bank
 field when all of the following hold:
 
 - the bank is closed and tRP (and tRC after its last ACT) has passed,
@@ -572,6 +574,35 @@ come before the row arbiter's commands. A command of the sequencer (PREA, SRE,
 REFAB or MRS) comes before them. Because every PREA waits until no bank is
 within tRFCpb of its REFPB, a self-refresh entry never cuts a bank refresh
 short.
+
+A late refresh waits for the steps below, from the timer's request to its
+REFPB. A read is booked at most 63 cycles ahead, so the reads booked before
+the pseudo-channel stopped taking picks leave the bus free for writes within
+62 − RL + tRTW cycles. Bank b then has at most six sectors in flight, the
+four that the limit allows and two picks already on their way.
+
+=========================================== ===================== ====== ======
+Step                                        Cycles                High   Low
+=========================================== ===================== ====== ======
+Request, settle, late call, last bookings   12                    12     12
+Reads already booked, then tRTW             62 − RL + tRTW        60     61
+Six writes of bank b, one per tCCD_L        6 × tCCD_L            24     24
+Write recovery after the last write         WL + tWR + 2          19     15
+PRE, then tRP                               tRP + 1               13     10
+REFPB                                       1                     1      1
+Sum                                                               129    123
+=========================================== ===================== ====== ======
+
+The figures are for the reset values with tCCD_L 4, the largest value that
+``TIMING0`` holds. With tREFI halved for a device above 85 C (1,560 cycles at
+high rate, 1,170 at low rate), the schedule leaves 200 and 146 cycles, so a
+late refresh meets tREFI at either rate. The sum grows with WL, tWR, tRP and
+tRTW − RL, and it assumes that tRAS and tRC have run out by the PRE, as they
+have at the reset values. The registers do not hold these fields to the sum,
+so when you program them above their reset values, keep the sum within
+tREFI − 16 intervals. A refresh that starts late because the one before it
+was owed adds that delay to its own wait, and no bound on that case is
+derived here.
 
 The per-bank times are fixed rather than programmed, because they do not
 change with the other DRAM timings. They are the JEDEC HBM3 values for the
@@ -934,7 +965,7 @@ Run              Covers
 ``latency``      The forward, the 9-cycle write-back, latencies out of range
 ``refresh``      Per-bank refresh schedule, other banks working during REFPB, and
                  write-back and refresh with a stalled link, a hot sector or tREFI
-                 halved
+                 halved, the last also with every write in one bank group
 ================ ==================================================================
 
 The per-sector ordering rules are model-checked in Murphi before their RTL, by

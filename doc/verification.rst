@@ -69,9 +69,9 @@ checks, each of which starts again from power-on and ends in the same way.
        exchanges to S with a gap of 0 to 47 fabric cycles after the first, so
        that the later ones meet the in-flight entry around its write. Twelve
        pairs of atomics to the sectors of S's row, queued under
-       ``CONTROL.HOLD`` with tCCD_L programmed to 15, so that each read is
-       booked far ahead and its partner waits up to 63 cycles for the
-       forward. S mixed with its row, a conflicting row of its bank and the
+       ``CONTROL.HOLD`` with tCCD_L programmed to its largest value (4), so
+       that the reads are booked ever further ahead and each partner waits
+       many slots for the forward. S mixed with its row, a conflicting row of its bank and the
        other pseudo-channel, with the response link stalled at random.
      - Old values and status by tag, per-sector order, final DRAM contents
      - R1, R6, R7, F11, S2
@@ -110,8 +110,9 @@ checks, each of which starts again from power-on and ends in the same way.
        enabled alone, matching and failing, then random operations
      - Reset values, writable fields, ERROR for every other size, unaligned
        and unmapped addresses with nothing changed, writes to read-only
-       registers without effect. A ``TIMING1`` write reads back with WL, RL
-       and tRTW held to their served ranges. Old values and status bits.
+       registers without effect. A ``TIMING0`` write reads back with tCCD_L
+       held to at most 4, and a ``TIMING1`` write with WL, RL and tRTW held
+       to their served ranges. Old values and status bits.
      - None
    * - ``rate_change``
      - A change to low rate and one back, each with 300 atomics on one row of
@@ -206,7 +207,11 @@ checks, each of which starts again from power-on and ends in the same way.
        the second, four atomics to one bank, then one sector of the bank
        eight away in its pseudo-channel at full intake for three tREFI (4,680 atomics). In the
        third, at low rate with tREFI 1,170, 12,000 atomics at full intake to
-       random sectors of one row in each of the 32 banks.
+       random sectors of one row in each of the 32 banks. The fourth repeats
+       the third on row 0x5900 of banks 3, 7, 11 and 15 only, in random
+       pseudo-channels, so that every completed write lies in bank group 3:
+       8,000 atomics with tCCD_L 4, then 3,000 with each other tCCD_L from 2
+       to the largest value that ``TIMING0`` holds after a write of 15.
      - Every bank opens a row within tRFCpb of a REFPB to another bank of its
        pseudo-channel. With no traffic, each REFPB to a bank that has stayed
        closed since its last refresh falls on one schedule of
@@ -220,7 +225,11 @@ checks, each of which starts again from power-on and ends in the same way.
        specification's bound), and the second tREFI of the stall is held to
        the same schedule. In the third, every REFPB comes in bank order and at most tREFI − 16
        intervals (146 cycles) after its turn, and 28 idle intervals of 64
-       cycles follow, held to the schedule with an offset of 33 cycles.
+       cycles follow, held to the schedule with an offset of 33 cycles. In
+       the fourth, each bank's longest time without REFPB, from the end of
+       tXS after the rate change to the end of the run, is measured over the
+       whole run and must not exceed tREFI. Every bank over it is reported,
+       and the worst gap is printed for each tCCD_L.
      - None
 
 The specification's review cases R12 and R13 are checked by the flow's own
@@ -570,14 +579,22 @@ Not covered
   queue absorbs the slots lost over its 3,000 atomics.
 - The specification's 192-cycle write bound holds only with the timing
   registers at their reset values, and the bench checks it only there. It
-  grows with tCCD_L (``hot_sector``, with tCCD_L 15, sees a write 158 cycles
-  after its read burst).
-- At tREFI 1,170 no bound on a late REFPB is proven, because a late refresh
-  can wait behind up to 31 completed writes of one bank group. The worst
-  lateness measured is 102 of the 146 cycles of slack.
-- The tREFI-halved workload of ``refresh`` catches a REFPB held behind writes
-  only at some seeds. On RTL without the flush for a late refresh it fails at
-  three of eight seeds, the default seed among them.
+  grows with tCCD_L, and ``hot_sector`` programs tCCD_L 4 without holding
+  the writes to it.
+- The specification's sum for a late refresh covers one refresh whose
+  predecessor was sent within its own interval, with the timing registers
+  at their reset values apart from tREFI and tCCD_L. No run programs tWR,
+  tRP or RL − tRTW above their reset values together with a halved tREFI,
+  and no bound is derived for a refresh that waits behind an owed one.
+- The bank-group case of ``refresh`` measures at most 1,121 cycles without
+  REFPB over seven seeds (tCCD_L 4, tREFI 1,170), which is 97 cycles after
+  the 1,024 of 16 intervals, against the specification's sum of 123. On the
+  RTL that still accepts any tCCD_L and calls a refresh late only after half
+  an interval, it fails at every seed tried: at tCCD_L 4 at three of five
+  seeds (1,172 to 1,201 cycles), and at every seed above tCCD_L 4.
+- The tREFI-halved workload over all 32 banks catches a REFPB held behind
+  writes only at some seeds. On RTL without the flush for a late refresh it
+  fails at three of eight seeds, the default seed among them.
 - The long fabric reset of ``reset_fabric`` queues its atomics for
   pseudo-channel 0 only.
 - A rate change's drain with the response link stalled has no check of its
@@ -587,7 +604,7 @@ Not covered
 - Scan shift is not exercised, and ``scan_out`` is not checked. Test mode is
   raised only under reset, to check the fabric tree's test select.
 - Runs keep the reset timings except tCCD_L in ``hot_sector``, tRAS and tRC
-  in ``row_conflict``, tREFI in ``refresh`` and WL, RL and tRTW in
+  in ``row_conflict``, tREFI and tCCD_L in ``refresh`` and WL, RL and tRTW in
   ``latency``. No run programs tRRD above tRREFD, so the case where tRRD sets
   the spacing of an ACT after a REFPB is not run.
 - The refresh schedule is checked to the cycle only while no atomic is

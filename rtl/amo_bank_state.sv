@@ -164,6 +164,19 @@ module amo_bank_state (
     // a hit on a row that closes in the same cycle.
     logic [BANKS-1:0] expired_seen;
 
+    // The next bank to refresh takes a hit only while it has fewer than
+    // REFRESH_PINS sectors in flight. That bounds the writes that its
+    // refresh may have to wait for, one per tCCD_L in one bank group.
+    localparam logic [5:0] REFRESH_PINS = 6'd4;
+
+    logic [BANKS-1:0] refresh_crowded;
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++) begin
+            refresh_crowded[b] = refresh_bank[b / 16] == b[3:0] && pins[b] >= REFRESH_PINS;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             bank_hit_ready <= '0;
@@ -171,7 +184,7 @@ module amo_bank_state (
             expired_seen <= '0;
         end else begin
             for (int b = 0; b < BANKS; b++) begin
-                bank_hit_ready[b] <= open[b] && column_wait[b] <= COLUMN_LEAD && !expired[b] && !bank_activate[b] && !bank_precharge[b] && !refresh_hold[b];
+                bank_hit_ready[b] <= open[b] && column_wait[b] <= COLUMN_LEAD && !expired[b] && !bank_activate[b] && !bank_precharge[b] && !refresh_hold[b] && !refresh_crowded[b];
                 bank_row_ready[b] <= activate_ready[b] || close_ready[b];
                 expired_seen[b] <= expired[b];
             end

@@ -174,13 +174,15 @@ module amo_dram_command (
         end
     end
 
-    // A refresh is late once it has waited half an interval or the next
-    // one is owed. Issue then flushes the writes that keep its row open.
+    // A refresh is late as soon as its settle wait ends with the row still
+    // held. Issue then stops taking picks in this pseudo-channel and flushes
+    // the writes that keep the row open, because any longer wait spends the
+    // slack of tREFI that the reads already booked and those writes need.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             refresh_late <= 1'b0;
         end else begin
-            refresh_late <= refresh_pending && (refresh_owed > 3'd1 || refresh_timer < {1'b0, refresh_interval[11:1]});
+            refresh_late <= refresh_state == REFRESH_PRECHARGE && bank_open[refresh_bank] && !bank_closable[refresh_bank];
         end
     end
 

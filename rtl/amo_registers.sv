@@ -95,6 +95,17 @@ module amo_registers (
         end
     endfunction
 
+    // Hold TCCD_L to 4 or less, so that the wait of a late refresh fits the
+    // eighth of tREFI that the schedule leaves over
+    localparam logic [3:0] TCCD_L_MAX = 4'd4;
+
+    function automatic logic [31:0] served_timing0(input logic [31:0] value);
+        served_timing0 = value;
+        if (value[31:28] > TCCD_L_MAX) begin
+            served_timing0[31:28] = TCCD_L_MAX;
+        end
+    endfunction
+
     logic [3:0][31:0] timing_high;
     logic [3:0][31:0] timing_low;
     logic [31:0]      completed_count;
@@ -116,7 +127,13 @@ module amo_registers (
     // Value that a timing write stores
     logic [31:0] timing_value;
 
-    assign timing_value = (timing_index == 2'd1) ? served_timing1(register_write_data & timing_mask(2'd1)) : register_write_data & timing_mask(timing_index);
+    always_comb begin
+        case (timing_index)
+            2'd0: timing_value = served_timing0(register_write_data);
+            2'd1: timing_value = served_timing1(register_write_data & timing_mask(2'd1));
+            default: timing_value = register_write_data & timing_mask(timing_index);
+        endcase
+    end
 
     // One access per request, then wait for the request to drop
     logic served;

@@ -579,7 +579,10 @@ module amo_scheduler #(
         end
     end
 
-    // Write pick, lowest ready entry whose bank group is free
+    // Write pick, lowest ready entry whose bank group is free. While a late
+    // refresh waits on its bank, that bank's writes go first in their bank
+    // group, and writes of other groups only fill the tCCD_L gaps.
+    logic [1:0]      refresh_first;
     logic [63:0]     write_candidate;
     logic [1:0][4:0] write_pick;
     logic [1:0]      write_any;
@@ -603,8 +606,12 @@ module amo_scheduler #(
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
+            refresh_first[p] = refresh_late[p] && refresh_write[p];
             for (int f = 0; f < 32; f++) begin
                 write_candidate[32 * p + f] = ready_flat[32 * p + f] && group_block[{p[0], entry_group[f]}] <= 7'd1 && !(s3_valid && match_any && match_index == f[4:0]);
+                if (refresh_first[p] && entry_bank[f] != refresh_bank[p] && entry_group[f] == refresh_bank[p][1:0]) begin
+                    write_candidate[32 * p + f] = 1'b0;
+                end
             end
             write_pick[p] = '0;
             for (int f = 31; f >= 0; f--) begin
@@ -679,9 +686,11 @@ module amo_scheduler #(
         end
     end
 
-    // The reader picks first, the other channel fills its gaps
-    assign channel_allowed[0] = issue_enable && phase[0] == PHASE_READ;
-    assign channel_allowed[1] = issue_enable && phase[1] == PHASE_READ;
+    // The reader picks first, the other channel fills its gaps. A late
+    // refresh stops new bookings, so that its flush waits only for the reads
+    // booked before it.
+    assign channel_allowed[0] = issue_enable && phase[0] == PHASE_READ && !refresh_late[0];
+    assign channel_allowed[1] = issue_enable && phase[1] == PHASE_READ && !refresh_late[1];
     assign pick_channel = reader ? 2'b10 : 2'b01;
     // Keep bookings close to their slots. A pick that would only queue behind
     // booked jobs is skipped, which costs no slot and keeps read commands and

@@ -505,14 +505,17 @@ module matutum_amo_tb;
     end
   endtask
 
-  // Value that a register holds after a write. TIMING1 takes the nearest latencies that the controller serves: WL 3 to
-  // 10, RL up to WL + 14, and tRTW at least RL - WL + 1.
+  // Value that a register holds after a write. TIMING0 takes tCCD_L up to 4, and TIMING1 the nearest latencies that
+  // the controller serves: WL 3 to 10, RL up to WL + 14, and tRTW at least RL - WL + 1.
   function automatic logic [31:0] held_value(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] held;
     int wl;
     int rl;
     int trtw;
     held = value & register_mask(address);
+    if ((address == REG_TIMING_HIGH || address == REG_TIMING_LOW) && held[31:28] > 4'd4) begin
+      held[31:28] = 4'd4;
+    end
     if (address == REG_TIMING_HIGH + 12'h4 || address == REG_TIMING_LOW + 12'h4) begin
       wl = int'(held[30:26]);
       rl = int'(held[25:20]);
@@ -906,18 +909,18 @@ module matutum_amo_tb;
     end
   endtask
 
-  // Reads of one bank group that the largest tCCD_L (15 cycles) holds apart book their ALU slots ever further ahead,
-  // so the atomic chained behind each read waits many slots for its predecessor's result
+  // Reads of one bank group that the largest tCCD_L holds apart book their ALU slots ever further ahead, so the atomic
+  // chained behind each read waits many slots for its predecessor's result
   task automatic run_far_chains(input logic [24:0] hot);
     localparam int PAIRS = 12;
     logic [31:0] timing0;
-    $display("[%0t] %s: chained pairs behind reads held apart by tCCD_L", $time, test_name);
+    logic [31:0] held;
 
-    // Program tCCD_L while idle, and check the DFI against it
+    // Program the largest tCCD_L that TIMING0 holds while idle, and check the DFI against it
     wait_idle();
     timing0 = timing_register(1'b0, 0);
-    write_register(REG_TIMING_HIGH, {4'd15, timing0[27:0]});
-    dfi.timing.tccd_l = 4'd15;
+    program_timing(1'b0, 0, {4'd15, timing0[27:0]}, held);
+    $display("[%0t] %s: chained pairs behind reads held apart by tCCD_L %0d", $time, test_name, held[31:28]);
 
     // Queue the pairs, then let issue run
     hold_issue(1'b1);
@@ -934,8 +937,7 @@ module matutum_amo_tb;
 
     // Restore the timing set while idle
     wait_idle();
-    write_register(REG_TIMING_HIGH, timing0);
-    dfi.timing = reset_timing(1'b0);
+    program_timing(1'b0, 0, timing0, held);
   endtask
 
   // One hot sector among others
