@@ -553,9 +553,10 @@ The bank next in line for refresh takes a new hit only while fewer than four
 of its sectors are in flight. When bank b is due, it takes no new hit from the
 column pick and no ACT from the row arbiter. Four cycles later, once the picks
 already made are counted in the bank, the controller closes the open row with
-PRE as soon as rule H2 and tRAS allow. If the row is still held at that point,
-the refresh is late. That pseudo-channel then takes no new pick until the row
-can be closed, and once a write to bank b is complete it ends its read phase and
+PRE as soon as rule H2 and tRAS allow. A refresh whose row is still held is
+late once it has waited the slack of the schedule less the wait in the table
+below, counted from the timer's request, or once the next one is owed. That
+pseudo-channel then takes no new pick until the row can be closed, and once a write to bank b is complete it ends its read phase and
 sends its completed writes (see Merge and write-back). Bank b's writes go
 first, and writes of the other bank groups only fill the gaps that tCCD_L
 leaves between them. The controller then sends REFPB with b in the bank
@@ -575,11 +576,16 @@ REFAB or MRS) comes before them. Because every PREA waits until no bank is
 within tRFCpb of its REFPB, a self-refresh entry never cuts a bank refresh
 short.
 
-A late refresh waits for the steps below, from the timer's request to its
-REFPB. A read is booked at most 63 cycles ahead, so the reads booked before
-the pseudo-channel stopped taking picks leave the bus free for writes within
-62 − RL + tRTW cycles. Bank b then has at most six sectors in flight, the
-four that the limit allows and two picks already on their way.
+The slack of the schedule is tREFI less 16 intervals, at least an eighth of
+tREFI. A refresh that is called late as soon as it can be waits for the steps
+below, from the timer's request to its REFPB. A read is booked at most 63
+cycles ahead, so the reads booked before the pseudo-channel stopped taking
+picks leave the bus free for writes within 62 − RL + tRTW cycles. Bank b then
+has at most six sectors in flight, the four that the limit allows and two
+picks already on their way. The controller adds the fields of the current
+timing set to this sum and calls a refresh late once the sum is all that is
+left of the slack, so a late refresh is sent within the slack whenever the
+sum fits it.
 
 =========================================== ===================== ====== ======
 Step                                        Cycles                High   Low
@@ -596,13 +602,16 @@ Sum                                                               129    123
 The figures are for the reset values with tCCD_L 4, the largest value that
 ``TIMING0`` holds. With tREFI halved for a device above 85 C (1,560 cycles at
 high rate, 1,170 at low rate), the schedule leaves 200 and 146 cycles, so a
-late refresh meets tREFI at either rate. The sum grows with WL, tWR, tRP and
-tRTW − RL, and it assumes that tRAS and tRC have run out by the PRE, as they
-have at the reset values. The registers do not hold these fields to the sum,
-so when you program them above their reset values, keep the sum within
-tREFI − 16 intervals. A refresh that starts late because the one before it
-was owed adds that delay to its own wait, and no bound on that case is
-derived here.
+refresh is called late 71 and 23 cycles after its request and meets tREFI at
+either rate. At the reset tREFI the slack exceeds the sum by more than an
+interval, so a refresh is called late only when the next one is owed. The sum
+grows with WL, tWR, tRP and tRTW − RL, and it assumes that tRAS and tRC have
+run out by the PRE, as they have at the reset values. The registers do not
+hold these fields to the sum. When you program them above their reset values,
+keep the sum within the slack, because a refresh is otherwise called late at
+once and can still miss tREFI. A refresh that starts late because the one
+before it was owed adds that delay to its own wait, and no bound on that case
+is derived here.
 
 The per-bank times are fixed rather than programmed, because they do not
 change with the other DRAM timings. They are the JEDEC HBM3 values for the

@@ -586,12 +586,13 @@ Not covered
   at their reset values apart from tREFI and tCCD_L. No run programs tWR,
   tRP or RL − tRTW above their reset values together with a halved tREFI,
   and no bound is derived for a refresh that waits behind an owed one.
-- The bank-group case of ``refresh`` measures at most 1,121 cycles without
-  REFPB over seven seeds (tCCD_L 4, tREFI 1,170), which is 97 cycles after
-  the 1,024 of 16 intervals, against the specification's sum of 123. On the
-  RTL that still accepts any tCCD_L and calls a refresh late only after half
-  an interval, it fails at every seed tried: at tCCD_L 4 at three of five
-  seeds (1,172 to 1,201 cycles), and at every seed above tCCD_L 4.
+- The bank-group case of ``refresh`` measures at most 1,130 cycles without
+  REFPB over eight seeds (tCCD_L 2 to 4, tREFI 1,170), which is 106 cycles
+  after the 1,024 of 16 intervals, against the specification's sum of 123.
+  On RTL that accepts any tCCD_L and calls a refresh late only after half an
+  interval, it fails at each of the five seeds tried: at tCCD_L 4 at three of
+  them (1,172 to 1,201 cycles), and at every one of them at tCCD_L 5 to 9
+  (up to 1,291 cycles).
 - The tREFI-halved workload over all 32 banks catches a REFPB held behind
   writes only at some seeds. On RTL without the flush for a late refresh it
   fails at three of eight seeds, the default seed among them.

@@ -12,6 +12,7 @@ module amo_dram_command (
     input  logic        row_enable,
     input  logic [11:0] refresh_interval,
     input  logic [11:0] refresh_start,
+    input  logic [11:0] late_lead,
 
     // Row arbiter request
     input  logic        row_request,
@@ -174,15 +175,20 @@ module amo_dram_command (
         end
     end
 
-    // A refresh is late as soon as its settle wait ends with the row still
-    // held. Issue then stops taking picks in this pseudo-channel and flushes
-    // the writes that keep the row open, because any longer wait spends the
-    // slack of tREFI that the reads already booked and those writes need.
+    // A refresh whose row is still held is late once it has waited
+    // late_lead cycles since its request, or once the next one is owed.
+    // Issue then stops taking picks in this pseudo-channel and flushes the
+    // writes that keep the row open, and the rest of the slack covers the
+    // reads already booked, those writes, tWR and tRP.
+    logic late_due;
+
+    assign late_due = refresh_owed > 3'd1 || {1'b0, refresh_timer} + {1'b0, late_lead} < {1'b0, refresh_interval};
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             refresh_late <= 1'b0;
         end else begin
-            refresh_late <= refresh_state == REFRESH_PRECHARGE && bank_open[refresh_bank] && !bank_closable[refresh_bank];
+            refresh_late <= refresh_state == REFRESH_PRECHARGE && bank_open[refresh_bank] && !bank_closable[refresh_bank] && late_due;
         end
     end
 

@@ -528,6 +528,7 @@ module amo_scheduler #(
 
     logic [1:0][6:0] write_wait;
     logic [1:0]      refresh_write;
+    logic [1:0]      refresh_first;
     logic [1:0]      flush;
     logic [1:0]      write_end;
 
@@ -540,6 +541,7 @@ module amo_scheduler #(
                     refresh_write[p] = 1'b1;
                 end
             end
+            refresh_first[p] = refresh_late[p] && refresh_write[p];
         end
     end
 
@@ -559,7 +561,7 @@ module amo_scheduler #(
                 // Hold a flush until its write phase ends
                 if (write_end[p]) begin
                     flush[p] <= 1'b0;
-                end else if (write_wait[p] == WAIT_LIMIT || (refresh_late[p] && refresh_write[p])) begin
+                end else if (write_wait[p] == WAIT_LIMIT || refresh_first[p]) begin
                     flush[p] <= 1'b1;
                 end
             end
@@ -582,7 +584,6 @@ module amo_scheduler #(
     // Write pick, lowest ready entry whose bank group is free. While a late
     // refresh waits on its bank, that bank's writes go first in their bank
     // group, and writes of other groups only fill the tCCD_L gaps.
-    logic [1:0]      refresh_first;
     logic [63:0]     write_candidate;
     logic [1:0][4:0] write_pick;
     logic [1:0]      write_any;
@@ -606,7 +607,6 @@ module amo_scheduler #(
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            refresh_first[p] = refresh_late[p] && refresh_write[p];
             for (int f = 0; f < 32; f++) begin
                 write_candidate[32 * p + f] = ready_flat[32 * p + f] && group_block[{p[0], entry_group[f]}] <= 7'd1 && !(s3_valid && match_any && match_index == f[4:0]);
                 if (refresh_first[p] && entry_bank[f] != refresh_bank[p] && entry_group[f] == refresh_bank[p][1:0]) begin

@@ -365,6 +365,18 @@ module matutum_amo #(
     assign refresh_window = trefi - {3'd0, trefi[15:3]};
     assign refresh_interval = refresh_window[15:4];
 
+    // Longest wait of a late refresh, and the part of the schedule's slack
+    // that a refresh may wait before it is called late
+    logic [9:0]  late_wait;
+    logic [15:0] refresh_slack;
+    logic [15:0] late_margin;
+    logic [11:0] late_lead;
+
+    assign late_wait = 10'd78 + {6'd0, trtw} + {5'd0, tccd_l, 1'b0} + {4'd0, tccd_l, 2'b0} + {5'd0, wl} + {4'd0, twr} + {4'd0, trp} - {4'd0, rl};
+    assign refresh_slack = trefi - {refresh_interval, 4'd0};
+    assign late_margin = (refresh_slack > {6'd0, late_wait}) ? refresh_slack - {6'd0, late_wait} : 16'd0;
+    assign late_lead = (late_margin > 16'd4095) ? 12'd4095 : late_margin[11:0];
+
     // Rate change and power states
     logic        issue_enable;
     logic        drain_all;
@@ -878,6 +890,7 @@ module matutum_amo #(
         .row_enable(issue_enable),
         .refresh_interval(refresh_interval),
         .refresh_start(refresh_interval - 12'd1),
+        .late_lead(late_lead),
         .row_request(row_request[0]),
         .row_bank(row_bank[0]),
         .row_row(row_row[0]),
@@ -928,6 +941,7 @@ module matutum_amo #(
         .row_enable(issue_enable),
         .refresh_interval(refresh_interval),
         .refresh_start({1'b0, refresh_interval[11:1]}),
+        .late_lead(late_lead),
         .row_request(row_request[1]),
         .row_bank(row_bank[1]),
         .row_row(row_row[1]),
