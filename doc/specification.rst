@@ -556,10 +556,10 @@ already made are counted in the bank, the controller closes the open row with
 PRE as soon as rule H2 and tRAS allow. A refresh whose row is still held is
 late once it has waited the slack of the schedule less the wait in the table
 below, counted from the timer's request, or once the next one is owed. That
-pseudo-channel then takes no new pick until the row can be closed, and once a write to bank b is complete it ends its read phase and
-sends its completed writes (see Merge and write-back). Bank b's writes go
-first, and writes of the other bank groups only fill the gaps that tCCD_L
-leaves between them. The controller then sends REFPB with b in the bank
+pseudo-channel then takes no new pick until the row can be closed, and once a
+write to bank b is complete it ends its read phase and sends its completed
+writes (see Merge and write-back). Bank b's writes go first, and writes of the
+other bank groups only fill the gaps that tCCD_L leaves between them. The controller then sends REFPB with b in the bank
 field when all of the following hold:
 
 - the bank is closed and tRP (and tRC after its last ACT) has passed,
