@@ -12,6 +12,7 @@ module amo_dram_command (
     input  logic        row_enable,
     input  logic [11:0] refresh_interval,
     input  logic [11:0] refresh_start,
+    input  logic [11:0] late_lead,
 
     // Row arbiter request
     input  logic        row_request,
@@ -174,13 +175,20 @@ module amo_dram_command (
         end
     end
 
-    // A refresh is late once it has waited half an interval or the next
-    // one is owed. Issue then flushes the writes that keep its row open.
+    // A refresh whose row is still held is late once it has waited
+    // late_lead cycles since its request, or once the next one is owed.
+    // Issue then stops taking picks in this pseudo-channel and flushes the
+    // writes that keep the row open, and the rest of the slack covers the
+    // reads already booked, those writes, tWR and tRP.
+    logic late_due;
+
+    assign late_due = refresh_owed > 3'd1 || {1'b0, refresh_timer} + {1'b0, late_lead} < {1'b0, refresh_interval};
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             refresh_late <= 1'b0;
         end else begin
-            refresh_late <= refresh_pending && (refresh_owed > 3'd1 || refresh_timer < {1'b0, refresh_interval[11:1]});
+            refresh_late <= refresh_state == REFRESH_PRECHARGE && bank_open[refresh_bank] && !bank_closable[refresh_bank] && late_due;
         end
     end
 
