@@ -187,16 +187,18 @@ if {[info exists ::env(CLOCK_SESSION)]} {
     # the first clock query take minutes on this design
     read_sdc constraints/$mode.sdc
 
-    # Read the parasitics, or estimate them from placement
+    # Read the parasitics, or estimate them from placement. The estimator gives the nets of an ideal clock
+    # no wire at all, so the clocks are propagated ahead of it there.
     if {$::env(CLOCK_SPEF) ne ""} {
         read_spef $::env(CLOCK_SPEF)
         set parasitics "SPEF [file tail $::env(CLOCK_SPEF)]"
+        set_propagated_clock [all_clocks]
     } else {
         source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+        set_propagated_clock [all_clocks]
         estimate_parasitics -placement
         set parasitics "estimated from placement"
     }
-    set_propagated_clock [all_clocks]
 
     # OpenSTA gives no arrival past an ICG whose SE is held at 1, so test_mode is released from its case value in
     # scan shift. The PLL inputs of the mux gate stay cut by the mode's own set_disable_timing.
