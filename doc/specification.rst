@@ -148,7 +148,11 @@ Limit, per domain and in both rate modes   350 ps
 
 To keep within it, the mux gate, the clock gates and the clock buffers are
 SLVT cells, the tree's wires are estimated on M5, and each leaf buffer drives
-a cluster of up to 30 flops within 80 um, which keeps the tree to nine levels.
+a cluster of up to 30 flops, which keeps the tree to nine levels. The tree
+builder measures the cluster diameter against the shorter side of each clock
+net's sink region, so the flow sets it to 25 um. A wider setting leaves
+registers of the wide fabric and gated nets far from their leaf buffer, and
+the slew buffers that those registers then need put them one stage late.
 Skew is at most 80 ps per domain in both rate modes on the one tree. The SRAM
 clock pins are on the same tree as the flops, not on a separate macro tree,
 because an early SRAM clock turns directly into hold buffers at its inputs.

@@ -71,9 +71,12 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_T
 # Clock tree: SLVT BUFx12 trunks, the SRAM clock pins moved onto the register tree, and repair
 # only after the constraints are read again, since the port budgets follow the tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# Leaf clusters of up to 30 flops within 80 um take one level off the tree (run 14)
+# Leaf clusters of up to 30 flops take one level off the tree (run 14). The tree builder scales the diameter to
+# the shorter side of each clock net's sink region, so on the wide fabric and gated nets clusters of 80 um left
+# registers over 110 um from their leaf buffer, whose slew buffers then put them one stage late (run 19). At 25
+# every register leaf meets the slew limit; at 20 and below, lone registers hang on a branch buffer a level early.
 export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 80
+export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl

@@ -103,6 +103,7 @@ Records:
 - ``run17.rst``: the ECO stage on run 16 with a threshold-voltage swap for setup and buffers for far clock sinks, its router's stops on pins without access point, and a layout with 3,419 markers after a restart in the same session.
 - ``run18.rst``: the mended RTL from an empty build folder, with the closure repairs before detailed routing, and the global-route stage's stops on EST-0104 after a threshold-voltage swap.
 - ``run19.rst``: the mended RTL from an empty build folder to GDS, seven detailed-route passes to no marker, and the routed layout's sign-off.
+- ``clock_clusters.rst``: the clock tree step again on run 19's placement, and the leaf cluster diameter that keeps far registers off clock-slew buffers.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main
