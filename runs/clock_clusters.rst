@@ -81,11 +81,27 @@ so the repair is unchanged.
 What these figures leave open
 -----------------------------
 
-No tree was routed. The placement estimate reads above the routed tree: run
-19's tree estimated 505.6 ps of core insertion and 117.1 ps and 136.2 ps of
-skew, where the routed tree read 405.5 ps, 88.0 ps and 112.9 ps. The
-insertion delay is therefore only compared between trees, and the next
-routed layout must show the 380.8 ps of run 16. Scan-shift output hold was
+No tree was routed in detail. The placement estimate reads above the routed
+tree: run 19's tree estimated 505.6 ps of core insertion and 117.1 ps and
+136.2 ps of skew, where the routed tree read 405.5 ps, 88.0 ps and 112.9 ps.
+A plain global route of each tree after the repair, with no timing repair,
+comes closer:
+
+=========================================== ============== ======== ===============
+Figure (SS, high-rate, global-route RC)     80 um, run 19  25 um    run 19 routed
+=========================================== ============== ======== ===============
+Core skew                                   75.2 ps        67.3 ps  88.0 ps
+Core insertion, latest sink                 437.6 ps       426.0 ps 405.5 ps
+Fabric skew                                 107.0 ps       40.3 ps  112.9 ps
+Fabric port registers, worst from the mean  48.9 ps        18.8 ps  66.4 ps
+=========================================== ============== ======== ===============
+
+The fabric tree gains most. If the core tree moves from global route to the
+routed layout as run 19's did, it reads about 80 ps of skew and 394 ps of
+insertion, so the core tree stays the one to watch: the leaf clusters do not
+change its nine levels, and insertion is not back at run 16's 380.8 ps.
+Leaving the two clock gate inputs without a slew buffer gained nothing
+(69.4 ps of core skew at global route), so the repair is unchanged. Scan-shift output hold was
 read on the trees before the global-route stage's hold repair, at FF with the
 scan-shift constraints. The ``ahb_hrdata`` registers arrive 14 to 22 ps
 later on the 25 um tree, and their output hold reads -13.7 ps on 31 ports
