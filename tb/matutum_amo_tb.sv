@@ -813,7 +813,7 @@ module matutum_amo_tb;
 
   // Reference workload
   task automatic run_workload(input logic low_rate);
-    localparam int COUNT = 3000;
+    localparam int COUNT = 12000;
     logic [14:0] active_row[32];
     real cycles;
     power_on();
@@ -3007,7 +3007,8 @@ module matutum_amo_tb;
   initial begin
     realtime limit;
     @(start);
-    limit = (test_name inside {"row_conflict", "reset_core"}) ? 150000.0 : (test_name == "refresh") ? 160000.0 : 40000.0;
+    limit = (test_name inside {"row_conflict", "reset_core"}) ? 150000.0 : (test_name == "refresh") ? 160000.0 :
+            (test_name inside {"workload", "workload_low"}) ? 90000.0 : 40000.0;
     #(limit);
     fail($sformatf("watchdog expired at %0.0f ns", limit));
     finish();
