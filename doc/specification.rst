@@ -691,8 +691,8 @@ each pseudo-channel is therefore closed most of the time. The reference
 workload sends an atomic to a given bank about once in 64 cycles, so two or
 three atomics wait in the queue for the refreshed bank while the other 15
 banks carry the reads and writes. The column pick and the row arbiter pass
-over that bank, so no slot is lost as long as the queue holds hits for other
-banks, and intake stays at one atomic every two cycles at either rate.
+over that bank, so the refresh itself costs no slot as long as the queue holds
+hits for other banks.
 
 Reference workload
 ~~~~~~~~~~~~~~~~~~
@@ -706,7 +706,7 @@ The intake figure is measured on this workload, exactly:
    response link always ready; request valid every fabric cycle; the figure is
    core cycles per accepted atomic from the 256th accepted atomic to the last.
 
-The run sends 3,000 atomics with ``WRITE_GROUP`` programmed as above and the
+The run sends 12,000 atomics with ``WRITE_GROUP`` programmed as above and the
 timing registers at their reset values, and prints ``FIGURE
 intake_cycles_per_atomic``. The goal is at most 2.0 at either rate. A stream
 confined to one bank is bounded by tCCD_L and tRC and is not claimed.

@@ -53,7 +53,7 @@ checks, each of which starts again from power-on and ends in the same way.
      - Checks
      - Review cases
    * - ``workload``
-     - The reference workload of the specification, 3,000 atomics at high
+     - The reference workload of the specification, 12,000 atomics at high
        rate, request valid every fabric cycle, response link always ready
      - Prints ``FIGURE intake_cycles_per_atomic``, which must be at most 2.0
        (one fabric cycle is allowed for sampling). Other banks of a
@@ -542,6 +542,25 @@ unmatched:
 Given this way, mutant 30 fails in the first cycles from zeros and mutant 105
 leaves ``slot_forward[13]`` unproven, as they should.
 
+Known misses
+------------
+
+``workload`` and ``workload_low`` fail on the intake figure. Once the
+256-entry queue is full, every issue slot that goes unused costs one intake
+slot, and the current RTL leaves about 3% of them unused. Over eight seeds the
+runs read as follows (core cycles per atomic, from the 256th accepted atomic):
+
+======= ============== ==============
+LANES   High rate      Low rate
+======= ============== ==============
+8       2.002 to 2.091 2.000 to 2.084
+4       2.015 to 2.124 2.008 to 2.112
+======= ============== ==============
+
+The four-lane rows come from a copy of the RTL with ``LANES`` set to 4, since
+the bench does not override it. Because these runs fail, coverage and mutants
+cannot be judged on the RTL until the intake is mended.
+
 Not covered
 -----------
 
@@ -563,11 +582,6 @@ Not covered
   RL 30 and tRTW 3 settings of ``latency`` bring a read and a write burst
   together only at some seeds when a setting is not held, so the read-back of
   those settings is the check that holds at every seed.
-- The long-run intake rate with refresh (F2) is not measured beyond the
-  reference workload. Over 12,000 atomics at full intake, measured outside the
-  bench over eight seeds, intake averages 2.015 cycles per atomic, above the
-  target of 2.0. The reference workload meets 2.0 only because the 256-entry
-  queue absorbs the slots lost over its 3,000 atomics.
 - The specification's 192-cycle write bound holds only with the timing
   registers at their reset values, and the bench checks it only there. It
   grows with tCCD_L (``hot_sector``, with tCCD_L 15, sees a write 158 cycles
