@@ -37,6 +37,7 @@ module amo_batch_table (
     output logic [7:0]  link_read_address,
     input  logic [12:0] link_read_data,
     output logic [1:0]  pick_demand,
+    output logic [1:0]  pick_backlog,
     output logic [1:0]  pick_pending_channel,
     output logic [31:0] pick_pending_bank,
 
@@ -268,6 +269,24 @@ module amo_batch_table (
     assign pick_sector = {picked_key[14:0], picked_key[18:15], picked_key[19], picked_column};
     assign link_read = pick_fire && picked_next_valid && picked_next != picked_tail;
     assign link_read_address = picked_next;
+
+    // Count waiting atomics per pseudo-channel
+    localparam logic [8:0] BACKLOG_MARGIN = 9'd16;
+
+    logic [1:0][8:0] waiting;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            waiting <= '0;
+            pick_backlog <= '0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                waiting[p] <= waiting[p] + 9'(insert_valid && insert_key[19] == p[0]) - 9'(pick_fire && picked_key[19] == p[0]);
+            end
+            pick_backlog[0] <= waiting[0] > waiting[1] + BACKLOG_MARGIN;
+            pick_backlog[1] <= waiting[1] > waiting[0] + BACKLOG_MARGIN;
+        end
+    end
 
     // Link data returns one cycle after the read
     logic [BATCHES-1:0] link_target;

@@ -192,4 +192,7 @@ module amo_inflight_table (
         end
     end
 
+    // The pick launches only with room for every allocation in flight
+    allocate_free : assert property (@(posedge clock) disable iff (!reset_n) !(allocate && valid[free_index]));
+
 endmodule

@@ -32,6 +32,7 @@ module amo_scheduler #(
     input  logic [7:0]  pick_entry,
     input  logic [24:0] pick_sector,
     input  logic [1:0]  pick_demand,
+    input  logic [1:0]  pick_backlog,
     input  logic [1:0]  pick_pending_channel,
     output logic        pin_take,
     output logic [4:0]  pin_take_bank,
@@ -566,16 +567,16 @@ module amo_scheduler #(
         end
     end
 
-    // A group ends after WRITE_GROUP writes while the other channel reads.
-    // With the other channel unable to read, a channel writes all that is
-    // ready instead, to make its next read phase long.
+    // A group ends once the entries held at its start are written while the
+    // other channel reads. With the other channel unable to read, a channel
+    // writes all that is ready instead, to make its next read phase long.
     logic [1:0] group_done;
     logic [1:0] solo;
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
             solo[p] = !force_write[p] && !pick_demand[1 - p];
-            group_done[p] = !force_write[p] && !flush[p] && pick_demand[1 - p] && written[p] >= group_size;
+            group_done[p] = !force_write[p] && !flush[p] && pick_demand[1 - p] && {1'b0, written[p]} >= held_start[p];
         end
     end
 
@@ -594,11 +595,41 @@ module amo_scheduler #(
     logic [63:0]      ready_flat;
     logic [31:0][1:0] entry_group;
     logic [1:0][1:0]  write_group_of;
+    logic [1:0][1:0]  large_group;
 
     assign ready_flat = write_ready;
 
     for (genvar f = 0; f < 32; f++) begin : per_entry
         assign entry_group[f] = entry_bank[f][1:0];
+    end
+
+    // Find the bank group with the most completed writes. Writes of one
+    // group need tCCD_L apart, so that group goes first wherever it can,
+    // to keep it from being left alone at the end of the phase.
+    logic [1:0][3:0][5:0] group_count;
+
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            for (int g = 0; g < 4; g++) begin
+                group_count[p][g] = '0;
+                for (int f = 0; f < 32; f++) begin
+                    group_count[p][g] = group_count[p][g] + {5'd0, write_ready[p][f] && entry_group[f] == g[1:0]};
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        for (int p = 0; p < 2; p++) begin
+            logic [1:0] largest;
+            largest = 2'd0;
+            for (int g = 1; g < 4; g++) begin
+                if (group_count[p][g] > group_count[p][largest]) begin
+                    largest = g[1:0];
+                end
+            end
+            large_group[p] <= largest;
+        end
     end
 
     always_comb begin
@@ -609,6 +640,11 @@ module amo_scheduler #(
             write_pick[p] = '0;
             for (int f = 31; f >= 0; f--) begin
                 if (write_candidate[32 * p + f]) begin
+                    write_pick[p] = f[4:0];
+                end
+            end
+            for (int f = 31; f >= 0; f--) begin
+                if (write_candidate[32 * p + f] && entry_group[f] == large_group[p]) begin
                     write_pick[p] = f[4:0];
                 end
             end
@@ -630,8 +666,15 @@ module amo_scheduler #(
     logic       hand_over;
 
     // Hand over once the other channel's write-to-read turnaround has run
-    // out, so that its first read fills the slot after the last one here
-    assign hand_over = phase[!reader] == PHASE_READ && read_block[!reader] <= 7'd4 && (pick_demand[!reader] || inflight_free < 6'd4) && (read_count >= group_size || !pick_demand[reader] || inflight_free < 6'd4);
+    // out, so that its first read fills the slot after the last one here.
+    // A channel with the larger backlog reads on past WRITE_GROUP, up to
+    // STRETCH_LIMIT reads, so that the queue is pulled back towards balance.
+    localparam logic [4:0] STRETCH_LIMIT = 5'd23;
+
+    logic read_done;
+
+    assign read_done = read_count >= group_size && (!pick_backlog[reader] || read_count >= STRETCH_LIMIT);
+    assign hand_over = phase[!reader] == PHASE_READ && read_block[!reader] <= 7'd4 && (pick_demand[!reader] || inflight_free < 6'd4) && (read_done || !pick_demand[reader] || inflight_free < 6'd4);
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -645,6 +688,20 @@ module amo_scheduler #(
         end
     end
 
+    // Count the entries that each channel holds
+    logic [1:0][5:0] held;
+    logic [1:0][5:0] held_start;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            held <= '0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                held[p] <= held[p] + {5'd0, allocate && s3_channel == p[0]} - {5'd0, write_go[p]};
+            end
+        end
+    end
+
     // Phase changes
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -652,11 +709,13 @@ module amo_scheduler #(
             phase[1] <= PHASE_READ;
             written[0] <= '0;
             written[1] <= '0;
+            held_start[0] <= '0;
+            held_start[1] <= '0;
         end else begin
             for (int p = 0; p < 2; p++) begin
                 case (phase[p])
                     PHASE_READ: begin
-                        if (channel_busy[p] && (reader != p[0] || !pick_demand[p] || force_write[p] || flush[p])) begin
+                        if (channel_busy[p] && (reader != p[0] || !pick_demand[p] && phase[1 - p] == PHASE_READ || force_write[p] || flush[p])) begin
                             phase[p] <= PHASE_DRAIN;
                         end
                     end
@@ -664,6 +723,7 @@ module amo_scheduler #(
                         if (!pipeline_channel[p] && write_block[p] <= 7'd1) begin
                             phase[p] <= PHASE_WRITE;
                             written[p] <= '0;
+                            held_start[p] <= held[p];
                         end
                     end
                     default: begin
@@ -706,7 +766,31 @@ module amo_scheduler #(
     end
 
     assign booked_limit = {1'b0, rl[5:1]} + 6'd6;
-    assign pick_launch = !stall && inflight_free >= 6'd3 && old_value_space && booked <= booked_limit;
+
+    // Count in-flight room at launch. The free count lags an allocation by
+    // two cycles and a write by three, so the writes of the last two cycles
+    // are added back, and the allocation of the last cycle and the pick in
+    // stage B are taken off. This matters at a hand-over, where the new
+    // reader fills the table while the old reader's writes free it.
+    logic [1:0] freed_last;
+    logic [1:0] freed_before;
+    logic       allocated_last;
+    logic       room;
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            freed_last <= '0;
+            freed_before <= '0;
+            allocated_last <= 1'b0;
+        end else begin
+            freed_last <= {1'b0, write_go[0]} + {1'b0, write_go[1]};
+            freed_before <= freed_last;
+            allocated_last <= allocate;
+        end
+    end
+
+    assign room = {1'b0, inflight_free} + {5'd0, freed_last} + {5'd0, freed_before} > {6'd0, allocated_last} + {6'd0, s2_valid};
+    assign pick_launch = !stall && room && old_value_space && booked <= booked_limit;
 
     // Bus turnaround and bank group spacing
     logic [6:0] read_gap;

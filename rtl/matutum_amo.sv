@@ -566,6 +566,7 @@ module matutum_amo #(
     logic [31:0]      close_ready;
     logic [24:0]      pick_sector;
     logic [1:0]       pick_demand;
+    logic [1:0]       pick_backlog;
     logic [1:0]       pick_pending_channel;
     logic [31:0]      pick_pending_bank;
     logic [1:0]       row_request;
@@ -612,6 +613,7 @@ module matutum_amo #(
         .link_read_address(link_read_address),
         .link_read_data(link_read_data[12:0]),
         .pick_demand(pick_demand),
+        .pick_backlog(pick_backlog),
         .pick_pending_channel(pick_pending_channel),
         .pick_pending_bank(pick_pending_bank),
         .bank_row_ready(bank_row_ready),
@@ -799,6 +801,7 @@ module matutum_amo #(
         .pick_entry(pick_entry),
         .pick_sector(pick_sector),
         .pick_demand(pick_demand),
+        .pick_backlog(pick_backlog),
         .pick_pending_channel(pick_pending_channel),
         .pin_take(pin_take),
         .pin_take_bank(pin_take_bank),
