@@ -192,8 +192,8 @@ by ``make model``.
        eighths of tREFI, in a fixed order, while the other banks keep working
        (see *Matutum-AMO specification*, section "Refresh, self-refresh and
        rate change"). REFAB stays only in the core-reset release sequence.
-     - ``workload``, ``workload_low``, over the reference workload only. No
-       run shows the long-run rate.
+     - ``workload``, ``workload_low``, over the 12,000 atomics of the
+       reference workload
    * - F3
      - A core reset alone cuts tRFC, tRAS or tWR short and loses the refresh
        interval. It also returns RL and WL to their reset values while the

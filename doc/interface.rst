@@ -349,7 +349,7 @@ Offset    Name             Type Description
 0x008     STATUS           RO   Bit 0 current rate. Bit 1 BUSY, a rate change is in progress. Bit 2 IDLE, no atomic queued or in flight. Bit 3 READY, traffic allowed. Bit 4 pseudo-channel 0 in self-refresh. Bit 5 pseudo-channel 1 in self-refresh
 0x00C     LEVEL            RO   Bits 8:0 queued atomics. Bits 21:16 in-flight sectors
 0x010     AGE_LIMIT        RW   Bits 9:0, core cycles a row may serve hits while another row of its bank waits. Reset 128
-0x014     WRITE_GROUP      RW   Bits 4:0, writes gathered per pseudo-channel under load. Reset 12, program 14 before traffic. 0 acts as 1
+0x014     WRITE_GROUP      RW   Bits 4:0, reads of a pseudo-channel's read phase under load, and so the least writes of its write phase. Reset 12, program 14 before traffic. 0 acts as 1
 0x018     COMPLETED        RO   Atomics applied since reset, answered or not, wraps
 0x01C     ACTIVATES        RO   ACT commands since reset, wraps
 0x020     SWITCH           RW   Bits 7:0 STABLE, core cycles of the new clock before ``dfi_init_start`` falls. Reset 16

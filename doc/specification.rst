@@ -491,8 +491,10 @@ that no member enabled.
 Under load, writes leave in read and write phases. One pseudo-channel reads
 while the other writes. A read phase ends after ``WRITE_GROUP`` reads if the
 other pseudo-channel has a hit to offer, when its own pseudo-channel has no hit
-to offer, when a self-refresh entry drains the block, or when the in-flight
-table is full. It also ends, whatever the other pseudo-channel does, once
+to offer while the other is in its read phase, when a self-refresh entry
+drains the block, or when the in-flight table is full. A pseudo-channel that
+leads the other in waiting atomics reads on past ``WRITE_GROUP`` (see Queue
+balance). A read phase also ends, whatever the other pseudo-channel does, once
 completed writes of its pseudo-channel have waited 64 cycles without a break,
 or once a late refresh waits on one of them (see Refresh). Its next read phase
 then starts only after every completed write has left, so writes never wait on
@@ -500,9 +502,10 @@ a stream of chained hits or on issue that has stopped for old-value credits.
 With the timing registers at their reset values, a sector's write command
 leaves at most 192 core cycles after the ALU slot of its last atomic. The
 write phase starts tRTW after
-the last read command and sends up to ``WRITE_GROUP`` completed entries, one a
-cycle, ordered so that two writes to one bank group are not adjacent wherever
-the group allows it. The next read command of that pseudo-channel comes no earlier
+the last read command and sends every entry that its pseudo-channel held when
+the phase started, one a cycle. Of the completed entries, those of the bank
+group with the most go first wherever tCCD_L allows, so that one group is not
+left alone at the end of the phase. The next read command of that pseudo-channel comes no earlier
 than tWTR after the end of its last write burst. With no read waiting on its
 pseudo-channel, an entry's write leaves as soon as its chain is done. The cycle
 budget of that case is:
@@ -630,7 +633,8 @@ two cycles, so no slot lost anywhere can be made up later.
 Write group size
 ~~~~~~~~~~~~~~~~
 
-Let each pseudo-channel write in groups of G. While pseudo-channel 0 reads G
+Let each pseudo-channel read G sectors in a read phase and write them in the
+write phase that follows. While pseudo-channel 0 reads G
 sectors, one every two cycles (2G cycles), pseudo-channel 1 must send its G
 writes and turn its bus around twice, and then the roles swap. The last read
 of a read phase is two cycles before the other pseudo-channel's first, so the
@@ -661,6 +665,28 @@ cycle of margin covers that case, and ``WRITE_GROUP`` is one register for both
 rates, so you program ``WRITE_GROUP`` to 14 before traffic. Its reset value of
 12 is enough at low rate but loses about one slot in every 25 at high rate.
 
+Queue balance
+~~~~~~~~~~~~~
+
+Each atomic of the reference workload goes to either pseudo-channel with equal
+chance, so once the queue is full the difference between the two
+pseudo-channels' waiting atomics drifts. Left alone, one pseudo-channel comes to
+hold most of the queue, and the other runs out of hits while the first writes.
+The batch table therefore counts the waiting atomics of each pseudo-channel. A
+reader with more than 16 waiting beyond the other's reads on past
+``WRITE_GROUP``, up to 23 reads. Its write group of R entries then takes R
+cycles plus both turnarounds, during which the other pseudo-channel reads
+about half as many:
+
+.. math::
+
+   R_{other} \approx (R + (t_{RTW} - 2) + (WL + t_{BL} + t_{WTR} - 1)) / 2
+
+At high rate with R = 23 the other reads about 18, so each stretched phase
+moves the difference by about 5 atomics. A reader with no hit keeps its read
+phase while the other pseudo-channel is draining or writing, because hits of
+its own may open before the other can take over.
+
 In-flight occupancy
 ~~~~~~~~~~~~~~~~~~~
 
@@ -668,18 +694,30 @@ An entry lives from issue to its write command. With d cycles from issue to the
 read command, writes sent in read order and one atomic issued every two
 cycles, the mean lifetime is 1.5G − 1.5 + tRTW + d and the mean occupancy half
 of that. The peak comes just before a write phase starts, when one
-pseudo-channel holds its whole group and the other has begun its reads:
+pseudo-channel holds its whole group and the other has begun its reads. A
+stretched read phase (see Queue balance) raises the peak, with R reads in
+place of G:
 
 =========================================== ================================= ====== ======
 Quantity                                    Formula                           High   Low
 =========================================== ================================= ====== ======
 Mean occupancy (G = 14, d = 4)              (1.5G − 1.5 + tRTW + d) / 2       15.8   15.3
 Peak occupancy (G = 14, d = 4)              G + floor((tRTW − 3 + d) / 2) + 1 19     19
+Peak occupancy, stretched (R = 23, d = 4)   R + floor((tRTW − 3 + d) / 2) + 1 28     28
 =========================================== ================================= ====== ======
 
-The 32 entries suffice. The 13 left over take held entries (rule H7) and row
-changes that stall one pseudo-channel's reads, including those of a bank that
-is being refreshed.
+The formulas take the shortest d. Under load a pick may also queue behind up
+to RL/2 + 6 booked jobs, which delays the old reader's last read and so its
+first write, and raises the stretched peak by a few entries. The 32 entries
+therefore suffice only if the pick can use every one of them. The free count
+reaches the scheduler two cycles after an allocation and three after
+a write, so the pick adds back the writes of the last two cycles and takes off
+the allocation of the last cycle and the atomic in stage B. A fixed margin of
+three entries would instead stall the new reader at the hand-over after a
+stretched read phase, before the old reader's writes begin to free the table.
+The 13 entries left over at the unstretched peak take held entries (rule H7)
+and row changes that stall one pseudo-channel's reads, including those of a
+bank that is being refreshed.
 
 Refresh
 ~~~~~~~

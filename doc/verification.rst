@@ -420,13 +420,17 @@ the next atomic at low rate.
 Coverage and mutants
 --------------------
 
-``signoff`` measures both from the twelve runs. On the RTL of commit
-``59a708a`` every coverage item passes, with one exclusion (the default of
-the rate controller's state case, which no input reaches). On that RTL with
-the bench of ``6d87329`` the mutant check catches 30 of 30 mutants drawn over
-all modules and 19 of 20 in control logic, which meets the bars of 26 and 14,
-with mutant 94 surviving in control logic and proved equivalent at every port
-(``scripts/prove_mutants.sh``). Mutant
+``signoff`` measures both from the runs. On the RTL of commit ``5abf5d1``
+every coverage item passes, with one exclusion (the default of the rate
+controller's state case, which no input reaches). On that RTL the mutant check
+catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic,
+which meets the bars of 26 and 14. Mutant 94 survives in control logic and is
+proved equivalent at every port (``scripts/prove_mutants.sh``). The survivor
+over all modules holds at zero the count by which the write pick finds the bank
+group with the most completed writes, so that every write phase takes bank
+group 0 first. That changes only the order of writes within a phase, and the
+reference workload still meets its figure at the bench's seed, so no run sees
+it. Mutant
 numbers are those of the sign-off's draw, which is taken from the text of each
 expression and so seldom moves when other code changes.
 
@@ -542,25 +546,6 @@ unmatched:
 Given this way, mutant 30 fails in the first cycles from zeros and mutant 105
 leaves ``slot_forward[13]`` unproven, as they should.
 
-Known misses
-------------
-
-``workload`` and ``workload_low`` fail on the intake figure. Once the
-256-entry queue is full, every issue slot that goes unused costs one intake
-slot, and the current RTL leaves about 3% of them unused. Over eight seeds the
-runs read as follows (core cycles per atomic, from the 256th accepted atomic):
-
-======= ============== ==============
-LANES   High rate      Low rate
-======= ============== ==============
-8       2.002 to 2.091 2.000 to 2.084
-4       2.015 to 2.124 2.008 to 2.112
-======= ============== ==============
-
-The four-lane rows come from a copy of the RTL with ``LANES`` set to 4, since
-the bench does not override it. Because these runs fail, coverage and mutants
-cannot be judged on the RTL until the intake is mended.
-
 Not covered
 -----------
 
@@ -574,7 +559,9 @@ Not covered
   and ``rsp_valid`` with its reason.
 - The bench does not override ``LANES``, so the four-lane ALU (F9) is not run.
   The drain check assumes the eight-lane cycle budget, so ``reset_core``
-  fails at four lanes.
+  fails at four lanes. The ``workload`` and ``workload_low`` runs of a copy of
+  the RTL with ``LANES`` set to 4 read 2.000 at seeds 1 to 24, but that copy is
+  no part of the bench.
 - No run changes RL or WL of the current rate (F10).
 - The floor of tRTW at RL − WL + 1 only keeps a write burst out of the cycle
   of a read burst. Any further turnaround that the DRAM needs must be

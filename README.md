@@ -30,6 +30,12 @@ holds all of them:
   only as a level through a two-flop synchronizer, and sign-off's crossing
   check now judges those paths instead of waiving them (`6bf10e9`, `bbef5a7`).
 
+The RTL of `5abf5d1` adds one more mend: the scheduler pulls the two
+pseudo-channels' shares of the queue back towards balance and can use every
+in-flight entry, so that intake holds one atomic every two core cycles over
+12,000 atomics. It has not been laid out yet, so every layout figure below
+is of the RTL of `59a708a` or older.
+
 The bench gained a check for each, which fails on the RTL of `f0f0de2`
 (`doc/verification.rst`).
 
@@ -124,11 +130,11 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 | --- | --- | --- | --- |
 | Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 19 after the wire-neutral ECO stage: -39.0 ps on 5 endpoints (TNS -0.10 ns), `pass_out[129]` met. Run 19 without it: -69.2 ps on 476 endpoints (TNS -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`, against +1.8 ps at global route in the flow, and `pass_out[129]` 53.2 ps over its output budget; `low_rate` met. Run 16 (RTL of `f0f0de2`): -98.0 ps on 1,350 endpoints | sign-off of run 19 (whole, and `--only slack,electrical` after the ECO stage) and of run 16 |
 | Hold, every mode and corner | >= 0 | run 19: functional modes -6.6 ps on 3 endpoints at FF; scan shift -14.3 ps (SS, 1 endpoint), -17.7 ps (TT, 59), -19.2 ps (FF, 284), worst `register_bridge.fabric_request` to `request_sync.stage[1]`; output hold in scan shift -7.7 ps (SS, 10 ports), -15.0 ps (TT, 34), -21.7 ps (FF, 189), all `ahb_hrdata`; removal met. Run 16: functional -9.6 ps on 184 endpoints at FF, scan shift -102.6 ps (SS), removal -99.3 ps | sign-off of run 19 and of run 16 |
-| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.008 over 12,000 atomics at the bench's seed, missed; 2.002 to 2.091 over eight seeds, 2.015 to 2.124 with four lanes (see What is open) | `signoff --only bench` and the `workload` run at eight seeds, RTL of `6a83837` |
-| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.021 over 12,000 atomics at the bench's seed, missed; 2.000 to 2.084 over eight seeds, 2.008 to 2.112 with four lanes | `signoff --only bench` and the `workload_low` run at eight seeds, RTL of `6a83837` |
-| Testbench runs | all pass | bench 16 of 18 on the RTL of `6a83837`, `workload` and `workload_low` failing on the intake figure (18 of 18 with the 3,000-atomic workload of `a6ab4b9`); gatesim 24 of 24 on run 19's synthesized and routed netlists | sign-off of run 19 |
-| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 879 points excluded with its reason) | sign-off of run 19 (RTL of `59a708a`, bench of `d08400d`) |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port | sign-off of run 19 (RTL of `59a708a`, bench of `6d87329`; 2 more proved equivalent by the tool, 18 set aside by its rule and redrawn); `scripts/prove_mutants.sh` |
+| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at the bench's seed; 2.000 at seeds 1 to 8 with eight and with four lanes (2.002 to 2.091 and 2.015 to 2.124 on the RTL of `6a83837`) | `signoff --only bench` and the `workload` run at eight seeds, RTL of `5abf5d1` |
+| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at the bench's seed; 2.000 at seeds 1 to 8 with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds, RTL of `5abf5d1` |
+| Testbench runs | all pass | bench 18 of 18 on the RTL of `5abf5d1`; gatesim 24 of 24 on run 19's synthesized and routed netlists | `signoff --only bench` and sign-off of run 19 |
+| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 902 points excluded with its reason) | `signoff --only coverage`, RTL of `5abf5d1` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port, and mutant 30 only changes the order of writes (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants`, RTL of `5abf5d1` (18 set aside by the tool's rule and redrawn); `scripts/prove_mutants.sh` |
 | Crossings, structure, equivalence | pass | crossings 14 of 14 items with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7; equiv 6 of 6; LVS 7 of 7 (no short); DRC 3 of 3 on 122 of 608 windows | sign-off of run 19 |
 | Size | about 48,000 placed instances | 142,906 cells (26,932 um2) after synthesis; 162,101 placed instances after routing, fill left out (23,022 registers, 26,641 repair buffers, 999 clock buffers and inverters) | run 19 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
@@ -199,14 +205,6 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   pessimistic. The check is kept against a plain 625 ps and fails. Since the
   half period is 625 ps, any difference between the path's rise and fall
   delays puts one of the two pulses under it.
-- Sustained intake: the `workload` and `workload_low` runs send 12,000
-  atomics and fail at 2.008 and 2.021 core cycles per atomic, above the 2.0
-  of the requirement. Once the 256-entry queue is full, each unused issue
-  slot costs an intake slot for good. The slots go unused when the queue
-  holds most of its atomics for one pseudo-channel, so that the other runs out
-  of hits while the first writes, and when the in-flight table is full at a
-  hand-over. Not mended. While these runs fail, coverage and mutants cannot
-  be judged.
 - Write-back and refresh bounds: the specification's bound of 192 core
   cycles from an atomic's ALU slot to its write command holds with the
   timing registers at their reset values and grows with tCCD_L. With tREFI
