@@ -53,7 +53,7 @@ checks, each of which starts again from power-on and ends in the same way.
      - Checks
      - Review cases
    * - ``workload``
-     - The reference workload of the specification, 3,000 atomics at high
+     - The reference workload of the specification, 12,000 atomics at high
        rate, request valid every fabric cycle, response link always ready
      - Prints ``FIGURE intake_cycles_per_atomic``, which must be at most 2.0
        (one fabric cycle is allowed for sampling). Other banks of a
@@ -439,13 +439,17 @@ the next atomic at low rate.
 Coverage and mutants
 --------------------
 
-``signoff`` measures both from the twelve runs. On the RTL of commit
-``59a708a`` every coverage item passes, with one exclusion (the default of
-the rate controller's state case, which no input reaches). On that RTL with
-the bench of ``6d87329`` the mutant check catches 30 of 30 mutants drawn over
-all modules and 19 of 20 in control logic, which meets the bars of 26 and 14,
-with mutant 94 surviving in control logic and proved equivalent at every port
-(``scripts/prove_mutants.sh``). Mutant
+``signoff`` measures both from the runs. On the RTL of commit ``5abf5d1``
+every coverage item passes, with one exclusion (the default of the rate
+controller's state case, which no input reaches). On that RTL the mutant check
+catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic,
+which meets the bars of 26 and 14. Mutant 94 survives in control logic and is
+proved equivalent at every port (``scripts/prove_mutants.sh``). The survivor
+over all modules holds at zero the count by which the write pick finds the bank
+group with the most completed writes, so that every write phase takes bank
+group 0 first. That changes only the order of writes within a phase, and the
+reference workload still meets its figure at the bench's seed, so no run sees
+it. Mutant
 numbers are those of the sign-off's draw, which is taken from the text of each
 expression and so seldom moves when other code changes.
 
@@ -574,7 +578,9 @@ Not covered
   and ``rsp_valid`` with its reason.
 - The bench does not override ``LANES``, so the four-lane ALU (F9) is not run.
   The drain check assumes the eight-lane cycle budget, so ``reset_core``
-  fails at four lanes.
+  fails at four lanes. The ``workload`` and ``workload_low`` runs of a copy of
+  the RTL with ``LANES`` set to 4 read 2.000 at seeds 1 to 24, but that copy is
+  no part of the bench.
 - No run changes RL or WL of the current rate (F10).
 - The floor of tRTW at RL − WL + 1 only keeps a write burst out of the cycle
   of a read burst. Any further turnaround that the DRAM needs must be
@@ -582,11 +588,6 @@ Not covered
   RL 30 and tRTW 3 settings of ``latency`` bring a read and a write burst
   together only at some seeds when a setting is not held, so the read-back of
   those settings is the check that holds at every seed.
-- The long-run intake rate with refresh (F2) is not measured beyond the
-  reference workload. Over 12,000 atomics at full intake, measured outside the
-  bench over eight seeds, intake averages 2.015 cycles per atomic, above the
-  target of 2.0. The reference workload meets 2.0 only because the 256-entry
-  queue absorbs the slots lost over its 3,000 atomics.
 - The specification's 192-cycle write bound holds only with the timing
   registers at their reset values, and the bench checks it only there. It
   grows with tCCD_L, and ``hot_sector`` programs tCCD_L 4 without holding
