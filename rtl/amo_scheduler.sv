@@ -582,9 +582,10 @@ module amo_scheduler #(
         end
     end
 
-    // Write pick, lowest ready entry whose bank group is free. While a late
-    // refresh waits on its bank, that bank's writes go first in their bank
-    // group, and writes of other groups only fill the tCCD_L gaps.
+    // Write pick, lowest ready entry whose bank group is free, in the group
+    // with the most completed writes where it has one. While a late refresh
+    // waits on its bank, that bank's writes go first whenever their group is
+    // free, and writes of other groups only fill the tCCD_L gaps.
     logic [63:0]     write_candidate;
     logic [1:0][4:0] write_pick;
     logic [1:0]      write_any;
@@ -653,6 +654,15 @@ module amo_scheduler #(
             for (int f = 31; f >= 0; f--) begin
                 if (write_candidate[32 * p + f] && entry_group[f] == large_group[p]) begin
                     write_pick[p] = f[4:0];
+                end
+            end
+
+            // Put the late refresh's bank ahead of both
+            if (refresh_first[p]) begin
+                for (int f = 31; f >= 0; f--) begin
+                    if (write_candidate[32 * p + f] && entry_bank[f] == refresh_bank[p]) begin
+                        write_pick[p] = f[4:0];
+                    end
                 end
             end
             write_any[p] = write_candidate[32 * p +: 32] != '0;
