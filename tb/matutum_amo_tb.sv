@@ -2616,28 +2616,30 @@ module matutum_amo_tb;
   // Late refreshes with tREFI halved and every completed write in bank group 3, at tCCD_L 4 and then at each other
   // value from 2 to the largest that TIMING0 holds, or at the one that +tccd_l= names. tCCD_L 4 gets 8,000 atomics and
   // 2 and 3 get 3,000. Above 4 the bank group serves an atomic in about tCCD_L cycles, so 2,000 atomics already span
-  // over ten tREFI.
+  // over ten tREFI. A last run of 4,000 atomics at tCCD_L 4 raises tRP, tRRD, tWR, WL and tRTW to their largest
+  // accepted values with RL equal to WL, which lengthens the wait of a late refresh to its longest.
   task automatic run_group_refreshes();
     logic [31:0] largest;
     int tccd_l;
     if ($value$plusargs("tccd_l=%d", tccd_l)) begin
-      run_group_refresh(tccd_l, 8000);
+      run_group_refresh(tccd_l, $test$plusargs("long_timing") ? 4000 : 8000, $test$plusargs("long_timing"));
     end else begin
       write_register(REG_TIMING_LOW, 32'hF000_0000 | timing_register(1'b1, 0));
       read_register(REG_TIMING_LOW, largest);
       $display("[%0t] %s: TIMING0 holds tCCD_L up to %0d", $time, test_name, largest[31:28]);
-      run_group_refresh(4, 8000);
+      run_group_refresh(4, 8000, 1'b0);
       for (int value = 2; value <= int'(largest[31:28]); value++) begin
         if (value != 4) begin
-          run_group_refresh(value, (value > 4) ? 2000 : 3000);
+          run_group_refresh(value, (value > 4) ? 2000 : 3000, 1'b0);
         end
       end
+      run_group_refresh(4, 4000, 1'b1);
     end
   endtask
 
   // Full intake over one row in the four banks of bank group 3 at low rate, tREFI halved. Every bank's longest time
   // without REFPB is measured over the whole run and held to tREFI.
-  task automatic run_group_refresh(input int tccd_l, input int count);
+  task automatic run_group_refresh(input int tccd_l, input int count, input logic long_timing);
     localparam logic [14:0] ROW = 15'h5900;
     timing_t timing;
     int interval;
@@ -2660,9 +2662,25 @@ module matutum_amo_tb;
     timing.trefi = int'(held[15:0]);
     value = timing_register(1'b1, 0);
     value[31:28] = 4'(tccd_l);
+    if (long_timing) begin
+      value[27:24] = 4'd15;
+      value[11:6] = 6'd63;
+    end
     program_timing(1'b1, 0, value, held);
     timing.tccd_l = int'(held[31:28]);
     interval = (timing.trefi - timing.trefi / 8) / 16;
+
+    // Raise the write latency, write recovery and turnaround
+    if (long_timing) begin
+      value = timing_register(1'b1, 1);
+      value[30:26] = 5'd10;
+      value[25:20] = 6'd10;
+      value[19:14] = 6'd63;
+      value[13:10] = 4'd15;
+      program_timing(1'b1, 1, value, held);
+      $display("[%0t] %s: WL %0d, RL %0d, tWR %0d, tRTW %0d, tRP 63 and tRRD 15", $time, test_name, held[30:26],
+               held[25:20], held[19:14], held[13:10]);
+    end
 
     // Log from the schedule's restart at the self-refresh exit
     change_rate(1'b1);
