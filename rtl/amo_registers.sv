@@ -106,6 +106,18 @@ module amo_registers (
         end
     endfunction
 
+    // Raise TREFI to at least 1,024 cycles. With every other field at its
+    // largest, the late wait then leaves an interval of 47 cycles and the
+    // slack stays within six intervals, below the limit of the owed count.
+    localparam logic [15:0] TREFI_MIN = 16'd1024;
+
+    function automatic logic [31:0] served_timing2(input logic [31:0] value);
+        served_timing2 = value & timing_mask(2'd2);
+        if (value[15:0] < TREFI_MIN) begin
+            served_timing2[15:0] = TREFI_MIN;
+        end
+    endfunction
+
     logic [3:0][31:0] timing_high;
     logic [3:0][31:0] timing_low;
     logic [31:0]      completed_count;
@@ -131,6 +143,7 @@ module amo_registers (
         case (timing_index)
             2'd0: timing_value = served_timing0(register_write_data);
             2'd1: timing_value = served_timing1(register_write_data & timing_mask(2'd1));
+            2'd2: timing_value = served_timing2(register_write_data);
             default: timing_value = register_write_data & timing_mask(timing_index);
         endcase
     end

@@ -354,27 +354,33 @@ module matutum_amo #(
     assign tmrd = timing3[15:10];
     assign tcksre = timing3[21:16];
 
-    // Per-bank refresh, 16 REFPB in seven eighths of tREFI
+    // Longest wait of a late refresh
+    // The sum adds tRRD for an ACT just ahead of the REFPB and four cycles of
+    // guard on the fixed steps, which are counted by hand.
+    logic [9:0]  late_wait;
+
+    assign late_wait = 10'd82 + {6'd0, trtw} + {5'd0, tccd_l, 1'b0} + {4'd0, tccd_l, 2'b0} + {5'd0, wl} + {4'd0, twr} + {4'd0, trp} + {6'd0, trrd} - {4'd0, rl};
+
+    // Per-bank refresh, 16 REFPB in tREFI less the larger of tREFI/8 and the late wait
     logic [7:0]  trfcpb;
     logic [3:0]  trrefd;
+    logic [15:0] refresh_reserve;
     logic [15:0] refresh_window;
     logic [11:0] refresh_interval;
 
     assign trfcpb = current_rate ? TRFCPB_LOW : TRFCPB_HIGH;
     assign trrefd = current_rate ? TRREFD_LOW : TRREFD_HIGH;
-    assign refresh_window = trefi - {3'd0, trefi[15:3]};
+    assign refresh_reserve = ({3'd0, trefi[15:3]} > {6'd0, late_wait}) ? {3'd0, trefi[15:3]} : {6'd0, late_wait};
+    assign refresh_window = trefi - refresh_reserve;
     assign refresh_interval = refresh_window[15:4];
 
-    // Longest wait of a late refresh, and the part of the schedule's slack
-    // that a refresh may wait before it is called late
-    logic [9:0]  late_wait;
+    // Wait before a refresh is called late
     logic [15:0] refresh_slack;
     logic [15:0] late_margin;
     logic [11:0] late_lead;
 
-    assign late_wait = 10'd78 + {6'd0, trtw} + {5'd0, tccd_l, 1'b0} + {4'd0, tccd_l, 2'b0} + {5'd0, wl} + {4'd0, twr} + {4'd0, trp} - {4'd0, rl};
     assign refresh_slack = trefi - {refresh_interval, 4'd0};
-    assign late_margin = (refresh_slack > {6'd0, late_wait}) ? refresh_slack - {6'd0, late_wait} : 16'd0;
+    assign late_margin = refresh_slack - {6'd0, late_wait};
     assign late_lead = (late_margin > 16'd4095) ? 12'd4095 : late_margin[11:0];
 
     // Rate change and power states

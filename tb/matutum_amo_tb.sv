@@ -505,8 +505,8 @@ module matutum_amo_tb;
     end
   endtask
 
-  // Value that a register holds after a write. TIMING0 takes tCCD_L up to 4, and TIMING1 the nearest latencies that
-  // the controller serves: WL 3 to 10, RL up to WL + 14, and tRTW at least RL - WL + 1.
+  // Value that a register holds after a write. TIMING0 takes tCCD_L up to 4, TIMING1 the nearest latencies that the
+  // controller serves (WL 3 to 10, RL up to WL + 14, and tRTW at least RL - WL + 1), and TIMING2 tREFI from 1,024.
   function automatic logic [31:0] held_value(input logic [11:0] address, input logic [31:0] value);
     logic [31:0] held;
     int wl;
@@ -515,6 +515,9 @@ module matutum_amo_tb;
     held = value & register_mask(address);
     if ((address == REG_TIMING_HIGH || address == REG_TIMING_LOW) && held[31:28] > 4'd4) begin
       held[31:28] = 4'd4;
+    end
+    if ((address == REG_TIMING_HIGH + 12'h8 || address == REG_TIMING_LOW + 12'h8) && held[15:0] < 16'd1024) begin
+      held[15:0] = 16'd1024;
     end
     if (address == REG_TIMING_HIGH + 12'h4 || address == REG_TIMING_LOW + 12'h4) begin
       wl = int'(held[30:26]);
