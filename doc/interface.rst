@@ -394,7 +394,9 @@ TIMING1      25:20  RL        read latency, at most WL + 14. A      10     8
                               WL + 14
 TIMING1      30:26  WL        write latency, 3 to 10. A value       4      3
                               written outside takes the nearer end
-TIMING2      15:0   TREFI     refresh interval of each bank         3120   2340
+TIMING2      15:0   TREFI     refresh interval of each bank, at     3120   2340
+                              least 1,024. A smaller value written
+                              is raised to 1,024
 TIMING2      24:16  TRFC      REFAB to any command                  280    210
 TIMING3      9:0    TXS       self-refresh exit to any command      288    216
 TIMING3      15:10  TMRD      MRS to any command                    8      6

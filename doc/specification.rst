@@ -540,10 +540,12 @@ Refresh, self-refresh and rate change
 -------------------------------------
 
 Each pseudo-channel refreshes one bank at a time with REFPB, in the fixed
-order 0 to 15, and starts again at bank 0. A timer asks for one REFPB every
-sixteenth of seven eighths of tREFI, which is 170 cycles at high rate and 128
-at low rate with the reset values. Every bank is therefore refreshed once in
-each tREFI, with one eighth of tREFI left over for a REFPB that has to wait.
+order 0 to 15, and starts again at bank 0. The controller keeps a reserve at
+the end of tREFI, the larger of tREFI/8 and the late wait given below, and a
+timer asks for one REFPB every sixteenth of the rest. That is 170 cycles at
+high rate and 128 at low rate with the reset values. Every bank is therefore
+refreshed once in each tREFI, and the slack of the schedule (tREFI less 16
+intervals) is left for a REFPB that has to wait.
 A refresh that is still waiting when the next one is asked for is owed and is
 sent as soon as it can be, so the schedule never drifts. Pseudo-channel 1's
 schedule runs half an interval plus one cycle after pseudo-channel 0's (86 of
@@ -576,16 +578,14 @@ REFAB or MRS) comes before them. Because every PREA waits until no bank is
 within tRFCpb of its REFPB, a self-refresh entry never cuts a bank refresh
 short.
 
-The slack of the schedule is tREFI less 16 intervals, at least an eighth of
-tREFI. A refresh that is called late as soon as it can be waits for the steps
+A refresh that is called late as soon as it can be waits for the steps
 below, from the timer's request to its REFPB. A read is booked at most 63
 cycles ahead, so the reads booked before the pseudo-channel stopped taking
 picks leave the bus free for writes within 62 − RL + tRTW cycles. Bank b then
 has at most six sectors in flight, the four that the limit allows and two
-picks already on their way. The controller adds the fields of the current
-timing set to this sum and calls a refresh late once the sum is all that is
-left of the slack, so a late refresh is sent within the slack whenever the
-sum fits it.
+picks already on their way. An ACT to another bank just before the REFPB
+adds tRRD. The steps are counted by hand, and four cycles of guard are added
+to them.
 
 =========================================== ===================== ====== ======
 Step                                        Cycles                High   Low
@@ -595,23 +595,51 @@ Reads already booked, then tRTW             62 − RL + tRTW        60     61
 Six writes of bank b, one per tCCD_L        6 × tCCD_L            24     24
 Write recovery after the last write         WL + tWR + 2          19     15
 PRE, then tRP                               tRP + 1               13     10
-REFPB                                       1                     1      1
-Sum                                                               129    123
+tRRD after an ACT, then REFPB               tRRD + 1              3      3
+Guard                                       4                     4      4
+Late wait                                                         135    129
 =========================================== ===================== ====== ======
 
 The figures are for the reset values with tCCD_L 4, the largest value that
-``TIMING0`` holds. With tREFI halved for a device above 85 C (1,560 cycles at
-high rate, 1,170 at low rate), the schedule leaves 200 and 146 cycles, so a
-refresh is called late 71 and 23 cycles after its request and meets tREFI at
-either rate. At the reset tREFI the slack exceeds the sum by more than an
-interval, so a refresh is called late only when the next one is owed. The sum
-grows with WL, tWR, tRP and tRTW − RL, and it assumes that tRAS and tRC have
-run out by the PRE, as they have at the reset values. The registers do not
-hold these fields to the sum. When you program them above their reset values,
-keep the sum within the slack, because a refresh is otherwise called late at
-once and can still miss tREFI. A refresh that starts late because the one
-before it was owed adds that delay to its own wait, and no bound on that case
-is derived here.
+``TIMING0`` holds. The controller computes the late wait from the current
+timing set. It reserves at least the late wait at the end of tREFI, so the
+slack always covers it, and it calls a refresh late once the slack less the
+late wait has passed since the request. A refresh that starts on its request
+is therefore sent within the slack, and its bank meets tREFI, for every value
+that the registers accept. The late wait assumes that tRAS and tRC have run
+out by the PRE. They have, because the bank takes no ACT once its refresh is
+requested, and the steps before the PRE take at least 76 cycles, more than
+the largest tRAS or tRC (63).
+
+``TIMING2`` raises TREFI to at least 1,024. With every other field at its
+largest the late wait is 272 cycles, and at that tREFI the interval is 47
+cycles and the slack 272, less than six intervals, so one late refresh never
+brings the count of owed refreshes to its limit of seven. The table gives
+the schedule for some settings (tCCD_L 4 in the last three rows).
+
+========================================== ===== ======== ====== ===========
+Setting                                    tREFI Interval Slack  Late call
+========================================== ===== ======== ====== ===========
+Reset values, high rate                    3120  170      400    when owed
+Reset values, low rate                     2340  128      292    when owed
+tREFI halved, high rate                    1560  85       200    65
+tREFI halved, low rate                     1170  64       146    17
+Largest fields, smallest tREFI             1024  47       272    0
+========================================== ===== ======== ====== ===========
+
+The late call is in cycles after the request. A refresh is also late as soon
+as the next one is owed, which comes first at the reset tREFI.
+
+The bound does not hold for a refresh that starts behind an owed one, because
+it then waits for the refresh ahead of it as well as for its own steps. When
+the late wait is longer than an interval, which it is whenever tREFI is
+halved, the late refreshes of busy banks can queue, and a bank's time without
+REFPB becomes the time that the queue takes for a round. With tREFI 1,170 and
+tRP, tWR, WL and tRTW at their largest (RL 10, tRRD 15), four busy banks of
+one bank group take about 242 cycles each, and banks miss tREFI by up to 30
+cycles. At the halved reset values the same workload stays within 1,130
+cycles. If you raise these fields together with a halved tREFI, note that
+tREFI can be missed.
 
 The per-bank times are fixed rather than programmed, because they do not
 change with the other DRAM timings. They are the JEDEC HBM3 values for the

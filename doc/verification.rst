@@ -111,8 +111,9 @@ checks, each of which starts again from power-on and ends in the same way.
      - Reset values, writable fields, ERROR for every other size, unaligned
        and unmapped addresses with nothing changed, writes to read-only
        registers without effect. A ``TIMING0`` write reads back with tCCD_L
-       held to at most 4, and a ``TIMING1`` write with WL, RL and tRTW held
-       to their served ranges. Old values and status bits.
+       held to at most 4, a ``TIMING1`` write with WL, RL and tRTW held to
+       their served ranges, and a ``TIMING2`` write of 0 with TREFI 1,024.
+       Old values and status bits.
      - None
    * - ``rate_change``
      - A change to low rate and one back, each with 300 atomics on one row of
@@ -211,11 +212,14 @@ checks, each of which starts again from power-on and ends in the same way.
        the third on row 0x5900 of banks 3, 7, 11 and 15 only, in random
        pseudo-channels, so that every completed write lies in bank group 3:
        8,000 atomics with tCCD_L 4, then 3,000 with each other tCCD_L from 2
-       to the largest value that ``TIMING0`` holds after a write of 15.
+       to the largest value that ``TIMING0`` holds after a write of 15. The
+       fifth repeats the fourth with 4,000 atomics at tCCD_L 4, with tRP 63,
+       tRRD 15, WL 10, RL 10, tWR 63 and tRTW 15, which makes the late wait
+       of the specification 262 cycles and the interval 56.
      - Every bank opens a row within tRFCpb of a REFPB to another bank of its
        pseudo-channel. With no traffic, each REFPB to a bank that has stayed
-       closed since its last refresh falls on one schedule of
-       (tREFI − tREFI/8)/16 cycles (170 at high rate), and the PREs fall on
+       closed since its last refresh falls on one schedule of 16 intervals
+       in tREFI (170 cycles at high rate), and the PREs fall on
        another of the same interval. A REFPB after a PRE comes tRP after it.
        The last PRE and REFPB of each bank are taken from the DFI model when
        the check starts, because the check can start between the two.
@@ -229,7 +233,8 @@ checks, each of which starts again from power-on and ends in the same way.
        the fourth, each bank's longest time without REFPB, from the end of
        tXS after the rate change to the end of the run, is measured over the
        whole run and must not exceed tREFI. Every bank over it is reported,
-       and the worst gap is printed for each tCCD_L.
+       and the worst gap is printed for each tCCD_L. The fifth is held to
+       tREFI in the same way. It fails (see Not covered).
      - None
 
 The specification's review cases R12 and R13 are checked by the flow's own
@@ -581,14 +586,19 @@ Not covered
   registers at their reset values, and the bench checks it only there. It
   grows with tCCD_L, and ``hot_sector`` programs tCCD_L 4 without holding
   the writes to it.
-- The specification's sum for a late refresh covers one refresh whose
-  predecessor was sent within its own interval, with the timing registers
-  at their reset values apart from tREFI and tCCD_L. No run programs tWR,
-  tRP or RL − tRTW above their reset values together with a halved tREFI,
-  and no bound is derived for a refresh that waits behind an owed one.
+- The fifth workload of ``refresh`` fails. At the default seed pc0 and pc1
+  banks go up to 1,199 cycles without REFPB against tREFI 1,170 (11 banks
+  over), and 1,176 on RTL that sizes the slack as an eighth of tREFI. With
+  tRRD at its reset value it reads 1,172 at two seeds, against 1,192 and
+  1,237 before. Each late refresh of a busy bank takes about 242 cycles from
+  its request, and four a round queue behind each other, so the bound of the
+  specification for a refresh that starts on its request does not carry over
+  to the queue.
+- The specification's sum for a late refresh is counted by hand and is not
+  proven. The runs reach it only for one bank group.
 - The bank-group case of ``refresh`` measures at most 1,130 cycles without
   REFPB over eight seeds (tCCD_L 2 to 4, tREFI 1,170), which is 106 cycles
-  after the 1,024 of 16 intervals, against the specification's sum of 123.
+  after the 1,024 of 16 intervals, against the specification's late wait of 129.
   On RTL that accepts any tCCD_L and calls a refresh late only after half an
   interval, it fails at each of the five seeds tried: at tCCD_L 4 at three of
   them (1,172 to 1,201 cycles), and at every one of them at tCCD_L 5 to 9
@@ -600,14 +610,16 @@ Not covered
   pseudo-channel 0 only.
 - A rate change's drain with the response link stalled has no check of its
   own.
-- The count of owed refreshes saturates at seven without any report, and no
-  run checks that case.
+- The count of owed refreshes saturates at seven without any report. No run
+  checks that case, and the fifth workload of ``refresh`` may reach it.
 - Scan shift is not exercised, and ``scan_out`` is not checked. Test mode is
   raised only under reset, to check the fabric tree's test select.
 - Runs keep the reset timings except tCCD_L in ``hot_sector``, tRAS and tRC
-  in ``row_conflict``, tREFI and tCCD_L in ``refresh`` and WL, RL and tRTW in
-  ``latency``. No run programs tRRD above tRREFD, so the case where tRRD sets
-  the spacing of an ACT after a REFPB is not run.
+  in ``row_conflict``, tREFI and tCCD_L in ``refresh`` (and tRP, tRRD, WL,
+  RL, tWR and tRTW in its fifth workload) and WL, RL and tRTW in
+  ``latency``. Only that workload programs tRRD above tRREFD.
+- No run issues traffic with TREFI below 1,170. Only the register fields
+  test writes a smaller value, and it checks only the value read back.
 - The refresh schedule is checked to the cycle only while no atomic is
   issued. The first REFPB after a restart is not timed.
   The specification does not tie the cycle of a refresh's PRE to that of a
