@@ -179,7 +179,10 @@ module amo_dram_command (
     // late_lead cycles since its request, or once the next one is owed.
     // Issue then stops taking picks in this pseudo-channel and flushes the
     // writes that keep the row open, and the rest of the slack covers the
-    // reads already booked, those writes, tWR and tRP.
+    // reads already booked, those writes, tWR and tRP. Picks also stay
+    // stopped for as long as a second refresh is owed, so that the banks
+    // queued for refresh drain in the same flush instead of each waiting out
+    // the whole late wait in turn.
     logic late_due;
 
     assign late_due = refresh_owed > 3'd1 || {1'b0, refresh_timer} + {1'b0, late_lead} < {1'b0, refresh_interval};
@@ -188,7 +191,7 @@ module amo_dram_command (
         if (!reset_n) begin
             refresh_late <= 1'b0;
         end else begin
-            refresh_late <= refresh_state == REFRESH_PRECHARGE && bank_open[refresh_bank] && !bank_closable[refresh_bank] && late_due;
+            refresh_late <= refresh_owed > 3'd1 || (refresh_state == REFRESH_PRECHARGE && bank_open[refresh_bank] && !bank_closable[refresh_bank] && late_due);
         end
     end
 
