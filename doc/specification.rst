@@ -558,10 +558,11 @@ already made are counted in the bank, the controller closes the open row with
 PRE as soon as rule H2 and tRAS allow. A refresh whose row is still held is
 late once it has waited the slack of the schedule less the wait in the table
 below, counted from the timer's request, or once the next one is owed. That
-pseudo-channel then takes no new pick until the row can be closed, and once a
-write to bank b is complete it ends its read phase and sends its completed
-writes (see Merge and write-back). Bank b's writes go first, and writes of the
-other bank groups only fill the gaps that tCCD_L leaves between them. The controller then sends REFPB with b in the bank
+pseudo-channel then takes no new pick until the row can be closed, nor while a
+second refresh is owed, and once a write to bank b is complete it ends its
+read phase and sends its completed writes (see Merge and write-back). Bank b's
+writes go first, and writes of the other bank groups only fill the gaps that
+tCCD_L leaves between them. The controller then sends REFPB with b in the bank
 field when all of the following hold:
 
 - the bank is closed and tRP (and tRC after its last ACT) has passed,
@@ -608,8 +609,8 @@ late wait has passed since the request. A refresh that starts on its request
 is therefore sent within the slack, and its bank meets tREFI, for every value
 that the registers accept. The late wait assumes that tRAS and tRC have run
 out by the PRE. They have, because the bank takes no ACT once its refresh is
-requested, and the steps before the PRE take at least 76 cycles, more than
-the largest tRAS or tRC (63).
+requested, and the counted steps before the PRE take at least 76 cycles,
+more than the largest tRAS or tRC (63).
 
 ``TIMING2`` raises TREFI to at least 1,024. With every other field at its
 largest the late wait is 272 cycles, and at that tREFI the interval is 47
@@ -630,16 +631,14 @@ Largest fields, smallest tREFI             1024  47       272    0
 The late call is in cycles after the request. A refresh is also late as soon
 as the next one is owed, which comes first at the reset tREFI.
 
-The bound does not hold for a refresh that starts behind an owed one, because
-it then waits for the refresh ahead of it as well as for its own steps. When
-the late wait is longer than an interval, which it is whenever tREFI is
-halved, the late refreshes of busy banks can queue, and a bank's time without
-REFPB becomes the time that the queue takes for a round. With tREFI 1,170 and
-tRP, tWR, WL and tRTW at their largest (RL 10, tRRD 15), four busy banks of
-one bank group take about 242 cycles each, and banks miss tREFI by up to 30
-cycles. At the halved reset values the same workload stays within 1,130
-cycles. If you raise these fields together with a halved tREFI, note that
-tREFI can be missed.
+A refresh that starts behind an owed one waits for the refresh ahead of it
+as well as for its own steps, which can happen whenever the late wait is
+longer than an interval. Because no pick is taken while a second refresh is
+owed, the banks in the queue drain in the flush of the first late refresh, and
+each later one waits little more than its own tRP and tRREFD (or tRRD). No
+bound on such a queue is derived here. With tREFI 1,170, tRP 63, tRRD 15,
+WL 10, RL 10, tWR 63 and tRTW 15, and every write in one bank group, no bank
+goes more than 1,065 cycles without REFPB.
 
 The per-bank times are fixed rather than programmed, because they do not
 change with the other DRAM timings. They are the JEDEC HBM3 values for the

@@ -234,7 +234,7 @@ checks, each of which starts again from power-on and ends in the same way.
        tXS after the rate change to the end of the run, is measured over the
        whole run and must not exceed tREFI. Every bank over it is reported,
        and the worst gap is printed for each tCCD_L. The fifth is held to
-       tREFI in the same way. It fails (see Not covered).
+       tREFI in the same way.
      - None
 
 The specification's review cases R12 and R13 are checked by the flow's own
@@ -586,16 +586,17 @@ Not covered
   registers at their reset values, and the bench checks it only there. It
   grows with tCCD_L, and ``hot_sector`` programs tCCD_L 4 without holding
   the writes to it.
-- The fifth workload of ``refresh`` fails. At the default seed pc0 and pc1
-  banks go up to 1,199 cycles without REFPB against tREFI 1,170 (11 banks
-  over), and 1,176 on RTL that sizes the slack as an eighth of tREFI. With
-  tRRD at its reset value it reads 1,172 at two seeds, against 1,192 and
-  1,237 before. Each late refresh of a busy bank takes about 242 cycles from
-  its request, and four a round queue behind each other, so the bound of the
-  specification for a refresh that starts on its request does not carry over
-  to the queue.
-- The specification's sum for a late refresh is counted by hand and is not
-  proven. The runs reach it only for one bank group.
+- The fifth workload of ``refresh`` measures at most 1,065 cycles without
+  REFPB over four seeds (1,053 in sign-off's run), against tREFI 1,170. On
+  RTL that sizes the slack as an eighth of tREFI it fails with 1,176 cycles,
+  and on RTL that sizes it from the late wait but still takes picks while a
+  second refresh is owed, with 1,199 cycles (11 banks over), because each
+  late refresh of a busy bank then takes about 242 cycles and four a round
+  queue behind each other.
+- The specification's late wait is counted by hand and is not proven, and no
+  bound is derived for refreshes that queue behind an owed one. Only one
+  bank group is loaded in the runs that reach it, and no run loads all 16
+  banks of a pseudo-channel with the largest timing fields.
 - The bank-group case of ``refresh`` measures at most 1,130 cycles without
   REFPB over eight seeds (tCCD_L 2 to 4, tREFI 1,170), which is 106 cycles
   after the 1,024 of 16 intervals, against the specification's late wait of 129.
@@ -610,8 +611,8 @@ Not covered
   pseudo-channel 0 only.
 - A rate change's drain with the response link stalled has no check of its
   own.
-- The count of owed refreshes saturates at seven without any report. No run
-  checks that case, and the fifth workload of ``refresh`` may reach it.
+- The count of owed refreshes saturates at seven without any report, and no
+  run checks that case.
 - Scan shift is not exercised, and ``scan_out`` is not checked. Test mode is
   raised only under reset, to check the fabric tree's test select.
 - Runs keep the reset timings except tCCD_L in ``hot_sector``, tRAS and tRC
