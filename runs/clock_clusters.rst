@@ -71,8 +71,7 @@ modes::
     scan_core       scan_shift slow  20181     6    8     0    382.1   417.2   449.6     67.5    64.4     897     10
     scan_fabric     scan_shift slow   2835     0    0     0    261.9   295.3   329.0     67.1    67.1     126      6
 
- At 25 um the
-worst register clock slew is 43.0 ps at TT and 40.5 ps at FF, against the
+At 25 um the worst register clock slew is 43.0 ps at TT and 40.5 ps at FF, against the
 60 ps of sign-off. A variant of the repair that fed each far group from the
 net above the leaf, at the leaf's own depth, was tried on the 40 um tree and
 made the core tree worse (71.0 ps), since its registers then arrived early,

@@ -30,16 +30,34 @@ holds all of them:
   only as a level through a two-flop synchronizer, and sign-off's crossing
   check now judges those paths instead of waiving them (`6bf10e9`, `bbef5a7`).
 
-The RTL of `5abf5d1` adds one more mend: the scheduler pulls the two
-pseudo-channels' shares of the queue back towards balance and can use every
-in-flight entry, so that intake holds one atomic every two core cycles over
-12,000 atomics. It has not been laid out yet, so every layout figure below
-is of the RTL of `59a708a` or older.
-
 The bench gained a check for each, which fails on the RTL of `f0f0de2`
 (`doc/verification.rst`).
 
-The layout of the mended RTL is run 19 (`runs/run19.rst`): `make finish`
+The RTL of `5c99cf3` takes three more mends, each with a bench check that
+fails on the RTL of `6a83837`:
+
+- the register bridge catches every core reset, also a pulse that holds no
+  fabric edge, in a one-flop reset synchronizer ahead of its level
+  synchronizer, and after a reset the core half serves no request until the
+  fabric half has echoed a new reset tag, so a write that ends with ERROR is
+  never executed (`0b4088e`);
+- a late refresh is called by the slack that its longest wait leaves, stops
+  new picks in its pseudo-channel, and sends its bank's writes first; the
+  schedule reserves the larger of tREFI/8 and that wait, TIMING0 holds
+  tCCD_L to 4 and TIMING2 holds TREFI to 1,024 or more, so that the longest
+  wait of a late refresh, as the specification counts it, fits the slack for
+  every value the registers accept; the count is made by hand and checked by
+  runs, not proved (`dfa7750`, `1610e67`, `f1c4c10`, `64d1246`, `7d4986b`);
+- the scheduler pulls the two pseudo-channels' shares of the queue back
+  towards balance, a write phase sends the writes it held at its start, and
+  the in-flight table's free count is exact, so intake holds one atomic
+  every two core cycles over 12,000 atomics (`5abf5d1`).
+
+The RTL of `5c99cf3` is laid out as run 20, which was still running when
+this page was written; every layout figure below is of the RTL of `59a708a`
+or older.
+
+The layout of the RTL of `59a708a` is run 19 (`runs/run19.rst`): `make finish`
 from an empty build folder at `e1eca7a`, with the flow of `c1d3638`, on eight threads. The flow makes its closure repairs (slew in
 every mode with the test pins' constants lifted, far clock sinks, the scan
 clock's input buffer, hold with the scan shift check emulated, and setup by
@@ -130,10 +148,10 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 | --- | --- | --- | --- |
 | Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 19 after the wire-neutral ECO stage: -39.0 ps on 5 endpoints (TNS -0.10 ns), `pass_out[129]` met. Run 19 without it: -69.2 ps on 476 endpoints (TNS -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`, against +1.8 ps at global route in the flow, and `pass_out[129]` 53.2 ps over its output budget; `low_rate` met. Run 16 (RTL of `f0f0de2`): -98.0 ps on 1,350 endpoints | sign-off of run 19 (whole, and `--only slack,electrical` after the ECO stage) and of run 16 |
 | Hold, every mode and corner | >= 0 | run 19: functional modes -6.6 ps on 3 endpoints at FF; scan shift -14.3 ps (SS, 1 endpoint), -17.7 ps (TT, 59), -19.2 ps (FF, 284), worst `register_bridge.fabric_request` to `request_sync.stage[1]`; output hold in scan shift -7.7 ps (SS, 10 ports), -15.0 ps (TT, 34), -21.7 ps (FF, 189), all `ahb_hrdata`; removal met. Run 16: functional -9.6 ps on 184 endpoints at FF, scan shift -102.6 ps (SS), removal -99.3 ps | sign-off of run 19 and of run 16 |
-| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at the bench's seed; 2.000 at seeds 1 to 8 with eight and with four lanes (2.002 to 2.091 and 2.015 to 2.124 on the RTL of `6a83837`) | `signoff --only bench` and the `workload` run at eight seeds, RTL of `5abf5d1` |
-| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at the bench's seed; 2.000 at seeds 1 to 8 with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds, RTL of `5abf5d1` |
-| Testbench runs | all pass | bench 18 of 18 on the RTL of `5abf5d1`; gatesim 24 of 24 on run 19's synthesized and routed netlists | `signoff --only bench` and sign-off of run 19 |
-| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 902 points excluded with its reason) | `signoff --only coverage`, RTL of `5abf5d1` |
+| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.002 to 2.091 and 2.015 to 2.124 on the RTL of `6a83837`) | `signoff --only bench` and the `workload` run at eight seeds and both lane counts, RTL of `5c99cf3` |
+| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds and both lane counts, RTL of `5c99cf3` |
+| Testbench runs | all pass | bench 18 of 18 on the RTL of `5c99cf3`; gatesim 24 of 24 on run 19's synthesized and routed netlists (RTL of `59a708a`) | `signoff --only bench` and sign-off of run 19 |
+| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 928 points excluded with its reason) | `signoff --only coverage`, RTL of `5c99cf3` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port, and mutant 30 only changes the order of writes (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants`, RTL of `5abf5d1` (18 set aside by the tool's rule and redrawn); `scripts/prove_mutants.sh` |
 | Crossings, structure, equivalence | pass | crossings 14 of 14 items with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7; equiv 6 of 6; LVS 7 of 7 (no short); DRC 3 of 3 on 122 of 608 windows | sign-off of run 19 |
 | Size | about 48,000 placed instances | 142,906 cells (26,932 um2) after synthesis; 162,101 placed instances after routing, fill left out (23,022 registers, 26,641 repair buffers, 999 clock buffers and inverters) | run 19 |
@@ -207,17 +225,38 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   delays puts one of the two pulses under it.
 - Write-back and refresh bounds: the specification's bound of 192 core
   cycles from an atomic's ALU slot to its write command holds with the
-  timing registers at their reset values and grows with tCCD_L. With tREFI
-  halved (1,170 cycles) no bound on a late REFPB is proved, since it can wait
-  behind up to 31 completed writes of one bank group (worst seen 102 of the
-  146 cycles of slack). The owed-refresh count saturates at seven and nothing
-  reports it.
+  timing registers at their reset values and grows with tCCD_L. The longest
+  wait of a late refresh, which sizes the refresh schedule's reserve, is a
+  sum counted by hand (with four cycles of guard and tRRD added), checked by
+  the refresh runs and not proved; it assumes tRAS and tRC have run out by
+  the PRE. Refreshes that queue behind an owed one are bounded by runs only
+  (1,053 cycles at most against 1,170 with the largest fields in one bank
+  group), no run loads all 16 banks of a pseudo-channel with the largest
+  fields, and intake with tREFI halved is not measured. The owed-refresh
+  count still saturates at seven and nothing reports it.
+- Register bridge: the catch of a core reset is one flop, so a runt pulse
+  whose both ends fall within the setup window before one fabric edge could
+  be missed; a second flop would hold `core_in_reset` a cycle longer after
+  the release. The reset tag relies on the core period being longer than the
+  fabric period, so that two changes one core edge apart cross in order; no
+  assertion or model checks it. A fabric reset in a write's data phase
+  releases the bus, which reads as OKAY, and the write can still land if the
+  core had taken the request; the interface states this.
 - Bench limits: the tREFI-halved workload fails on the RTL of `f0f0de2` at
   three of eight seeds only (at the bench's seed among them), the long
   fabric reset loads one pseudo-channel only, a rate change's drain with the
   response link stalled has no check, the tRTW floor of RL - WL + 1 only
   keeps a write burst out of a read burst's cycle, and the drain check of
-  `reset_core` assumes eight ALU lanes, so it fails at four.
+  `reset_core` assumes eight ALU lanes, so it fails at four. The DFI model
+  allows tXS + tREFI/8 for the first refresh after a core reset, less than
+  the design's reserve with large timing fields, so it could report a miss
+  that the design does not have; no run covers that case. With
+  `+verilator+rand+reset+2 +verilator+seed+3` the ALU's `fixed_latency`
+  assertion fires at time 0, before reset. The order of writes within a
+  write phase has no check (a mutant that holds the bank-group count at zero
+  survives), and the sustained-intake figure rests on settings (a backlog
+  lead of 16, at most 23 reads a phase) near which untested values swung
+  between 2.000 and 2.03 from seed to seed.
 - Reset crossings: sign-off's crossings check takes the path from each
   FIFO's core-side busy level to `req_ready` and `rsp_valid` on its written
   reason (scheme other), without tracing it.
