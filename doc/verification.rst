@@ -444,19 +444,22 @@ the next atomic at low rate.
 Coverage and mutants
 --------------------
 
-``signoff`` measures both from the runs. On the RTL of commit ``5abf5d1``
+``signoff`` measures both from the runs. On the RTL of commit ``5c99cf3``
 every coverage item passes, with one exclusion (the default of the rate
 controller's state case, which no input reaches). On that RTL the mutant check
 catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic,
 which meets the bars of 26 and 14. Mutant 94 survives in control logic and is
-proved equivalent at every port (``scripts/prove_mutants.sh``). The survivor
-over all modules holds at zero the count by which the write pick finds the bank
-group with the most completed writes, so that every write phase takes bank
-group 0 first. That changes only the order of writes within a phase, and the
-reference workload still meets its figure at the bench's seed, so no run sees
-it. Mutant
-numbers are those of the sign-off's draw, which is taken from the text of each
-expression and so seldom moves when other code changes.
+proved equivalent at every port (``scripts/prove_mutants.sh``). Mutant 30, the
+survivor over all modules, holds at zero the count by which the write pick
+finds the bank group with the most completed writes, so that every write phase
+takes bank group 0 first. That changes only the order of writes within a
+phase, and the reference workload still meets its figure at the bench's seed,
+so no run sees it.
+
+Mutant numbers are those of the sign-off's draw, which follows the text of the
+RTL. The table gives the numbers of the draw on the RTL of ``59a708a``. On the
+RTL of ``5c99cf3`` mutants 19, 30, 97 and 105 of that draw are 20, 31, 98 and
+108, mutants 5 and 94 keep their numbers, and mutant 20 is not drawn.
 
 The mutants below survived an earlier bench, or still survive. Each has
 been traced to the ports, with this outcome:
@@ -556,7 +559,7 @@ zeros are checked, and every match is then proved from the matches of the four
 cycles before it (``equiv_simple``, ``equiv_induct``). Because the module's
 inputs are left free, a proof holds inside the block as well. The script fails
 when a match stays unproven or a proof runs past 600 s (``PROVE_SECONDS``
-changes that). Mutant 94 is proved in about 90 s.
+changes that). Mutant 94 is proved in under five minutes.
 
 You can give another mutant on the command line, as its name, file, line, the
 text on that line and its replacement, followed by any registers to leave
@@ -564,10 +567,10 @@ unmatched:
 
 .. code-block:: sh
 
-   scripts/prove_mutants.sh solo_forced rtl/amo_scheduler.sv 526 \
+   scripts/prove_mutants.sh solo_forced rtl/amo_scheduler.sv 580 \
        '!force_write[p] && !pick_demand' "1'b1 && !pick_demand"
 
-Given this way, mutant 30 fails in the first cycles from zeros and mutant 105
+Given this way, mutant 31 fails in the first cycles from zeros and mutant 108
 leaves ``slot_forward[13]`` unproven, as they should.
 
 Not covered

@@ -572,8 +572,9 @@ module amo_scheduler #(
     // A group ends once the entries held at its start are written while the
     // other channel reads. With the other channel unable to read, a channel
     // writes all that is ready instead, to make its next read phase long.
-    logic [1:0] group_done;
-    logic [1:0] solo;
+    logic [1:0]      group_done;
+    logic [1:0]      solo;
+    logic [1:0][5:0] held_start;
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
@@ -707,7 +708,6 @@ module amo_scheduler #(
 
     // Count the entries that each channel holds
     logic [1:0][5:0] held;
-    logic [1:0][5:0] held_start;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin

@@ -96,7 +96,7 @@ elif [[ $# -ne 0 ]]; then
     echo "usage: $0 [NAME FILE LINE TEXT REPLACEMENT [REGISTER...]]"
     exit 2
 else
-    prove dispatch_inverted rtl/amo_scheduler.sv 452 "if (dispatch) begin" "if (!dispatch) begin" \
+    prove dispatch_inverted rtl/amo_scheduler.sv 453 "if (dispatch) begin" "if (!dispatch) begin" \
         d1_read d1_forward d1_channel d1_flight d1_opcode d1_half d1_tag
 fi
 
