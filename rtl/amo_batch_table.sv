@@ -274,14 +274,21 @@ module amo_batch_table (
     localparam logic [8:0] BACKLOG_MARGIN = 9'd16;
 
     logic [1:0][8:0] waiting;
+    logic [1:0]      inserted;
+    logic [1:0]      picked;
 
+    // Count a cycle behind the insert and the pick, off their critical paths
     always_ff @(posedge clock) begin
         if (!reset_n) begin
+            inserted <= '0;
+            picked <= '0;
             waiting <= '0;
             pick_backlog <= '0;
         end else begin
             for (int p = 0; p < 2; p++) begin
-                waiting[p] <= waiting[p] + 9'(insert_valid && insert_key[19] == p[0]) - 9'(pick_fire && picked_key[19] == p[0]);
+                inserted[p] <= insert_valid && insert_key[19] == p[0];
+                picked[p] <= pick_fire && picked_key[19] == p[0];
+                waiting[p] <= waiting[p] + 9'(inserted[p]) - 9'(picked[p]);
             end
             pick_backlog[0] <= waiting[0] > waiting[1] + BACKLOG_MARGIN;
             pick_backlog[1] <= waiting[1] > waiting[0] + BACKLOG_MARGIN;

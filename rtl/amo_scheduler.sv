@@ -542,7 +542,17 @@ module amo_scheduler #(
                     refresh_write[p] = 1'b1;
                 end
             end
-            refresh_first[p] = refresh_late[p] && refresh_write[p];
+        end
+    end
+
+    // Register the late refresh's priority, a cycle behind its writes
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            refresh_first <= '0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                refresh_first[p] <= refresh_late[p] && refresh_write[p];
+            end
         end
     end
 
@@ -587,8 +597,11 @@ module amo_scheduler #(
     // with the most completed writes where it has one. While a late refresh
     // waits on its bank, that bank's writes go first whenever their group is
     // free, and writes of other groups only fill the tCCD_L gaps.
-    logic [63:0]     write_candidate;
-    logic [1:0][4:0] write_pick;
+    logic [63:0]      write_candidate;
+    logic [1:0][31:0] due_candidate;
+    logic [1:0][31:0] group_candidate;
+    logic [1:0][31:0] preferred;
+    logic [1:0][4:0]  write_pick;
     logic [1:0]      write_any;
     logic [1:0]      write_go;
     logic [1:0]      burst_free;
@@ -612,15 +625,19 @@ module amo_scheduler #(
     // Find the bank group with the most completed writes. Writes of one
     // group need tCCD_L apart, so that group goes first wherever it can,
     // to keep it from being left alone at the end of the phase.
+    // The counts are registered before the comparison, so the group lags
+    // the completed writes by two cycles.
     logic [1:0][3:0][5:0] group_count;
 
-    always_comb begin
+    always_ff @(posedge clock) begin
         for (int p = 0; p < 2; p++) begin
             for (int g = 0; g < 4; g++) begin
-                group_count[p][g] = '0;
+                logic [5:0] count;
+                count = '0;
                 for (int f = 0; f < 32; f++) begin
-                    group_count[p][g] = group_count[p][g] + {5'd0, write_ready[p][f] && entry_group[f] == g[1:0]};
+                    count = count + {5'd0, write_ready[p][f] && entry_group[f] == g[1:0]};
                 end
+                group_count[p][g] <= count;
             end
         end
     end
@@ -646,24 +663,25 @@ module amo_scheduler #(
                     write_candidate[32 * p + f] = 1'b0;
                 end
             end
-            write_pick[p] = '0;
-            for (int f = 31; f >= 0; f--) begin
-                if (write_candidate[32 * p + f]) begin
-                    write_pick[p] = f[4:0];
-                end
+
+            // Narrow the candidates to the late refresh's bank, else to the fullest group
+            for (int f = 0; f < 32; f++) begin
+                due_candidate[p][f] = write_candidate[32 * p + f] && refresh_first[p] && entry_bank[f] == refresh_bank[p];
+                group_candidate[p][f] = write_candidate[32 * p + f] && entry_group[f] == large_group[p];
             end
-            for (int f = 31; f >= 0; f--) begin
-                if (write_candidate[32 * p + f] && entry_group[f] == large_group[p]) begin
-                    write_pick[p] = f[4:0];
-                end
+            if (due_candidate[p] != '0) begin
+                preferred[p] = due_candidate[p];
+            end else if (group_candidate[p] != '0) begin
+                preferred[p] = group_candidate[p];
+            end else begin
+                preferred[p] = write_candidate[32 * p +: 32];
             end
 
-            // Put the late refresh's bank ahead of both
-            if (refresh_first[p]) begin
-                for (int f = 31; f >= 0; f--) begin
-                    if (write_candidate[32 * p + f] && entry_bank[f] == refresh_bank[p]) begin
-                        write_pick[p] = f[4:0];
-                    end
+            // Take the lowest entry
+            write_pick[p] = '0;
+            for (int f = 31; f >= 0; f--) begin
+                if (preferred[p][f]) begin
+                    write_pick[p] = f[4:0];
                 end
             end
             write_any[p] = write_candidate[32 * p +: 32] != '0;

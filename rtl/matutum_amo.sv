@@ -354,34 +354,43 @@ module matutum_amo #(
     assign tmrd = timing3[15:10];
     assign tcksre = timing3[21:16];
 
-    // Longest wait of a late refresh
-    // The sum adds tRRD for an ACT just ahead of the REFPB and four cycles of
-    // guard on the fixed steps, which are counted by hand.
-    logic [9:0]  late_wait;
-
-    assign late_wait = 10'd82 + {6'd0, trtw} + {5'd0, tccd_l, 1'b0} + {4'd0, tccd_l, 2'b0} + {5'd0, wl} + {4'd0, twr} + {4'd0, trp} + {6'd0, trrd} - {4'd0, rl};
-
-    // Per-bank refresh, 16 REFPB in tREFI less the larger of tREFI/8 and the late wait
+    // Refresh schedule figures
+    // They change only with the timing registers, so each step of the
+    // arithmetic is registered, and a new timing value takes effect three
+    // cycles after its write or after the rate changes. The late wait adds
+    // tRRD for an ACT just ahead of the REFPB and four cycles of guard on the
+    // fixed steps, which are counted by hand.
     logic [7:0]  trfcpb;
     logic [3:0]  trrefd;
+    logic [9:0]  late_wait;
     logic [15:0] refresh_reserve;
-    logic [15:0] refresh_window;
     logic [11:0] refresh_interval;
-
-    assign trfcpb = current_rate ? TRFCPB_LOW : TRFCPB_HIGH;
-    assign trrefd = current_rate ? TRREFD_LOW : TRREFD_HIGH;
-    assign refresh_reserve = ({3'd0, trefi[15:3]} > {6'd0, late_wait}) ? {3'd0, trefi[15:3]} : {6'd0, late_wait};
-    assign refresh_window = trefi - refresh_reserve;
-    assign refresh_interval = refresh_window[15:4];
-
-    // Wait before a refresh is called late
     logic [15:0] refresh_slack;
     logic [15:0] late_margin;
     logic [11:0] late_lead;
 
+    assign trfcpb = current_rate ? TRFCPB_LOW : TRFCPB_HIGH;
+    assign trrefd = current_rate ? TRREFD_LOW : TRREFD_HIGH;
+
+    // Sum the late wait
+    always_ff @(posedge clock_core) begin
+        late_wait <= 10'd82 + {6'd0, trtw} + {5'd0, tccd_l, 1'b0} + {4'd0, tccd_l, 2'b0} + {5'd0, wl} + {4'd0, twr} + {4'd0, trp} + {6'd0, trrd} - {4'd0, rl};
+    end
+
+    // Give 16 REFPB tREFI less the larger of tREFI/8 and the late wait
+    assign refresh_reserve = ({3'd0, trefi[15:3]} > {6'd0, late_wait}) ? {3'd0, trefi[15:3]} : {6'd0, late_wait};
+
+    always_ff @(posedge clock_core) begin
+        refresh_interval <= 12'((trefi - refresh_reserve) >> 4);
+    end
+
+    // Wait before a refresh is called late
     assign refresh_slack = trefi - {refresh_interval, 4'd0};
     assign late_margin = refresh_slack - {6'd0, late_wait};
-    assign late_lead = (late_margin > 16'd4095) ? 12'd4095 : late_margin[11:0];
+
+    always_ff @(posedge clock_core) begin
+        late_lead <= (late_margin > 16'd4095) ? 12'd4095 : late_margin[11:0];
+    end
 
     // Rate change and power states
     logic        issue_enable;
