@@ -524,8 +524,8 @@ leaves at most 192 core cycles after the ALU slot of its last atomic. The
 write phase starts tRTW after
 the last read command and sends every entry that its pseudo-channel held when
 the phase started, one a cycle. Of the completed entries, those of the bank
-group with the most go first wherever tCCD_L allows, so that one group is not
-left alone at the end of the phase. The next read command of that pseudo-channel comes no earlier
+group with the most, counted two cycles earlier, go first wherever tCCD_L
+allows, so that one group is not left alone at the end of the phase. The next read command of that pseudo-channel comes no earlier
 than tWTR after the end of its last write burst. With no read waiting on its
 pseudo-channel, an entry's write leaves as soon as its chain is done. The cycle
 budget of that case is:
@@ -625,8 +625,10 @@ Late wait                                                         135    129
 =========================================== ===================== ====== ======
 
 The figures are for the reset values with tCCD_L 4, the largest value that
-``TIMING0`` holds. The controller computes the late wait from the current
-timing set. It reserves at least the late wait at the end of tREFI, so the
+``TIMING0`` holds. The controller computes the late wait, the interval and
+the lead before a late call from the current timing set, one registered step
+each, so a new timing value reaches the refresh schedule three cycles after
+its write or after a rate change. It reserves at least the late wait at the end of tREFI, so the
 slack always covers it, and it calls a refresh late once the slack less the
 late wait has passed since the request. A refresh that starts on its request
 is therefore sent within the slack, and its bank meets tREFI, for every value

@@ -35,6 +35,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 19  143k cells 316.7 x 186.3 GDS, 7 DRT passes   1.8 GRT    0         3.9 (FF)   0 (global)  0      30,554
 19  (sign-off) 316.7 x 186.3 routed, base        -69.2      -7.79     -6.6 (FF)  n/a         0      30,554
 19  (ECO)      316.7 x 186.3 Vt swap, GDS        -39.0 ECO  -0.102    -6.6 (FF)  n/a         0      30,554
+20  146k cells 316.7 x 186.3 placement, stopped  -236.2     -229.9    not run    not read    n/a    not reached
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -77,7 +78,9 @@ global route, and its DRC count is the router's after its seventh and last
 pass; its second row is sign-off's timing of the routed layout with no ECO
 stage, whose hold figure is the functional modes' worst, and its third the
 wire-neutral ECO stage's own count on sign-off's extraction (see
-``run19.rst``).
+``run19.rst``). Run 20 is the RTL of ``5c99cf3`` from an empty build folder,
+stopped after the placement stage's repair, whose figures it gives (see
+``run20.rst``).
 
 Records:
 
@@ -104,6 +107,7 @@ Records:
 - ``run18.rst``: the mended RTL from an empty build folder, with the closure repairs before detailed routing, and the global-route stage's stops on EST-0104 after a threshold-voltage swap.
 - ``run19.rst``: the mended RTL from an empty build folder to GDS, seven detailed-route passes to no marker, and the routed layout's sign-off.
 - ``clock_clusters.rst``: the clock tree step again on run 19's placement, and the leaf cluster diameter that keeps far registers off clock-slew buffers.
+- ``run20.rst``: the first placement of the RTL with the bridge, refresh and intake mends, its setup at the placement repair, and the registers added on its worst paths.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main

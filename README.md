@@ -53,7 +53,13 @@ fails on the RTL of `6a83837`:
   the in-flight table's free count is exact, so intake holds one atomic
   every two core cycles over 12,000 atomics (`5abf5d1`).
 
-The RTL of `5c99cf3` is laid out as run 20, which was still running when
+Run 20 placed the RTL of `5c99cf3` and was stopped after the placement
+repair at -236.2 ps of setup on 6,313 endpoints (`runs/run20.rst`): the
+late-refresh arithmetic, the write pick's priority passes and the backlog
+counter lay on single-cycle paths. The RTL of `0dcbe40` registers them
+(with `43fded5`, which moves one declaration), and its placement repair
+ends at -35.1 ps on 700 endpoints (run 19's RTL: +19.9 ps), worst on the
+column pick's bank as in run 19. Run 21, its layout, was still running when
 this page was written; every layout figure below is of the RTL of `59a708a`
 or older.
 
@@ -148,10 +154,10 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 | --- | --- | --- | --- |
 | Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 19 after the wire-neutral ECO stage: -39.0 ps on 5 endpoints (TNS -0.10 ns), `pass_out[129]` met. Run 19 without it: -69.2 ps on 476 endpoints (TNS -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`, against +1.8 ps at global route in the flow, and `pass_out[129]` 53.2 ps over its output budget; `low_rate` met. Run 16 (RTL of `f0f0de2`): -98.0 ps on 1,350 endpoints | sign-off of run 19 (whole, and `--only slack,electrical` after the ECO stage) and of run 16 |
 | Hold, every mode and corner | >= 0 | run 19: functional modes -6.6 ps on 3 endpoints at FF; scan shift -14.3 ps (SS, 1 endpoint), -17.7 ps (TT, 59), -19.2 ps (FF, 284), worst `register_bridge.fabric_request` to `request_sync.stage[1]`; output hold in scan shift -7.7 ps (SS, 10 ports), -15.0 ps (TT, 34), -21.7 ps (FF, 189), all `ahb_hrdata`; removal met. Run 16: functional -9.6 ps on 184 endpoints at FF, scan shift -102.6 ps (SS), removal -99.3 ps | sign-off of run 19 and of run 16 |
-| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.002 to 2.091 and 2.015 to 2.124 on the RTL of `6a83837`) | `signoff --only bench` and the `workload` run at eight seeds and both lane counts, RTL of `5c99cf3` |
-| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds and both lane counts, RTL of `5c99cf3` |
-| Testbench runs | all pass | bench 18 of 18 on the RTL of `5c99cf3`; gatesim 24 of 24 on run 19's synthesized and routed netlists (RTL of `59a708a`) | `signoff --only bench` and sign-off of run 19 |
-| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 928 points excluded with its reason) | `signoff --only coverage`, RTL of `5c99cf3` |
+| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.002 to 2.091 and 2.015 to 2.124 on the RTL of `6a83837`) | `signoff --only bench` and the `workload` run at eight seeds and both lane counts, RTL of `0dcbe40` |
+| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds and both lane counts, RTL of `0dcbe40` |
+| Testbench runs | all pass | bench 18 of 18 on the RTL of `0dcbe40`; gatesim 24 of 24 on run 19's synthesized and routed netlists (RTL of `59a708a`) | `signoff --only bench` and sign-off of run 19 |
+| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 931 points excluded with its reason) | `signoff --only coverage`, RTL of `0dcbe40` |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port, and mutant 30 only changes the order of writes (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants`, RTL of `5c99cf3` (19 set aside by the tool's rule and redrawn); `scripts/prove_mutants.sh` |
 | Crossings, structure, equivalence | pass | crossings 14 of 14 items with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7; equiv 6 of 6; LVS 7 of 7 (no short); DRC 3 of 3 on 122 of 608 windows | sign-off of run 19 |
 | Size | about 48,000 placed instances | 142,906 cells (26,932 um2) after synthesis; 162,101 placed instances after routing, fill left out (23,022 registers, 26,641 repair buffers, 999 clock buffers and inverters) | run 19 |
