@@ -23,9 +23,7 @@ proc ::closure::electrical {clock_slew_limit} {
             -buffer_name scan_clk_input -net_name scan_clk_buffered
     }
     ::clock_slew::repair $clock_slew_limit BUFx12_ASAP7_75t_SL 20
-    # Placement parasitics read long nets short: run 19's _148122_/A read 315 ps here and 463.5 ps in
-    # sign-off's extraction, so slew is repaired to a quarter below the limit
-    repair_design -slew_margin [::closure::setting CLOSURE_SLEW_MARGIN 25] -verbose
+    repair_design -verbose
     set_case_analysis 0 [get_ports {test_mode scan_clk}]
 }
 

@@ -96,9 +96,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # stage repairs the rest with the routed parasitics.
 do-5_1_grt: export TNS_END_PERCENT = 10
 # Sign-off's extraction read run 19's functional hold 10.5 ps below global route's (+3.9 ps there, -6.6 ps
-# at FF) and its slew up to a third above, so the stage repairs with margins of that size.
+# at FF), so the stage repairs hold with a margin of that size.
 do-5_1_grt: export HOLD_SLACK_MARGIN = 15
-do-5_1_grt: export SLEW_MARGIN = 25
 
 # Detailed route: at most 31 passes (the router counts the bound inclusively). The first passes revisit
 # the whole block (35 to 43 minutes each in run 16, at 48 GB on eight threads, where the router's memory
