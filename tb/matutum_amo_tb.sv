@@ -2271,7 +2271,7 @@ module matutum_amo_tb;
     power_on();
     configure();
     timing = reset_timing(1'b0);
-    interval = (timing.trefi - timing.trefi / 8) / 16;
+    interval = refresh_interval(timing);
 
     // Row changes in every bank
     $display("[%0t] %s: row changes in every bank", $time, test_name);
@@ -2339,6 +2339,22 @@ module matutum_amo_tb;
     run_double_refresh();
     run_group_refreshes();
   endtask
+
+  // Sum the steps of a late refresh
+  function automatic int late_wait(input timing_t timing);
+    return 12 + (62 - timing.rl + timing.trtw) + 6 * timing.tccd_l + (timing.wl + timing.twr + 2) + (timing.trp + 1) +
+           (timing.trrd + 1) + 4;
+  endfunction
+
+  // Share tREFI less its reserve among 16 REFPB
+  function automatic int refresh_interval(input timing_t timing);
+    int reserve;
+    reserve = timing.trefi / 8;
+    if (late_wait(timing) > reserve) begin
+      reserve = late_wait(timing);
+    end
+    return (timing.trefi - reserve) / 16;
+  endfunction
 
   // A REFPB after a PRE follows it by tRP, and every other REFPB and every PRE falls on the timer
   task automatic check_schedule(input timing_t timing, input int interval, input longint precharge_cycle[2][16],
@@ -2550,7 +2566,7 @@ module matutum_amo_tb;
     group = $urandom_range(14, 6);
     write_register(REG_WRITE_GROUP, 32'(group));
     timing = reset_timing(1'b0);
-    interval = (timing.trefi - timing.trefi / 8) / 16;
+    interval = refresh_interval(timing);
     $display("[%0t] %s: response link stalled, WRITE_GROUP %0d", $time, test_name, group);
 
     // Open one row in two banks of each pseudo-channel
@@ -2662,7 +2678,7 @@ module matutum_amo_tb;
     configure();
     timing = reset_timing(1'b1);
     timing.trefi = timing.trefi / 2;
-    interval = (timing.trefi - timing.trefi / 8) / 16;
+    interval = refresh_interval(timing);
     timing2 = timing_register(1'b1, 2);
     write_register(REG_TIMING_LOW + 12'h8, {timing2[31:16], 16'(timing.trefi)});
 
@@ -2726,7 +2742,7 @@ module matutum_amo_tb;
   endtask
 
   // Full intake over one row in the four banks of bank group 3 at low rate, tREFI halved. Every bank's longest time
-  // without REFPB is measured over the whole run and held to tREFI.
+  // without REFPB is measured over the whole run and held to tREFI, and the idle schedule after it to the interval.
   task automatic run_group_refresh(input int tccd_l, input int count, input logic long_timing);
     localparam logic [14:0] ROW = 15'h5900;
     timing_t timing;
@@ -2736,6 +2752,8 @@ module matutum_amo_tb;
     longint worst;
     longint last[2][16];
     longint longest[2][16];
+    longint precharge_cycle[2][16];
+    longint refresh_cycle[2][16];
     logic [31:0] held;
     logic [31:0] value;
     logic [3:0] bank;
@@ -2747,7 +2765,6 @@ module matutum_amo_tb;
     value = timing_register(1'b1, 2);
     value[15:0] = 16'(timing.trefi / 2);
     program_timing(1'b1, 2, value, held);
-    timing.trefi = int'(held[15:0]);
     value = timing_register(1'b1, 0);
     value[31:28] = 4'(tccd_l);
     if (long_timing) begin
@@ -2755,8 +2772,6 @@ module matutum_amo_tb;
       value[11:6] = 6'd63;
     end
     program_timing(1'b1, 0, value, held);
-    timing.tccd_l = int'(held[31:28]);
-    interval = (timing.trefi - timing.trefi / 8) / 16;
 
     // Raise the write latency, write recovery and turnaround
     if (long_timing) begin
@@ -2769,6 +2784,12 @@ module matutum_amo_tb;
       $display("[%0t] %s: WL %0d, RL %0d, tWR %0d, tRTW %0d, tRP 63 and tRRD 15", $time, test_name, held[30:26],
                held[25:20], held[19:14], held[13:10]);
     end
+
+    // Work out the schedule from the values read back
+    timing = dfi.programmed[1'b1];
+    interval = refresh_interval(timing);
+    $display("[%0t] %s: late wait %0d cycles, so the refresh interval is %0d", $time, test_name, late_wait(timing),
+             interval);
 
     // Log from the schedule's restart at the self-refresh exit
     change_rate(1'b1);
@@ -2825,6 +2846,13 @@ module matutum_amo_tb;
     end
     $display("[%0t] %s: tCCD_L %0d, longest time without REFPB %0d cycles (tREFI %0d), %0d banks over", $time, test_name,
              timing.tccd_l, worst, timing.trefi, misses);
+
+    // Hold the idle schedule to the interval. Wait a tREFI first, so that every row left open has had its refresh,
+    // because with tRP 63 a refresh PRE holds the next bank's REFPB past its turn.
+    core_cycles(timing.trefi);
+    restart_log(precharge_cycle, refresh_cycle);
+    core_cycles(28 * interval);
+    check_schedule(timing, interval, precharge_cycle, refresh_cycle);
   endtask
 
   // Find the read and write of one sector in the DFI log
