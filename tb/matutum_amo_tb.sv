@@ -2338,6 +2338,7 @@ module matutum_amo_tb;
     run_hot_counter();
     run_double_refresh();
     run_group_refreshes();
+    run_late_wait_sweep();
   endtask
 
   // Sum the steps of a late refresh
@@ -2853,6 +2854,88 @@ module matutum_amo_tb;
     restart_log(precharge_cycle, refresh_cycle);
     core_cycles(28 * interval);
     check_schedule(timing, interval, precharge_cycle, refresh_cycle);
+  endtask
+
+  // Idle REFPB spacing at low rate with tREFI 1,024 to 1,039, for two timing sets whose late wait is larger than
+  // tREFI/8. Sixteen tREFI in a row take the interval through every remainder, so a late wait that is off by any
+  // amount moves the interval at one of them at least.
+  task automatic run_late_wait_sweep();
+    logic [31:0] value;
+    logic [31:0] held;
+    timing_t timing;
+    int interval;
+    int first;
+    int last;
+    power_on();
+    configure();
+    for (int set = 0; set < 2; set++) begin
+
+      // Long fields first, then middle values with other bit patterns, each written at high rate
+      if (set > 0) begin
+        change_rate(1'b0);
+      end
+      value = timing_register(1'b1, 0);
+      value[11:6] = (set == 0) ? 6'd63 : 6'd42;
+      value[27:24] = (set == 0) ? 4'd15 : 4'd9;
+      value[31:28] = (set == 0) ? 4'd4 : 4'd3;
+      program_timing(1'b1, 0, value, held);
+      value = timing_register(1'b1, 1);
+      value[13:10] = (set == 0) ? 4'd15 : 4'd10;
+      value[19:14] = (set == 0) ? 6'd63 : 6'd37;
+      value[25:20] = (set == 0) ? 6'd10 : 6'd12;
+      value[30:26] = (set == 0) ? 5'd10 : 5'd6;
+      program_timing(1'b1, 1, value, held);
+      value = timing_register(1'b1, 2);
+      value[15:0] = 16'd1024;
+      program_timing(1'b1, 2, value, held);
+      change_rate(1'b1);
+      timing = dfi.programmed[1'b1];
+      $display("[%0t] %s: tRP %0d, tRRD %0d, tCCD_L %0d, tRTW %0d, tWR %0d, RL %0d, WL %0d, late wait %0d cycles", $time,
+               test_name, timing.trp, timing.trrd, timing.tccd_l, timing.trtw, timing.twr, timing.rl, timing.wl,
+               late_wait(timing));
+
+      // Step tREFI and time the REFPBs once the new interval has taken over
+      first = refresh_interval(timing);
+      for (int trefi = 1024; trefi < 1040; trefi++) begin
+        value[15:0] = 16'(trefi);
+        program_timing(1'b1, 2, value, held);
+        timing = dfi.programmed[1'b1];
+        interval = refresh_interval(timing);
+        core_cycles(2 * interval);
+        dfi.clear_log();
+        core_cycles(6 * interval + 1);
+        check_refresh_spacing(interval);
+      end
+      last = interval;
+      $display("[%0t] %s: REFPB every %0d to %0d cycles over tREFI 1024 to 1039, as the late wait gives", $time,
+               test_name, first, last);
+    end
+  endtask
+
+  // Every REFPB of an idle pseudo-channel comes one interval after the one before
+  task automatic check_refresh_spacing(input int interval);
+    longint last[2];
+    int spacings[2];
+    last = '{-1, -1};
+    spacings = '{0, 0};
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
+        int channel;
+        channel = dfi.log[index].channel;
+        if (last[channel] >= 0 && dfi.log[index].cycle - last[channel] != longint'(interval)) begin
+          fail($sformatf("pc%0d REFPB of bank %0d at cycle %0d, %0d cycles after the one before, not %0d (tREFI %0d)",
+                         channel, dfi.log[index].bank, dfi.log[index].cycle, dfi.log[index].cycle - last[channel],
+                         interval, dfi.timing.trefi));
+        end
+        if (last[channel] >= 0) begin
+          spacings[channel]++;
+        end
+        last[channel] = dfi.log[index].cycle;
+      end
+    end
+    if (spacings[0] < 4 || spacings[1] < 4) begin
+      fail($sformatf("only %0d and %0d REFPB spacings at tREFI %0d", spacings[0], spacings[1], dfi.timing.trefi));
+    end
   endtask
 
   // Find the read and write of one sector in the DFI log
