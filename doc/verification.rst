@@ -30,8 +30,9 @@ and ``scan_clk`` 10 ns, with ``test_mode`` and ``scan_enable`` at 0. Add
 A run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every
 failed check prints a line with ``BENCH ERROR``, and a run stops early after 40
 of them (``+error_limit=N`` changes that). A watchdog fails a run that is still
-going after 40 us of simulated time, or after 150 us for ``row_conflict`` and
-``reset_core`` and 160 us for ``refresh``.
+going after 40 us of simulated time, or after 90 us for ``workload`` and
+``workload_low``, 150 us for ``row_conflict`` and ``reset_core`` and 300 us
+for ``refresh``.
 
 Runs
 ----
@@ -225,7 +226,12 @@ checks, each of which starts again from power-on and ends in the same way.
        to the largest value that ``TIMING0`` holds after a write of 15. The
        fifth repeats the fourth with 4,000 atomics at tCCD_L 4, with tRP 63,
        tRRD 15, WL 10, RL 10, tWR 63 and tRTW 15, which makes the late wait
-       of the specification 262 cycles and the interval 56.
+       of the specification 262 cycles and the interval 56. Each run of the
+       fourth and fifth is followed by one tREFI and then 28 intervals with no
+       traffic. Last, with no traffic at low rate, tREFI is stepped from 1,024
+       to 1,039 at each of two timing sets: tRP 63, tRRD 15, tCCD_L 4, tRTW
+       15, tWR 63, RL 10 and WL 10 (a late wait of 262 cycles), then tRP 42,
+       tRRD 9, tCCD_L 3, tRTW 10, tWR 37, RL 12 and WL 6 (192 cycles).
      - Every bank opens a row within tRFCpb of a REFPB to another bank of its
        pseudo-channel. With no traffic, each REFPB to a bank that has stayed
        closed since its last refresh falls on one schedule of 16 intervals
@@ -244,7 +250,19 @@ checks, each of which starts again from power-on and ends in the same way.
        tXS after the rate change to the end of the run, is measured over the
        whole run and must not exceed tREFI. Every bank over it is reported,
        and the worst gap is printed for each tCCD_L. The fifth is held to
-       tREFI in the same way.
+       tREFI in the same way. The 28 idle intervals after each of these runs
+       are held to the schedule as above, with an interval that the bench
+       works out from the timing values read back. It is tREFI less the
+       larger of tREFI/8 and the late wait, divided by 16 and rounded down,
+       with the late wait summed as in the specification's table. That gives
+       64 cycles in the fourth and 56 in the fifth, where the late wait is the
+       larger. In the last, at every tREFI, each REFPB of a pseudo-channel
+       comes exactly one interval after the one before, over six intervals
+       that follow two for the new value to take over. The interval is 47 or
+       48 cycles with the first set and 52 with the second. Because 16
+       tREFI in a row take the interval through every remainder, a late
+       wait that is wrong by any amount at either set moves the interval at
+       one tREFI at least.
      - None
 
 The specification's review cases R12 and R13 are checked by the flow's own
@@ -444,22 +462,27 @@ the next atomic at low rate.
 Coverage and mutants
 --------------------
 
-``signoff`` measures both from the runs. On the RTL of commit ``5c99cf3``
+``signoff`` measures both from the runs. On the RTL of commit ``0dcbe40``
 every coverage item passes, with one exclusion (the default of the rate
 controller's state case, which no input reaches). On that RTL the mutant check
-catches 29 of 30 mutants drawn over all modules and 19 of 20 in control logic,
-which meets the bars of 26 and 14. Mutant 94 survives in control logic and is
-proved equivalent at every port (``scripts/prove_mutants.sh``). Mutant 30, the
-survivor over all modules, holds at zero the count by which the write pick
-finds the bank group with the most completed writes, so that every write phase
-takes bank group 0 first. That changes only the order of writes within a
-phase, and the reference workload still meets its figure at the bench's seed,
-so no run sees it.
+catches all 30 mutants drawn over all modules and 19 of 20 in control logic,
+which meets the bars of 26 and 14. The tool proved one mutant equivalent (a
+synchronizer's reset held inactive) and set one aside by its rule (a clock
+gate's test enable), and drew others in their place. Mutant 94 survives in
+control logic and is proved equivalent at every port
+(``scripts/prove_mutants.sh``).
+
+On the RTL of ``5c99cf3`` a mutant that held at zero the count by which the
+write pick finds the bank group with the most completed writes also survived.
+Every write phase then takes bank group 0 first, which changes only the order
+of writes within a phase, so no run sees it. The draw on the RTL of
+``0dcbe40`` does not include it.
 
 Mutant numbers are those of the sign-off's draw, which follows the text of the
-RTL. The table gives the numbers of the draw on the RTL of ``59a708a``. On the
-RTL of ``5c99cf3`` mutants 19, 30, 97 and 105 of that draw are 20, 31, 98 and
-108, mutants 5 and 94 keep their numbers, and mutant 20 is not drawn.
+RTL. The table gives the numbers of the draw on the RTL of ``59a708a``, except
+mutant 16, which is numbered in the draw on the RTL of ``0dcbe40``. In that
+draw mutants 19, 97 and 105 of the earlier one are 20, 98 and 108, mutants 5,
+30 and 94 keep their numbers, and mutant 20 is not drawn.
 
 The mutants below survived an earlier bench, or still survive. Each has
 been traced to the ports, with this outcome:
@@ -482,6 +505,19 @@ been traced to the ports, with this outcome:
        it on.
      - Caught by the refused byte write after the third fabric reset of
        ``reset_fabric``.
+   * - 16
+     - Bit 3 of 82 + tRTW stuck at 0 in the sum of the late wait, so the
+       late wait is 8 cycles short for tRTW 6 to 13 and right otherwise
+     - The lead before a late call is 8 cycles longer. Where the late wait is
+       larger than tREFI/8 the reserve shrinks by 8 cycles, so the interval can
+       come out one cycle longer. With the fifth workload's fields (tRTW 15)
+       nothing changes, and at every other setting of the earlier bench
+       tREFI/8 is the larger, so only the lead changes and every bank still
+       meets tREFI.
+     - Caught by the last check of ``refresh``. With the second timing set
+       (tRTW 10, a late wait of 192 cycles) the REFPBs come 53 cycles apart
+       from tREFI 1,032 on, and the run fails with ``pc0 REFPB of bank 6 at
+       cycle 12023, 53 cycles after the one before, not 52 (tREFI 1032)``.
    * - 19
      - Write enable of ``sram_operand0`` stuck high
      - Each operand read is also a write of the entry being read, so the
@@ -631,15 +667,23 @@ Not covered
   raised only under reset, to check the fabric tree's test select.
 - Runs keep the reset timings except tCCD_L in ``hot_sector``, tRAS and tRC
   in ``row_conflict``, tREFI and tCCD_L in ``refresh`` (and tRP, tRRD, WL,
-  RL, tWR and tRTW in its fifth workload) and WL, RL and tRTW in
-  ``latency``. Only that workload programs tRRD above tRREFD.
-- No run issues traffic with TREFI below 1,170. Only the register fields
-  test writes a smaller value, and it checks only the value read back.
+  RL, tWR and tRTW in its fifth workload and its last check) and WL, RL and
+  tRTW in ``latency``. Only these two parts of ``refresh`` program tRRD above
+  tRREFD.
+- No run issues traffic with TREFI below 1,170. The register fields test
+  writes a smaller value and checks only the value read back, and the last
+  check of ``refresh`` runs 1,024 to 1,039 with no traffic.
 - The refresh schedule is checked to the cycle only while no atomic is
   issued. The first REFPB after a restart is not timed.
   The specification does not tie the cycle of a refresh's PRE to that of a
   closed bank's REFPB, so the PREs and the REFPBs of closed banks are each held
   to a schedule of their own.
+- The lead before a refresh is called late is not timed at the ports. The late
+  wait is checked exactly only at the two timing sets of the last check of
+  ``refresh``, and through the interval of its fifth workload, which stays at
+  56 cycles for any late wait from 259 to 274. At every other setting that the
+  bench runs, tREFI/8 is the larger, so the late wait changes only that lead.
+  An error of the late wait that shows only at other field values passes.
 - The drain check times only atomics alone in their entry. Chained atomics do
   not show at the ports, so an entry of several atomics excuses a late write
   of another entry over its whole span. Atomics done before the end of the
