@@ -158,7 +158,7 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds and both lane counts, RTL of `0dcbe40` |
 | Testbench runs | all pass | bench 18 of 18 on the RTL of `0dcbe40`; gatesim 24 of 24 on run 19's synthesized and routed netlists (RTL of `59a708a`) | `signoff --only bench` and sign-off of run 19 |
 | Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 931 points excluded with its reason) | `signoff --only coverage`, RTL of `0dcbe40` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port, and mutant 30 only changes the order of writes (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants`, RTL of `5c99cf3` (19 set aside by the tool's rule and redrawn); `scripts/prove_mutants.sh` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants`, RTL of `0dcbe40` (one mutant proved equivalent and one set aside by the tool, both redrawn); `scripts/prove_mutants.sh` |
 | Crossings, structure, equivalence | pass | crossings 14 of 14 items with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7; equiv 6 of 6; LVS 7 of 7 (no short); DRC 3 of 3 on 122 of 608 windows | sign-off of run 19 |
 | Size | about 48,000 placed instances | 142,906 cells (26,932 um2) after synthesis; 162,101 placed instances after routing, fill left out (23,022 registers, 26,641 repair buffers, 999 clock buffers and inverters) | run 19 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
