@@ -177,8 +177,15 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   and electrical is open, each miss with its row in `signoff/pending`. The
   record item needs a whole run with `--record`, which has not been made.
   The ECO stage's layout, which `make signoff` judges, has had slack and
-  electrical only. The layout is not signed off.
-- Setup: -69.2 ps on 476 endpoints at SS in the high-rate mode (TNS
+  electrical only. The layout is not signed off. The RTL of `0dcbe40`, with
+  the three mends since, has no routed layout yet: run 21 was in its
+  global-route stage when this page was written, so the whole sign-off with
+  `--record` that it needs has not been run either.
+- Setup: run 21's placement repair ends at -35.1 ps on 700 endpoints and its
+  tree stage at -13.5 ps, worst again on the column pick's bank (run 19's
+  RTL: +19.9 ps after placement). The global-route stage's swap to SL now
+  keeps 75 ps of margin, the loss that run 19 showed from global route to
+  sign-off. Run 19: -69.2 ps on 476 endpoints at SS in the high-rate mode (TNS
   -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`,
   against +1.8 ps at global route in the flow: the loss from global route to
   sign-off's extraction that runs 11 (-2.1 to -81.2 ps) and 16 (-17.0 to
@@ -212,7 +219,23 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   of skew, its latest sinks behind the clock-slew buffers that the flow adds
   before global routing to keep clock-pin slew under the limit (run 16 had
   34 clock pins over 60 ps at TT without them, and 66.4 ps and 47.7 ps of
-  skew).
+  skew). The flow now builds leaf clusters of 25 um instead of 80 um
+  (`runs/clock_clusters.rst`), so that far registers need no buffer below
+  their leaf. On run 21's placement, with placement parasitics, that gives
+  the fabric tree 66.8 ps of skew, but the core tree 114.7 ps without the
+  SRAM pins (126.3 ps with them) and 492.4 ps of insertion: the registers on
+  the read return's gated operand clock, seven buffers from the mux, arrive
+  about 57 ps before the register tree's leaves, nine deep, and the tree
+  builder does not balance the gated branch (`runs/run21.rst`). A delay at
+  the root of each early gated branch, placed after the tree, is the next
+  step; it is not written yet.
+- Slew margin and hold leftovers: a 25% slew margin in the repair before
+  global routing stopped run 21's first global-route stage on RSZ-3006,
+  because the port budgets keep the port cells dont_touch, and it was taken
+  out again. A pass that gives the hold endpoints which repair_timing leaves
+  (the synchronizer first stages in scan shift) delay buffers by
+  insert_buffer stopped OpenROAD with a floating-point exception when tried
+  after global routing on run 19's database, so it is not in the flow.
 - Port budgets in the flow: after the tree, the flow repairs against numeric
   budgets (`flow/numeric_budgets.tcl`) and a plain core clock
   (`flow/plain_core_clock.tcl`), since reference pins and the generated clock
@@ -259,8 +282,10 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   that the design does not have; no run covers that case. With
   `+verilator+rand+reset+2 +verilator+seed+3` the ALU's `fixed_latency`
   assertion fires at time 0, before reset. The order of writes within a
-  write phase has no check (a mutant that holds the bank-group count at zero
-  survives), and the sustained-intake figure rests on settings (a backlog
+  write phase has no check (a mutant that held the bank-group count at zero
+  survived on the RTL of `5c99cf3`; the later draw does not include it), the
+  lead before a late refresh call is not timed at the ports, and the late
+  wait is checked exactly at two timing sets only, and the sustained-intake figure rests on settings (a backlog
   lead of 16, at most 23 reads a phase) near which untested values swung
   between 2.000 and 2.03 from seed to seed.
 - Reset crossings: sign-off's crossings check takes the path from each
