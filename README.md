@@ -57,7 +57,7 @@ Run 20 placed the RTL of `5c99cf3` and was stopped after the placement
 repair at -236.2 ps of setup on 6,313 endpoints (`runs/run20.rst`): the
 late-refresh arithmetic, the write pick's priority passes and the backlog
 counter lay on single-cycle paths. The RTL of `0dcbe40` registers them
-(with `43fded5`, which moves one declaration), and its placement repair
+(after `43fded5`, which only moves one declaration), and its placement repair
 ends at -35.1 ps on 700 endpoints (run 19's RTL: +19.9 ps), worst on the
 column pick's bank as in run 19. Run 21, its layout, was still running when
 this page was written; every layout figure below is of the RTL of `59a708a`
