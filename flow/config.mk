@@ -109,6 +109,7 @@ export DETAILED_ROUTE_END_ITERATION ?= 30
 # Final report: the grid analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/pre_final_report.tcl
 
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_ROOT)/flow/numeric_budgets.tcl $(PROJECT_ROOT)/flow/plain_core_clock.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_ROOT)/flow/numeric_budgets.tcl $(PROJECT_ROOT)/flow/plain_core_clock.tcl \
+	$(PROJECT_ROOT)/flow/clock_balance.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_ROOT)/flow/closure.tcl \
 	$(PROJECT_ROOT)/flow/vt_swap.tcl $(PROJECT_ROOT)/flow/clock_slew.tcl

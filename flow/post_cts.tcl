@@ -133,6 +133,11 @@ source $::env(MATUTUM_SDC)
 estimate_parasitics -placement
 ::numeric_budgets::annotate_corners $::env(RESULTS_DIR)/4_cts_port_delays.tcl
 
+# Delay the clock gates' branches that arrive ahead of the register tree
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+::clock_balance::gates [[[$block findInst clock_mux.output_gate] findITerm Y] getNet] BUFx12_ASAP7_75t_SL 4 \
+    {estimate_parasitics -placement}
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
