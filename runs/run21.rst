@@ -1,5 +1,5 @@
-Run 21: the RTL of 0dcbe40 through the clock tree
-=================================================
+Run 21: the RTL of 0dcbe40 through the clock tree to global route
+=================================================================
 
 Run 21 is the flow from an empty build folder at ``0dcbe40``, on eight
 threads: the RTL of run 20 with the refresh schedule's arithmetic, the late
@@ -73,7 +73,26 @@ The port budgets keep the port cells dont_touch, and the margin made the
 repair buffer a net that ends on one. Commit ``fee5844`` takes the margin out
 again, and the stage was restarted from the tree's database.
 
+The second global-route stage measured the port budgets on global-route
+parasitics at -191.5 ps of setup at SS, against run 19's -89.3 ps, worst on
+the write pick's path into the burst registers
+(``scheduler.burst_bytes``). Its setup repair reached -83.2 ps on 2,832
+endpoints after 1,800 iterations and stayed there past 2,000, worst on the
+column pick's bank, where run 19's repair stood at -22.1 ps after 845.
+
+Run 22 is the same placement with the clock tree stage of ``b252e19``, which
+delays the clock gates' early branches (``flow/clock_balance.tcl``). On the
+tree stage's database the core tree reads 103.1 ps of skew with placement
+parasitics (91.5 ps without the SRAM pins), against 126.3 ps (114.7 ps)
+without the step::
+
+    Domain          Mode       Cnr   Flops Gates SRAM  Miss  Ins min Ins avg Ins max     Skew  NoSRAM   Cells Levels
+    core_high_rate  high_rate  slow  20325     6    8     0    389.3   412.3   492.4    103.1    91.5     896      9
+    fabric          high_rate  slow   2839     0    0     0    246.1   274.2   313.0     66.8    66.8     129      6
+
+Its global-route stage was started beside run 21's.
+
 Not run
 -------
 
-Detailed routing, the own checks after routing and sign-off.
+Detailed routing, the own checks after routing and sign-off, in both runs.

@@ -183,7 +183,11 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   `--record` that it needs has not been run either.
 - Setup: run 21's placement repair ends at -35.1 ps on 700 endpoints and its
   tree stage at -13.5 ps, worst again on the column pick's bank (run 19's
-  RTL: +19.9 ps after placement). The global-route stage's swap to SL now
+  RTL: +19.9 ps after placement). On global-route parasitics it begins at
+  -191.5 ps (run 19: -89.3 ps), worst on the write pick's path into the burst
+  registers, and its repair stood at -83.2 ps after 2,000 iterations on the
+  column pick's bank, where run 19's stood at -22.1 ps; both paths need
+  shorter logic before the next layout. The global-route stage's swap to SL now
   keeps 75 ps of margin, the loss that run 19 showed from global route to
   sign-off. Run 19: -69.2 ps on 476 endpoints at SS in the high-rate mode (TNS
   -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`,
