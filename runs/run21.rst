@@ -92,6 +92,13 @@ without the step::
 
 Its global-route stage was started beside run 21's.
 
+A write pick with the entry comparisons registered a cycle ahead and three
+encoders side by side (bench and intake unchanged) was placed from synthesis
+as a trial outside the build folder. It placed worse: the placement repair
+began at -727.9 ps and ended at -173.2 ps on 5,328 endpoints, worst on the
+burst mask registers, against run 21's -257.4 ps and -35.1 ps. It is not
+in the tree.
+
 Not run
 -------
 

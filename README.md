@@ -187,7 +187,9 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   -191.5 ps (run 19: -89.3 ps), worst on the write pick's path into the burst
   registers, and its repair stood at -83.2 ps after 2,000 iterations on the
   column pick's bank, where run 19's stood at -22.1 ps; both paths need
-  shorter logic before the next layout. The global-route stage's swap to SL now
+  shorter logic before the next layout. A write pick with its entry
+  comparisons registered and three encoders side by side placed worse
+  (-173.2 ps after the placement repair) and is not in the tree. The global-route stage's swap to SL now
   keeps 75 ps of margin, the loss that run 19 showed from global route to
   sign-off. Run 19: -69.2 ps on 476 endpoints at SS in the high-rate mode (TNS
   -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`,
