@@ -77,8 +77,27 @@ The second global-route stage measured the port budgets on global-route
 parasitics at -191.5 ps of setup at SS, against run 19's -89.3 ps, worst on
 the write pick's path into the burst registers
 (``scheduler.burst_bytes``). Its setup repair reached -83.2 ps on 2,832
-endpoints after 1,800 iterations and stayed there past 2,000, worst on the
-column pick's bank, where run 19's repair stood at -22.1 ps after 845.
+endpoints after 1,800 iterations and ended at -83.4 ps on 503 endpoints,
+worst on the column pick's bank, where run 19's repair stood at -22.1 ps
+after 845. The functional hold repair, with its margin of 15 ps, inserted
+4,542 buffers. The emulated scan-shift hold repair stopped again on a
+synchronizer's first stage::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    register_bridge.abort_sync.stage[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  290.60  243.76  -46.83 (VIOLATED)
+
+The swap to SL with 75 ps of margin took 11,692 cells to SL (15.4% of the
+cells) and setup from -83.4 ps to -72.7 ps, TNS -476.3 ps, in six rounds,
+the last three gaining nothing::
+
+    [INFO FLW-0970] Vt swap round 1: 5115 paths under 75 ps at slow, 9442 cells to SL; setup WNS -81.9 ps, TNS -1292.4 ps; SL share 14.1%.
+    [INFO FLW-0970] Vt swap round 6: 499 paths under 75 ps at slow, 293 cells to SL; setup WNS -72.7 ps, TNS -476.3 ps; SL share 15.4%.
+
+At -72.7 ps before detailed routing, and with run 19's loss of some 70 ps
+from global route to sign-off, this layout is not worth routing: the column
+pick and the write pick's path into the burst registers need shorter logic
+first. The stage's make was stopped once its database was written, before
+detailed routing.
 
 Run 22 is the same placement with the clock tree stage of ``b252e19``, which
 delays the clock gates' early branches (``flow/clock_balance.tcl``). On the

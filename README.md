@@ -59,9 +59,9 @@ late-refresh arithmetic, the write pick's priority passes and the backlog
 counter lay on single-cycle paths. The RTL of `0dcbe40` registers them
 (after `43fded5`, which only moves one declaration), and its placement repair
 ends at -35.1 ps on 700 endpoints (run 19's RTL: +19.9 ps), worst on the
-column pick's bank as in run 19. Run 21, its layout, was still running when
-this page was written; every layout figure below is of the RTL of `59a708a`
-or older.
+column pick's bank as in run 19. Run 21, its layout, ended its global-route
+stage at -72.7 ps of setup and was not routed; every layout figure below is
+of the RTL of `59a708a` or older.
 
 The layout of the RTL of `59a708a` is run 19 (`runs/run19.rst`): `make finish`
 from an empty build folder at `e1eca7a`, with the flow of `c1d3638`, on eight threads. The flow makes its closure repairs (slew in
@@ -178,16 +178,17 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   record item needs a whole run with `--record`, which has not been made.
   The ECO stage's layout, which `make signoff` judges, has had slack and
   electrical only. The layout is not signed off. The RTL of `0dcbe40`, with
-  the three mends since, has no routed layout yet: run 21 was in its
-  global-route stage when this page was written, so the whole sign-off with
-  `--record` that it needs has not been run either.
+  the three mends since, has no routed layout yet: run 21 stopped after its
+  global-route stage, so the whole sign-off with `--record` that it needs
+  has not been run either.
 - Setup: run 21's placement repair ends at -35.1 ps on 700 endpoints and its
   tree stage at -13.5 ps, worst again on the column pick's bank (run 19's
   RTL: +19.9 ps after placement). On global-route parasitics it begins at
   -191.5 ps (run 19: -89.3 ps), worst on the write pick's path into the burst
-  registers, and its repair stood at -83.2 ps after 2,000 iterations on the
-  column pick's bank, where run 19's stood at -22.1 ps; both paths need
-  shorter logic before the next layout. A write pick with its entry
+  registers; its repair ended at -83.4 ps on the column pick's bank, where
+  run 19's stood at -22.1 ps, and the swap to SL left -72.7 ps (TNS
+  -0.48 ns), so run 21 is not routed. Both paths need shorter logic before
+  the next layout. A write pick with its entry
   comparisons registered and three encoders side by side placed worse
   (-173.2 ps after the placement repair) and is not in the tree. The global-route stage's swap to SL now
   keeps 75 ps of margin, the loss that run 19 showed from global route to
