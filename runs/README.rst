@@ -36,7 +36,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 19  (sign-off) 316.7 x 186.3 routed, base        -69.2      -7.79     -6.6 (FF)  n/a         0      30,554
 19  (ECO)      316.7 x 186.3 Vt swap, GDS        -39.0 ECO  -0.102    -6.6 (FF)  n/a         0      30,554
 20  146k cells 316.7 x 186.3 placement, stopped  -236.2     -229.9    not run    not read    n/a    not reached
-21  146k cells 316.7 x 186.3 global route repair -72.7      -0.476    not read   not read    n/a    not reached
+21  146k cells 316.7 x 186.3 global route        -115.0     -1.43     1.4 (FF)   not read    n/a    not reached
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -82,8 +82,8 @@ wire-neutral ECO stage's own count on sign-off's extraction (see
 ``run19.rst``). Run 20 is the RTL of ``5c99cf3`` from an empty build folder,
 stopped after the placement stage's repair, whose figures it gives (see
 ``run20.rst``). Run 21 is the RTL of ``0dcbe40`` from an empty build folder;
-its figures are the flow's after the global-route stage's swap to SL, before
-the stage's final report (see ``run21.rst``).
+its figures are the flow's at global route, and it was not routed (see
+``run21.rst``).
 
 Records:
 

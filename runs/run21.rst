@@ -93,7 +93,13 @@ the last three gaining nothing::
     [INFO FLW-0970] Vt swap round 1: 5115 paths under 75 ps at slow, 9442 cells to SL; setup WNS -81.9 ps, TNS -1292.4 ps; SL share 14.1%.
     [INFO FLW-0970] Vt swap round 6: 499 paths under 75 ps at slow, 293 cells to SL; setup WNS -72.7 ps, TNS -476.3 ps; SL share 15.4%.
 
-At -72.7 ps before detailed routing, and with run 19's loss of some 70 ps
+After the swap the stage legalized and routed the new cells again, and its
+report reads::
+
+    [INFO FLW-0980] Routed globally at slow: setup WNS -115.0 ps, TNS -1429.4 ps, hold WNS 9.6 ps.
+    [INFO FLW-0980] Routed globally at fast: setup WNS 107.0 ps, TNS 0.0 ps, hold WNS 1.4 ps.
+
+At -115.0 ps before detailed routing, and with run 19's loss of some 70 ps
 from global route to sign-off, this layout is not worth routing: the column
 pick and the write pick's path into the burst registers need shorter logic
 first. The stage's make was stopped once its database was written, before

@@ -60,7 +60,7 @@ counter lay on single-cycle paths. The RTL of `0dcbe40` registers them
 (after `43fded5`, which only moves one declaration), and its placement repair
 ends at -35.1 ps on 700 endpoints (run 19's RTL: +19.9 ps), worst on the
 column pick's bank as in run 19. Run 21, its layout, ended its global-route
-stage at -72.7 ps of setup and was not routed; every layout figure below is
+stage at -115.0 ps of setup and was not routed; every layout figure below is
 of the RTL of `59a708a` or older.
 
 The layout of the RTL of `59a708a` is run 19 (`runs/run19.rst`): `make finish`
@@ -186,8 +186,9 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   RTL: +19.9 ps after placement). On global-route parasitics it begins at
   -191.5 ps (run 19: -89.3 ps), worst on the write pick's path into the burst
   registers; its repair ended at -83.4 ps on the column pick's bank, where
-  run 19's stood at -22.1 ps, and the swap to SL left -72.7 ps (TNS
-  -0.48 ns), so run 21 is not routed. Both paths need shorter logic before
+  run 19's stood at -22.1 ps, and the stage ends at -115.0 ps (TNS
+  -1.43 ns, hold +1.4 ps at FF) after the swap to SL, so run 21 is not
+  routed. Both paths need shorter logic before
   the next layout. A write pick with its entry
   comparisons registered and three encoders side by side placed worse
   (-173.2 ps after the placement repair) and is not in the tree. The global-route stage's swap to SL now
