@@ -186,7 +186,6 @@ module amo_register_bridge (
                 FABRIC_IDLE: begin
                     if (request_valid && core_in_reset) begin
                         fabric_state <= FABRIC_RELEASE;
-                        request_done <= 1'b1;
                     end else if (request_valid && core_settled_at_fabric_n && !acknowledge_at_fabric) begin
                         fabric_state <= FABRIC_REQUEST;
                         fabric_request <= 1'b1;
@@ -205,6 +204,14 @@ module amo_register_bridge (
                     end
                 end
             endcase
+
+            // End a waiting transfer at a core reset in every state. A short
+            // reset shows on core_in_reset for one cycle only, which can fall
+            // in RELEASE or in the recovery from a fabric reset, and IDLE
+            // would then find it gone and serve the transfer.
+            if (request_valid && core_in_reset) begin
+                request_done <= 1'b1;
+            end
         end
     end
 
@@ -224,9 +231,7 @@ module amo_register_bridge (
             held_address <= request_address;
             held_write_data <= request_write_data;
         end
-        if (fabric_state == FABRIC_IDLE && request_valid && core_in_reset) begin
-            request_error <= 1'b1;
-        end else if (fabric_state == FABRIC_REQUEST && (core_in_reset || !core_settled_at_fabric_n)) begin
+        if ((request_valid && core_in_reset) || (fabric_state == FABRIC_REQUEST && !core_settled_at_fabric_n)) begin
             request_error <= 1'b1;
         end else if (fabric_state == FABRIC_REQUEST && acknowledge_at_fabric) begin
             request_error <= result_error;

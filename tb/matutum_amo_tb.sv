@@ -1968,22 +1968,30 @@ module matutum_amo_tb;
     return phase < 0.01 || phase > FABRIC_PERIOD - 0.01;
   endfunction
 
-  // Pulse core_rst_n early in a register write, at an offset from the write's address-phase edge. The write must end
-  // with ERROR and leave the register at its reset value, also when the pulse holds no fabric edge.
+  // Pulse core_rst_n in a register write, at an offset from the write's address-phase edge. The write must end with
+  // ERROR, unless the core answered it just before the reset and it ends within four fabric cycles of the fall, and the
+  // register must then read its reset value, also when the pulse holds no fabric edge. With after_read set, the write
+  // follows a read at once, so that the bridge is still releasing the read when the write reaches it.
   task automatic pulse_in_write(input logic [11:0] address, input logic [31:0] value, input logic [31:0] reset_value,
-                                input realtime offset, input realtime width);
+                                input realtime offset, input realtime width, input bit after_read, output logic error);
     logic [31:0] unused;
     logic [31:0] data;
-    logic error;
     realtime address_edge;
+    realtime end_edge;
     realtime start;
     int edges;
 
-    // Start the write on an idle bus, so that its address phase ends at the next fabric edge
+    // Start on an idle bus, so that the write's address phase ends at the next fabric edge
     fabric_cycles(16);
+    if (after_read) begin
+      read_register(REG_ID, data);
+    end
     address_edge = fabric_edge + FABRIC_PERIOD;
     fork
-      ahb.transfer(address, 1'b1, 3'b010, value, unused, error);
+      begin
+        ahb.transfer(address, 1'b1, 3'b010, value, unused, error);
+        end_edge = fabric_edge;
+      end
       begin
         // Move the pulse by 20 ps steps until both ends are 10 ps clear of every clock edge and of the port
         // checks' sample 100 ps before each fabric edge
@@ -2014,11 +2022,12 @@ module matutum_amo_tb;
     // Read the register once the core has settled
     fabric_cycles(16);
     read_register(address, data);
-    $display("[%0t] %s: write of %0h to %03h, core reset at %0.3f ns from its address-phase edge for %0.3f ns over %0d fabric edges, %0s, reads %0h",
-             $time, test_name, value, address, offset, width, edges, error ? "ERROR" : "OKAY", data);
-    if (!error) begin
-      fail($sformatf("write to %03h got OKAY though a core reset of %0.3f ns came at %0.3f ns from its address-phase edge", address,
-                     width, offset));
+    $display("[%0t] %s: %0swrite of %0h to %03h, core reset at %0.3f ns from its address-phase edge for %0.3f ns over %0d fabric edges, %0s after %0.0f ns, reads %0h",
+             $time, test_name, after_read ? "read, then " : "", value, address, offset, width, edges,
+             error ? "ERROR" : "OKAY", end_edge - address_edge, data);
+    if (!error && end_edge - start > 4.0 * FABRIC_PERIOD) begin
+      fail($sformatf("write to %03h got OKAY %0.3f ns after a core reset of %0.3f ns came at %0.3f ns from its address-phase edge",
+                     address, end_edge - start, width, offset));
     end
     if (data !== reset_value) begin
       fail($sformatf("register %03h reads %0h after a core reset during its write, expected its reset value %0h", address,
@@ -2026,22 +2035,41 @@ module matutum_amo_tb;
     end
   endtask
 
-  // Core resets early in register writes, swept over three fabric cycles in widths that hold no, one and two fabric
-  // edges. The fabric half of the bridge must learn of each one, so no write is executed and each ends with ERROR.
+  // Core resets in register writes, in widths that hold no, one and two fabric edges. First early in writes on an idle
+  // bridge, swept over three fabric cycles. Then over the whole of writes that follow a read at once, so that the early
+  // pulses reach the bridge while it still releases the read.
   task automatic check_core_pulses_in_writes();
+    localparam int SWEEP = 66;
     realtime widths[3] = '{0.158, 0.62, 1.37};
     bit busy_seen;
+    logic error;
+    int okays;
     $display("[%0t] %s: core resets during register writes", $time, test_name);
-    pulse_in_write(REG_AGE_LIMIT, 32'h2FB, 32'd128, 0.1, 0.92);
-    pulse_in_write(REG_AGE_LIMIT, 32'h2FB, 32'd128, 1.1, 0.92);
-    pulse_in_write(REG_WRITE_GROUP, 32'd27, 32'd12, 0.6, 0.158);
-    pulse_in_write(REG_WRITE_GROUP, 32'd27, 32'd12, 1.6, 0.158);
+    pulse_in_write(REG_AGE_LIMIT, 32'h2FB, 32'd128, 0.1, 0.92, 1'b0, error);
+    pulse_in_write(REG_AGE_LIMIT, 32'h2FB, 32'd128, 1.1, 0.92, 1'b0, error);
+    pulse_in_write(REG_WRITE_GROUP, 32'd27, 32'd12, 0.6, 0.158, 1'b0, error);
+    pulse_in_write(REG_WRITE_GROUP, 32'd27, 32'd12, 1.6, 0.158, 1'b0, error);
     for (int step = 0; step < 21; step++) begin
       for (int index = 0; index < 3; index++) begin
         pulse_in_write(step[0] ? REG_WRITE_GROUP : REG_AGE_LIMIT, step[0] ? 32'd27 : 32'h2FB, step[0] ? 32'd12 : 32'd128,
-                       -0.85 + 0.21 * real'(step), widths[index]);
+                       -0.85 + 0.21 * real'(step), widths[index], 1'b0, error);
       end
     end
+
+    // Sweep a write that follows a read, from 0.85 ns before its address-phase edge to 14.75 ns after it, after a pulse
+    // of 182 ps at 19 ps after that edge, which the bridge sees while it releases the read
+    $display("[%0t] %s: core resets during register writes that follow a read", $time, test_name);
+    pulse_in_write(REG_AGE_LIMIT, 32'h2FB, 32'd128, 0.019, 0.182, 1'b1, error);
+    okays = 0;
+    for (int step = 0; step < SWEEP; step++) begin
+      for (int index = 0; index < 3; index++) begin
+        pulse_in_write(step[0] ? REG_WRITE_GROUP : REG_AGE_LIMIT, step[0] ? 32'd27 : 32'h2FB, step[0] ? 32'd12 : 32'd128,
+                       -0.85 + 0.24 * real'(step), widths[index], 1'b1, error);
+        okays += int'(!error);
+      end
+    end
+    $display("[%0t] %s: %0d of %0d writes that follow a read ended with OKAY, each before the reset or within four fabric cycles of it", $time,
+             test_name, okays, 3 * SWEEP);
     wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 4000, busy_seen);
   endtask
 
