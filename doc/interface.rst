@@ -249,7 +249,7 @@ full batch table (64 open batches)             An atomic that joins an open batc
 full in-flight table (32 sectors)              Issue waits. Queued atomics keep their order per sector.
 response link stalled                          Responses wait in the response FIFO and the old-value memory (64 sectors), then issue waits. No response is lost or reordered.
 AHB access during a rate change                Accepted, with more wait states while the core clock switches.
-AHB access while the core is in reset          ERROR response, nothing changes. A transfer already waiting on the core when the reset is asserted also ends with ERROR, unless the core had answered it just before, in which case it can end with OKAY up to four fabric cycles after ``core_rst_n`` falls. A ``CONTROL`` write that the reset ends with ERROR may have taken effect, so read ``CONTROL`` after the release.
+AHB access while the core is in reset          ERROR response, nothing changes. A transfer in whose address or data phase the reset is asserted, for however short a time, also ends with ERROR, unless the core had answered it just before, in which case it can end with OKAY up to four fabric cycles after ``core_rst_n`` falls. A ``CONTROL`` write that the reset ends with ERROR may have taken effect, so read ``CONTROL`` after the release.
 link transfer while either domain is in reset  Not possible. ``req_ready`` and ``rsp_valid`` are low.
 ============================================== ==========================================================================
 

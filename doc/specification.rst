@@ -298,8 +298,13 @@ These rules hold in every case:
   It stays low until the first fabric edge after the pin rises, where the
   two-flop synchronizer behind it takes the low, so a pulse that holds no
   fabric edge is seen too. Nothing else takes the catch's output, and it stays
-  in the path in test mode. The fabric half then ends any waiting transfer
-  with ERROR.
+  in the path in test mode. A short reset shows on ``core_in_reset`` for one
+  fabric cycle only, so the fabric half ends a waiting transfer with ERROR in
+  whatever state it is in during that cycle. That includes the release of
+  the transfer before, which lasts until its acknowledge falls, and through
+  which the next transfer waits when it follows at once. The AHB slave ends a
+  transfer with ERROR in the same way in the cycle before it reaches the
+  bridge.
 - The fabric half can raise a request in the cycles before it sees a core
   reset, and withdraws it when it does. After each core reset the core half
   therefore sets a one-bit tag to the complement of the echo that it sees, and

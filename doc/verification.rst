@@ -143,9 +143,14 @@ checks, each of which starts again from power-on and ends in the same way.
        1.1 ns after the write's address-phase edge, and pulses of 158 ps
        0.6 and 1.6 ns after it. Then pulses of 158 ps, 620 ps and 1.37 ns
        start at 21 points from 0.85 ns before that edge to 3.35 ns after it,
-       so that they hold none, one or two fabric edges. Both ends are kept
-       10 ps from every clock edge and from the port checks' sample 100 ps
-       before each fabric edge.
+       so that they hold none, one or two fabric edges. Last, 199 core resets
+       in writes that follow a register read at once, so that the early ones
+       reach the register bridge while it still releases the read: a pulse
+       of 182 ps 19 ps after the write's address-phase edge, then pulses of
+       158 ps, 620 ps and 1.37 ns at 66 points from 0.85 ns before that edge
+       to 14.75 ns after it, which is past the end of the write. Both ends of
+       each of these pulses are kept 10 ps from every clock edge and from the
+       port checks' sample 100 ps before each fabric edge.
      - The rate is kept and a started change completes (DFI model clock
        check), no response for a dropped atomic, PREA, a refresh and MRS
        before the first ACT, write bursts still WL after their command, ERROR
@@ -158,8 +163,11 @@ checks, each of which starts again from power-on and ends in the same way.
        reads ends with ERROR, because the core cannot have answered it that
        early, and ``ahb_hresp`` rises no sooner than the fourth fabric edge
        after the reset (see below).
-       Each write caught by one of the last 67 pulses ends with ERROR, and
-       the register then reads its reset value (128 and 12).
+       Each write caught by one of the last 266 pulses ends with ERROR,
+       unless it ends within four fabric cycles of the reset, and the
+       register then reads its reset value (128 and 12). With the default
+       seed 60 of the 198 swept writes that follow a read end with OKAY, all
+       of them from pulses 10.19 ns or more after the address-phase edge.
      - R8, R10, R11, F3, F4, S3 (protocol only), S4
    * - ``reset_fabric``
      - A fabric reset alone in mid-traffic, then one with the response link
@@ -659,6 +667,14 @@ Not covered
   fails at three of eight seeds, the default seed among them.
 - The long fabric reset of ``reset_fabric`` queues its atomics for
   pseudo-channel 0 only.
+- The core resets in register writes run at high rate only. No run asserts a
+  core reset while the register bridge recovers from a fabric reset. In
+  ``reset_fabric`` that recovery ends 8 to 9 ns after the release at high
+  rate, and the bridge sees a core reset two or three fabric cycles after it
+  asserts, so the 10 ns that the interface asks between the two resets leaves
+  no room for it there. It may at low rate, which is not measured. The bridge
+  ends a waiting transfer in that recovery by the same term that ends it in
+  the release of a read, which the sweep exercises.
 - A rate change's drain with the response link stalled has no check of its
   own.
 - The count of owed refreshes saturates at seven without any report, and no
