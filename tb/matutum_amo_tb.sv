@@ -1921,11 +1921,12 @@ module matutum_amo_tb;
             @(posedge fabric_clk);
           end
 
-          // Assert the reset at least 50 ps from a fabric edge and 10 ps from a core edge
+          // Assert the reset at least 50 ps from a fabric edge, and 10 ps from a core edge and from the port checks'
+          // sample 100 ps before each fabric edge
           do begin
             delay = 0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0;
             phase = $realtime + delay - dfi.high_edge;
-          end while (near_core_edge(phase));
+          end while (near_core_edge(phase) || near_fabric_edge(delay + 0.1));
           #(delay);
           if (!ahb.data_phase || ahb_hreadyout) begin
             fail($sformatf("register read no longer waiting after %0d wait states", waits));
