@@ -136,8 +136,9 @@ checks, each of which starts again from power-on and ends in the same way.
        of a pulse are kept 10 ps from a core edge, because a reset edge on a
        clock edge is a race in simulation. Then, after a fresh power-on at
        high rate, eight core resets at random points of the fabric cycle,
-       each 2 to 6 wait states into a register read and each followed by a
-       release with a register write in the first cycle.
+       kept 10 ps from the port checks' sample, each 2 to 6 wait states into
+       a register read and each followed by a release with a register write
+       in the first cycle.
        At the end, 67 core resets early in word writes of ``AGE_LIMIT`` and
        ``WRITE_GROUP`` on an idle block. Pulses of 920 ps start 0.1 and
        1.1 ns after the write's address-phase edge, and pulses of 158 ps
@@ -470,15 +471,16 @@ the next atomic at low rate.
 Coverage and mutants
 --------------------
 
-``signoff`` measures both from the runs. On the RTL of commit ``0dcbe40``
+``signoff`` measures both from the runs. On the RTL of commit ``ca53a2d``
 every coverage item passes, with one exclusion (the default of the rate
 controller's state case, which no input reaches). On that RTL the mutant check
 catches all 30 mutants drawn over all modules and 19 of 20 in control logic,
 which meets the bars of 26 and 14. The tool proved one mutant equivalent (a
-synchronizer's reset held inactive) and set one aside by its rule (a clock
-gate's test enable), and drew others in their place. Mutant 94 survives in
-control logic and is proved equivalent at every port
-(``scripts/prove_mutants.sh``).
+synchronizer's reset held inactive) and set two aside by its rule (a clock
+gate's test enable, and the register bridge's settled level held high in its
+request state), and drew others in their place. Mutant 94 of the table below,
+numbered 95 in that draw, survives in control logic and is proved equivalent
+at every port (``scripts/prove_mutants.sh``).
 
 On the RTL of ``5c99cf3`` a mutant that held at zero the count by which the
 write pick finds the bank group with the most completed writes also survived.
@@ -667,6 +669,10 @@ Not covered
   fails at three of eight seeds, the default seed among them.
 - The long fabric reset of ``reset_fabric`` queues its atomics for
   pseudo-channel 0 only.
+- ``reset_core`` fails at seed 4, on the RTL of ``e3a0eba`` as well: in the
+  drain of the change to high rate, two lone atomics of pseudo-channel 1 are
+  written 10 core cycles after their read bursts, where the drain check
+  expects r + 5. This has not been traced.
 - The core resets in register writes run at high rate only. No run asserts a
   core reset while the register bridge recovers from a fabric reset. In
   ``reset_fabric`` that recovery ends 8 to 9 ns after the release at high

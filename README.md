@@ -77,6 +77,16 @@ took it to the global-route stage, whose setup repair ended at -56.3 ps on
 global-route parasitics (`runs/run24.rst`); it is not routed, and every
 layout figure below is of the RTL of `59a708a` or older.
 
+The RTL at the head also mends the register bridge (`ca53a2d`). Its fabric
+half saw a short core reset for one cycle, and acted on it only in its idle
+and request states, so a write that followed another transfer at once and
+met a short core reset in its first cycles was executed after the reset and
+ended with OKAY. The fabric half now ends a waiting transfer with ERROR in
+any state. The mend adds no flop and no crossing, and lies in the fabric
+domain, apart from the paths that set the setup figures. `reset_core` sweeps
+core resets over the whole of writes that follow a read, and fails on the RTL
+of `e3a0eba`.
+
 The layout of the RTL of `59a708a` is run 19 (`runs/run19.rst`): `make finish`
 from an empty build folder at `e1eca7a`, with the flow of `c1d3638`, on eight threads. The flow makes its closure repairs (slew in
 every mode with the test pins' constants lifted, far clock sinks, the scan
@@ -170,9 +180,9 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 | Hold, every mode and corner | >= 0 | run 19: functional modes -6.6 ps on 3 endpoints at FF; scan shift -14.3 ps (SS, 1 endpoint), -17.7 ps (TT, 59), -19.2 ps (FF, 284), worst `register_bridge.fabric_request` to `request_sync.stage[1]`; output hold in scan shift -7.7 ps (SS, 10 ports), -15.0 ps (TT, 34), -21.7 ps (FF, 189), all `ahb_hrdata`; removal met. Run 16: functional -9.6 ps on 184 endpoints at FF, scan shift -102.6 ps (SS), removal -99.3 ps | sign-off of run 19 and of run 16 |
 | Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.002 to 2.091 and 2.015 to 2.124 on the RTL of `6a83837`) | `signoff --only bench` and the `workload` run at eight seeds and both lane counts, RTL of `0dcbe40` |
 | Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds and both lane counts, RTL of `0dcbe40` |
-| Testbench runs | all pass | bench 18 of 18 on the RTL of `0dcbe40`; gatesim 24 of 24 on run 19's synthesized and routed netlists (RTL of `59a708a`) | `signoff --only bench` and sign-off of run 19 |
-| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 931 points excluded with its reason) | `signoff --only coverage`, RTL of `0dcbe40` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 survives and is proved equivalent at every port (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants`, RTL of `0dcbe40` (one mutant proved equivalent and one set aside by the tool, both redrawn); `scripts/prove_mutants.sh` |
+| Testbench runs | all pass | bench 18 of 18 on the RTL of `ca53a2d`; gatesim 24 of 24 on run 19's synthesized and routed netlists (RTL of `59a708a`) | `signoff --only bench` and sign-off of run 19 |
+| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 932 points excluded with its reason) | `signoff --only coverage`, RTL of `ca53a2d` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 (95 in this draw) survives and is proved equivalent at every port (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants`, RTL of `ca53a2d` (one mutant proved equivalent and two set aside by the tool, all redrawn); `scripts/prove_mutants.sh` |
 | Crossings, structure, equivalence | pass | crossings 14 of 14 items with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7; equiv 6 of 6; LVS 7 of 7 (no short); DRC 3 of 3 on 122 of 608 windows | sign-off of run 19 |
 | Size | about 48,000 placed instances | 142,906 cells (26,932 um2) after synthesis; 162,101 placed instances after routing, fill left out (23,022 registers, 26,641 repair buffers, 999 clock buffers and inverters) | run 19 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
@@ -322,9 +332,15 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   fabric period, so that two changes one core edge apart cross in order; no
   assertion or model checks it. A fabric reset in a write's data phase
   releases the bus, which reads as OKAY, and the write can still land if the
-  core had taken the request; the interface states this.
-- Bench limits: the tREFI-halved workload fails on the RTL of `f0f0de2` at
-  three of eight seeds only (at the bench's seed among them), the long
+  core had taken the request; the interface states this. No run asserts a
+  core reset while the bridge recovers from a fabric reset, which ends 8 to
+  9 ns after the release at high rate, within the 10 ns that the interface
+  asks between the two resets; at low rate this is not measured.
+- Bench limits: `reset_core` fails at seed 4 on its drain check (two lone
+  atomics written 10 cycles after their read bursts), on the RTL of
+  `e3a0eba` as well, which has not been traced. The tREFI-halved workload
+  fails on the RTL of `f0f0de2` at three of eight seeds only (at the
+  bench's seed among them), the long
   fabric reset loads one pseudo-channel only, a rate change's drain with the
   response link stalled has no check, the tRTW floor of RL - WL + 1 only
   keeps a write burst out of a read burst's cycle, and the drain check of
