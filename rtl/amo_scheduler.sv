@@ -766,7 +766,7 @@ module amo_scheduler #(
             for (int p = 0; p < 2; p++) begin
                 case (phase[p])
                     PHASE_READ: begin
-                        if (channel_busy[p] && (reader != p[0] || !pick_demand[p] && phase[1 - p] == PHASE_READ || force_write[p] || flush[p])) begin
+                        if (channel_busy[p] && (reader != p[0] || !pick_demand[p] || force_write[p] || flush[p])) begin
                             phase[p] <= PHASE_DRAIN;
                         end
                     end

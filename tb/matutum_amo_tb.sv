@@ -3157,6 +3157,45 @@ module matutum_amo_tb;
              $time, test_name, channel, written, timed, delays == "" ? " none" : delays);
   endtask
 
+  // Send 24 atomics over the given number of banks of pseudo-channel 1 and then one to bank 8 of pseudo-channel 0, so
+  // that the lone atomic is done while pseudo-channel 1 drains or writes. Pseudo-channel 1 has its own DFI buses and
+  // merge SRAM, so its writes are no contention.
+  task automatic lone_beside_writes(input logic [14:0] row, input int banks, input int gap);
+    logic [24:0] sector;
+    int read_count;
+    int write_count;
+    int delay;
+    int other_writes;
+    realtime read_time;
+    realtime write_time;
+    dfi.clear_log();
+    for (int index = 0; index < 24; index++) begin
+      send_random(sector_index(1'b1, 4'(index % banks), row, 5'(index)), 0);
+    end
+    sector = sector_index(1'b0, 4'd8, row, 5'(gap));
+    send_random(sector, gap);
+    wait_responses(20000.0);
+    wait_idle();
+
+    // Count the writes of pseudo-channel 1 between the lone atomic's read and write
+    find_write_back(sector, read_count, write_count, delay, read_time, write_time);
+    other_writes = 0;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].kind == dfi.LOG_WR && dfi.log[index].channel == 1 && dfi.log[index].time_ns > read_time &&
+          dfi.log[index].time_ns < write_time) begin
+        other_writes++;
+      end
+    end
+    $display("[%0t] %s: pc0 sector %07h sent %0d fabric cycles after 24 atomics to pc1 banks 0 to %0d, written %0d cycles after its read burst, %0d pc1 writes between",
+             $time, test_name, sector, gap, banks - 1, delay, other_writes);
+    if (read_count != 1 || write_count != 1) begin
+      fail($sformatf("sector %07h read %0d and written %0d times beside pc1 traffic", sector, read_count, write_count));
+    end else if (delay > 9 || delay < 0) begin
+      fail($sformatf("write of sector %07h left %0d cycles after its read burst, beside %0d pc1 writes", sector, delay,
+                     other_writes));
+    end
+  endtask
+
   // The two fixed latencies
   task automatic run_latency();
     localparam int CHAIN = 16;
@@ -3194,6 +3233,12 @@ module matutum_amo_tb;
       if (write_count != 1) begin
         fail($sformatf("sector %07h written %0d times", sector, write_count));
       end
+    end
+
+    // The other pseudo-channel's write phase is no contention
+    $display("[%0t] %s: lone atomics beside the other pseudo-channel's writes", $time, test_name);
+    for (int round = 0; round < 12; round++) begin
+      lone_beside_writes(15'h4000 + 15'(round), 1 << (round % 5), round);
     end
 
     // Chained atomics take the forwarded result
