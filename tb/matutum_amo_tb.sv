@@ -3157,10 +3157,10 @@ module matutum_amo_tb;
              $time, test_name, channel, written, timed, delays == "" ? " none" : delays);
   endtask
 
-  // Send 24 atomics over the given number of banks of pseudo-channel 1 and then one to bank 8 of pseudo-channel 0, so
-  // that the lone atomic is done while pseudo-channel 1 drains or writes. Pseudo-channel 1 has its own DFI buses and
-  // merge SRAM, so its writes are no contention.
-  task automatic lone_beside_writes(input logic [14:0] row, input int banks, input int gap);
+  // Send 24 atomics over the given number of banks of one pseudo-channel and then one to bank 8 of the other, so that
+  // the lone atomic is done while the first pseudo-channel drains or writes. The first pseudo-channel has its own DFI
+  // buses and merge SRAM, so its writes are no contention.
+  task automatic lone_beside_writes(input logic channel, input logic [14:0] row, input int banks, input int gap);
     logic [24:0] sector;
     int read_count;
     int write_count;
@@ -3170,29 +3170,30 @@ module matutum_amo_tb;
     realtime write_time;
     dfi.clear_log();
     for (int index = 0; index < 24; index++) begin
-      send_random(sector_index(1'b1, 4'(index % banks), row, 5'(index)), 0);
+      send_random(sector_index(!channel, 4'(index % banks), row, 5'(index)), 0);
     end
-    sector = sector_index(1'b0, 4'd8, row, 5'(gap));
+    sector = sector_index(channel, 4'd8, row, 5'(gap));
     send_random(sector, gap);
     wait_responses(20000.0);
     wait_idle();
 
-    // Count the writes of pseudo-channel 1 between the lone atomic's read and write
+    // Count the other pseudo-channel's writes between the lone atomic's read and write
     find_write_back(sector, read_count, write_count, delay, read_time, write_time);
     other_writes = 0;
     foreach (dfi.log[index]) begin
-      if (dfi.log[index].kind == dfi.LOG_WR && dfi.log[index].channel == 1 && dfi.log[index].time_ns > read_time &&
-          dfi.log[index].time_ns < write_time) begin
+      if (dfi.log[index].kind == dfi.LOG_WR && dfi.log[index].channel == int'(!channel) &&
+          dfi.log[index].time_ns > read_time && dfi.log[index].time_ns < write_time) begin
         other_writes++;
       end
     end
-    $display("[%0t] %s: pc0 sector %07h sent %0d fabric cycles after 24 atomics to pc1 banks 0 to %0d, written %0d cycles after its read burst, %0d pc1 writes between",
-             $time, test_name, sector, gap, banks - 1, delay, other_writes);
+    $display("[%0t] %s: pc%0d sector %07h sent %0d fabric cycles after 24 atomics to pc%0d banks 0 to %0d, written %0d cycles after its read burst, %0d pc%0d writes between",
+             $time, test_name, channel, sector, gap, !channel, banks - 1, delay, other_writes, !channel);
     if (read_count != 1 || write_count != 1) begin
-      fail($sformatf("sector %07h read %0d and written %0d times beside pc1 traffic", sector, read_count, write_count));
+      fail($sformatf("sector %07h read %0d and written %0d times beside pc%0d traffic", sector, read_count, write_count,
+                     !channel));
     end else if (delay > 9 || delay < 0) begin
-      fail($sformatf("write of sector %07h left %0d cycles after its read burst, beside %0d pc1 writes", sector, delay,
-                     other_writes));
+      fail($sformatf("write of sector %07h left %0d cycles after its read burst, beside %0d pc%0d writes", sector, delay,
+                     other_writes, !channel));
     end
   endtask
 
@@ -3237,8 +3238,8 @@ module matutum_amo_tb;
 
     // The other pseudo-channel's write phase is no contention
     $display("[%0t] %s: lone atomics beside the other pseudo-channel's writes", $time, test_name);
-    for (int round = 0; round < 12; round++) begin
-      lone_beside_writes(15'h4000 + 15'(round), 1 << (round % 5), round);
+    for (int round = 0; round < 16; round++) begin
+      lone_beside_writes(round >= 12, 15'h4000 + 15'(round), 1 << (round % 5), round % 12);
     end
 
     // Chained atomics take the forwarded result
@@ -3298,6 +3299,9 @@ module matutum_amo_tb;
       fail($sformatf("write of sector %07h left %0d cycles after its read burst at low rate", sector, delay));
     end
     $display("[%0t] %s: sector %07h written %0d cycles after its read burst at low rate", $time, test_name, sector, delay);
+    for (int round = 0; round < 4; round++) begin
+      lone_beside_writes(1'(round), 15'h4010 + 15'(round), 1 << round, round * 3);
+    end
     write_back_in_drain(sector_index(1'b0, 4'd6, 15'd2220, 5'd12), 1'b0);
     check_all(1'b1);
     run_latency_ranges();
