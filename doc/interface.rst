@@ -273,7 +273,9 @@ Two latencies are fixed, because the row stays open meanwhile:
 - The next atomic to a sector takes the result of the one before it in the
   core cycle after that result is computed, when it is the next ALU job.
 - Without other traffic on its pseudo-channel, a sector's write command leaves
-  at most 9 core cycles after its read burst arrives, not counting WL.
+  at most 9 core cycles after its read burst arrives, not counting WL. Traffic
+  on the other pseudo-channel, its write phase included, does not lift this
+  bound.
 
 Throughput
 ----------

@@ -511,8 +511,10 @@ that no member enabled.
 Under load, writes leave in read and write phases. One pseudo-channel reads
 while the other writes. A read phase ends after ``WRITE_GROUP`` reads if the
 other pseudo-channel has a hit to offer, when its own pseudo-channel has no hit
-to offer while the other is in its read phase, when a self-refresh entry
-drains the block, or when the in-flight table is full. A pseudo-channel that
+to offer, when a self-refresh entry drains the block, or when the in-flight
+table is full. The lack of a hit ends the read phase in any phase of the other
+pseudo-channel, whose writes use their own DFI buses and merge SRAM, so that a
+completed write never waits for the other's write phase. A pseudo-channel that
 leads the other in waiting atomics reads on past ``WRITE_GROUP`` (see Queue
 balance). A read phase also ends, whatever the other pseudo-channel does, once
 completed writes of its pseudo-channel have waited 64 cycles without a break,
@@ -772,9 +774,7 @@ about half as many:
    R_{other} \approx (R + (t_{RTW} - 2) + (WL + t_{BL} + t_{WTR} - 1)) / 2
 
 At high rate with R = 23 the other reads about 18, so each stretched phase
-moves the difference by about 5 atomics. A reader with no hit keeps its read
-phase while the other pseudo-channel is draining or writing, because hits of
-its own may open before the other can take over.
+moves the difference by about 5 atomics.
 
 In-flight occupancy
 ~~~~~~~~~~~~~~~~~~~
@@ -1058,7 +1058,8 @@ Run              Covers
 ``reset_core``   Core reset in traffic, at low rate, in a rate change, short pulses
 ``reset_fabric`` Fabric reset in traffic, and held for two tREFI
 ``full``         Full queue, batch table, in-flight table and old-value SRAM
-``latency``      The forward, the 9-cycle write-back, latencies out of range
+``latency``      The forward, the 9-cycle write-back, also beside the other
+                 pseudo-channel's writes, latencies out of range
 ``refresh``      Per-bank refresh schedule, other banks working during REFPB, and
                  write-back and refresh with a stalled link, a hot sector or tREFI
                  halved, the last also with every write in one bank group
