@@ -1825,8 +1825,37 @@ module matutum_amo_tb;
       fail("another rate change followed the core reset");
     end
     check_short_core_pulses();
+    check_reset_ahead_of_flag();
     check_error_after_core_reset();
     check_core_pulses_in_writes();
+  endtask
+
+  // A core reset 15 ps after a high-rate core edge whose next fabric edge is 125 to 240 ps away, which puts two fabric
+  // edges before the next core edge. Each FIFO's busy level falls with the reset but its flag only at that core edge,
+  // so the fabric side sees busy first and acknowledges before the core side asks, for one fabric cycle that a core
+  // edge samples. The core side must wait for a fresh acknowledge.
+  task automatic check_reset_ahead_of_flag();
+    realtime offset;
+    bit busy_seen;
+    $display("[%0t] %s: core reset with two fabric edges before the next core edge", $time, test_name);
+    send_traffic(200, 15'h7800, 8, 0);
+    wait_accepted(accepted_count + 60, 20000.0);
+    do begin
+      @(posedge phy_clk_high);
+      offset = fabric_edge + FABRIC_PERIOD - $realtime;
+    end while (offset < 0.125 || offset > 0.24);
+    #0.015;
+    core_rst_n = 1'b0;
+    answered_at_core_reset = reference.answered;
+    reference.reset_seen(1'b1);
+    $display("[%0t] %s: core reset 0.015 ns after a core edge and %0.3f ns before a fabric edge, %0d atomics outstanding",
+             $time, test_name, offset - 0.015, reference.outstanding_count());
+    requests.flush();
+    send_traffic(40, 15'h7900, 4, 0);
+    #20.0;
+    release_reset(1'b1, 32'd44, 3'b010);
+    wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 4000, busy_seen);
+    check_all(1'b1);
   endtask
 
   // An offset from a core edge that lies within 10 ps of one
