@@ -134,8 +134,11 @@ checks, each of which starts again from power-on and ends in the same way.
        release. Then, at high rate under random traffic, 30 ``core_rst_n``
        pulses of 50 ps to 2 ns at random points of the core cycle. Both ends
        of a pulse are kept 10 ps from a core edge, because a reset edge on a
-       clock edge is a race in simulation. Then, after a fresh power-on at
-       high rate, eight core resets at random points of the fabric cycle,
+       clock edge is a race in simulation. Then, under traffic, a core reset
+       15 ps after a core edge whose next fabric edge is 125 to 240 ps away,
+       so that each FIFO's fabric side sees the reset's busy level two fabric
+       edges ahead of its flag and acknowledges before the core side asks.
+       Then, after a fresh power-on at high rate, eight core resets at random points of the fabric cycle,
        each 2 to 6 wait states into a register read and each followed by a
        release with a register write in the first cycle.
        At the end, 67 core resets early in word writes of ``AGE_LIMIT`` and
@@ -154,7 +157,8 @@ checks, each of which starts again from power-on and ends in the same way.
        four fabric cycles after the reset), DRAM contents. Every short pulse, also one that holds no core
        edge, resets the core and its registers as a long reset does, and the
        ALU's ``fixed_latency`` assertion holds. Responses, DRAM contents and
-       counters are checked after the last pulse. Each of the last eight
+       counters are checked after the last pulse and again after the reset
+       ahead of the flag. Each of the last eight
        reads ends with ERROR, because the core cannot have answered it that
        early, and ``ahb_hresp`` rises no sooner than the fourth fabric edge
        after the reset (see below).
@@ -187,21 +191,28 @@ checks, each of which starts again from power-on and ends in the same way.
        nothing lost after the release
      - F6
    * - ``latency``
-     - Eight isolated atomics, then three chains of 16 atomics to one sector
-       queued under ``CONTROL.HOLD``. Then a change to low rate and one back,
-       each requested in the AHB transfer after the one that releases a lone
-       atomic on pseudo-channel 0, and an isolated atomic at low rate between
-       them. Then six ``TIMING1`` settings outside the served ranges, each
-       written to the set of the rate not in use and brought into force by a
-       rate change: WL 12, WL 1, RL 63, WL 0 with RL 61 and tRTW 2, RL 30
-       with WL 8, and tRTW 3 with RL 16 and WL 4. Each is followed by four
-       isolated atomics to new sectors and 300 atomics at full intake over
-       two rows of every bank.
-     - Write command at most 9 core cycles after the read burst, also at low
-       rate and for the atomic that the drain of a rate change finds in
-       flight. That atomic's read must leave before the change is requested
-       and its write after, or the run fails, and the drain check (see Port
-       checks) expects that write five cycles after the burst. A chain makes
+     - Eight isolated atomics. Then 16 rounds of 24 atomics to one, two,
+       four, eight or 16 banks of one pseudo-channel, each followed after 0
+       to 11 fabric cycles by a lone atomic to bank 8 of the other, so that
+       it completes while the first pseudo-channel drains or writes. The lone
+       atomic is on pseudo-channel 0 in the first 12 rounds and on
+       pseudo-channel 1 in the last four. Then three chains of 16 atomics to
+       one sector queued under ``CONTROL.HOLD``. Then a change to low rate
+       and one back, each requested in the AHB transfer after the one that
+       releases a lone atomic on pseudo-channel 0, and between them an
+       isolated atomic and four such rounds at low rate. Then six
+       ``TIMING1`` settings outside the served ranges, each written to the
+       set of the rate not in use and brought into force by a rate change:
+       WL 12, WL 1, RL 63, WL 0 with RL 61 and tRTW 2, RL 30 with WL 8, and
+       tRTW 3 with RL 16 and WL 4. Each is followed by four isolated atomics
+       to new sectors and 300 atomics at full intake over two rows of every
+       bank.
+     - Write command at most 9 core cycles after the read burst, also beside
+       the other pseudo-channel's write phase, at low rate and for the atomic
+       that the drain of a rate change finds in flight. That atomic's read
+       must leave before the change is requested and its write after, or the
+       run fails, and the drain check (see Port checks) expects that write
+       five cycles after the burst. A chain makes
        one read and one write, its write leaves at most 9 + 2(N − 1) cycles
        after the burst, and its responses come at one atomic every two core
        cycles. Each ``TIMING1`` setting reads back as the value held (see
@@ -441,23 +452,23 @@ accepts any offset from the command between 0 and WL − 1, as long as every
 timed write at one write latency allows the same offset. Where a run shows
 it, the offset is 0 at low rate and 1 at high rate. A write before r + 5 fails
 as well. Each run prints, for every drain and pseudo-channel, the writes after
-the request and the delays of the timed atomics. With the default seed, the
-drains that time an atomic are:
+the request and the delays of the timed atomics. With seed 1, which sign-off
+gives every run, the drains that time an atomic are:
 
 =============== =================================== ======= ==============================
 Run             Drain                               Timed   Cycles after the read burst
 =============== =================================== ======= ==============================
 ``latency``     change to low, pseudo-channel 0     1       5
 ``latency``     change to high, pseudo-channel 0    1       5
-``rate_change`` change to low, pseudo-channel 1     4       12, 7, 12, 12
-``rate_change`` change to high, pseudo-channel 0    8       12, 12, 12, 5, 12, 12, 12, 27
-``reset_core``  change to high, pseudo-channel 1    3       6, 6, 5
+``rate_change`` change to low, pseudo-channel 1     6       5, 5, 13, 13, 8, 24
+``rate_change`` change to high, pseudo-channel 1    7       10, 10, 6, 11, 11, 9, 24
+``reset_core``  change to high, pseudo-channel 1    7       10, 10, 16, 7, 12, 7, 13
+``reset_core``  change to low, pseudo-channel 0     3       5, 5, 5
+``reset_core``  change to low, pseudo-channel 1     4       7, 7, 6, 5
 =============== =================================== ======= ==============================
 
-In ``rate_change`` the late writes wait for the reads still booked when the
-drain began and for the writes of entries done before it, one a cycle. The
-first two writes of ``reset_core`` each wait one cycle for the result write of
-the next atomic at low rate.
+Each write after r + 5 in these drains is held, in every cycle from r + 5
+until it leaves, by one of the causes above.
 
 Coverage and mutants
 --------------------
@@ -470,7 +481,18 @@ which meets the bars of 26 and 14. The tool proved one mutant equivalent (a
 synchronizer's reset held inactive) and set one aside by its rule (a clock
 gate's test enable), and drew others in their place. Mutant 94 survives in
 control logic and is proved equivalent at every port
-(``scripts/prove_mutants.sh``).
+(``scripts/prove_mutants.sh``). The RTL of ``68cbe9b``, with the bench that
+times lone atomics beside the other pseudo-channel's writes, gives the same
+results. Its draw includes the changed condition, and the mutant that holds
+its reader and no-hit terms at 1, so that every read phase ends as soon as
+an entry is in flight, is caught by ``hot_row`` (mutant 96).
+
+Two branch points of ``amo_async_fifo``, where a side in reset waits in
+ANNOUNCE for the other side's acknowledge to fall, were reached on the RTL
+of ``e3a0eba`` only by the random point of the last reset during a register
+read in ``reset_core``. The mend of ``68cbe9b`` changes the random draws
+before it, so the run now makes the core reset ahead of the flag, which
+reaches both at every seed tried (1 to 8).
 
 On the RTL of ``5c99cf3`` a mutant that held at zero the count by which the
 write pick finds the bank group with the most completed writes also survived.
@@ -548,15 +570,13 @@ been traced to the ports, with this outcome:
        pseudo-channel has no hit. A write command can then leave up to two
        cycles later. The lone atomic that ``latency`` catches in the change
        to high rate is written 6 cycles after its read burst instead of 5.
-       The three atomics of pseudo-channel 1 in the drain of the change to
-       high rate in ``reset_core`` are written 8, 7 and 6 cycles after their
-       read bursts instead of 6, 6 and 5.
      - Caught by the drain check (see Port checks). The specification has a
        self-refresh entry's drain hold the write phase, so an atomic that it
        finds in flight is written at r + 5, which normal operation does not
-       promise. In the mutant draw ``latency`` fails with ``pc0 cycle 2811:
-       lone atomic written 6 cycles after its read burst in the drain, not
-       held in cycle 2810``. ``reset_core`` fails on it as well.
+       promise. Applied by hand to the RTL of ``68cbe9b``, the mutant fails
+       ``latency`` with ``pc0 cycle 7422: lone atomic written 6 cycles after
+       its read burst in the drain, not held in cycle 7421``. ``reset_core``
+       and ``rate_change`` pass with it.
    * - 94
      - The ``d1_*`` dispatch registers load in every cycle without a dispatch
        and hold at the dispatch
@@ -621,11 +641,14 @@ Not covered
   crossings check of sign-off, which lists the direct path to ``req_ready``
   and ``rsp_valid`` with its reason.
 - The bench does not override ``LANES``, so the four-lane ALU (F9) is not run.
-  The drain check assumes the eight-lane cycle budget, so ``reset_core``
-  fails at four lanes. The ``workload`` and ``workload_low`` runs of a copy of
+  The drain check assumes the eight-lane cycle budget, so ``rate_change``,
+  ``reset_core`` and ``latency`` fail it at four lanes. The ``workload`` and ``workload_low`` runs of a copy of
   the RTL with ``LANES`` set to 4 read 2.000 at seeds 1 to 24, but that copy is
   no part of the bench.
 - No run changes RL or WL of the current rate (F10).
+- The 9-cycle write-back beside the other pseudo-channel's write phase is
+  checked only with the reset timings, in the 20 fixed rounds of ``latency``,
+  each a lone atomic behind 24 atomics of the other pseudo-channel.
 - The floor of tRTW at RL − WL + 1 only keeps a write burst out of the cycle
   of a read burst. Any further turnaround that the DRAM needs must be
   programmed, and the bench does not check it. The 300 atomics after the

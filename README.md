@@ -62,7 +62,7 @@ ends at -35.1 ps (run 19's RTL: +19.9 ps), worst on the column pick's bank as
 in run 19. Runs 21 and 23, its layouts, stopped in the global-route stage
 (`runs/run21.rst`, `runs/run23.rst`).
 
-The RTL at the head of the tree shortens the two paths that set those
+The RTL of `fc122fb` shortens the two paths that set those
 figures, with no change at any port in any cycle (`runs/pick_paths_trial.rst`).
 The batch table applies the pseudo-channel's issue permission after the age
 order instead of to the bank hit offers ahead of it (`bf229ff`), and the
@@ -76,6 +76,18 @@ ends at +6.9 ps, and the clock tree stage at +0.3 ps of setup at SS. Run 24
 took it to the global-route stage, whose setup repair ended at -56.3 ps on
 global-route parasitics (`runs/run24.rst`); it is not routed, and every
 layout figure below is of the RTL of `59a708a` or older.
+
+The RTL at the head of the tree takes one more mend, with a bench check in
+`latency` that fails on the RTL of `e3a0eba`. Since `5abf5d1` a
+pseudo-channel with no hit to offer had left its read phase only while the
+other pseudo-channel was in its read phase, so a lone atomic's write could
+wait for the other's whole write phase. It now leaves on the lack of a hit
+alone, and every lone atomic is written within 9 cycles of its read burst,
+as the interface's Latency section asks (`68cbe9b`). The change takes a
+term out of the phase registers' next state and adds nothing to the pick
+paths. The sustained intake stays at 2.000 over seeds 1 to 24 at both rates
+and both lane counts. The head's RTL has not been placed, so the setup
+figures of the shorter pick paths below are of the RTL of `fc122fb`.
 
 The layout of the RTL of `59a708a` is run 19 (`runs/run19.rst`): `make finish`
 from an empty build folder at `e1eca7a`, with the flow of `c1d3638`, on eight threads. The flow makes its closure repairs (slew in
@@ -192,7 +204,7 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   record item needs a whole run with `--record`, which has not been made.
   The ECO stage's layout, which `make signoff` judges, has had slack and
   electrical only. The layout is not signed off. The RTL at the head, with
-  the three mends and the shorter pick paths since, has no routed layout
+  the four mends and the shorter pick paths since, has no routed layout
   yet, so the whole sign-off with `--record` that it needs has not been run
   either.
 - Setup: on the RTL of `0dcbe40` the placement repair ends at -35.1 ps and
@@ -200,13 +212,13 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   +19.9 ps after placement). On global-route parasitics it begins at
   -192.1 ps, worst on the write pick's path into the burst registers, and the
   repair ends at -83.4 ps in run 21 and at -39.4 ps in run 23, whose tree has
-  the clock gates' branch balance. The RTL at the head places at +6.9 ps and
+  the clock gates' branch balance. The RTL of `fc122fb` places at +6.9 ps and
   ends the tree stage at +0.3 ps; its worst path after placement runs from
   the bank state's row-ready flags through the odd cycle's row candidates and
   the shared age order into `batch_table.pick_bank`, which loads only in even
   cycles, so the path never takes effect but is timed as a single cycle.
-  On global-route parasitics the head's RTL begins at -194.4 ps, as the RTL of
-  `0dcbe40` does, and the repair ends at -56.3 ps on the column pick's bank
+  On global-route parasitics the RTL of `fc122fb` begins at -194.4 ps, as
+  the RTL of `0dcbe40` does, and the repair ends at -56.3 ps on the column pick's bank
   (run 24). Before repair, the worst global-route paths are the batch
   table's key lookup (-172.0 ps: one request word fanned out to 64 key
   compares), the column pick's bank (-145.2 ps) and the age order
@@ -327,11 +339,14 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   three of eight seeds only (at the bench's seed among them), the long
   fabric reset loads one pseudo-channel only, a rate change's drain with the
   response link stalled has no check, the tRTW floor of RL - WL + 1 only
-  keeps a write burst out of a read burst's cycle, and the drain check of
-  `reset_core` assumes eight ALU lanes, so it fails at four. The DFI model
-  allows tXS + tREFI/8 for the first refresh after a core reset, less than
-  the design's reserve with large timing fields, so it could report a miss
-  that the design does not have; no run covers that case. With
+  keeps a write burst out of a read burst's cycle, and the drain check
+  assumes eight ALU lanes, so `rate_change`, `reset_core` and `latency` fail
+  it at four. The DFI model allows tXS + tREFI/8 for the first refresh
+  after a core reset, less than the design's reserve with large timing
+  fields, so it could report a miss that the design does not have; no run
+  covers that case. The 9-cycle write-back beside the other
+  pseudo-channel's writes is checked only in the 20 fixed rounds of
+  `latency`, at the reset timings. With
   `+verilator+rand+reset+2 +verilator+seed+3` the ALU's `fixed_latency`
   assertion fires at time 0, before reset. The order of writes within a
   write phase has no check (a mutant that held the bank-group count at zero
