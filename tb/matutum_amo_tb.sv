@@ -1825,8 +1825,37 @@ module matutum_amo_tb;
       fail("another rate change followed the core reset");
     end
     check_short_core_pulses();
+    check_reset_ahead_of_flag();
     check_error_after_core_reset();
     check_core_pulses_in_writes();
+  endtask
+
+  // A core reset 15 ps after a high-rate core edge whose next fabric edge is 125 to 240 ps away, which puts two fabric
+  // edges before the next core edge. Each FIFO's busy level falls with the reset but its flag only at that core edge,
+  // so the fabric side sees busy first and acknowledges before the core side asks, for one fabric cycle that a core
+  // edge samples. The core side must wait for a fresh acknowledge.
+  task automatic check_reset_ahead_of_flag();
+    realtime offset;
+    bit busy_seen;
+    $display("[%0t] %s: core reset with two fabric edges before the next core edge", $time, test_name);
+    send_traffic(200, 15'h7800, 8, 0);
+    wait_accepted(accepted_count + 60, 20000.0);
+    do begin
+      @(posedge phy_clk_high);
+      offset = fabric_edge + FABRIC_PERIOD - $realtime;
+    end while (offset < 0.125 || offset > 0.24);
+    #0.015;
+    core_rst_n = 1'b0;
+    answered_at_core_reset = reference.answered;
+    reference.reset_seen(1'b1);
+    $display("[%0t] %s: core reset 0.015 ns after a core edge and %0.3f ns before a fabric edge, %0d atomics outstanding",
+             $time, test_name, offset - 0.015, reference.outstanding_count());
+    requests.flush();
+    send_traffic(40, 15'h7900, 4, 0);
+    #20.0;
+    release_reset(1'b1, 32'd44, 3'b010);
+    wait_status(STATUS_RATE | STATUS_BUSY | STATUS_READY, STATUS_READY, 4000, busy_seen);
+    check_all(1'b1);
   endtask
 
   // An offset from a core edge that lies within 10 ps of one
@@ -3186,6 +3215,46 @@ module matutum_amo_tb;
              $time, test_name, channel, written, timed, delays == "" ? " none" : delays);
   endtask
 
+  // Send 24 atomics over the given number of banks of one pseudo-channel and then one to bank 8 of the other, so that
+  // the lone atomic is done while the first pseudo-channel drains or writes. The first pseudo-channel has its own DFI
+  // buses and merge SRAM, so its writes are no contention.
+  task automatic lone_beside_writes(input logic channel, input logic [14:0] row, input int banks, input int gap);
+    logic [24:0] sector;
+    int read_count;
+    int write_count;
+    int delay;
+    int other_writes;
+    realtime read_time;
+    realtime write_time;
+    dfi.clear_log();
+    for (int index = 0; index < 24; index++) begin
+      send_random(sector_index(!channel, 4'(index % banks), row, 5'(index)), 0);
+    end
+    sector = sector_index(channel, 4'd8, row, 5'(gap));
+    send_random(sector, gap);
+    wait_responses(20000.0);
+    wait_idle();
+
+    // Count the other pseudo-channel's writes between the lone atomic's read and write
+    find_write_back(sector, read_count, write_count, delay, read_time, write_time);
+    other_writes = 0;
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].kind == dfi.LOG_WR && dfi.log[index].channel == int'(!channel) &&
+          dfi.log[index].time_ns > read_time && dfi.log[index].time_ns < write_time) begin
+        other_writes++;
+      end
+    end
+    $display("[%0t] %s: pc%0d sector %07h sent %0d fabric cycles after 24 atomics to pc%0d banks 0 to %0d, written %0d cycles after its read burst, %0d pc%0d writes between",
+             $time, test_name, channel, sector, gap, !channel, banks - 1, delay, other_writes, !channel);
+    if (read_count != 1 || write_count != 1) begin
+      fail($sformatf("sector %07h read %0d and written %0d times beside pc%0d traffic", sector, read_count, write_count,
+                     !channel));
+    end else if (delay > 9 || delay < 0) begin
+      fail($sformatf("write of sector %07h left %0d cycles after its read burst, beside %0d pc%0d writes", sector, delay,
+                     other_writes, !channel));
+    end
+  endtask
+
   // The two fixed latencies
   task automatic run_latency();
     localparam int CHAIN = 16;
@@ -3223,6 +3292,12 @@ module matutum_amo_tb;
       if (write_count != 1) begin
         fail($sformatf("sector %07h written %0d times", sector, write_count));
       end
+    end
+
+    // The other pseudo-channel's write phase is no contention
+    $display("[%0t] %s: lone atomics beside the other pseudo-channel's writes", $time, test_name);
+    for (int round = 0; round < 16; round++) begin
+      lone_beside_writes(round >= 12, 15'h4000 + 15'(round), 1 << (round % 5), round % 12);
     end
 
     // Chained atomics take the forwarded result
@@ -3282,6 +3357,9 @@ module matutum_amo_tb;
       fail($sformatf("write of sector %07h left %0d cycles after its read burst at low rate", sector, delay));
     end
     $display("[%0t] %s: sector %07h written %0d cycles after its read burst at low rate", $time, test_name, sector, delay);
+    for (int round = 0; round < 4; round++) begin
+      lone_beside_writes(1'(round), 15'h4010 + 15'(round), 1 << round, round * 3);
+    end
     write_back_in_drain(sector_index(1'b0, 4'd6, 15'd2220, 5'd12), 1'b0);
     check_all(1'b1);
     run_latency_ranges();
