@@ -10,7 +10,7 @@ proc ::closure::setting {name default} {
 # are never buffered for slew, and buffer_ports leaves the scan clock's pin wired straight to the clock mux
 # gates. Sign-off judges every mode, so the constants are lifted here and the scan clock gets an input
 # buffer at its pin.
-proc ::closure::electrical {clock_slew_limit} {
+proc ::closure::electrical {clock_slew_limit {estimate {estimate_parasitics -placement}}} {
     set block [ord::get_db_block]
     unset_case_analysis [get_ports {test_mode scan_clk}]
     if {[$block findInst scan_clk_input] eq "NULL"} {
@@ -22,7 +22,7 @@ proc ::closure::electrical {clock_slew_limit} {
                 [expr {([$scan_clk_box yMin] + [$scan_clk_box yMax]) / 2.0 / $dbu - 2.0}]] \
             -buffer_name scan_clk_input -net_name scan_clk_buffered
     }
-    ::clock_slew::repair $clock_slew_limit BUFx12_ASAP7_75t_SL 20
+    ::clock_slew::repair $clock_slew_limit BUFx12_ASAP7_75t_SL 20 $estimate
     repair_design -verbose
     set_case_analysis 0 [get_ports {test_mode scan_clk}]
 }

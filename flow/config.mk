@@ -51,7 +51,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY ?= 0.62
-export HOLD_SLACK_MARGIN = 10
+# Sign-off's extraction read run 19's functional hold 10.5 ps below global route's (+3.9 ps there, -6.6 ps
+# at FF), so the tree stage and global route repair hold with a margin of that size. With 10 ps at the tree
+# stage, run 24's tree database left 6,350 endpoints under 15 ps at FF on global-route parasitics, each a
+# buffer in the far slower repair at global route. A trial tree of the same placement repaired with 15 ps
+# left 2,649, for 9,770 hold buffers at the tree stage instead of 6,254 (runs/tree_trials.rst).
+export HOLD_SLACK_MARGIN = 15
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/read_constraints.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/repair_place.tcl
@@ -95,9 +100,6 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 # iterations in 12 minutes, working through every endpoint. Here it works on the worst tenth only; the ECO
 # stage repairs the rest with the routed parasitics.
 do-5_1_grt: export TNS_END_PERCENT = 10
-# Sign-off's extraction read run 19's functional hold 10.5 ps below global route's (+3.9 ps there, -6.6 ps
-# at FF), so the stage repairs hold with a margin of that size.
-do-5_1_grt: export HOLD_SLACK_MARGIN = 15
 
 # Detailed route: at most 31 passes (the router counts the bound inclusively). The first passes revisit
 # the whole block (35 to 43 minutes each in run 16, at 48 GB on eight threads, where the router's memory

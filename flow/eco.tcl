@@ -108,7 +108,7 @@ if {$wire_neutral} {
     global_route -start_incremental
 
     # Sign-off limits clock slew to 60 ps at TT; the slow corner reads about 8% more than TT on these pins
-    ::closure::electrical [eco_setting ECO_CLOCK_SLEW_LIMIT 56]
+    ::closure::electrical [eco_setting ECO_CLOCK_SLEW_LIMIT 56] {estimate_parasitics -global_routing}
     ::vt_swap::setup slow [eco_setting ECO_SETUP_MARGIN 5] [eco_setting ECO_VT_ROUNDS 6] 5000 [eco_setting ECO_SL_SHARE 24]
     # Setup repair on the whole block manages about two iterations a minute, so it is bounded; hold repair is not
     repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 5] -repair_tns [eco_setting ECO_TNS_PERCENT 100] \

@@ -84,6 +84,26 @@ foreach port {phy_clk_high phy_clk_low} {
     utl::info FLW 961 "Clock mux gate driven from $port directly; [llength $buffers] tree buffers removed."
 }
 
+# Buffer each PLL pin where it enters the die. Wired straight to the mux gate, 115 um away, the pin's net
+# loaded the port's driver with 23 fF and its 100 ps of slew; run 24's tree reached the core registers
+# about 10 ps earlier at SS with the buffer.
+set input_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+foreach port {phy_clk_high phy_clk_low} {
+    set port_net [[$block findBTerm $port] getNet]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block $input_master ${port}_input]
+    set buffer_net [odb::dbNet_create $block ${port}_buffered]
+    $buffer_net setSigType CLOCK
+    foreach term [$port_net getITerms] {
+        $term disconnect
+        $term connect $buffer_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 1000}]
+    $buffer setPlacementStatus PLACED
+}
+
 # Give each SRAM clock pin a buffer of its own beside the pin, fed from the net above the leaf buffer of
 # the nearest register of its own tree, so that the pin's load and wire stay off the registers' leaf net
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
