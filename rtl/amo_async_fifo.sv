@@ -20,7 +20,9 @@ module amo_async_fifo #(
     input  logic [WIDTH-1:0] push_data,
     output logic             pop_valid,
     input  logic             pop_ready,
-    output logic [WIDTH-1:0] pop_data
+    output logic [WIDTH-1:0] pop_data,
+    output logic [WIDTH-1:0] pop_following,
+    output logic             pop_advance
 );
 
     localparam int ADDRESS_WIDTH = $clog2(DEPTH);
@@ -412,6 +414,10 @@ module amo_async_fifo #(
                 pop_data <= store[read_pointer[ADDRESS_WIDTH-1:0]];
             end
         end
+
+        // Show the word that the output register takes at the next edge
+        assign pop_following = store[read_pointer[ADDRESS_WIDTH-1:0]];
+        assign pop_advance = pop_load;
     end else begin : pop_pair
         // Show the word from two output registers in turn and refill each only
         // while it is empty, so that the output ready never reaches the data
@@ -472,6 +478,10 @@ module amo_async_fifo #(
         end
 
         assign pop_data = slot_data[shown];
+
+        // Tie off the next word, which only the single output register shows
+        assign pop_following = '0;
+        assign pop_advance = 1'b0;
     end
 
     always_comb begin

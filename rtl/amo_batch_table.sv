@@ -7,6 +7,8 @@ module amo_batch_table (
 
     // Intake lookup, odd cycles
     input  logic [19:0] lookup_key,
+    input  logic [19:0] lookup_following_key,
+    input  logic        lookup_head_load,
     output logic        lookup_hit,
     output logic [5:0]  lookup_index,
     output logic [5:0]  free_index,
@@ -106,6 +108,42 @@ module amo_batch_table (
         assign batch_closing[i] = batch_channel[i] ? precharge_all[1] || (precharge[1] && precharge_bank[1] == batch_bank[i][3:0]) : precharge_all[0] || (precharge[0] && precharge_bank[0] == batch_bank[i][3:0]);
     end
 
+    // Insert decode
+    logic               insert_append;
+    logic               insert_open;
+    logic               insert_direct;
+    logic [BATCHES-1:0] insert_free_onehot;
+    logic [BATCHES-1:0] insert_index_onehot;
+
+    // Compare the keys a cycle ahead of the lookup, against the FIFO head and
+    // against the word that replaces it at the edge. A batch opened in this
+    // cycle is compared with the key that it takes.
+    logic [BATCHES-1:0] head_equal;
+    logic [BATCHES-1:0] following_equal;
+    logic               insert_head_equal;
+    logic               insert_following_equal;
+    logic [BATCHES-1:0] held_equal;
+    logic [BATCHES-1:0] loaded_equal;
+    logic               head_loaded;
+
+    assign insert_head_equal = insert_key == lookup_key;
+    assign insert_following_equal = insert_key == lookup_following_key;
+
+    always_comb begin
+        for (int i = 0; i < BATCHES; i++) begin
+            head_equal[i] = insert_free_onehot[i] ? insert_head_equal : key[i] == lookup_key;
+            following_equal[i] = insert_free_onehot[i] ? insert_following_equal : key[i] == lookup_following_key;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        held_equal <= head_equal;
+        head_loaded <= lookup_head_load;
+        if (lookup_head_load) begin
+            loaded_equal <= following_equal;
+        end
+    end
+
     // Intake lookup
     logic [BATCHES-1:0] key_match;
     logic [5:0]         match_index;
@@ -116,7 +154,7 @@ module amo_batch_table (
         match_index = '0;
         lowest_free = '0;
         for (int i = 0; i < BATCHES; i++) begin
-            key_match[i] = valid[i] && key[i] == lookup_key;
+            key_match[i] = valid[i] && (head_loaded ? loaded_equal[i] : held_equal[i]);
         end
         for (int i = 0; i < BATCHES; i++) begin
             match_index = match_index | (key_match[i] ? i[5:0] : 6'd0);
@@ -151,12 +189,6 @@ module amo_batch_table (
     end
 
     // Append when the matched batch survived the issue in between
-    logic               insert_append;
-    logic               insert_open;
-    logic               insert_direct;
-    logic [BATCHES-1:0] insert_free_onehot;
-    logic [BATCHES-1:0] insert_index_onehot;
-
     always_comb begin
         for (int i = 0; i < BATCHES; i++) begin
             insert_index_onehot[i] = insert_index == i[5:0];

@@ -10,6 +10,8 @@ module amo_intake (
     input  logic          pop_valid,
     output logic          pop_ready,
     input  logic [351:0]  pop_data,
+    input  logic [351:0]  pop_following,
+    input  logic          pop_advance,
 
     // Free list
     input  logic          entry_available,
@@ -18,6 +20,8 @@ module amo_intake (
 
     // Batch table
     output logic [19:0]   lookup_key,
+    output logic [19:0]   lookup_following_key,
+    output logic          lookup_head_load,
     input  logic          lookup_hit,
     input  logic [5:0]    lookup_index,
     input  logic [5:0]    free_batch,
@@ -59,6 +63,22 @@ module amo_intake (
     );
 
     assign lookup_key = {channel, bank, row};
+
+    // Map the word that replaces the head at the next edge
+    logic        following_channel;
+    logic [3:0]  following_bank;
+    logic [14:0] following_row;
+
+    amo_address_map following_map (
+        .sector(pop_following[29:5]),
+        .column(),
+        .channel(following_channel),
+        .bank(following_bank),
+        .row(following_row)
+    );
+
+    assign lookup_following_key = {following_channel, following_bank, following_row};
+    assign lookup_head_load = pop_advance;
 
     // Look the head up in odd cycles. The head changes only when it is
     // popped, so the result still belongs to it in the next even cycle.

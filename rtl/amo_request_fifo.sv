@@ -12,7 +12,9 @@ module amo_request_fifo (
     input  logic [351:0] push_data,
     output logic         pop_valid,
     input  logic         pop_ready,
-    output logic [351:0] pop_data
+    output logic [351:0] pop_data,
+    output logic [351:0] pop_following,
+    output logic         pop_advance
 );
 
     amo_async_fifo #(
@@ -32,7 +34,9 @@ module amo_request_fifo (
         .push_data    (push_data),
         .pop_valid    (pop_valid),
         .pop_ready    (pop_ready),
-        .pop_data     (pop_data)
+        .pop_data     (pop_data),
+        .pop_following(pop_following),
+        .pop_advance  (pop_advance)
     );
 
 endmodule

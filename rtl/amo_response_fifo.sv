@@ -31,7 +31,9 @@ module amo_response_fifo (
         .push_data    (push_data),
         .pop_valid    (pop_valid),
         .pop_ready    (pop_ready),
-        .pop_data     (pop_data)
+        .pop_data     (pop_data),
+        .pop_following(),
+        .pop_advance  ()
     );
 
 endmodule

@@ -164,6 +164,8 @@ module matutum_amo #(
     logic         pop_valid;
     logic         pop_ready;
     logic [351:0] pop_data;
+    logic [351:0] pop_following;
+    logic         pop_advance;
     logic         response_push_valid;
     logic         response_push_ready;
     logic [273:0] response_push_data;
@@ -181,7 +183,9 @@ module matutum_amo #(
         .push_data({req_byte_enable, req_operand, req_header}),
         .pop_valid(pop_valid),
         .pop_ready(pop_ready),
-        .pop_data(pop_data)
+        .pop_data(pop_data),
+        .pop_following(pop_following),
+        .pop_advance(pop_advance)
     );
 
     amo_response_fifo response_fifo (
@@ -532,6 +536,8 @@ module matutum_amo #(
 
     // Intake
     logic [19:0] lookup_key;
+    logic [19:0] lookup_following_key;
+    logic        lookup_head_load;
     logic        lookup_hit;
     logic [5:0]  lookup_index;
     logic [5:0]  free_batch;
@@ -556,10 +562,14 @@ module matutum_amo #(
         .pop_valid(pop_valid),
         .pop_ready(pop_ready),
         .pop_data(pop_data),
+        .pop_following(pop_following),
+        .pop_advance(pop_advance),
         .entry_available(entry_available),
         .free_entry(free_entry),
         .allocate(allocate_entry),
         .lookup_key(lookup_key),
+        .lookup_following_key(lookup_following_key),
+        .lookup_head_load(lookup_head_load),
         .lookup_hit(lookup_hit),
         .lookup_index(lookup_index),
         .free_batch(free_batch),
@@ -614,6 +624,8 @@ module matutum_amo #(
         .reset_n(core_reset_n),
         .odd(odd),
         .lookup_key(lookup_key),
+        .lookup_following_key(lookup_following_key),
+        .lookup_head_load(lookup_head_load),
         .lookup_hit(lookup_hit),
         .lookup_index(lookup_index),
         .free_index(free_batch),
