@@ -115,32 +115,24 @@ module amo_batch_table (
     logic [BATCHES-1:0] insert_free_onehot;
     logic [BATCHES-1:0] insert_index_onehot;
 
-    // Compare the keys a cycle ahead of the lookup, against the FIFO head and
-    // against the word that replaces it at the edge. A batch opened in this
-    // cycle is compared with the key that it takes.
+    // Compare the keys a cycle ahead of the lookup, with the word that the
+    // request FIFO's output register takes at the next edge. Each batch keeps
+    // its result while the head stays, and a batch opened in this cycle is
+    // compared through the key that it takes.
     logic [BATCHES-1:0] head_equal;
-    logic [BATCHES-1:0] following_equal;
     logic               insert_head_equal;
     logic               insert_following_equal;
-    logic [BATCHES-1:0] held_equal;
-    logic [BATCHES-1:0] loaded_equal;
-    logic               head_loaded;
 
     assign insert_head_equal = insert_key == lookup_key;
     assign insert_following_equal = insert_key == lookup_following_key;
 
-    always_comb begin
-        for (int i = 0; i < BATCHES; i++) begin
-            head_equal[i] = insert_free_onehot[i] ? insert_head_equal : key[i] == lookup_key;
-            following_equal[i] = insert_free_onehot[i] ? insert_following_equal : key[i] == lookup_following_key;
-        end
-    end
-
     always_ff @(posedge clock) begin
-        held_equal <= head_equal;
-        head_loaded <= lookup_head_load;
-        if (lookup_head_load) begin
-            loaded_equal <= following_equal;
+        for (int i = 0; i < BATCHES; i++) begin
+            if (insert_free_onehot[i]) begin
+                head_equal[i] <= lookup_head_load ? insert_following_equal : insert_head_equal;
+            end else if (lookup_head_load) begin
+                head_equal[i] <= key[i] == lookup_following_key;
+            end
         end
     end
 
@@ -154,7 +146,7 @@ module amo_batch_table (
         match_index = '0;
         lowest_free = '0;
         for (int i = 0; i < BATCHES; i++) begin
-            key_match[i] = valid[i] && (head_loaded ? loaded_equal[i] : held_equal[i]);
+            key_match[i] = valid[i] && head_equal[i];
         end
         for (int i = 0; i < BATCHES; i++) begin
             match_index = match_index | (key_match[i] ? i[5:0] : 6'd0);
