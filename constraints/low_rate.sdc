@@ -18,9 +18,10 @@ set_case_analysis 0 [get_ports scan_clk]
 # Bound the crossings between the core and the fabric clock to one fabric period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
-# Paths between the two clocks end only at two-flop synchronizers, at FIFO words and bridge registers that a
-# synchronized level enables, and at req_ready and rsp_valid, which the core's reset level closes at once. None
-# of them has a hold relation, so the hold check is dropped with the bound above kept.
+# Paths between the two clocks end only at two-flop synchronizers, at FIFO words, the batch table's comparisons
+# with the next request word and bridge registers that a synchronized level enables, and at req_ready and
+# rsp_valid, which the core's reset level closes at once. None of them has a hold relation, so the hold check is
+# dropped with the bound above kept.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 

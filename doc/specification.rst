@@ -352,9 +352,19 @@ the next even cycle it pops the atomic, takes an entry from the 256-entry free
 list and writes operand, header and byte enables at that entry. A hit appends
 the entry to that batch, and a miss opens a new batch. The head changes only
 when it is popped, so the lookup still belongs to it. A hit on a batch that
-the column pick empties in the lookup cycle counts as a miss. The batch table
-holds the first two entries (head and next) and the tail of each batch. An
-append to a batch of one entry sets its next field directly, and an append to
+the column pick empties in the lookup cycle counts as a miss.
+
+The key comparisons run one cycle ahead of the lookup, so that the odd cycle
+only reduces registered results. Each batch holds one comparison result. In a
+cycle in which the request FIFO's output register loads a new head, every
+batch compares its key with that word as it leaves the store. A batch opened
+in a cycle compares the key that it takes with the head of the next cycle.
+Otherwise a batch keeps its result. The hit and index are therefore exactly
+those of a comparison made in the lookup cycle. The store word reaches these
+registers on the same qualified load as the output register.
+
+The batch table holds the first two entries (head and next) and the tail of
+each batch. An append to a batch of one entry sets its next field directly, and an append to
 a longer batch writes the new entry's number into the row link of the tail. A queue entry returns to the free list when its
 operand and byte enables have been read for its ALU job.
 

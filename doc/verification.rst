@@ -620,6 +620,13 @@ Not covered
   protocol (no replay, no phantom entry), and the crossings rest on the
   crossings check of sign-off, which lists the direct path to ``req_ready``
   and ``rsp_valid`` with its reason.
+- The batch table compares its keys one cycle ahead of the lookup, with the
+  word that the request FIFO's output register takes at the next edge, and no
+  run can tell that from a comparison in the lookup cycle. The batch table was
+  proved equal to its earlier form with the head modelled as a register that
+  loads that word (``runs/lookup_path_trial.rst``). No proof covers the FIFO's
+  side of that relation, which rests on its RTL, where the word shown and the
+  word loaded come from the same read of the store on the same enable.
 - The bench does not override ``LANES``, so the four-lane ALU (F9) is not run.
   The drain check assumes the eight-lane cycle budget, so ``reset_core``
   fails at four lanes. The ``workload`` and ``workload_low`` runs of a copy of
