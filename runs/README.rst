@@ -128,6 +128,7 @@ Records:
 - ``column_winner_trial.rst``: the column pick's own age winner, proved equal at the ports, placed, through the tree and to the start of global routing.
 - ``wire_scale_trial.rst``: run 24 again from global placement with the placement repair on heavier wires, to the end of the global-route setup repair.
 - ``pick_paths_trial.rst``: the column pick's channel mask moved after the age order and the write pick's fields selected one-hot, proved equal at the ports and placed from synthesis.
+- ``lookup_path_trial.rst``: the batch table's key comparisons made a cycle ahead from the request FIFO's next word, proved equal at the ports, placed from synthesis and timed on global-route parasitics before repair.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main

@@ -218,6 +218,12 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   winner of its own removes the path from the row candidates and places at
   +21.6 ps, but starts global routing at -213.5 ps
   (`runs/column_winner_trial.rst`), so it is not in the tree.
+  Comparing the batch keys a cycle ahead, with the request FIFO's next
+  word, takes the lookup off the list. Before repair with ideal clocks it
+  has +467.7 ps against -108.7 ps on the RTL of `e3a0eba`, and the design
+  places at +37.0 ps. The column pick's bank then leads at -146.7 ps
+  against -123.6 ps, and the age order reads -73.1 ps against -58.6 ps
+  (`runs/lookup_path_trial.rst`).
   A write pick with its entry comparisons registered and three encoders side
   by side placed worse (-173.2 ps after the placement repair) and is not in
   the tree. The global-route stage's swap to SL now
