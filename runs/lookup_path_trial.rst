@@ -74,6 +74,7 @@ Batch table against ``e3a0eba``, one step       proved, 18 s, two broken copies 
 ``design``, ``bench``, ``coverage``             14 of 14, 18 of 18, 4 of 4
 ``mutants``                                     30 of 30, and 19 of 20 in control logic
 Intake, seeds 1 to 8, both rates, 8 and 4 lanes 2.000 in all 32 runs
+``scripts/reset_x_sim.sh``, synthesis netlist     PASS, 15 control outputs known
 =============================================== ======================================
 
 The mutant survivor is mutant 94 on ``amo_scheduler.sv`` line 453, as on
