@@ -25,6 +25,7 @@ module amo_bank_state (
     input  logic [31:0]      refresh_hold,
     input  logic [1:0]       refresh,
     input  logic [1:0][3:0]  refresh_bank,
+    input  logic [1:0][3:0]  refresh_next,
 
     // Column traffic
     input  logic [1:0]      write_depart,
@@ -164,16 +165,16 @@ module amo_bank_state (
     // a hit on a row that closes in the same cycle.
     logic [BANKS-1:0] expired_seen;
 
-    // The next bank to refresh takes a hit only while it has fewer than
-    // REFRESH_PINS sectors in flight. That bounds the writes that its
-    // refresh may have to wait for, one per tCCD_L in one bank group.
+    // The next bank to be asked for refresh takes a hit only while it has
+    // fewer than REFRESH_PINS sectors in flight. That bounds the writes that
+    // its refresh may have to wait for, one per tCCD_L in one bank group.
     localparam logic [5:0] REFRESH_PINS = 6'd4;
 
     logic [BANKS-1:0] refresh_crowded;
 
     always_comb begin
         for (int b = 0; b < BANKS; b++) begin
-            refresh_crowded[b] = refresh_bank[b / 16] == b[3:0] && pins[b] >= REFRESH_PINS;
+            refresh_crowded[b] = refresh_next[b / 16] == b[3:0] && pins[b] >= REFRESH_PINS;
         end
     end
 

@@ -47,6 +47,8 @@ module amo_dram_command (
     output logic [15:0] refresh_hold,
     output logic        refresh,
     output logic [3:0]  refresh_bank,
+    output logic [3:0]  close_bank,
+    output logic [3:0]  refresh_next,
     output logic        activate,
     output logic [3:0]  activate_bank,
     output logic [14:0] activate_row,
@@ -90,13 +92,13 @@ module amo_dram_command (
         end
     end
 
-    // Per-bank refresh, one bank at a time in bank order. The timer owes a
-    // refresh every interval, and a late refresh is caught up by the count.
+    // Per-bank refresh in bank order. The timer asks for a refresh every
+    // interval, and each owed bank is held and closed ahead of its REFPB, so
+    // that the tRP of queued refreshes overlap.
     typedef enum logic [1:0] {
         REFRESH_IDLE,
         REFRESH_SETTLE,
-        REFRESH_PRECHARGE,
-        REFRESH_COMMAND
+        REFRESH_PRECHARGE
     } refresh_state_t;
 
     // Wait after the hold for picks already made to reach the bank counts
@@ -105,30 +107,36 @@ module amo_dram_command (
     refresh_state_t refresh_state;
     logic [11:0]    refresh_timer;
     logic [2:0]     refresh_owed;
+    logic [2:0]     refresh_closed;
+    logic [3:0]     request_bank;
     logic [2:0]     settle_wait;
     logic           refresh_precharge;
     logic           refresh_due;
+    logic           refresh_taken;
+    logic           close_done;
     logic           sequencer_row;
     logic           sequencer_busy;
 
     assign sequencer_row = precharge_all_request || self_refresh_request || refresh_request;
     assign sequencer_busy = sequencer_row || mode_request;
     assign refresh_due = refresh_enable && refresh_timer == '0;
-    assign refresh_pending = refresh_state != REFRESH_IDLE;
-    assign refresh_precharge = refresh_state == REFRESH_PRECHARGE && bank_closable[refresh_bank] && !sequencer_busy;
-    assign refresh = refresh_state == REFRESH_COMMAND && bank_idle[refresh_bank] && rrd_wait == '0 && block_wait == '0 && !sequencer_busy;
-
-    always_comb begin
-        refresh_hold = '0;
-        refresh_hold[refresh_bank] = refresh_pending;
-    end
+    assign refresh_taken = refresh_due && (refresh || refresh_owed != 3'h7);
+    assign refresh_pending = refresh_owed != '0;
+    assign refresh_next = request_bank;
+    assign refresh = refresh_closed != '0 && bank_idle[refresh_bank] && rrd_wait == '0 && block_wait == '0 && !sequencer_busy;
+    assign refresh_precharge = refresh_state == REFRESH_PRECHARGE && bank_closable[close_bank] && !refresh && !sequencer_busy;
+    assign close_done = refresh_state == REFRESH_PRECHARGE && (refresh_precharge || !bank_open[close_bank]);
 
     always_ff @(posedge clock) begin
         if (!reset_n || !refresh_enable) begin
             refresh_state <= REFRESH_IDLE;
             refresh_timer <= refresh_start;
             refresh_owed <= '0;
+            refresh_closed <= '0;
             refresh_bank <= '0;
+            request_bank <= '0;
+            close_bank <= '0;
+            refresh_hold <= '0;
             settle_wait <= '0;
         end else begin
             // Interval timer
@@ -138,17 +146,34 @@ module amo_dram_command (
                 refresh_timer <= refresh_timer - 12'd1;
             end
 
-            // Refreshes owed
-            if (refresh_due && !refresh && refresh_owed != 3'h7) begin
+            // Refreshes owed, and the owed banks already closed
+            if (refresh_taken && !refresh) begin
                 refresh_owed <= refresh_owed + 3'd1;
-            end else if (refresh && !refresh_due) begin
+            end else if (refresh && !refresh_taken) begin
                 refresh_owed <= refresh_owed - 3'd1;
             end
 
-            // Close the bank, then refresh it
+            if (close_done && !refresh) begin
+                refresh_closed <= refresh_closed + 3'd1;
+            end else if (refresh && !close_done) begin
+                refresh_closed <= refresh_closed - 3'd1;
+            end
+
+            // Hold each bank from its request to its REFPB
+            if (refresh) begin
+                refresh_hold[refresh_bank] <= 1'b0;
+                refresh_bank <= refresh_bank + 4'd1;
+            end
+
+            if (refresh_taken) begin
+                refresh_hold[request_bank] <= 1'b1;
+                request_bank <= request_bank + 4'd1;
+            end
+
+            // Close the owed banks in order
             case (refresh_state)
                 REFRESH_IDLE: begin
-                    if (refresh_owed != '0) begin
+                    if (refresh_owed != refresh_closed) begin
                         refresh_state <= REFRESH_SETTLE;
                         settle_wait <= SETTLE_CYCLES;
                     end
@@ -160,15 +185,10 @@ module amo_dram_command (
                         settle_wait <= settle_wait - 3'd1;
                     end
                 end
-                REFRESH_PRECHARGE: begin
-                    if (refresh_precharge || !bank_open[refresh_bank]) begin
-                        refresh_state <= REFRESH_COMMAND;
-                    end
-                end
                 default: begin
-                    if (refresh) begin
+                    if (close_done) begin
                         refresh_state <= REFRESH_IDLE;
-                        refresh_bank <= refresh_bank + 4'd1;
+                        close_bank <= close_bank + 4'd1;
                     end
                 end
             endcase
@@ -179,10 +199,8 @@ module amo_dram_command (
     // late_lead cycles since its request, or once the next one is owed.
     // Issue then stops taking picks in this pseudo-channel and flushes the
     // writes that keep the row open, and the rest of the slack covers the
-    // reads already booked, those writes, tWR and tRP. Picks also stay
-    // stopped for as long as a second refresh is owed, so that the banks
-    // queued for refresh drain in the same flush instead of each waiting out
-    // the whole late wait in turn.
+    // reads already booked, those writes, tWR and tRP. The stop ends when
+    // the row can close, because the banks queued behind it are already held.
     logic late_due;
 
     assign late_due = refresh_owed > 3'd1 || {1'b0, refresh_timer} + {1'b0, late_lead} < {1'b0, refresh_interval};
@@ -191,7 +209,7 @@ module amo_dram_command (
         if (!reset_n) begin
             refresh_late <= 1'b0;
         end else begin
-            refresh_late <= refresh_owed > 3'd1 || (refresh_state == REFRESH_PRECHARGE && bank_open[refresh_bank] && !bank_closable[refresh_bank] && late_due);
+            refresh_late <= refresh_state == REFRESH_PRECHARGE && bank_open[close_bank] && !bank_closable[close_bank] && late_due;
         end
     end
 
@@ -211,7 +229,7 @@ module amo_dram_command (
     assign activate_row = row_row;
     assign activate_batch = row_batch;
     assign precharge = row_close_now || refresh_precharge;
-    assign precharge_bank = refresh_precharge ? refresh_bank : row_bank;
+    assign precharge_bank = refresh_precharge ? close_bank : row_bank;
     assign precharge_all = precharge_all_request;
 
     always_ff @(posedge clock) begin
@@ -263,7 +281,7 @@ module amo_dram_command (
             end else if (refresh) begin
                 dfi_row <= {33'd0, refresh_bank, ROW_REFPB};
             end else if (refresh_precharge) begin
-                dfi_row <= {33'd0, refresh_bank, ROW_PRE};
+                dfi_row <= {33'd0, close_bank, ROW_PRE};
             end else if (row_open_now) begin
                 dfi_row <= {18'd0, row_row, row_bank, ROW_ACT};
             end else if (row_close_now) begin

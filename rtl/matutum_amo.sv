@@ -672,6 +672,8 @@ module matutum_amo #(
     logic [31:0]     refresh_hold;
     logic [1:0]      refresh;
     logic [1:0][3:0] refresh_bank;
+    logic [1:0][3:0] close_bank;
+    logic [1:0][3:0] refresh_next;
 
     amo_bank_state bank_state (
         .clock(clock_core),
@@ -694,6 +696,7 @@ module matutum_amo #(
         .refresh_hold(refresh_hold),
         .refresh(refresh),
         .refresh_bank(refresh_bank),
+        .refresh_next(refresh_next),
         .write_depart(write_depart),
         .write_bank(write_depart_bank),
         .pin_take(pin_take),
@@ -820,7 +823,7 @@ module matutum_amo #(
         .drain_all(drain_all),
         .old_value_space(old_value_space),
         .refresh_late(refresh_late),
-        .refresh_bank(refresh_bank),
+        .refresh_bank(close_bank),
         .pick_launch(pick_launch),
         .pick_hold(pick_hold),
         .channel_allowed(channel_allowed),
@@ -935,6 +938,8 @@ module matutum_amo #(
         .refresh_hold(refresh_hold[15:0]),
         .refresh(refresh[0]),
         .refresh_bank(refresh_bank[0]),
+        .close_bank(close_bank[0]),
+        .refresh_next(refresh_next[0]),
         .activate(activate[0]),
         .activate_bank(activate_bank[0]),
         .activate_row(activate_row[0]),
@@ -986,6 +991,8 @@ module matutum_amo #(
         .refresh_hold(refresh_hold[31:16]),
         .refresh(refresh[1]),
         .refresh_bank(refresh_bank[1]),
+        .close_bank(close_bank[1]),
+        .refresh_next(refresh_next[1]),
         .activate(activate[1]),
         .activate_bank(activate_bank[1]),
         .activate_row(activate_row[1]),

@@ -2268,6 +2268,10 @@ module matutum_amo_tb;
     int fewest;
     longint precharge_cycle[2][16];
     longint bank_refresh_cycle[2][16];
+    if ($test$plusargs("all_bank=")) begin
+      run_all_bank_refreshes();
+      return;
+    end
     power_on();
     configure();
     timing = reset_timing(1'b0);
@@ -2338,6 +2342,7 @@ module matutum_amo_tb;
     run_hot_counter();
     run_double_refresh();
     run_group_refreshes();
+    run_all_bank_refreshes();
     run_late_wait_sweep();
   endtask
 
@@ -2718,6 +2723,51 @@ module matutum_amo_tb;
     check_schedule(timing, interval, precharge_cycle, refresh_cycle);
   endtask
 
+  // Longest time each bank went without REFPB, from the end of tXS to each REFPB and on to the end of the log. Every
+  // bank over tREFI is reported.
+  task automatic check_refresh_gaps(input timing_t timing, output longint worst, output int misses);
+    longint gap;
+    longint last[2][16];
+    longint longest[2][16];
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int index = 0; index < 16; index++) begin
+        last[channel][index] = dfi.exit_cycle[channel] + longint'(dfi.timing.txs);
+        longest[channel][index] = 0;
+      end
+    end
+    foreach (dfi.log[index]) begin
+      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
+        int channel;
+        int refreshed;
+        channel = dfi.log[index].channel;
+        refreshed = int'(dfi.log[index].bank);
+        gap = dfi.log[index].cycle - last[channel][refreshed];
+        if (gap > longest[channel][refreshed]) begin
+          longest[channel][refreshed] = gap;
+        end
+        last[channel][refreshed] = dfi.log[index].cycle;
+      end
+    end
+    misses = 0;
+    worst = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int index = 0; index < 16; index++) begin
+        gap = dfi.cycle - last[channel][index];
+        if (gap > longest[channel][index]) begin
+          longest[channel][index] = gap;
+        end
+        if (longest[channel][index] > worst) begin
+          worst = longest[channel][index];
+        end
+        if (longest[channel][index] > longint'(timing.trefi)) begin
+          misses++;
+          fail($sformatf("pc%0d bank %0d went %0d cycles without REFPB at tRP %0d, tCCD_L %0d, tREFI %0d", channel, index,
+                         longest[channel][index], timing.trp, timing.tccd_l, timing.trefi));
+        end
+      end
+    end
+  endtask
+
   // Late refreshes with tREFI halved and every completed write in bank group 3, at tCCD_L 4 and then at each other
   // value from 2 to the largest that TIMING0 holds, or at the one that +tccd_l= names. tCCD_L 4 gets 8,000 atomics and
   // 2 and 3 get 3,000. Above 4 the bank group serves an atomic in about tCCD_L cycles, so 2,000 atomics already span
@@ -2749,10 +2799,7 @@ module matutum_amo_tb;
     timing_t timing;
     int interval;
     int misses;
-    longint gap;
     longint worst;
-    longint last[2][16];
-    longint longest[2][16];
     longint precharge_cycle[2][16];
     longint refresh_cycle[2][16];
     logic [31:0] held;
@@ -2804,47 +2851,7 @@ module matutum_amo_tb;
     wait_accepted(accepted_count + requests.pending(), real'(3 + timing.tccd_l) * real'(count) * core_period + 1000.0);
     check_all(1'b1);
     core_cycles(4 * interval);
-
-    // Longest gap of each bank, from the end of tXS to each REFPB and on to the end of the log
-    for (int channel = 0; channel < 2; channel++) begin
-      for (int index = 0; index < 16; index++) begin
-        last[channel][index] = dfi.exit_cycle[channel] + longint'(dfi.timing.txs);
-        longest[channel][index] = 0;
-      end
-    end
-    foreach (dfi.log[index]) begin
-      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
-        int channel;
-        int refreshed;
-        channel = dfi.log[index].channel;
-        refreshed = int'(dfi.log[index].bank);
-        gap = dfi.log[index].cycle - last[channel][refreshed];
-        if (gap > longest[channel][refreshed]) begin
-          longest[channel][refreshed] = gap;
-        end
-        last[channel][refreshed] = dfi.log[index].cycle;
-      end
-    end
-
-    // Hold every bank to tREFI
-    misses = 0;
-    worst = 0;
-    for (int channel = 0; channel < 2; channel++) begin
-      for (int index = 0; index < 16; index++) begin
-        gap = dfi.cycle - last[channel][index];
-        if (gap > longest[channel][index]) begin
-          longest[channel][index] = gap;
-        end
-        if (longest[channel][index] > worst) begin
-          worst = longest[channel][index];
-        end
-        if (longest[channel][index] > longint'(timing.trefi)) begin
-          misses++;
-          fail($sformatf("pc%0d bank %0d went %0d cycles without REFPB at tCCD_L %0d, tREFI is %0d", channel, index,
-                         longest[channel][index], timing.tccd_l, timing.trefi));
-        end
-      end
-    end
+    check_refresh_gaps(timing, worst, misses);
     $display("[%0t] %s: tCCD_L %0d, longest time without REFPB %0d cycles (tREFI %0d), %0d banks over", $time, test_name,
              timing.tccd_l, worst, timing.trefi, misses);
 
@@ -2854,6 +2861,82 @@ module matutum_amo_tb;
     restart_log(precharge_cycle, refresh_cycle);
     core_cycles(28 * interval);
     check_schedule(timing, interval, precharge_cycle, refresh_cycle);
+  endtask
+
+  // Full intake over two rows of all 16 banks of both pseudo-channels, where each bank reaches its refresh with a row
+  // open. The first setting has tREFI 1,170 and tRP 56, so that one refresh of an open bank takes longer than the
+  // 62-cycle interval. The other two have every timing field at its largest and tREFI raised to 1,024, at low rate
+  // and then at high rate. Every atomic must be answered and every bank refreshed within tREFI. +all_bank=N runs only
+  // setting N.
+  task automatic run_all_bank_refreshes();
+    int setting;
+    if (!$value$plusargs("all_bank=%d", setting)) begin
+      setting = -1;
+    end
+    if (setting < 0 || setting == 0) begin
+      run_all_bank_refresh(1'b1, 1'b0, 4000);
+    end
+    if (setting < 0 || setting == 1) begin
+      run_all_bank_refresh(1'b1, 1'b1, 3000);
+    end
+    if (setting < 0 || setting == 2) begin
+      run_all_bank_refresh(1'b0, 1'b1, 3000);
+    end
+  endtask
+
+  task automatic run_all_bank_refresh(input logic rate, input logic largest, input int count);
+    localparam logic [14:0] ROW = 15'h5A00;
+    timing_t timing;
+    int interval;
+    int misses;
+    longint worst;
+    logic [31:0] held;
+    logic [31:0] value;
+    power_on();
+    configure();
+
+    // Reach the set of the other rate first, because the controller takes RL and WL only in a rate change
+    if (!rate) begin
+      change_rate(1'b1);
+    end
+
+    // Long tRP with tREFI halved, or every field at its largest
+    if (largest) begin
+      program_timing(rate, 0, 32'hFFFF_FFFF, held);
+      program_timing(rate, 1, {1'b0, 5'd10, 6'd4, 6'd63, 4'd15, 4'd15, 6'd63}, held);
+      program_timing(rate, 2, {7'd0, 9'd511, 16'd0}, held);
+      program_timing(rate, 3, {10'd0, 6'd63, 6'd63, 10'd1023}, held);
+    end else begin
+      value = timing_register(rate, 2);
+      value[15:0] = 16'(reset_timing(rate).trefi / 2);
+      program_timing(rate, 2, value, held);
+      value = timing_register(rate, 0);
+      value[5:0] = 6'd4;
+      value[11:6] = 6'd56;
+      value[17:12] = 6'd7;
+      value[23:18] = 6'd63;
+      program_timing(rate, 0, value, held);
+    end
+    timing = dfi.programmed[rate];
+    interval = refresh_interval(timing);
+    $display("[%0t] %s: tRP %0d, tRAS %0d, tRCD %0d, tRC %0d, tREFI %0d, late wait %0d cycles, interval %0d", $time,
+             test_name, timing.trp, timing.tras, timing.trcd, timing.trc, timing.trefi, late_wait(timing), interval);
+
+    // Log from the schedule's restart at the self-refresh exit
+    change_rate(rate);
+    dfi.clear_log();
+    $display("[%0t] %s: %0d atomics over rows %04h and %04h of all 32 banks", $time, test_name, count, ROW, ROW + 15'd1);
+    for (int number = 0; number < count; number++) begin
+      int pick;
+      pick = $urandom_range(31);
+      send_random(sector_index(pick[4], pick[3:0], ROW + 15'($urandom_range(1)), 5'($urandom)), 0);
+    end
+    wait_accepted(accepted_count + requests.pending(), 4.0 * real'(count) * core_period + 1000.0);
+    check_all(1'b1);
+    core_cycles(4 * interval);
+    check_refresh_gaps(timing, worst, misses);
+    $display("[%0t] %s: longest time without REFPB %0d cycles (tREFI %0d), %0d banks over", $time, test_name, worst,
+             timing.trefi, misses);
   endtask
 
   // Idle REFPB spacing at low rate with tREFI 1,024 to 1,039, for two timing sets whose late wait is larger than
@@ -3335,7 +3418,7 @@ module matutum_amo_tb;
   initial begin
     realtime limit;
     @(start);
-    limit = (test_name inside {"row_conflict", "reset_core"}) ? 150000.0 : (test_name == "refresh") ? 300000.0 :
+    limit = (test_name inside {"row_conflict", "reset_core"}) ? 150000.0 : (test_name == "refresh") ? 400000.0 :
             (test_name inside {"workload", "workload_low"}) ? 90000.0 : 40000.0;
     #(limit);
     fail($sformatf("watchdog expired at %0.0f ns", limit));
