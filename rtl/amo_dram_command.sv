@@ -9,6 +9,7 @@ module amo_dram_command (
     input  logic [8:0]  trfc,
     input  logic [3:0]  trrefd,
     input  logic        refresh_enable,
+    input  logic        refresh_send,
     input  logic        row_enable,
     input  logic [11:0] refresh_interval,
     input  logic [11:0] refresh_start,
@@ -123,7 +124,7 @@ module amo_dram_command (
     assign refresh_taken = refresh_due && (refresh || refresh_owed != 3'h7);
     assign refresh_pending = refresh_owed != '0;
     assign refresh_next = request_bank;
-    assign refresh = refresh_closed != '0 && bank_idle[refresh_bank] && rrd_wait == '0 && block_wait == '0 && !sequencer_busy;
+    assign refresh = refresh_send && refresh_closed != '0 && bank_idle[refresh_bank] && rrd_wait == '0 && block_wait == '0 && !sequencer_busy;
     assign refresh_precharge = refresh_state == REFRESH_PRECHARGE && bank_closable[close_bank] && !refresh && !sequencer_busy;
     assign close_done = refresh_state == REFRESH_PRECHARGE && (refresh_precharge || !bank_open[close_bank]);
 

@@ -43,6 +43,7 @@ module amo_rate_control (
     output logic         issue_enable,
     output logic         drain_all,
     output logic         refresh_enable,
+    output logic         refresh_send,
     output logic         self_refresh
 );
 
@@ -285,6 +286,10 @@ module amo_rate_control (
     assign ready = !powering && !recovering;
     assign issue_enable = state == RUN;
     assign drain_all = state == DRAIN;
-    assign refresh_enable = state == RUN || state == DRAIN;
+    // Start the refresh timers at the end of tXS, so that the first round
+    // after a self-refresh exit keeps its whole tREFI, and hold the REFPBs
+    // until tMRD after the MRS has passed.
+    assign refresh_enable = state == RUN || state == DRAIN || state == EXIT_MODE;
+    assign refresh_send = state == RUN || state == DRAIN;
 
 endmodule

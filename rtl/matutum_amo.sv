@@ -396,6 +396,7 @@ module matutum_amo #(
     logic        issue_enable;
     logic        drain_all;
     logic        refresh_enable;
+    logic        refresh_send;
     logic        traffic_idle;
     logic [1:0]  refresh_pending;
     logic [1:0]  refresh_late;
@@ -442,6 +443,7 @@ module matutum_amo #(
         .issue_enable(issue_enable),
         .drain_all(drain_all),
         .refresh_enable(refresh_enable),
+        .refresh_send(refresh_send),
         .self_refresh(self_refresh)
     );
 
@@ -909,6 +911,7 @@ module matutum_amo #(
         .trfc(trfc),
         .trrefd(trrefd),
         .refresh_enable(refresh_enable),
+        .refresh_send(refresh_send),
         .row_enable(issue_enable),
         .refresh_interval(refresh_interval),
         .refresh_start(refresh_interval - 12'd1),
@@ -962,6 +965,7 @@ module matutum_amo #(
         .trfc(trfc),
         .trrefd(trrefd),
         .refresh_enable(refresh_enable),
+        .refresh_send(refresh_send),
         .row_enable(issue_enable),
         .refresh_interval(refresh_interval),
         .refresh_start({1'b0, refresh_interval[11:1]}),

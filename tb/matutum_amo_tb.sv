@@ -2724,15 +2724,23 @@ module matutum_amo_tb;
   endtask
 
   // Longest time each bank went without REFPB, from the end of tXS to each REFPB and on to the end of the log. Every
-  // bank over tREFI is reported.
-  task automatic check_refresh_gaps(input timing_t timing, output longint worst, output int misses);
+  // bank over tREFI is reported. A REFPB that came between tXS and the start of the log starts its bank's count.
+  task automatic check_refresh_gaps(input timing_t timing, input longint refresh_cycle[2][16], output longint worst,
+                                  output int misses);
     longint gap;
     longint last[2][16];
     longint longest[2][16];
+    longint ending[2][16];
+    int worst_channel;
+    int worst_bank;
     for (int channel = 0; channel < 2; channel++) begin
       for (int index = 0; index < 16; index++) begin
         last[channel][index] = dfi.exit_cycle[channel] + longint'(dfi.timing.txs);
+        if (refresh_cycle[channel][index] > last[channel][index]) begin
+          last[channel][index] = refresh_cycle[channel][index];
+        end
         longest[channel][index] = 0;
+        ending[channel][index] = 0;
       end
     end
     foreach (dfi.log[index]) begin
@@ -2744,20 +2752,26 @@ module matutum_amo_tb;
         gap = dfi.log[index].cycle - last[channel][refreshed];
         if (gap > longest[channel][refreshed]) begin
           longest[channel][refreshed] = gap;
+          ending[channel][refreshed] = dfi.log[index].cycle;
         end
         last[channel][refreshed] = dfi.log[index].cycle;
       end
     end
     misses = 0;
     worst = 0;
+    worst_channel = 0;
+    worst_bank = 0;
     for (int channel = 0; channel < 2; channel++) begin
       for (int index = 0; index < 16; index++) begin
         gap = dfi.cycle - last[channel][index];
         if (gap > longest[channel][index]) begin
           longest[channel][index] = gap;
+          ending[channel][index] = dfi.cycle;
         end
         if (longest[channel][index] > worst) begin
           worst = longest[channel][index];
+          worst_channel = channel;
+          worst_bank = index;
         end
         if (longest[channel][index] > longint'(timing.trefi)) begin
           misses++;
@@ -2766,6 +2780,9 @@ module matutum_amo_tb;
         end
       end
     end
+    $display("[%0t] %s: pc%0d bank %0d has the longest time without REFPB, %0d cycles up to cycle %0d (tXS ended in cycle %0d)",
+             $time, test_name, worst_channel, worst_bank, worst, ending[worst_channel][worst_bank],
+             dfi.exit_cycle[worst_channel] + longint'(dfi.timing.txs));
   endtask
 
   // Late refreshes with tREFI halved and every completed write in bank group 3, at tCCD_L 4 and then at each other
@@ -2839,9 +2856,9 @@ module matutum_amo_tb;
     $display("[%0t] %s: late wait %0d cycles, so the refresh interval is %0d", $time, test_name, late_wait(timing),
              interval);
 
-    // Log from the schedule's restart at the self-refresh exit
+    // Log from the rate change, keeping each bank's REFPB since the self-refresh exit
     change_rate(1'b1);
-    dfi.clear_log();
+    restart_log(precharge_cycle, refresh_cycle);
     $display("[%0t] %s: %0d atomics over row %04h of banks 3, 7, 11 and 15, tREFI %0d, tCCD_L %0d", $time, test_name,
              count, ROW, timing.trefi, timing.tccd_l);
     for (int number = 0; number < count; number++) begin
@@ -2851,7 +2868,7 @@ module matutum_amo_tb;
     wait_accepted(accepted_count + requests.pending(), real'(3 + timing.tccd_l) * real'(count) * core_period + 1000.0);
     check_all(1'b1);
     core_cycles(4 * interval);
-    check_refresh_gaps(timing, worst, misses);
+    check_refresh_gaps(timing, refresh_cycle, worst, misses);
     $display("[%0t] %s: tCCD_L %0d, longest time without REFPB %0d cycles (tREFI %0d), %0d banks over", $time, test_name,
              timing.tccd_l, worst, timing.trefi, misses);
 
@@ -2890,6 +2907,8 @@ module matutum_amo_tb;
     int interval;
     int misses;
     longint worst;
+    longint precharge_cycle[2][16];
+    longint refresh_cycle[2][16];
     logic [31:0] held;
     logic [31:0] value;
     power_on();
@@ -2922,9 +2941,9 @@ module matutum_amo_tb;
     $display("[%0t] %s: tRP %0d, tRAS %0d, tRCD %0d, tRC %0d, tREFI %0d, late wait %0d cycles, interval %0d", $time,
              test_name, timing.trp, timing.tras, timing.trcd, timing.trc, timing.trefi, late_wait(timing), interval);
 
-    // Log from the schedule's restart at the self-refresh exit
+    // Log from the rate change, keeping each bank's REFPB since the self-refresh exit
     change_rate(rate);
-    dfi.clear_log();
+    restart_log(precharge_cycle, refresh_cycle);
     $display("[%0t] %s: %0d atomics over rows %04h and %04h of all 32 banks", $time, test_name, count, ROW, ROW + 15'd1);
     for (int number = 0; number < count; number++) begin
       int pick;
@@ -2934,7 +2953,7 @@ module matutum_amo_tb;
     wait_accepted(accepted_count + requests.pending(), 4.0 * real'(count) * core_period + 1000.0);
     check_all(1'b1);
     core_cycles(4 * interval);
-    check_refresh_gaps(timing, worst, misses);
+    check_refresh_gaps(timing, refresh_cycle, worst, misses);
     $display("[%0t] %s: longest time without REFPB %0d cycles (tREFI %0d), %0d banks over", $time, test_name, worst,
              timing.trefi, misses);
   endtask
