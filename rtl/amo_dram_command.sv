@@ -200,8 +200,10 @@ module amo_dram_command (
     // late_lead cycles since its request, or once the next one is owed.
     // Issue then stops taking picks in this pseudo-channel and flushes the
     // writes that keep the row open, and the rest of the slack covers the
-    // reads already booked, those writes, tWR and tRP. The stop ends when
-    // the row can close, because the banks queued behind it are already held.
+    // reads already booked, those writes, tWR and tRP. The stop covers the
+    // settle of each owed bank whose row is still held, so that no reads are
+    // booked between the flushes of queued refreshes, and it ends once the
+    // bank being closed can close.
     logic late_due;
 
     assign late_due = refresh_owed > 3'd1 || {1'b0, refresh_timer} + {1'b0, late_lead} < {1'b0, refresh_interval};
@@ -210,7 +212,7 @@ module amo_dram_command (
         if (!reset_n) begin
             refresh_late <= 1'b0;
         end else begin
-            refresh_late <= refresh_state == REFRESH_PRECHARGE && bank_open[close_bank] && !bank_closable[close_bank] && late_due;
+            refresh_late <= refresh_owed != refresh_closed && bank_open[close_bank] && !bank_closable[close_bank] && late_due;
         end
     end
 
