@@ -2882,26 +2882,33 @@ module matutum_amo_tb;
 
   // Full intake over two rows of all 16 banks of both pseudo-channels, where each bank reaches its refresh with a row
   // open. The first setting has tREFI 1,170 and tRP 56, so that one refresh of an open bank takes longer than the
-  // 62-cycle interval. The other two have every timing field at its largest and tREFI raised to 1,024, at low rate
-  // and then at high rate. Every atomic must be answered and every bank refreshed within tREFI. +all_bank=N runs only
-  // setting N.
+  // 62-cycle interval. The next two have every timing field at its largest and tREFI raised to 1,024, at low rate
+  // and then at high rate. Every atomic must be answered and every bank refreshed within tREFI. The last sends one
+  // bank of each pseudo-channel more hits than the refresh limit lets it hold. +all_bank=N runs only setting N.
   task automatic run_all_bank_refreshes();
     int setting;
     if (!$value$plusargs("all_bank=%d", setting)) begin
       setting = -1;
     end
     if (setting < 0 || setting == 0) begin
-      run_all_bank_refresh(1'b1, 1'b0, 4000);
+      run_all_bank_refresh(1'b1, FIELDS_LONG_TRP, 4000);
     end
     if (setting < 0 || setting == 1) begin
-      run_all_bank_refresh(1'b1, 1'b1, 3000);
+      run_all_bank_refresh(1'b1, FIELDS_LARGEST, 3000);
     end
     if (setting < 0 || setting == 2) begin
-      run_all_bank_refresh(1'b0, 1'b1, 3000);
+      run_all_bank_refresh(1'b0, FIELDS_LARGEST, 3000);
+    end
+    if (setting < 0 || setting == 3) begin
+      run_all_bank_refresh(1'b1, FIELDS_RESET, 1500);
     end
   endtask
 
-  task automatic run_all_bank_refresh(input logic rate, input logic largest, input int count);
+  localparam int FIELDS_LONG_TRP = 0;
+  localparam int FIELDS_LARGEST = 1;
+  localparam int FIELDS_RESET = 2;
+
+  task automatic run_all_bank_refresh(input logic rate, input int fields, input int count);
     localparam logic [14:0] ROW = 15'h5A00;
     timing_t timing;
     int interval;
@@ -2919,13 +2926,13 @@ module matutum_amo_tb;
       change_rate(1'b1);
     end
 
-    // Long tRP with tREFI halved, or every field at its largest
-    if (largest) begin
+    // Long tRP with tREFI halved, every field at its largest, or the reset values
+    if (fields == FIELDS_LARGEST) begin
       program_timing(rate, 0, 32'hFFFF_FFFF, held);
       program_timing(rate, 1, {1'b0, 5'd10, 6'd4, 6'd63, 4'd15, 4'd15, 6'd63}, held);
       program_timing(rate, 2, {7'd0, 9'd511, 16'd0}, held);
       program_timing(rate, 3, {10'd0, 6'd63, 6'd63, 10'd1023}, held);
-    end else begin
+    end else if (fields == FIELDS_LONG_TRP) begin
       value = timing_register(rate, 2);
       value[15:0] = 16'(reset_timing(rate).trefi / 2);
       program_timing(rate, 2, value, held);
@@ -2944,11 +2951,18 @@ module matutum_amo_tb;
     // Log from the rate change, keeping each bank's REFPB since the self-refresh exit
     change_rate(rate);
     restart_log(precharge_cycle, refresh_cycle);
-    $display("[%0t] %s: %0d atomics over rows %04h and %04h of all 32 banks", $time, test_name, count, ROW, ROW + 15'd1);
-    for (int number = 0; number < count; number++) begin
-      int pick;
-      pick = $urandom_range(31);
-      send_random(sector_index(pick[4], pick[3:0], ROW + 15'($urandom_range(1)), 5'($urandom)), 0);
+    if (fields != FIELDS_RESET) begin
+      $display("[%0t] %s: %0d atomics over rows %04h and %04h of all 32 banks", $time, test_name, count, ROW, ROW + 15'd1);
+      for (int number = 0; number < count; number++) begin
+        int pick;
+        pick = $urandom_range(31);
+        send_random(sector_index(pick[4], pick[3:0], ROW + 15'($urandom_range(1)), 5'($urandom)), 0);
+      end
+    end else begin
+      $display("[%0t] %s: %0d atomics over row %04h of bank 5 of both pseudo-channels", $time, test_name, count, ROW);
+      for (int number = 0; number < count; number++) begin
+        send_random(sector_index(1'($urandom), 4'd5, ROW, 5'($urandom)), 0);
+      end
     end
     wait_accepted(accepted_count + requests.pending(), 4.0 * real'(count) * core_period + 1000.0);
     check_all(1'b1);
@@ -2956,6 +2970,51 @@ module matutum_amo_tb;
     check_refresh_gaps(timing, refresh_cycle, worst, misses);
     $display("[%0t] %s: longest time without REFPB %0d cycles (tREFI %0d), %0d banks over", $time, test_name, worst,
              timing.trefi, misses);
+    if (fields == FIELDS_RESET) begin
+      check_refresh_crowding(4'd5);
+    end
+  endtask
+
+  // Bank b is next to be asked for refresh from the request for bank b - 1, which comes before that bank's REFPB,
+  // and then takes a new hit only while fewer than four of its sectors are in flight, two more picks being on their
+  // way. A read is booked at most 63 cycles ahead, so every RD to b from 70 cycles after the REFPB of b - 1 to the
+  // REFPB of b finds at most five other sectors of b read and not yet written.
+  task automatic check_refresh_crowding(input logic [3:0] bank);
+    bit in_flight[2][logic [24:0]];
+    longint window[2];
+    int reads;
+    int most;
+    window = '{-1, -1};
+    reads = 0;
+    most = 0;
+    foreach (dfi.log[index]) begin
+      int channel;
+      channel = dfi.log[index].channel;
+      if (dfi.log[index].kind == dfi.LOG_REFPB && dfi.log[index].bank == bank - 4'd1) begin
+        window[channel] = dfi.log[index].cycle + 70;
+      end else if (dfi.log[index].kind == dfi.LOG_REFPB && dfi.log[index].bank == bank) begin
+        window[channel] = -1;
+      end else if (dfi.log[index].bank == bank && dfi.log[index].kind == dfi.LOG_WR) begin
+        in_flight[channel].delete(dfi.log[index].sector);
+      end else if (dfi.log[index].bank == bank && dfi.log[index].kind == dfi.LOG_RD) begin
+        if (window[channel] >= 0 && dfi.log[index].cycle >= window[channel]) begin
+          reads++;
+          if (in_flight[channel].num() > most) begin
+            most = in_flight[channel].num();
+          end
+          if (in_flight[channel].num() > 5) begin
+            fail($sformatf("pc%0d RD to bank %0d at cycle %0d with %0d of its sectors in flight, next in line for refresh",
+                           channel, bank, dfi.log[index].cycle, in_flight[channel].num()));
+          end
+        end
+        in_flight[channel][dfi.log[index].sector] = 1'b1;
+      end
+    end
+    if (reads < 8) begin
+      fail($sformatf("only %0d RDs to bank %0d while it was next in line for refresh", reads, bank));
+    end
+    $display("[%0t] %s: %0d RDs to bank %0d while it was next in line for refresh, at most %0d other sectors in flight",
+             $time, test_name, reads, bank, most);
   endtask
 
   // Idle REFPB spacing at low rate with tREFI 1,024 to 1,039, for two timing sets whose late wait is larger than
