@@ -562,9 +562,9 @@ The old-value credit returns when the response enters the response FIFO.
 Refresh, self-refresh and rate change
 -------------------------------------
 
-Each pseudo-channel refreshes one bank at a time with REFPB, in the fixed
-order 0 to 15, and starts again at bank 0. The controller keeps a reserve at
-the end of tREFI, the larger of tREFI/8 and the late wait given below, and a
+Each pseudo-channel refreshes its banks with REFPB, in the fixed order 0 to
+15, and starts again at bank 0. The controller keeps a reserve at the end of
+tREFI, the larger of tREFI/8 and the late wait given below, and a
 timer asks for one REFPB every sixteenth of the rest. That is 170 cycles at
 high rate and 128 at low rate with the reset values. Every bank is therefore
 refreshed once in each tREFI, and the slack of the schedule (tREFI less 16
@@ -574,21 +574,26 @@ sent as soon as it can be, so the schedule never drifts. Pseudo-channel 1's
 schedule runs half an interval plus one cycle after pseudo-channel 0's (86 of
 170 cycles at high rate, 65 of 128 at low rate).
 
-The bank next in line for refresh takes a new hit only while fewer than four
-of its sectors are in flight. When bank b is due, it takes no new hit from the
-column pick and no ACT from the row arbiter. Four cycles later, once the picks
-already made are counted in the bank, the controller closes the open row with
-PRE as soon as rule H2 and tRAS allow. A refresh whose row is still held is
-late once it has waited the slack of the schedule less the wait in the table
-below, counted from the timer's request, or once the next one is owed. That
-pseudo-channel then takes no new pick until the row can be closed, nor while a
-second refresh is owed, and once a write to bank b is complete it ends its
-read phase and sends its completed writes (see Merge and write-back). Bank b's
-writes go first, and writes of the other bank groups only fill the gaps that
-tCCD_L leaves between them. The controller then sends REFPB with b in the bank
-field when all of the following hold:
+The bank next to be asked for takes a new hit only while fewer than four of
+its sectors are in flight. From the request for bank b until its REFPB, the
+bank takes no new hit from the column pick and no ACT from the row arbiter.
+The controller closes the banks of the owed refreshes one after another in
+bank order. Four cycles after it turns to bank b, once the picks already made
+are counted in the bank, it closes the open row with PRE as soon as rule H2
+and tRAS allow, or finds the bank closed, and then turns to the next owed
+bank. A refresh whose row is still held is late once it has waited the slack
+of the schedule less the wait in the table below, counted from the timer's
+request, or once another refresh is owed. From the time the controller turns
+to a late refresh's bank, the four cycles included, until the row can be
+closed, that pseudo-channel takes no new pick, and once a write to bank b is
+complete it ends its read phase and sends its completed writes (see Merge and
+write-back). Bank b's writes go first, and writes of the other bank groups
+only fill the gaps that tCCD_L leaves between them. The REFPBs follow in bank
+order, and the controller sends REFPB with b in the bank field when all of
+the following hold:
 
-- the bank is closed and tRP (and tRC after its last ACT) has passed,
+- the controller has closed the bank, and tRP (and tRC after its last ACT)
+  has passed,
 - at least tRREFD has passed since the last REFPB of the pseudo-channel,
 - at least tRRD has passed since the last ACT, and
 - tRFC has passed since a REFAB.
@@ -597,10 +602,10 @@ The bank takes no ACT for tRFCpb after its REFPB, and an ACT to any other bank
 waits the longer of tRRD and tRREFD. The other 15 banks carry on with picks,
 column commands, ACT and PRE throughout, and a column command may share the
 cycle of a REFPB. The PRE and REFPB of a refresh go out in either parity and
-come before the row arbiter's commands. A command of the sequencer (PREA, SRE,
-REFAB or MRS) comes before them. Because every PREA waits until no bank is
-within tRFCpb of its REFPB, a self-refresh entry never cuts a bank refresh
-short.
+come before the row arbiter's commands, and a REFPB comes before the PRE of a
+later refresh. A command of the sequencer (PREA, SRE, REFAB or MRS) comes
+before them. Because every PREA waits until no bank is within tRFCpb of its
+REFPB, a self-refresh entry never cuts a bank refresh short.
 
 A refresh that is called late as soon as it can be waits for the steps
 below, from the timer's request to its REFPB. A read is booked at most 63
@@ -656,14 +661,18 @@ Largest fields, smallest tREFI             1024  47       272    0
 The late call is in cycles after the request. A refresh is also late as soon
 as the next one is owed, which comes first at the reset tREFI.
 
-A refresh that starts behind an owed one waits for the refresh ahead of it
-as well as for its own steps, which can happen whenever the late wait is
-longer than an interval. Because no pick is taken while a second refresh is
-owed, the banks in the queue drain in the flush of the first late refresh, and
-each later one waits little more than its own tRP and tRREFD (or tRRD). No
-bound on such a queue is derived here. With tREFI 1,170, tRP 63, tRRD 15,
-WL 10, RL 10, tWR 63 and tRTW 15, and every write in one bank group, no bank
-goes more than 1,065 cycles without REFPB.
+Refreshes queue whenever one takes longer than an interval. That happens
+under load at small tREFI, and with an open bank and a long tRP even without
+a late call, because the settle, the PRE and tRP alone take tRP + 7 cycles.
+A queued refresh holds its bank from its own request, and its PRE goes out as
+soon as the banks ahead are closed, so its settle, PRE and tRP overlap the
+wait of the refresh ahead. Once their banks are closed, queued refreshes
+leave one per tRREFD, or per tRRD where an ACT comes between, which is
+shorter than the smallest interval that the registers give (47 cycles).
+When a queued bank is still busy, its flush follows that of the refresh
+ahead with no new pick in between. The count above is made for one refresh.
+For a refresh that queues behind a late one it is not proved, and the runs
+of the testbench are what show it (*Matutum-AMO verification*, Runs).
 
 The per-bank times are fixed rather than programmed, because they do not
 change with the other DRAM timings. They are the JEDEC HBM3 values for the
@@ -679,10 +688,13 @@ tRREFD    7      5
 
 REFAB is sent only in the release sequence of a core reset, where it refreshes
 every bank at once after the PREA. After power-on, a self-refresh exit or that
-REFAB, the per-bank schedule restarts at bank 0, counted from the end of that
-sequence (tRP after the PREA at power-on, tMRD after the last MRS otherwise).
-Pseudo-channel 0 asks for its first REFPB a full interval later, and
-pseudo-channel 1 half an interval plus one cycle later.
+REFAB, the per-bank schedule restarts at bank 0. It counts from tRP after the
+PREA at power-on, from the end of tXS after a self-refresh exit, and from
+tMRD after the last MRS after a REFAB. Pseudo-channel 0 asks for its first
+REFPB a full interval later, and pseudo-channel 1 half an interval plus one
+cycle later. After a self-refresh exit a REFPB that falls due before the MRS
+and tMRD are over waits for them, so that the first round keeps the whole of
+tREFI, which the DRAM counts from the end of tXS.
 
 Self-refresh entry stops issue, drains the in-flight table, precharges all
 banks and sends SRE with CKE low on both pseudo-channels. Exit raises CKE and

@@ -31,7 +31,7 @@ A run prints its progress and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every
 failed check prints a line with ``BENCH ERROR``, and a run stops early after 40
 of them (``+error_limit=N`` changes that). A watchdog fails a run that is still
 going after 40 us of simulated time, or after 90 us for ``workload`` and
-``workload_low``, 150 us for ``row_conflict`` and ``reset_core`` and 300 us
+``workload_low``, 150 us for ``row_conflict`` and ``reset_core`` and 400 us
 for ``refresh``.
 
 Runs
@@ -228,7 +228,17 @@ checks, each of which starts again from power-on and ends in the same way.
        tRRD 15, WL 10, RL 10, tWR 63 and tRTW 15, which makes the late wait
        of the specification 262 cycles and the interval 56. Each run of the
        fourth and fifth is followed by one tREFI and then 28 intervals with no
-       traffic. Last, with no traffic at low rate, tREFI is stepped from 1,024
+       traffic. Then three workloads at full intake to random sectors of rows
+       0x5A00 and 0x5A01 of all 32 banks, so that every bank reaches its
+       refresh with a row open: 4,000 atomics at low rate with tREFI 1,170,
+       tRP 56, tRAS 7, tRCD 4 and tRC 63 (a late wait of 164 cycles and an
+       interval of 62), then 3,000 at low rate and 3,000 at high rate with
+       every timing field at its largest and TREFI written below 1,024 (a
+       late wait of 268 cycles and an interval of 47). A one-bank workload
+       follows them, 1,500 atomics at full intake to row 0x5A00 of bank 5 of
+       both pseudo-channels, at low rate with the reset timings.
+       ``+all_bank=N`` runs only the Nth of these four workloads, counted
+       from 0. Last, with no traffic at low rate, tREFI is stepped from 1,024
        to 1,039 at each of two timing sets: tRP 63, tRRD 15, tCCD_L 4, tRTW
        15, tWR 63, RL 10 and WL 10 (a late wait of 262 cycles), then tRP 42,
        tRRD 9, tCCD_L 3, tRTW 10, tWR 37, RL 12 and WL 6 (192 cycles).
@@ -246,11 +256,19 @@ checks, each of which starts again from power-on and ends in the same way.
        the same schedule. In the third, every REFPB comes in bank order and at most tREFI − 16
        intervals (146 cycles) after its turn, and 28 idle intervals of 64
        cycles follow, held to the schedule with an offset of 33 cycles. In
-       the fourth, each bank's longest time without REFPB, from the end of
-       tXS after the rate change to the end of the run, is measured over the
-       whole run and must not exceed tREFI. Every bank over it is reported,
-       and the worst gap is printed for each tCCD_L. The fifth is held to
-       tREFI in the same way. The 28 idle intervals after each of these runs
+       the fourth, each bank's longest time without REFPB, from its last
+       REFPB before the log (or the end of tXS after the rate change) to the
+       end of the run, is measured over the whole run and must not exceed
+       tREFI. Every bank over it is reported, and the worst gap is printed
+       for each tCCD_L with its bank and cycle. The fifth, the all-bank
+       workloads and the one-bank workload are held to tREFI in the same way,
+       and every atomic of the last four must be answered. In the one-bank
+       workload, every RD to bank 5 from 70 cycles after the REFPB of bank 4
+       (a read is booked at most 63 cycles ahead) to the REFPB of bank 5 finds
+       at most five other sectors of bank 5 read and not yet written, because
+       the bank next to be asked for refresh takes a new hit only while fewer
+       than four are in flight and two picks can be on their way. The 28 idle
+       intervals after each of the fourth and fifth runs
        are held to the schedule as above, with an interval that the bench
        works out from the timing values read back. It is tREFI less the
        larger of tREFI/8 and the late wait, divided by 16 and rounded down,
@@ -472,6 +490,17 @@ gate's test enable), and drew others in their place. Mutant 94 survives in
 control logic and is proved equivalent at every port
 (``scripts/prove_mutants.sh``).
 
+On the RTL of ``0deb8cd``, which holds and closes every owed bank ahead of its
+REFPB, every coverage item passes with the same exclusion, and the mutant
+check catches 29 of 30 over all modules and 19 of 20 in control logic, with
+mutant 94 again the survivor in control logic. Mutant 7 of that draw survives
+over all modules. It inverts bit 3 of the bank constant in the refresh
+crowding limit of bank 12, so that bank 12 of each pseudo-channel takes no
+new hit with four sectors in flight while bank 4 is next in line, and none
+while it is next itself. The one-bank workload of ``refresh`` catches the same
+change made to bank 5, which it loads, but no run loads bank 12 while it is
+next in line, so the survivor stays open.
+
 On the RTL of ``5c99cf3`` a mutant that held at zero the count by which the
 write pick finds the bank group with the most completed writes also survived.
 Every write phase then takes bank group 0 first, which changes only the order
@@ -636,19 +665,27 @@ Not covered
   registers at their reset values, and the bench checks it only there. It
   grows with tCCD_L, and ``hot_sector`` programs tCCD_L 4 without holding
   the writes to it.
-- The fifth workload of ``refresh`` measures at most 1,065 cycles without
-  REFPB over four seeds (1,053 in sign-off's run), against tREFI 1,170. On
-  RTL that sizes the slack as an eighth of tREFI it fails with 1,176 cycles,
-  and on RTL that sizes it from the late wait but still takes picks while a
-  second refresh is owed, with 1,199 cycles (11 banks over), because each
-  late refresh of a busy bank then takes about 242 cycles and four a round
-  queue behind each other.
-- The specification's late wait is counted by hand and is not proven, and no
-  bound is derived for refreshes that queue behind an owed one. Only one
-  bank group is loaded in the runs that reach it, and no run loads all 16
-  banks of a pseudo-channel with the largest timing fields.
-- The bank-group case of ``refresh`` measures at most 1,130 cycles without
-  REFPB over eight seeds (tCCD_L 2 to 4, tREFI 1,170), which is 106 cycles
+- The all-bank workloads of ``refresh`` measure at most 1,097 cycles without
+  REFPB against tREFI 1,170 and 939 against 1,024, at either rate, over
+  eight seeds, and 1,084 and 942 over four seeds with a copy of the RTL at
+  four lanes. On the RTL of ``e3a0eba``, which serves one refresh at a time
+  and takes no pick while a second refresh is owed, the first stops with 261
+  atomics never answered (run alone, after 1,079 of its 4,000 are taken),
+  because each REFPB of an open bank takes longer than the 62-cycle interval
+  and two refreshes stay owed. The other two fail the DFI model's tREFI
+  check in their first round (bank 12 of pseudo-channel 0 at low rate,
+  bank 14 at high rate). The one-bank workload passes there, because it
+  checks only the limit on the bank next in line, which that RTL has too.
+- The fifth workload of ``refresh`` measures at most 1,123 cycles without
+  REFPB over eight seeds, against tREFI 1,170. On RTL that sizes the slack as
+  an eighth of tREFI it fails with 1,176 cycles, and on RTL that sizes it
+  from the late wait but serves one refresh at a time and takes picks while
+  a second refresh is owed, with 1,199 cycles (11 banks over).
+- The specification's late wait is counted by hand and is not proven. For a
+  refresh that queues behind a late one no bound is derived, and the runs
+  above are the only evidence that such a refresh also meets tREFI.
+- The bank-group case of ``refresh`` measures at most 1,125 cycles without
+  REFPB over eight seeds (tCCD_L 2 to 4, tREFI 1,170), which is 101 cycles
   after the 1,024 of 16 intervals, against the specification's late wait of 129.
   On RTL that accepts any tCCD_L and calls a refresh late only after half an
   interval, it fails at each of the five seeds tried: at tCCD_L 4 at three of
@@ -667,14 +704,17 @@ Not covered
   raised only under reset, to check the fabric tree's test select.
 - Runs keep the reset timings except tCCD_L in ``hot_sector``, tRAS and tRC
   in ``row_conflict``, tREFI and tCCD_L in ``refresh`` (and tRP, tRRD, WL,
-  RL, tWR and tRTW in its fifth workload and its last check) and WL, RL and
-  tRTW in ``latency``. Only these two parts of ``refresh`` program tRRD above
-  tRREFD.
-- No run issues traffic with TREFI below 1,170. The register fields test
-  writes a smaller value and checks only the value read back, and the last
-  check of ``refresh`` runs 1,024 to 1,039 with no traffic.
+  RL, tWR and tRTW in its fifth workload and its last check, tRP, tRAS, tRCD
+  and tRC in its first all-bank workload, and every field in the other two)
+  and WL, RL and tRTW in ``latency``. Only these parts of ``refresh``
+  program tRRD above tRREFD.
+- Traffic with TREFI below 1,170 runs only at 1,024, in two all-bank
+  workloads of ``refresh``, and only with every field at its largest.
 - The refresh schedule is checked to the cycle only while no atomic is
-  issued. The first REFPB after a restart is not timed.
+  issued. The first REFPB after a restart is not timed. With the schedule
+  started tMRD after the mode register write instead of at the end of tXS,
+  the all-bank workloads still pass, at up to 1,004 cycles without REFPB
+  against 1,024, so no run fails on that start.
   The specification does not tie the cycle of a refresh's PRE to that of a
   closed bank's REFPB, so the PREs and the REFPBs of closed banks are each held
   to a schedule of their own.

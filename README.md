@@ -77,6 +77,20 @@ took it to the global-route stage, whose setup repair ended at -56.3 ps on
 global-route parasitics (`runs/run24.rst`); it is not routed, and every
 layout figure below is of the RTL of `59a708a` or older.
 
+The head also mends two refresh faults, each with a bench check that fails
+on the RTL of `e3a0eba`. With tREFI 1,170 and tRP 56, a pseudo-channel that
+took no pick while a second refresh was owed never took one again, and with
+every timing field at its largest the sequencer, which served one refresh at
+a time, fell behind its schedule until banks missed tREFI. Each owed bank is
+now held from its request and closed in bank order ahead of its REFPB, so
+the tRP of queued refreshes overlap, picks stop only while the bank being
+closed is late and its row is still held, and after a self-refresh exit the
+schedule counts from the end of tXS (`eb1abed`, `763265d`, `4e064a0`).
+Bench and coverage pass, intake stays 2.000 over eight seeds at both rates
+and both lane counts, and the mutant check catches 29 of 30 and 19 of 20:
+one survivor in the refresh crowding limit of bank 12 has no test yet
+(`doc/verification.rst`). This RTL has not been placed.
+
 The layout of the RTL of `59a708a` is run 19 (`runs/run19.rst`): `make finish`
 from an empty build folder at `e1eca7a`, with the flow of `c1d3638`, on eight threads. The flow makes its closure repairs (slew in
 every mode with the test pins' constants lifted, far clock sinks, the scan
@@ -310,10 +324,11 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   wait of a late refresh, which sizes the refresh schedule's reserve, is a
   sum counted by hand (with four cycles of guard and tRRD added), checked by
   the refresh runs and not proved; it assumes tRAS and tRC have run out by
-  the PRE. Refreshes that queue behind an owed one are bounded by runs only
-  (1,053 cycles at most against 1,170 with the largest fields in one bank
-  group), no run loads all 16 banks of a pseudo-channel with the largest
-  fields, and intake with tREFI halved is not measured. The owed-refresh
+  the PRE. Refreshes that queue behind a late one are bounded by runs only
+  (at most 1,125 cycles against tREFI 1,170 in one bank group, and 939
+  against 1,024 over all 32 banks with the largest fields), the schedule's
+  start at the end of tXS has no run that fails without it, and intake with
+  tREFI halved is not measured. The owed-refresh
   count still saturates at seven and nothing reports it.
 - Register bridge: the catch of a core reset is one flop, so a runt pulse
   whose both ends fall within the setup window before one fabric edge could
