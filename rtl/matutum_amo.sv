@@ -400,6 +400,7 @@ module matutum_amo #(
     logic        issue_enable;
     logic        drain_all;
     logic        refresh_enable;
+    logic        refresh_send;
     logic        traffic_idle;
     logic [1:0]  refresh_pending;
     logic [1:0]  refresh_late;
@@ -446,6 +447,7 @@ module matutum_amo #(
         .issue_enable(issue_enable),
         .drain_all(drain_all),
         .refresh_enable(refresh_enable),
+        .refresh_send(refresh_send),
         .self_refresh(self_refresh)
     );
 
@@ -684,6 +686,8 @@ module matutum_amo #(
     logic [31:0]     refresh_hold;
     logic [1:0]      refresh;
     logic [1:0][3:0] refresh_bank;
+    logic [1:0][3:0] close_bank;
+    logic [1:0][3:0] refresh_next;
 
     amo_bank_state bank_state (
         .clock(clock_core),
@@ -706,6 +710,7 @@ module matutum_amo #(
         .refresh_hold(refresh_hold),
         .refresh(refresh),
         .refresh_bank(refresh_bank),
+        .refresh_next(refresh_next),
         .write_depart(write_depart),
         .write_bank(write_depart_bank),
         .pin_take(pin_take),
@@ -832,7 +837,7 @@ module matutum_amo #(
         .drain_all(drain_all),
         .old_value_space(old_value_space),
         .refresh_late(refresh_late),
-        .refresh_bank(refresh_bank),
+        .refresh_bank(close_bank),
         .pick_launch(pick_launch),
         .pick_hold(pick_hold),
         .channel_allowed(channel_allowed),
@@ -918,6 +923,7 @@ module matutum_amo #(
         .trfc(trfc),
         .trrefd(trrefd),
         .refresh_enable(refresh_enable),
+        .refresh_send(refresh_send),
         .row_enable(issue_enable),
         .refresh_interval(refresh_interval),
         .refresh_start(refresh_interval - 12'd1),
@@ -947,6 +953,8 @@ module matutum_amo #(
         .refresh_hold(refresh_hold[15:0]),
         .refresh(refresh[0]),
         .refresh_bank(refresh_bank[0]),
+        .close_bank(close_bank[0]),
+        .refresh_next(refresh_next[0]),
         .activate(activate[0]),
         .activate_bank(activate_bank[0]),
         .activate_row(activate_row[0]),
@@ -969,6 +977,7 @@ module matutum_amo #(
         .trfc(trfc),
         .trrefd(trrefd),
         .refresh_enable(refresh_enable),
+        .refresh_send(refresh_send),
         .row_enable(issue_enable),
         .refresh_interval(refresh_interval),
         .refresh_start({1'b0, refresh_interval[11:1]}),
@@ -998,6 +1007,8 @@ module matutum_amo #(
         .refresh_hold(refresh_hold[31:16]),
         .refresh(refresh[1]),
         .refresh_bank(refresh_bank[1]),
+        .close_bank(close_bank[1]),
+        .refresh_next(refresh_next[1]),
         .activate(activate[1]),
         .activate_bank(activate_bank[1]),
         .activate_row(activate_row[1]),
