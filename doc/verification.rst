@@ -254,9 +254,9 @@ checks, each of which starts again from power-on and ends in the same way.
        tRP 56, tRAS 7, tRCD 4 and tRC 63 (a late wait of 164 cycles and an
        interval of 62), then 3,000 at low rate and 3,000 at high rate with
        every timing field at its largest and TREFI written below 1,024 (a
-       late wait of 268 cycles and an interval of 47). A one-bank workload
-       follows them, 1,500 atomics at full intake to row 0x5A00 of bank 5 of
-       both pseudo-channels, at low rate with the reset timings.
+       late wait of 268 cycles and an interval of 47). A two-bank workload
+       follows them, 4,000 atomics at full intake to row 0x5A00 of banks 5
+       and 12 of both pseudo-channels, at low rate with the reset timings.
        ``+all_bank=N`` runs only the Nth of these four workloads, counted
        from 0. Last, with no traffic at low rate, tREFI is stepped from 1,024
        to 1,039 at each of two timing sets: tRP 63, tRRD 15, tCCD_L 4, tRTW
@@ -281,13 +281,15 @@ checks, each of which starts again from power-on and ends in the same way.
        end of the run, is measured over the whole run and must not exceed
        tREFI. Every bank over it is reported, and the worst gap is printed
        for each tCCD_L with its bank and cycle. The fifth, the all-bank
-       workloads and the one-bank workload are held to tREFI in the same way,
-       and every atomic of the last four must be answered. In the one-bank
+       workloads and the two-bank workload are held to tREFI in the same way,
+       and every atomic of the last four must be answered. In the two-bank
        workload, every RD to bank 5 from 70 cycles after the REFPB of bank 4
        (a read is booked at most 63 cycles ahead) to the REFPB of bank 5 finds
        at most five other sectors of bank 5 read and not yet written, because
        the bank next to be asked for refresh takes a new hit only while fewer
-       than four are in flight and two picks can be on their way. The 28 idle
+       than four are in flight and two picks can be on their way. Bank 12 is
+       held to the same rule after the REFPB of bank 11, and each bank must
+       see at least four such RDs, so that the check cannot pass empty. The 28 idle
        intervals after each of the fourth and fifth runs
        are held to the schedule as above, with an interval that the bench
        works out from the timing values read back. It is tREFI less the
@@ -526,13 +528,15 @@ reaches both at every seed tried (1 to 8).
 On the RTL of ``0deb8cd``, which holds and closes every owed bank ahead of its
 REFPB, every coverage item passes with the same exclusion, and the mutant
 check catches 29 of 30 over all modules and 19 of 20 in control logic, with
-mutant 94 again the survivor in control logic. Mutant 7 of that draw survives
+mutant 94 again the survivor in control logic. Mutant 7 of that draw survived
 over all modules. It inverts bit 3 of the bank constant in the refresh
-crowding limit of bank 12, so that bank 12 of each pseudo-channel takes no
-new hit with four sectors in flight while bank 4 is next in line, and none
-while it is next itself. The one-bank workload of ``refresh`` catches the same
-change made to bank 5, which it loads, but no run loads bank 12 while it is
-next in line, so the survivor stays open.
+crowding limit of bank 12, so that bank 12 takes no new hit with four
+sectors in flight while bank 4 is next in line, and none while it is next
+itself. The last workload of ``refresh`` therefore loads bank 12 as well as
+bank 5, and a copy of the RTL with that change fails it at seeds 1 to 8 (1 to
+22 RDs over the limit), while the RTL as it stands passes at the same seeds
+(5 to 20 RDs to bank 12 in its windows). A change of the same kind in the
+limit of a bank that the workload does not load would still go unseen.
 
 On the RTL of ``5c99cf3`` a mutant that held at zero the count by which the
 write pick finds the bank group with the most completed writes also survived.
@@ -715,8 +719,9 @@ Not covered
   because each REFPB of an open bank takes longer than the 62-cycle interval
   and two refreshes stay owed. The other two fail the DFI model's tREFI
   check in their first round (bank 12 of pseudo-channel 0 at low rate,
-  bank 14 at high rate). The one-bank workload passes there, because it
-  checks only the limit on the bank next in line, which that RTL has too.
+  bank 14 at high rate). The last workload, in an earlier form that loaded bank 5
+  alone, passes there, because it checks only the limit on the bank next in
+  line, which that RTL has too.
 - The fifth workload of ``refresh`` measures at most 1,123 cycles without
   REFPB over eight seeds, against tREFI 1,170. On RTL that sizes the slack as
   an eighth of tREFI it fails with 1,176 cycles, and on RTL that sizes it

@@ -2522,17 +2522,20 @@ module matutum_amo_tb;
     end
   endtask
 
-  // Longest time any bank went without REFPB over the log, counted from its last REFPB before the log or from the end
-  // of tXS after the last self-refresh exit
-  task automatic worst_refresh_gap(input longint refresh_cycle[2][16], output longint worst);
+  // Longest time each bank went without REFPB over the log and the cycle that ended it, counted from its last REFPB
+  // before the log or from the end of tXS after the last self-refresh exit, whichever is later
+  task automatic refresh_gaps(input longint refresh_cycle[2][16], output longint longest[2][16],
+                              output longint ending[2][16]);
+    longint gap;
     longint last[2][16];
-    worst = 0;
     for (int channel = 0; channel < 2; channel++) begin
       for (int bank = 0; bank < 16; bank++) begin
-        last[channel][bank] = refresh_cycle[channel][bank];
-        if (last[channel][bank] < dfi.exit_cycle[channel] + longint'(dfi.timing.txs)) begin
-          last[channel][bank] = dfi.exit_cycle[channel] + longint'(dfi.timing.txs);
+        last[channel][bank] = dfi.exit_cycle[channel] + longint'(dfi.timing.txs);
+        if (refresh_cycle[channel][bank] > last[channel][bank]) begin
+          last[channel][bank] = refresh_cycle[channel][bank];
         end
+        longest[channel][bank] = 0;
+        ending[channel][bank] = 0;
       end
     end
     foreach (dfi.log[index]) begin
@@ -2541,16 +2544,35 @@ module matutum_amo_tb;
         int bank;
         channel = dfi.log[index].channel;
         bank = int'(dfi.log[index].bank);
-        if (dfi.log[index].cycle - last[channel][bank] > worst) begin
-          worst = dfi.log[index].cycle - last[channel][bank];
+        gap = dfi.log[index].cycle - last[channel][bank];
+        if (gap > longest[channel][bank]) begin
+          longest[channel][bank] = gap;
+          ending[channel][bank] = dfi.log[index].cycle;
         end
         last[channel][bank] = dfi.log[index].cycle;
       end
     end
     for (int channel = 0; channel < 2; channel++) begin
       for (int bank = 0; bank < 16; bank++) begin
-        if (dfi.cycle - last[channel][bank] > worst) begin
-          worst = dfi.cycle - last[channel][bank];
+        gap = dfi.cycle - last[channel][bank];
+        if (gap > longest[channel][bank]) begin
+          longest[channel][bank] = gap;
+          ending[channel][bank] = dfi.cycle;
+        end
+      end
+    end
+  endtask
+
+  // Longest time any bank went without REFPB over the log
+  task automatic worst_refresh_gap(input longint refresh_cycle[2][16], output longint worst);
+    longint longest[2][16];
+    longint ending[2][16];
+    refresh_gaps(refresh_cycle, longest, ending);
+    worst = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if (longest[channel][bank] > worst) begin
+          worst = longest[channel][bank];
         end
       end
     end
@@ -2785,47 +2807,17 @@ module matutum_amo_tb;
   // bank over tREFI is reported. A REFPB that came between tXS and the start of the log starts its bank's count.
   task automatic check_refresh_gaps(input timing_t timing, input longint refresh_cycle[2][16], output longint worst,
                                   output int misses);
-    longint gap;
-    longint last[2][16];
     longint longest[2][16];
     longint ending[2][16];
     int worst_channel;
     int worst_bank;
-    for (int channel = 0; channel < 2; channel++) begin
-      for (int index = 0; index < 16; index++) begin
-        last[channel][index] = dfi.exit_cycle[channel] + longint'(dfi.timing.txs);
-        if (refresh_cycle[channel][index] > last[channel][index]) begin
-          last[channel][index] = refresh_cycle[channel][index];
-        end
-        longest[channel][index] = 0;
-        ending[channel][index] = 0;
-      end
-    end
-    foreach (dfi.log[index]) begin
-      if (dfi.log[index].kind == dfi.LOG_REFPB) begin
-        int channel;
-        int refreshed;
-        channel = dfi.log[index].channel;
-        refreshed = int'(dfi.log[index].bank);
-        gap = dfi.log[index].cycle - last[channel][refreshed];
-        if (gap > longest[channel][refreshed]) begin
-          longest[channel][refreshed] = gap;
-          ending[channel][refreshed] = dfi.log[index].cycle;
-        end
-        last[channel][refreshed] = dfi.log[index].cycle;
-      end
-    end
+    refresh_gaps(refresh_cycle, longest, ending);
     misses = 0;
     worst = 0;
     worst_channel = 0;
     worst_bank = 0;
     for (int channel = 0; channel < 2; channel++) begin
       for (int index = 0; index < 16; index++) begin
-        gap = dfi.cycle - last[channel][index];
-        if (gap > longest[channel][index]) begin
-          longest[channel][index] = gap;
-          ending[channel][index] = dfi.cycle;
-        end
         if (longest[channel][index] > worst) begin
           worst = longest[channel][index];
           worst_channel = channel;
@@ -2941,8 +2933,9 @@ module matutum_amo_tb;
   // Full intake over two rows of all 16 banks of both pseudo-channels, where each bank reaches its refresh with a row
   // open. The first setting has tREFI 1,170 and tRP 56, so that one refresh of an open bank takes longer than the
   // 62-cycle interval. The next two have every timing field at its largest and tREFI raised to 1,024, at low rate
-  // and then at high rate. Every atomic must be answered and every bank refreshed within tREFI. The last sends one
-  // bank of each pseudo-channel more hits than the refresh limit lets it hold. +all_bank=N runs only setting N.
+  // and then at high rate. Every atomic must be answered and every bank refreshed within tREFI. The last sends two
+  // banks of each pseudo-channel, one in each half of the bank numbers, more hits than the refresh limit lets them
+  // hold. +all_bank=N runs only setting N.
   task automatic run_all_bank_refreshes();
     int setting;
     if (!$value$plusargs("all_bank=%d", setting)) begin
@@ -2958,7 +2951,7 @@ module matutum_amo_tb;
       run_all_bank_refresh(1'b0, FIELDS_LARGEST, 3000);
     end
     if (setting < 0 || setting == 3) begin
-      run_all_bank_refresh(1'b1, FIELDS_RESET, 1500);
+      run_all_bank_refresh(1'b1, FIELDS_RESET, 4000);
     end
   endtask
 
@@ -3017,9 +3010,10 @@ module matutum_amo_tb;
         send_random(sector_index(pick[4], pick[3:0], ROW + 15'($urandom_range(1)), 5'($urandom)), 0);
       end
     end else begin
-      $display("[%0t] %s: %0d atomics over row %04h of bank 5 of both pseudo-channels", $time, test_name, count, ROW);
+      $display("[%0t] %s: %0d atomics over row %04h of banks 5 and 12 of both pseudo-channels", $time, test_name, count,
+               ROW);
       for (int number = 0; number < count; number++) begin
-        send_random(sector_index(1'($urandom), 4'd5, ROW, 5'($urandom)), 0);
+        send_random(sector_index(1'($urandom), $urandom_range(1) ? 4'd12 : 4'd5, ROW, 5'($urandom)), 0);
       end
     end
     wait_accepted(accepted_count + requests.pending(), 4.0 * real'(count) * core_period + 1000.0);
@@ -3030,6 +3024,7 @@ module matutum_amo_tb;
              timing.trefi, misses);
     if (fields == FIELDS_RESET) begin
       check_refresh_crowding(4'd5);
+      check_refresh_crowding(4'd12);
     end
   endtask
 
@@ -3068,7 +3063,7 @@ module matutum_amo_tb;
         in_flight[channel][dfi.log[index].sector] = 1'b1;
       end
     end
-    if (reads < 8) begin
+    if (reads < 4) begin
       fail($sformatf("only %0d RDs to bank %0d while it was next in line for refresh", reads, bank));
     end
     $display("[%0t] %s: %0d RDs to bank %0d while it was next in line for refresh, at most %0d other sectors in flight",
