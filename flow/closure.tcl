@@ -61,7 +61,32 @@ proc ::closure::hold {offset_ps output_offset_ps margin_ps swap estimate} {
     if {$swap} {
         ::vt_swap::hold fast slow 30 5000
     }
+    # Release the kept port cells while hold is repaired. With the fabric outputs' scan shift offset, the
+    # repair buffers the net ahead of an output's port cell, and where that cell is the only load on the
+    # failing path it stops with RSZ-3009 (no loads) instead of passing the cell by, as run 24's RTL did
+    # with the trial flow of a3078f7. Hold repair only adds buffers, so the cells and their annotated
+    # delays stay as they are, and the port nets stay kept.
+    set released {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+                lappend released $inst
+                break
+            }
+        }
+    }
+    foreach inst $released {
+        $inst setDoNotTouch 0
+    }
     repair_timing -hold -hold_margin $margin_ps -verbose
+    foreach inst $released {
+        $inst setDoNotTouch 1
+    }
+    utl::info FLW 984 "Hold repaired with [llength $released] kept port cells released."
 
     if {$emulated} {
         report_checks -path_delay min -from [get_clocks clk_fabric] -to [get_clocks clk_core] -format end -group_path_count 5
