@@ -254,11 +254,11 @@ checks, each of which starts again from power-on and ends in the same way.
        tRP 56, tRAS 7, tRCD 4 and tRC 63 (a late wait of 164 cycles and an
        interval of 62), then 3,000 at low rate and 3,000 at high rate with
        every timing field at its largest and TREFI written below 1,024 (a
-       late wait of 268 cycles and an interval of 47). A two-bank workload
-       follows them, 4,000 atomics at full intake to row 0x5A00 of banks 5
-       and 12 of both pseudo-channels, at low rate with the reset timings.
-       ``+all_bank=N`` runs only the Nth of these four workloads, counted
-       from 0. Last, with no traffic at low rate, tREFI is stepped from 1,024
+       late wait of 268 cycles and an interval of 47). Two one-bank workloads
+       follow them, 1,500 atomics at full intake to row 0x5A00 of bank 5 of
+       both pseudo-channels and then 1,500 to bank 12, at low rate with the
+       reset timings. ``+all_bank=N`` runs only the Nth of these five
+       workloads, counted from 0. Last, with no traffic at low rate, tREFI is stepped from 1,024
        to 1,039 at each of two timing sets: tRP 63, tRRD 15, tCCD_L 4, tRTW
        15, tWR 63, RL 10 and WL 10 (a late wait of 262 cycles), then tRP 42,
        tRRD 9, tCCD_L 3, tRTW 10, tWR 37, RL 12 and WL 6 (192 cycles).
@@ -281,15 +281,16 @@ checks, each of which starts again from power-on and ends in the same way.
        end of the run, is measured over the whole run and must not exceed
        tREFI. Every bank over it is reported, and the worst gap is printed
        for each tCCD_L with its bank and cycle. The fifth, the all-bank
-       workloads and the two-bank workload are held to tREFI in the same way,
-       and every atomic of the last four must be answered. In the two-bank
-       workload, every RD to bank 5 from 70 cycles after the REFPB of bank 4
-       (a read is booked at most 63 cycles ahead) to the REFPB of bank 5 finds
-       at most five other sectors of bank 5 read and not yet written, because
-       the bank next to be asked for refresh takes a new hit only while fewer
-       than four are in flight and two picks can be on their way. Bank 12 is
-       held to the same rule after the REFPB of bank 11, and each bank must
-       see at least four such RDs, so that the check cannot pass empty. The 28 idle
+       workloads and the one-bank workloads are held to tREFI in the same
+       way, and every atomic of the last five must be answered. In the first
+       one-bank workload, every RD to bank 5 from 70 cycles after the REFPB of
+       bank 4 (a read is booked at most 63 cycles ahead) to the REFPB of bank
+       5 finds at most five other sectors of bank 5 read and not yet written,
+       because the bank next to be asked for refresh takes a new hit only
+       while fewer than four are in flight and two picks can be on their way.
+       The second holds bank 12 to the same rule after the REFPB of bank 11.
+       Each must see at least eight such RDs, so that the check cannot pass
+       empty. The 28 idle
        intervals after each of the fourth and fifth runs
        are held to the schedule as above, with an interval that the bench
        works out from the timing values read back. It is tREFI less the
@@ -532,11 +533,12 @@ mutant 94 again the survivor in control logic. Mutant 7 of that draw survived
 over all modules. It inverts bit 3 of the bank constant in the refresh
 crowding limit of bank 12, so that bank 12 takes no new hit with four
 sectors in flight while bank 4 is next in line, and none while it is next
-itself. The last workload of ``refresh`` therefore loads bank 12 as well as
-bank 5, and a copy of the RTL with that change fails it at seeds 1 to 8 (1 to
-22 RDs over the limit), while the RTL as it stands passes at the same seeds
-(5 to 20 RDs to bank 12 in its windows). A change of the same kind in the
-limit of a bank that the workload does not load would still go unseen.
+itself. A second one-bank workload of ``refresh`` therefore loads bank 12. Copies
+of the RTL with that change in the limit of bank 12 of either pseudo-channel
+fail the whole ``refresh`` run at seed 1, and the RTL as it stands passes the
+new workload at seeds 1 to 8 (12 to 18 RDs to bank 12 in its windows). A
+change of the same kind in the limit of a bank that no workload loads would
+still go unseen.
 
 On the RTL of ``5c99cf3`` a mutant that held at zero the count by which the
 write pick finds the bank group with the most completed writes also survived.
@@ -719,8 +721,7 @@ Not covered
   because each REFPB of an open bank takes longer than the 62-cycle interval
   and two refreshes stay owed. The other two fail the DFI model's tREFI
   check in their first round (bank 12 of pseudo-channel 0 at low rate,
-  bank 14 at high rate). The last workload, in an earlier form that loaded bank 5
-  alone, passes there, because it checks only the limit on the bank next in
+  bank 14 at high rate). The one-bank workload of bank 5 passes there, because it checks only the limit on the bank next in
   line, which that RTL has too.
 - The fifth workload of ``refresh`` measures at most 1,123 cycles without
   REFPB over eight seeds, against tREFI 1,170. On RTL that sizes the slack as
@@ -742,10 +743,12 @@ Not covered
   fails at three of eight seeds, the default seed among them.
 - The long fabric reset of ``reset_fabric`` queues its atomics for
   pseudo-channel 0 only.
-- ``reset_core`` fails at seed 4, on the RTL of ``e3a0eba`` as well: in the
-  drain of the change to high rate, two lone atomics of pseudo-channel 1 are
-  written 10 core cycles after their read bursts, where the drain check
-  expects r + 5. This has not been traced.
+- ``reset_core`` failed at seed 4 on the RTL of ``e3a0eba`` and of
+  ``ca53a2d``: in the drain of the change to high rate, two lone atomics of
+  pseudo-channel 1 were written 10 core cycles after their read bursts, where
+  the drain check expects r + 5. It passes at seeds 1 to 8 on the RTL of
+  ``482fa89``, which holds the read-phase mend of ``68cbe9b``; that the mend
+  is the reason was not traced.
 - The core resets in register writes run at high rate only. No run asserts a
   core reset while the register bridge recovers from a fabric reset. In
   ``reset_fabric`` that recovery ends 8 to 9 ns after the release at high

@@ -2933,25 +2933,28 @@ module matutum_amo_tb;
   // Full intake over two rows of all 16 banks of both pseudo-channels, where each bank reaches its refresh with a row
   // open. The first setting has tREFI 1,170 and tRP 56, so that one refresh of an open bank takes longer than the
   // 62-cycle interval. The next two have every timing field at its largest and tREFI raised to 1,024, at low rate
-  // and then at high rate. Every atomic must be answered and every bank refreshed within tREFI. The last sends two
-  // banks of each pseudo-channel, one in each half of the bank numbers, more hits than the refresh limit lets them
-  // hold. +all_bank=N runs only setting N.
+  // and then at high rate. Every atomic must be answered and every bank refreshed within tREFI. The last two send
+  // bank 5 and then bank 12 of each pseudo-channel, one in each half of the bank numbers, more hits than the refresh
+  // limit lets it hold. +all_bank=N runs only setting N.
   task automatic run_all_bank_refreshes();
     int setting;
     if (!$value$plusargs("all_bank=%d", setting)) begin
       setting = -1;
     end
     if (setting < 0 || setting == 0) begin
-      run_all_bank_refresh(1'b1, FIELDS_LONG_TRP, 4000);
+      run_all_bank_refresh(1'b1, FIELDS_LONG_TRP, 4000, 4'd0);
     end
     if (setting < 0 || setting == 1) begin
-      run_all_bank_refresh(1'b1, FIELDS_LARGEST, 3000);
+      run_all_bank_refresh(1'b1, FIELDS_LARGEST, 3000, 4'd0);
     end
     if (setting < 0 || setting == 2) begin
-      run_all_bank_refresh(1'b0, FIELDS_LARGEST, 3000);
+      run_all_bank_refresh(1'b0, FIELDS_LARGEST, 3000, 4'd0);
     end
     if (setting < 0 || setting == 3) begin
-      run_all_bank_refresh(1'b1, FIELDS_RESET, 4000);
+      run_all_bank_refresh(1'b1, FIELDS_RESET, 1500, 4'd5);
+    end
+    if (setting < 0 || setting == 4) begin
+      run_all_bank_refresh(1'b1, FIELDS_RESET, 1500, 4'd12);
     end
   endtask
 
@@ -2959,7 +2962,7 @@ module matutum_amo_tb;
   localparam int FIELDS_LARGEST = 1;
   localparam int FIELDS_RESET = 2;
 
-  task automatic run_all_bank_refresh(input logic rate, input int fields, input int count);
+  task automatic run_all_bank_refresh(input logic rate, input int fields, input int count, input logic [3:0] crowded);
     localparam logic [14:0] ROW = 15'h5A00;
     timing_t timing;
     int interval;
@@ -3010,10 +3013,10 @@ module matutum_amo_tb;
         send_random(sector_index(pick[4], pick[3:0], ROW + 15'($urandom_range(1)), 5'($urandom)), 0);
       end
     end else begin
-      $display("[%0t] %s: %0d atomics over row %04h of banks 5 and 12 of both pseudo-channels", $time, test_name, count,
-               ROW);
+      $display("[%0t] %s: %0d atomics over row %04h of bank %0d of both pseudo-channels", $time, test_name, count, ROW,
+               crowded);
       for (int number = 0; number < count; number++) begin
-        send_random(sector_index(1'($urandom), $urandom_range(1) ? 4'd12 : 4'd5, ROW, 5'($urandom)), 0);
+        send_random(sector_index(1'($urandom), crowded, ROW, 5'($urandom)), 0);
       end
     end
     wait_accepted(accepted_count + requests.pending(), 4.0 * real'(count) * core_period + 1000.0);
@@ -3023,8 +3026,7 @@ module matutum_amo_tb;
     $display("[%0t] %s: longest time without REFPB %0d cycles (tREFI %0d), %0d banks over", $time, test_name, worst,
              timing.trefi, misses);
     if (fields == FIELDS_RESET) begin
-      check_refresh_crowding(4'd5);
-      check_refresh_crowding(4'd12);
+      check_refresh_crowding(crowded);
     end
   endtask
 
@@ -3063,7 +3065,7 @@ module matutum_amo_tb;
         in_flight[channel][dfi.log[index].sector] = 1'b1;
       end
     end
-    if (reads < 4) begin
+    if (reads < 8) begin
       fail($sformatf("only %0d RDs to bank %0d while it was next in line for refresh", reads, bank));
     end
     $display("[%0t] %s: %0d RDs to bank %0d while it was next in line for refresh, at most %0d other sectors in flight",
