@@ -255,9 +255,10 @@ checks, each of which starts again from power-on and ends in the same way.
        interval of 62), then 3,000 at low rate and 3,000 at high rate with
        every timing field at its largest and TREFI written below 1,024 (a
        late wait of 268 cycles and an interval of 47). Two one-bank workloads
-       follow them, 1,500 atomics at full intake to row 0x5A00 of bank 5 of
-       both pseudo-channels and then 1,500 to bank 12, at low rate with the
-       reset timings. ``+all_bank=N`` runs only the Nth of these five
+       follow them, 3,000 atomics at full intake to row 0x5A00 of bank 5,
+       the first half in pseudo-channel 0 and the second in pseudo-channel 1,
+       and then 3,000 to bank 12 in the same way, at low rate with the reset
+       timings. ``+all_bank=N`` runs only the Nth of these five
        workloads, counted from 0. Last, with no traffic at low rate, tREFI is stepped from 1,024
        to 1,039 at each of two timing sets: tRP 63, tRRD 15, tCCD_L 4, tRTW
        15, tWR 63, RL 10 and WL 10 (a late wait of 262 cycles), then tRP 42,
@@ -535,8 +536,11 @@ crowding limit of bank 12, so that bank 12 takes no new hit with four
 sectors in flight while bank 4 is next in line, and none while it is next
 itself. A second one-bank workload of ``refresh`` therefore loads bank 12. Copies
 of the RTL with that change in the limit of bank 12 of either pseudo-channel
-fail the whole ``refresh`` run at seed 1, and the RTL as it stands passes the
-new workload at seeds 1 to 8 (12 to 18 RDs to bank 12 in its windows). A
+fail the new workload at seed 1, and the RTL as it stands passes it at seeds
+1 to 8 (43 to 56 RDs to bank 12 in its windows). With both pseudo-channels
+loaded at once, each bank took a hit only every four cycles, and in sign-off's
+mutant run bank 12 never held more than four sectors while next in line, so
+each half of the workload now loads one pseudo-channel. A
 change of the same kind in the limit of a bank that no workload loads would
 still go unseen.
 

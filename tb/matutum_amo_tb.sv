@@ -2951,10 +2951,10 @@ module matutum_amo_tb;
       run_all_bank_refresh(1'b0, FIELDS_LARGEST, 3000, 4'd0);
     end
     if (setting < 0 || setting == 3) begin
-      run_all_bank_refresh(1'b1, FIELDS_RESET, 1500, 4'd5);
+      run_all_bank_refresh(1'b1, FIELDS_RESET, 3000, 4'd5);
     end
     if (setting < 0 || setting == 4) begin
-      run_all_bank_refresh(1'b1, FIELDS_RESET, 1500, 4'd12);
+      run_all_bank_refresh(1'b1, FIELDS_RESET, 3000, 4'd12);
     end
   endtask
 
@@ -3013,10 +3013,11 @@ module matutum_amo_tb;
         send_random(sector_index(pick[4], pick[3:0], ROW + 15'($urandom_range(1)), 5'($urandom)), 0);
       end
     end else begin
-      $display("[%0t] %s: %0d atomics over row %04h of bank %0d of both pseudo-channels", $time, test_name, count, ROW,
-               crowded);
+      // Load one pseudo-channel at a time, so that the bank gets a hit every two cycles for over a tREFI
+      $display("[%0t] %s: %0d atomics over row %04h of bank %0d, pseudo-channel 0 and then 1", $time, test_name, count,
+               ROW, crowded);
       for (int number = 0; number < count; number++) begin
-        send_random(sector_index(1'($urandom), crowded, ROW, 5'($urandom)), 0);
+        send_random(sector_index(number >= count / 2, crowded, ROW, 5'($urandom)), 0);
       end
     end
     wait_accepted(accepted_count + requests.pending(), 4.0 * real'(count) * core_period + 1000.0);
