@@ -2936,31 +2936,27 @@ module matutum_amo_tb;
   // and then at high rate. Every atomic must be answered and every bank refreshed within tREFI. The last two send
   // bank 5 and then bank 12 of each pseudo-channel, one in each half of the bank numbers, more hits than the refresh
   // limit lets it hold. +all_bank=N runs only setting N.
+  localparam int FIELDS_LONG_TRP = 0;
+  localparam int FIELDS_LARGEST = 1;
+  localparam int FIELDS_RESET = 2;
+
+  // Settings in order: rate (1 for low), timing fields, atomics and the crowded bank of the one-bank workloads
+  localparam logic SETTING_RATE[5] = '{1'b1, 1'b1, 1'b0, 1'b1, 1'b1};
+  localparam int SETTING_FIELDS[5] = '{FIELDS_LONG_TRP, FIELDS_LARGEST, FIELDS_LARGEST, FIELDS_RESET, FIELDS_RESET};
+  localparam int SETTING_COUNT[5] = '{4000, 3000, 3000, 3000, 3000};
+  localparam logic [3:0] SETTING_BANK[5] = '{4'd0, 4'd0, 4'd0, 4'd5, 4'd12};
+
   task automatic run_all_bank_refreshes();
     int setting;
     if (!$value$plusargs("all_bank=%d", setting)) begin
       setting = -1;
     end
-    if (setting < 0 || setting == 0) begin
-      run_all_bank_refresh(1'b1, FIELDS_LONG_TRP, 4000, 4'd0);
-    end
-    if (setting < 0 || setting == 1) begin
-      run_all_bank_refresh(1'b1, FIELDS_LARGEST, 3000, 4'd0);
-    end
-    if (setting < 0 || setting == 2) begin
-      run_all_bank_refresh(1'b0, FIELDS_LARGEST, 3000, 4'd0);
-    end
-    if (setting < 0 || setting == 3) begin
-      run_all_bank_refresh(1'b1, FIELDS_RESET, 3000, 4'd5);
-    end
-    if (setting < 0 || setting == 4) begin
-      run_all_bank_refresh(1'b1, FIELDS_RESET, 3000, 4'd12);
+    for (int index = 0; index < 5; index++) begin
+      if (setting < 0 || setting == index) begin
+        run_all_bank_refresh(SETTING_RATE[index], SETTING_FIELDS[index], SETTING_COUNT[index], SETTING_BANK[index]);
+      end
     end
   endtask
-
-  localparam int FIELDS_LONG_TRP = 0;
-  localparam int FIELDS_LARGEST = 1;
-  localparam int FIELDS_RESET = 2;
 
   task automatic run_all_bank_refresh(input logic rate, input int fields, input int count, input logic [3:0] crowded);
     localparam logic [14:0] ROW = 15'h5A00;
