@@ -27,6 +27,35 @@ proc ::closure::electrical {clock_slew_limit {estimate {estimate_parasitics -pla
     set_case_analysis 0 [get_ports {test_mode scan_clk}]
 }
 
+# Hold repair with the kept port cells released. Where a kept port cell is the only load on a failing path,
+# repair_timing stops with RSZ-3009 (no loads) instead of passing the cell by: run 24's RTL did so with the
+# fabric outputs' scan shift offset, and run 25 in the stock repair at global route, on an output whose
+# flop drives the port cell and its own hold multiplexer. Hold repair only adds buffers, so the cells and
+# their annotated delays stay as they are, and the port nets stay kept.
+proc ::closure::repair_hold {args} {
+    set released {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+                lappend released $inst
+                break
+            }
+        }
+    }
+    foreach inst $released {
+        $inst setDoNotTouch 0
+    }
+    repair_timing -hold {*}$args -verbose
+    foreach inst $released {
+        $inst setDoNotTouch 1
+    }
+    utl::info FLW 984 "Hold repaired with [llength $released] kept port cells released."
+}
+
 # Hold repair with the scan shift check emulated, then the constraints read again.
 #
 # Scan shift clocks both trees from scan_clk, and the core tree, behind the clock mux, reaches its flops
@@ -61,32 +90,7 @@ proc ::closure::hold {offset_ps output_offset_ps margin_ps swap estimate} {
     if {$swap} {
         ::vt_swap::hold fast slow 30 5000
     }
-    # Release the kept port cells while hold is repaired. With the fabric outputs' scan shift offset, the
-    # repair buffers the net ahead of an output's port cell, and where that cell is the only load on the
-    # failing path it stops with RSZ-3009 (no loads) instead of passing the cell by, as run 24's RTL did
-    # with the trial flow of a3078f7. Hold repair only adds buffers, so the cells and their annotated
-    # delays stay as they are, and the port nets stay kept.
-    set released {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![$inst isDoNotTouch]} {
-            continue
-        }
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
-                lappend released $inst
-                break
-            }
-        }
-    }
-    foreach inst $released {
-        $inst setDoNotTouch 0
-    }
-    repair_timing -hold -hold_margin $margin_ps -verbose
-    foreach inst $released {
-        $inst setDoNotTouch 1
-    }
-    utl::info FLW 984 "Hold repaired with [llength $released] kept port cells released."
+    ::closure::repair_hold -hold_margin $margin_ps
 
     if {$emulated} {
         report_checks -path_delay min -from [get_clocks clk_fabric] -to [get_clocks clk_core] -format end -group_path_count 5

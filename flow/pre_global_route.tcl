@@ -50,7 +50,9 @@ if {[info commands ::matutum_stock_repair_timing_helper] eq ""} {
                 $corner [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
         }
 
-        uplevel 1 [list ::matutum_stock_repair_timing_helper {*}$args]
+        # Repair setup by the stock step, then hold with the kept port cells released
+        uplevel 1 [list ::matutum_stock_repair_timing_helper -setup {*}$args]
+        ::closure::repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
         # Repair hold in scan shift; the stock stage legalizes and routes the new buffers after this
         ::closure::hold [::closure::setting GRT_SCAN_HOLD_OFFSET 85] [::closure::setting GRT_SCAN_OUTPUT_HOLD_OFFSET 80] \
