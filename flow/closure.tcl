@@ -29,9 +29,10 @@ proc ::closure::electrical {clock_slew_limit {estimate {estimate_parasitics -pla
 
 # Hold repair with the kept port cells released. Where a kept port cell is the only load on a failing path,
 # repair_timing stops with RSZ-3009 (no loads) instead of passing the cell by: run 24's RTL did so with the
-# fabric outputs' scan shift offset, and run 25 in the stock repair at global route, on an output whose
-# flop drives the port cell and its own hold multiplexer. Hold repair only adds buffers, so the cells and
-# their annotated delays stay as they are, and the port nets stay kept.
+# fabric outputs' scan shift offset (ahb_hrdata[22], whose inverter also feeds the flop's hold multiplexer),
+# and run 25 in the stock repair at global route (dfi_pc0_wrdata[25], whose inverter drives the port cell
+# alone). Hold repair only adds buffers, so the cells and their annotated delays stay as they are, and the
+# port nets stay kept.
 proc ::closure::repair_hold {args} {
     set released {}
     foreach inst [[ord::get_db_block] getInsts] {
