@@ -504,21 +504,19 @@ until it leaves, by one of the causes above.
 Coverage and mutants
 --------------------
 
-``signoff`` measures both from the runs. On the RTL of commit ``ca53a2d``
+``signoff`` measures both from the runs. On the RTL of commit ``d0c1537``
 every coverage item passes, with one exclusion (the default of the rate
 controller's state case, which no input reaches). On that RTL the mutant check
 catches all 30 mutants drawn over all modules and 19 of 20 in control logic,
-which meets the bars of 26 and 14. The tool proved one mutant equivalent (a
-synchronizer's reset held inactive) and set two aside by its rule (a clock
-gate's test enable, and the register bridge's settled level held high in its
-request state), and drew others in their place. Mutant 94 of the table below,
-numbered 95 in that draw, survives in control logic and is proved equivalent
-at every port (``scripts/prove_mutants.sh``).
-The RTL of ``68cbe9b``, with the bench that
-times lone atomics beside the other pseudo-channel's writes, gives the same
-results. Its draw includes the changed condition, and the mutant that holds
-its reader and no-hit terms at 1, so that every read phase ends as soon as
-an entry is in flight, is caught by ``hot_row`` (mutant 96).
+which meets the bars of 26 and 14. The tool set two mutants aside by its rule
+(each changes only a RAM's idle pins, unused reads or order of words, or scan
+mode) and drew others in their place. Mutant 95 of that draw, the scheduler's
+dispatch condition inverted (mutant 94 of the table below), survives in
+control logic and is proved equivalent at every port
+(``scripts/prove_mutants.sh``). On the RTL of ``68cbe9b`` the draw included
+the changed read-phase condition, and the mutant that holds its reader and
+no-hit terms at 1, so that every read phase ends as soon as an entry is in
+flight, is caught by ``hot_row``.
 
 Two branch points of ``amo_async_fifo``, where a side in reset waits in
 ANNOUNCE for the other side's acknowledge to fall, were reached on the RTL
@@ -528,9 +526,7 @@ before it, so the run now makes the core reset ahead of the flag, which
 reaches both at every seed tried (1 to 8).
 
 On the RTL of ``0deb8cd``, which holds and closes every owed bank ahead of its
-REFPB, every coverage item passes with the same exclusion, and the mutant
-check catches 29 of 30 over all modules and 19 of 20 in control logic, with
-mutant 94 again the survivor in control logic. Mutant 7 of that draw survived
+REFPB, and on the merged RTL of ``1b73b49``, mutant 7 of the draw survived
 over all modules. It inverts bit 3 of the bank constant in the refresh
 crowding limit of bank 12, so that bank 12 takes no new hit with four
 sectors in flight while bank 4 is next in line, and none while it is next
@@ -540,8 +536,8 @@ fail the new workload at seed 1, and the RTL as it stands passes it at seeds
 1 to 8 (43 to 56 RDs to bank 12 in its windows). With both pseudo-channels
 loaded at once, each bank took a hit only every four cycles, and in sign-off's
 mutant run bank 12 never held more than four sectors while next in line, so
-each half of the workload now loads one pseudo-channel. A
-change of the same kind in the limit of a bank that no workload loads would
+each half of the workload now loads one pseudo-channel. The mutant check on
+``d0c1537`` catches it. A change of the same kind in the limit of a bank that no workload loads would
 still go unseen.
 
 On the RTL of ``5c99cf3`` a mutant that held at zero the count by which the

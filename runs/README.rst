@@ -40,6 +40,7 @@ Run RTL        Core (um)     Stage reached       WNS (ps)   TNS (ns)  Hold (ps) 
 22  146k cells 316.7 x 186.3 global route, lost  -39.5      not read  not run    not read    n/a    not reached
 23  146k cells 316.7 x 186.3 global route, stop  -39.4      -7.03     -40.1      not read    n/a    not reached
 24  144k cells 316.7 x 186.3 global route, stop  -56.3      -10.09    -2.6       not read    n/a    not reached
+25  144k cells 316.7 x 186.3 global route        -100.0     -12.95    -74.9 (FF) 0 (global)  n/a    not reached
 === ========== ============= =================== ========== ========= ========== =========== ====== ===========
 
 Run 7 repeated run 6's tree on the same placed database to try numeric port
@@ -94,7 +95,11 @@ its figures are those at the end of the global-route stage's setup repair,
 with the hold repair's worst and the setup repair's own TNS, and the stage
 was stopped in its hold repair (see ``run23.rst``). Run 24 is the RTL with
 the shorter pick paths from an empty build folder, with its figures taken in
-the same way (see ``run24.rst``).
+the same way (see ``run24.rst``). Run 25 is the RTL with the bridge,
+read-phase and refresh mends and the lookup a cycle ahead from an empty build
+folder; its setup figures are those at the end of the global-route stage's
+setup repair, and its hold figure is the port budgets' at FF before that
+repair (see ``run25.rst``).
 
 Records:
 
@@ -129,6 +134,9 @@ Records:
 - ``wire_scale_trial.rst``: run 24 again from global placement with the placement repair on heavier wires, to the end of the global-route setup repair.
 - ``pick_paths_trial.rst``: the column pick's channel mask moved after the age order and the write pick's fields selected one-hot, proved equal at the ports and placed from synthesis.
 - ``lookup_path_trial.rst``: the batch table's key comparisons made a cycle ahead from the request FIFO's next word, proved equal at the ports, placed from synthesis and timed on global-route parasitics before repair.
+- ``tree_trials.rst``: the tree stage's hold margin, leaf clusters of 50, buffers at the PLL pins and far clock sinks on copies of their leaf driver, on run 24's placement and tree.
+- ``pick_bank_trial.rst``: each batch's bank readiness registered a cycle ahead of the column pick, proved equal at the ports, placed from synthesis and timed on global-route parasitics before repair; not in the tree.
+- ``run25.rst``: the RTL with the bridge, read-phase and refresh mends and the lookup a cycle ahead, through the tree stage with the new hold margin and clock changes, to the global-route stage's repairs.
 
 ``placed.png`` shows run 6 after detailed placement: macros dark grey, the
 pass-through fence as a black frame at the centre, and the flops of the main

@@ -55,7 +55,13 @@ output, which ABC's ``iprove`` confirmed. Two broken copies failed it in
 under a second (the opened batch compared with the head when the head is
 replaced, and a compare on every cycle instead of a kept result). The
 scripts are under the build folder (``build/prove_lookup2/prove.sh``) and
-take 18 s. The FIFO's side is not proved. In its RTL the word shown and the
+take 18 s. As first run, the check compared the next registers and only
+the ports wider than one bit, so ``lookup_hit``, ``space``, ``link_write``,
+``link_read`` and ``pick_fire`` were left out as ports; the first two are
+registers, whose next values were compared. Run again on the RTL of
+``1b73b49`` with all 60 port and register signals compared, the check is
+still a constant false output, and copies with ``link_write``'s insert term
+or ``lookup_hit``'s emptied-batch term removed fail it. The FIFO's side is not proved. In its RTL the word shown and the
 word loaded are one read of the store, with one enable.
 
 The first form was not proved. With the method of

@@ -74,44 +74,42 @@ finish on it. Bench, coverage, mutants and the sustained intake over eight
 seeds at both rates and both lane counts are unchanged. Its placement repair
 ends at +6.9 ps, and the clock tree stage at +0.3 ps of setup at SS. Run 24
 took it to the global-route stage, whose setup repair ended at -56.3 ps on
-global-route parasitics (`runs/run24.rst`); it is not routed, and every
-layout figure below is of the RTL of `59a708a` or older.
+global-route parasitics (`runs/run24.rst`); it is not routed.
 
-The RTL at the head also mends the register bridge (`ca53a2d`). Its fabric
-half saw a short core reset for one cycle, and acted on it only in its idle
-and request states, so a write that followed another transfer at once and
-met a short core reset in its first cycles was executed after the reset and
-ended with OKAY. The fabric half now ends a waiting transfer with ERROR in
-any state. The mend adds no flop and no crossing, and lies in the fabric
-domain, apart from the paths that set the setup figures. `reset_core` sweeps
-core resets over the whole of writes that follow a read, and fails on the RTL
-of `e3a0eba`.
+The RTL at the head of the tree takes four more mends, each with a bench
+check that fails on the RTL of `e3a0eba`:
 
-The RTL at the head also takes a scheduler mend, with a bench check in
-`latency` that fails on the RTL of `e3a0eba`. Since `5abf5d1` a
-pseudo-channel with no hit to offer had left its read phase only while the
-other pseudo-channel was in its read phase, so a lone atomic's write could
-wait for the other's whole write phase. It now leaves on the lack of a hit
-alone, and every lone atomic is written within 9 cycles of its read burst,
-as the interface's Latency section asks (`68cbe9b`). The change takes a
-term out of the phase registers' next state and adds nothing to the pick
-paths. The sustained intake stays at 2.000 over seeds 1 to 24 at both rates
-and both lane counts. The head's RTL has not been placed, so the setup
-figures of the shorter pick paths below are of the RTL of `fc122fb`.
+- the register bridge ends a waiting transfer with ERROR at a core reset in
+  every state of its fabric half, so a short core reset that falls in the
+  release of the previous transfer, or before the request reaches the
+  bridge, no longer lets the transfer be served after the reset and end
+  OKAY (`ca53a2d`);
+- a pseudo-channel with no hit to offer leaves its read phase whatever the
+  other pseudo-channel does, so a lone atomic's write leaves within 9 cycles
+  of its read burst also while the other pseudo-channel writes (`68cbe9b`);
+- each owed bank is held from its refresh request and closed in bank order
+  ahead of its REFPB, so the tRP of queued refreshes overlap, and picks stop
+  only while the bank being closed is late and its row is still held; a
+  long tRP with tREFI halved no longer stops a pseudo-channel for good, and
+  with every timing field at its largest the queued refreshes no longer
+  fall behind until banks miss tREFI (`eb1abed`, `4e064a0`);
+- after a self-refresh exit the refresh schedule counts from the end of tXS
+  rather than from the mode register write after it (`763265d`).
 
-The RTL at the head also mends two refresh faults, each with a bench check that fails
-on the RTL of `e3a0eba`. With tREFI 1,170 and tRP 56, a pseudo-channel that
-took no pick while a second refresh was owed never took one again, and with
-every timing field at its largest the sequencer, which served one refresh at
-a time, fell behind its schedule until banks missed tREFI. Each owed bank is
-now held from its request and closed in bank order ahead of its REFPB, so
-the tRP of queued refreshes overlap, picks stop only while the bank being
-closed is late and its row is still held, and after a self-refresh exit the
-schedule counts from the end of tXS (`eb1abed`, `763265d`, `4e064a0`).
-Bench and coverage pass, intake stays 2.000 over eight seeds at both rates
-and both lane counts, and the mutant check catches 29 of 30 and 19 of 20:
-one survivor in the refresh crowding limit of bank 12 has no test yet
-(`doc/verification.rst`). This RTL has not been placed.
+It also shortens the batch table's key lookup with no change at any port in
+any cycle: each batch compares its key with the request FIFO's next word a
+cycle ahead and keeps the result, and the odd cycle only reduces the
+registered results (`6af03c9`, `runs/lookup_path_trial.rst`). The batch table
+is proved equal to the RTL before it at every port by a first-state and
+step proof. Bench 18 of 18, coverage 4 of 4 and the mutant check (30 of 30,
+19 of 20 with mutant 95, the scheduler's dispatch condition, proved
+equivalent) pass on it (bench and coverage at `6bdc4d3`, mutants at `d0c1537`, the same RTL), the sustained intake reads 2.000 over
+12,000 atomics at seeds 1 to 8 at both rates, with eight lanes and with a
+copy at four, and `reset_core` now passes at seeds 1 to 8. Run 25 took it to the global-route stage
+(`runs/run25.rst`): on global-route parasitics it
+starts at -247.0 ps of setup at SS, and the repair ends at -100.0 ps on the
+column pick's bank, far behind run 19, so it is not routed. Every layout
+figure below is of the RTL of `59a708a` or older.
 
 The layout of the RTL of `59a708a` is run 19 (`runs/run19.rst`): `make finish`
 from an empty build folder at `e1eca7a`, with the flow of `c1d3638`, on eight threads. The flow makes its closure repairs (slew in
@@ -204,12 +202,12 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 | --- | --- | --- | --- |
 | Setup at SS, `high_rate`, 1.25 ns | WNS >= 0 | run 19 after the wire-neutral ECO stage: -39.0 ps on 5 endpoints (TNS -0.10 ns), `pass_out[129]` met. Run 19 without it: -69.2 ps on 476 endpoints (TNS -7.79 ns), worst `rate_control.state[3]` to `batch_table.pick_bank[2]`, against +1.8 ps at global route in the flow, and `pass_out[129]` 53.2 ps over its output budget; `low_rate` met. Run 16 (RTL of `f0f0de2`): -98.0 ps on 1,350 endpoints | sign-off of run 19 (whole, and `--only slack,electrical` after the ECO stage) and of run 16 |
 | Hold, every mode and corner | >= 0 | run 19: functional modes -6.6 ps on 3 endpoints at FF; scan shift -14.3 ps (SS, 1 endpoint), -17.7 ps (TT, 59), -19.2 ps (FF, 284), worst `register_bridge.fabric_request` to `request_sync.stage[1]`; output hold in scan shift -7.7 ps (SS, 10 ports), -15.0 ps (TT, 34), -21.7 ps (FF, 189), all `ahb_hrdata`; removal met. Run 16: functional -9.6 ps on 184 endpoints at FF, scan shift -102.6 ps (SS), removal -99.3 ps | sign-off of run 19 and of run 16 |
-| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.002 to 2.091 and 2.015 to 2.124 on the RTL of `6a83837`) | `signoff --only bench` and the `workload` run at eight seeds and both lane counts, RTL of `0dcbe40` |
-| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds and both lane counts, RTL of `0dcbe40` |
-| Testbench runs | all pass | bench 18 of 18 on the RTL of `ca53a2d`; gatesim 24 of 24 on run 19's synthesized and routed netlists (RTL of `59a708a`) | `signoff --only bench` and sign-off of run 19 |
-| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 932 points excluded with its reason) | `signoff --only coverage`, RTL of `ca53a2d` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 94 (95 in this draw) survives and is proved equivalent at every port (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants`, RTL of `ca53a2d` (one mutant proved equivalent and two set aside by the tool, all redrawn); `scripts/prove_mutants.sh` |
-| Crossings, structure, equivalence | pass | crossings 14 of 14 items with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings); structure 7 of 7; equiv 6 of 6; LVS 7 of 7 (no short); DRC 3 of 3 on 122 of 608 windows | sign-off of run 19 |
+| Intake, reference workload, 800 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.002 to 2.091 and 2.015 to 2.124 on the RTL of `6a83837`) | `signoff --only bench` and the `workload` run at eight seeds, RTL of `d0c1537` and a copy of it with `LANES` set to 4 |
+| Intake, reference workload, 600 MHz | <= 2.0 core cycles per atomic | 2.000 over 12,000 atomics at seeds 1 to 8, with eight and with four lanes (2.000 to 2.084 and 2.008 to 2.112 on the RTL of `6a83837`) | `signoff --only bench` and the `workload_low` run at eight seeds, RTL of `d0c1537` and a copy of it with `LANES` set to 4 |
+| Testbench runs | all pass | bench 18 of 18 at `6bdc4d3`; gatesim 24 of 24 on run 19's synthesized and routed netlists (RTL of `59a708a`) | `signoff --only bench` and sign-off of run 19 |
+| Coverage | 90% of lines and branches | 4 of 4 items pass (1 of 942 points excluded with its reason) | `signoff --only coverage` at `6bdc4d3` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control; mutant 95 of this draw (the scheduler's dispatch condition inverted) survives and is proved equivalent at every port (see *Matutum-AMO verification*, Coverage and mutants) | `signoff --only mutants` at `d0c1537` (two mutants set aside by the tool's rule and redrawn); `scripts/prove_mutants.sh` on the same RTL |
+| Crossings, structure, equivalence | pass | crossings 14 of 14 items with the narrowed reset entries, which fail on the synthesized netlist of `f0f0de2` (26 unlisted crossings), and 13 of 13 on run 25's placed database (RTL of `482fa89`, `signoff --only crossings` with that database in place of the routed one); structure 7 of 7; equiv 6 of 6; LVS 7 of 7 (no short); DRC 3 of 3 on 122 of 608 windows | sign-off of run 19 |
 | Size | about 48,000 placed instances | 142,906 cells (26,932 um2) after synthesis; 162,101 placed instances after routing, fill left out (23,022 registers, 26,641 repair buffers, 999 clock buffers and inverters) | run 19 |
 | Outline | about 1.7:1, long sides north and south | core 316.7 x 186.3 um (1.70:1), die 318.9 x 188.5 um | `flow/config.mk` |
 | Utilization (routed) | 52% | 51.8% (cells and taps 21,672 um2, macros 8,882 um2, core 59,003 um2) | run 19, `scripts/check_floorplan.tcl` |
@@ -228,9 +226,9 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   record item needs a whole run with `--record`, which has not been made.
   The ECO stage's layout, which `make signoff` judges, has had slack and
   electrical only. The layout is not signed off. The RTL at the head, with
-  the four mends and the shorter pick paths since, has no routed layout
-  yet, so the whole sign-off with `--record` that it needs has not been run
-  either.
+  the mends and the shorter paths since, has been laid out to the
+  global-route stage only (run 25), so the whole sign-off with `--record`
+  that it needs has not been run either.
 - Setup: on the RTL of `0dcbe40` the placement repair ends at -35.1 ps and
   the tree stage at -13.5 ps, worst on the column pick's bank (run 19's RTL:
   +19.9 ps after placement). On global-route parasitics it begins at
@@ -259,7 +257,18 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   has +467.7 ps against -108.7 ps on the RTL of `e3a0eba`, and the design
   places at +37.0 ps. The column pick's bank then leads at -146.7 ps
   against -123.6 ps, and the age order reads -73.1 ps against -58.6 ps
-  (`runs/lookup_path_trial.rst`).
+  (`runs/lookup_path_trial.rst`). Registering each batch's bank readiness
+  a cycle ahead, proved equal at the ports, takes the bank state off the
+  column pick's path and halves the TNS, but the path then starts at the
+  scheduler's cycle parity and still reads -150.0 ps, because the 64-way age
+  winner and the winner's bank take about 870 ps after the contenders; it
+  is not in the tree (`runs/pick_bank_trial.rst`). Taking the winner's bank
+  off the path, from the registered one-hot pick, needs a proof that no
+  batch is opened over a valid one, which has not been made. The head's RTL
+  starts global routing at -247.0 ps in run 25 (`runs/run25.rst`), worse
+  than run 24 (-194.4 ps), on the same column pick's bank; placement alone
+  moves this path by tens of picoseconds from run to run, so single
+  placements do not settle small RTL changes.
   A write pick with its entry comparisons registered and three encoders side
   by side placed worse (-173.2 ps after the placement repair) and is not in
   the tree. The global-route stage's swap to SL now
@@ -295,7 +304,14 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   takes about a buffer and an iteration for each endpoint under the margin
   (about 5,000 in runs 23 and 24, over an hour), and in run 23 it left a DFI
   read data bit behind its port buffer at -40.1 ps for a reason not found
-  (`runs/run23.rst`).
+  (`runs/run23.rst`). The tree stage now repairs hold to the same 15 ps: a
+  trial on run 24's placement then found 1,670 endpoints at global route,
+  repaired in about 20 minutes (`runs/tree_trials.rst`). That trial's
+  emulated scan shift hold repair stopped the stage with RSZ-3009, on an
+  `ahb_hrdata` output whose kept port cell was the only load on the failing
+  path. Run 25's stage then stopped the same way in the stock hold repair,
+  so both hold repairs at global route now release the kept port cells
+  (`4f687c8`); no completed stage has run that yet.
 - Slew: 273 pins over the 320 ps limit at SS in every mode (worst
   463.5 ps), 35 at TT and 59 at FF. Most are the pass-through flops' outputs
   and the scan inputs beside them, on the nets from the fence at the die
@@ -321,8 +337,12 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   puts buffers ahead of each early clock gate after the tree
   (`flow/clock_balance.tcl`): on the same placement the core tree reads
   103.1 ps of skew with placement parasitics, 91.5 ps without the SRAM pins,
-  with the SRAM byte-enable clock pin latest at 492.4 ps. No routed tree of
-  this flow has been measured yet.
+  with the SRAM byte-enable clock pin latest at 492.4 ps. The clock-slew
+  repair before global routing now moves far sinks onto a copy of their leaf
+  driver, at the same depth, instead of a buffer below it, and the tree
+  stage buffers each PLL pin where it enters the die, which brought the core
+  registers' clock 10.6 ps earlier on run 24's tree (`runs/tree_trials.rst`).
+  No routed tree of this flow has been measured yet.
 - Slew margin and hold leftovers: a 25% slew margin in the repair before
   global routing stopped run 21's first global-route stage on RSZ-3006,
   because the port budgets keep the port cells dont_touch, and it was taken
@@ -369,9 +389,7 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   core reset while the bridge recovers from a fabric reset, which ends 8 to
   9 ns after the release at high rate, within the 10 ns that the interface
   asks between the two resets; at low rate this is not measured.
-- Bench limits: `reset_core` fails at seed 4 on its drain check (two lone
-  atomics written 10 cycles after their read bursts), on the RTL of
-  `e3a0eba` as well, which has not been traced. The tREFI-halved workload
+- Bench limits: the tREFI-halved workload
   fails on the RTL of `f0f0de2` at three of eight seeds only (at the
   bench's seed among them), the long
   fabric reset loads one pseudo-channel only, a rate change's drain with the
@@ -400,9 +418,10 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   with two sinks.
 - Size: the netlist is about three times the planned size; `LANES` moves it by
   about 2,000 cells only (`runs/lane_count.rst`).
-- CI: the last recorded CI run took 1,225 s (20.4 minutes), against the aim
-  of 20 minutes. Synthesis and global placement set most of it (5 and 9
-  minutes on eight threads in run 24).
+- CI: the last recorded CI run took 1,380 s (23 minutes), against the aim
+  of 20 minutes. Synthesis and global placement set most of it (7 and 14
+  minutes on eight threads in run 25), and the refresh run is longer since
+  its crowding workloads.
 
 ## Repository
 
