@@ -419,7 +419,8 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
 - Size: the netlist is about three times the planned size; `LANES` moves it by
   about 2,000 cells only (`runs/lane_count.rst`).
 - CI: the last recorded CI run took 1,380 s (23 minutes), against the aim
-  of 20 minutes. Synthesis and global placement set most of it (7 and 14
+  of 20 minutes, and `make ci` from a fresh clone of `b52f9c1` passed in
+  1,535 s beside a flow run on eight threads. Synthesis and global placement set most of it (7 and 14
   minutes on eight threads in run 25), and the refresh run is longer since
   its crowding workloads.
 
