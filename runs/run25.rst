@@ -119,8 +119,11 @@ repair and keeps them again after it.
 Not run
 -------
 
-When this record was written the stage's third start was running, so the
-release of the port cells has not yet been seen to get past the stop in
-either hold repair. Detailed routing,
+In the stage's third start the setup repair ended as before, and the hold
+repair with the kept port cells released went past the iteration of the
+stop: at iteration 610 it stood at -29.2 ps with 1,153 buffers. When this
+record was written it was still running, so its end, the emulated scan shift
+hold repair, the swap to SL and the last incremental route have not been
+seen. Detailed routing,
 the ECO stage, the own checks and sign-off were not run on this RTL, and the
 tree's skew and insertion have not been measured on routed wires.

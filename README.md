@@ -311,7 +311,9 @@ on run 19's routed database with the flow's SPEF; rows that name runs 11,
   `ahb_hrdata` output whose kept port cell was the only load on the failing
   path. Run 25's stage then stopped the same way in the stock hold repair,
   so both hold repairs at global route now release the kept port cells
-  (`4f687c8`); no completed stage has run that yet.
+  (`4f687c8`). In run 25's third start the stock hold repair went past the
+  iteration where it had stopped; the stage had not ended when this was
+  written.
 - Slew: 273 pins over the 320 ps limit at SS in every mode (worst
   463.5 ps), 35 at TT and 59 at FF. Most are the pass-through flops' outputs
   and the scan inputs beside them, on the nets from the fence at the die
